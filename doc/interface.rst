@@ -1,0 +1,619 @@
+Rattlesnake-TRAC interface
+==========================
+
+Rattlesnake-TRAC takes the sensor's pixel stream two pixels a cycle, predicts
+where each of up to 16 tracked stars falls in the frame, cuts an 8x8 window
+around each prediction, and sends one 64-bit centroid record per measured
+window to the attitude processor. Firmware programs the star vectors, the body
+rate and the camera geometry over AHB-Lite. This document gives everything
+that is seen at the ports and registers, with the arithmetic that makes the
+records bit-exact. The implementation is described in the Rattlesnake-TRAC
+design plan.
+
+Ports
+-----
+
+All ports sit on the south edge. The order, west to east, is the one the
+sensor interface and the other neighbours of the block expect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``pix_sof``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a frame, qualified by ``pix_valid``
+   * - ``pix_sol``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a row, qualified by ``pix_valid``
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat of two pixels is on ``pix_data``
+   * - ``pix_data``
+     - in
+     - 24
+     - ``clk``
+     - ``[11:0]`` the even column, ``[23:12]`` the odd column after it
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[3:0]``
+     - in
+     - 4
+     - ``clk``
+     - scan chains 0 to 3
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - ``clk``
+     - scan chains 0 to 3
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, synchronous
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``clk``
+     - the attitude processor takes the record
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``clk``
+     - a record is on ``rec_data``
+   * - ``rec_data``
+     - out
+     - 64
+     - ``clk``
+     - centroid record
+   * - ``scan_in[7:4]``
+     - in
+     - 4
+     - ``clk``, ``hclk``
+     - scan chains 4 to 6 on ``clk``, chain 7 on ``hclk``
+   * - ``scan_out[7:4]``
+     - out
+     - 4
+     - ``clk``, ``hclk``
+     - scan chains 4 to 6 on ``clk``, chain 7 on ``hclk``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, synchronous
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - the previous transfer on the bus has ended
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size, only 2 (word) is accepted
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - byte address
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - the slave ends the data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 1 for ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+
+Within a bus the pins run from bit 0 in the west to the top bit in the east.
+The scan ports are present in the RTL with ``scan_out`` tied low, and the
+chains are stitched by the flow.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``pix_*``
+     - ``core_clk``
+     - 0, 3.0 ns
+     -
+   * - ``rec_ready``
+     - ``core_clk``
+     - 0, 3.4 ns
+     -
+   * - ``rec_valid``, ``rec_data``
+     - ``core_clk``
+     -
+     - 0, 3.4 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 0, 8.0 ns
+     - 0, 9.0 ns
+   * - ``scan_*``, ``rst_n``, ``hresetn``
+     - own clock
+     - 0, 50% of the period
+     - 0, 50% of the period
+
+Every input is assumed driven by an ``sg13g2_buf_4`` and every output loaded
+with 10 fF. Port delays count from the mean arrival of the clock at the
+block's registers.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 7.52 ns
+     - 40 ns
+     - everything but the AHB slave
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - 40 ns
+     - the AHB slave
+
+The two clocks are asynchronous. Both must run while either reset is asserted,
+because every register has a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - What it clears
+   * - ``rst_n``
+     - 11 cycles of ``clk``
+     - every core register, star vectors and configuration included, and the
+       core side of the AHB handshake
+   * - ``hresetn``
+     - 3 cycles of ``hclk``
+     - the AHB slave and, through a synchronizer, the core side of the
+       handshake; registers in the core keep their values
+
+While ``rst_n`` is asserted, and for up to four ``hclk`` cycles after it is
+released, every AHB transfer to the block gets an ERROR response, the pixel
+port ignores every beat, and ``rec_valid`` is 0. A transfer that was waiting
+when ``rst_n`` was asserted is answered with ERROR unless its OKAY had already
+been returned. The minimum of 11 core cycles covers the two-stage
+synchronizer and one ``hclk`` period on the other side with margin.
+
+While ``hresetn`` is asserted ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. A
+request that the core had not yet executed is abandoned and never executed
+later. A write that the core had executed stays executed. A reset of one
+domain alone can neither repeat the last transfer nor create a new one.
+
+The first access after either reset is served normally once the response of
+the previous paragraph allows it. The first frame after ``rst_n`` starts at
+the next ``pix_sof``.
+
+Pixel input
+-----------
+
+A beat is a cycle with ``pix_valid`` = 1. A row is 512 beats, which carry
+1,024 pixels of 12 bits, two per beat in column order. ``pix_sof`` marks the
+first beat of a frame and ``pix_sol`` the first beat of every row. The first
+beat of a frame may have ``pix_sol`` at 1 or 0. ``pix_valid`` may drop between
+any two beats, for any number of cycles, and frames may follow each other with
+no gap. The port never stalls.
+
+Rows are counted from 0 at ``pix_sof``. Beats before the first ``pix_sof``
+after reset are ignored. A beat past the 512th of a row is ignored and sets
+``ERRORS.LINE``. A row that is shorter than 512 beats also sets
+``ERRORS.LINE``, and its missing pixels keep the values of the row written
+eight rows earlier.
+
+The frame height ``H`` comes from register ``HEIGHT``. A frame may have fewer
+or more rows than ``H``. Windows are only placed within rows 0 to ``H`` - 1,
+and a window whose bottom row does not arrive before the next ``pix_sof`` is
+dropped.
+
+Centroid records
+----------------
+
+One record leaves for every window that is measured. ``rec_data`` and
+``rec_valid`` change only after a rising edge of ``clk`` at which
+``rec_valid`` was 0 or ``rec_ready`` was 1, so a record is held until it is
+taken. ``rec_ready`` may be held low for any time. Records then wait in the
+block, the lanes stop, and windows that can no longer be read in time are
+dropped and counted.
+
+.. list-table:: Record format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:60
+     - ``star``
+     - star index 0 to 15
+   * - 59:42
+     - ``x``
+     - column of the centroid, unsigned 10.8 pixels
+   * - 41:24
+     - ``y``
+     - row of the centroid, unsigned 10.8 pixels
+   * - 23:6
+     - ``signal``
+     - sum of the thresholded interior pixels, ``S``
+   * - 5:3
+     - ``frame``
+     - frame number of the window, modulo 8
+   * - 2
+     -
+     - 0
+   * - 1
+     - ``gate``
+     - the centroid is more than ``GATE_LIMIT`` from the prediction on an axis
+   * - 0
+     - ``nosig``
+     - ``S`` = 0; ``x``, ``y`` and ``gate`` are then 0
+
+Records leave in any order, and the ``frame`` field tells frames apart.
+
+Latency
+~~~~~~~
+
+A window's latency is counted from the cycle in which the beat with its last
+pixel (column ``ox`` + 7 of row ``oy`` + 7) is on the pixel port to the first
+cycle in which its record is on ``rec_data`` with ``rec_valid`` = 1. With a
+free lane, no other window on the slab bus and ``rec_ready`` at 1, the latency
+is at most 44 cycles. The block has LANES centroid lanes (register
+``CONFIG``). Sixteen windows queued on one bottom row keep every lane busy,
+with at most 24 cycles between the windows on one lane.
+
+Register map
+------------
+
+Registers are 32 bits wide at word-aligned byte addresses. Only word
+transfers (``ahb_hsize`` = 2) to an address in the table are accepted. Any
+other transfer (another size, an unaligned address, an address not in the
+table, or a write to a read-only register) gets an ERROR response and changes
+nothing. Unused bits read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 6 68
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54524143
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - ``[0]`` ENABLE: frames are measured
+   * - 0x008
+     - ``FRAME``
+     - RO
+     - ``[15:0]`` frame number
+   * - 0x00C
+     - ``HEIGHT``
+     - RW
+     - ``[10:0]`` frame height ``H`` in rows, reset 1024
+   * - 0x010
+     - ``FOCAL``
+     - RW
+     - ``[15:0]`` focal length ``F``, unsigned 12.4 pixels
+   * - 0x014
+     - ``CENTER_X``
+     - RW
+     - ``[17:0]`` image centre column ``CX``, unsigned 10.8 pixels
+   * - 0x018
+     - ``CENTER_Y``
+     - RW
+     - ``[17:0]`` image centre row ``CY``, unsigned 10.8 pixels
+   * - 0x01C
+     - ``INTERVAL``
+     - RW
+     - ``[15:0]`` frame interval ``T``, unsigned, 2^-16 s
+   * - 0x020
+     - ``RATE_XY``
+     - RW
+     - ``[15:0]`` ``RX``, ``[31:16]`` ``RY``, signed, 2^-20 rad/s; staged
+   * - 0x024
+     - ``RATE_Z``
+     - RW
+     - ``[15:0]`` ``RZ``, signed, 2^-20 rad/s; applies the staged ``RATE_XY``
+   * - 0x028
+     - ``THRESHOLD``
+     - RW
+     - ``[11:0]`` threshold ``THR`` above background
+   * - 0x02C
+     - ``GATE_LIMIT``
+     - RW
+     - ``[15:0]`` residual limit ``GLIM``, unsigned 8.8 pixels
+   * - 0x030
+     - ``STAR_ENABLE``
+     - RW
+     - ``[15:0]`` one bit per star
+   * - 0x034
+     - ``STAR_STATUS``
+     - RO
+     - ``[15:0]`` star enabled but not measured in the current frame
+   * - 0x038
+     - ``DROP_COUNT``
+     - RW
+     - ``[15:0]`` windows dropped, saturating; any write clears it
+   * - 0x03C
+     - ``REJECT_COUNT``
+     - RW
+     - ``[15:0]`` vector writes rejected, saturating; any write clears it
+   * - 0x040
+     - ``ERRORS``
+     - W1C
+     - ``[0]`` LINE: a row was longer or shorter than 1,024 pixels
+   * - 0x044
+     - ``CONFIG``
+     - RO
+     - ``[3:0]`` LANES
+   * - 0x100 + 8k
+     - ``VEC_XY[k]``
+     - RW
+     - ``[15:0]`` ``x``, ``[31:16]`` ``y`` of star k, signed Q1.15; staged
+   * - 0x104 + 8k
+     - ``VEC_Z[k]``
+     - RW
+     - ``[15:0]`` ``z`` of star k, signed Q1.15; ``[31:16]`` frame tag on
+       write, 0 on read
+
+All registers reset to 0 except ``HEIGHT``. A ``HEIGHT`` below 16 acts as 16
+and one above 1,024 acts as 1,024; the register reads back as written.
+
+Staged writes
+~~~~~~~~~~~~~
+
+A star vector and the rate each take two words, and are applied in one cycle
+when the second word is written.
+
+- A write to ``RATE_XY`` fills the rate stage. A write to ``RATE_Z`` applies
+  ``RZ`` with the staged ``RX`` and ``RY`` if the stage is full, and ``RZ``
+  alone otherwise, and empties the stage. A read of ``RATE_XY`` returns the
+  applied values.
+- A write to ``VEC_XY[k]`` fills the vector stage with k, ``x`` and ``y``.
+  A write to ``VEC_Z[k]`` is accepted when the stage holds star k and its
+  frame tag equals ``FRAME``. It then replaces the whole vector of star k.
+  Otherwise it is rejected: the vector is unchanged and ``REJECT_COUNT``
+  counts it. The stage empties in both cases. Both words get OKAY either way.
+- Reads of ``VEC_XY[k]`` and ``VEC_Z[k]`` return the top 16 bits of the stored
+  components, which the predictor keeps with 12 more fraction bits. An
+  accepted write clears those fraction bits.
+
+The frame tag says for which frame the vector was measured or computed.
+``FRAME`` counts the frames that have started, so a tag that is no longer
+current means that the predictor has already moved the stored vector on to a
+new frame, and the firmware's value would be one rotation behind.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A firmware write to a counter in the cycle in which the counter steps
+  leaves it at 0.
+- A ``ERRORS`` write of 1 in the cycle in which a row error is found leaves
+  the bit at 1.
+- An accepted vector write in the cycle in which the predictor writes back the
+  same star leaves the firmware's vector. The predictor also keeps the
+  firmware's vector when the write lands between its read of the star and its
+  write-back.
+- Writes to configuration registers take effect at the next frame start,
+  because every frame works on a copy taken then (see Frame start).
+- Records finishing in the same cycle on different lanes leave in any order.
+
+AHB transfers
+~~~~~~~~~~~~~
+
+The slave samples the address phase when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1. IDLE and BUSY transfers get a zero-wait OKAY. A
+NONSEQ or SEQ transfer is passed to the core domain and inserts wait states
+until the core has answered (typically six to eight ``hclk`` cycles). An
+ERROR takes the usual two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` =
+0, then with ``ahb_hreadyout`` = 1. Transfers are executed in order, each
+exactly once.
+
+Frame start
+-----------
+
+A frame starts once every beat of the previous frame has been written to the
+line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
+
+1. Windows of earlier frames whose bottom row has not been written are dropped
+   and counted in ``DROP_COUNT``. Windows whose bottom row has been written go
+   on, and their records follow.
+2. ``FRAME`` steps by 1 (modulo 2^16).
+3. ``CTRL``, ``HEIGHT``, ``FOCAL``, ``CENTER_X``, ``CENTER_Y``, ``INTERVAL``,
+   the rate, ``THRESHOLD``, ``GATE_LIMIT`` and ``STAR_ENABLE`` are copied, and
+   the frame uses only the copies.
+4. If ENABLE is set, the predictor works through the enabled stars in index
+   order. It finishes before row 7 of the frame is written, as no window can
+   end earlier.
+
+``STAR_STATUS`` is cleared at frame start and shows the enabled stars that
+the predictor found not measurable in this frame.
+
+Prediction
+----------
+
+Coordinates
+~~~~~~~~~~~
+
+The camera frame is right handed: ``x`` points along increasing columns, ``y``
+along increasing rows and ``z`` along the boresight, out of the sensor. A
+star's unit vector points from the camera to the star. The body rate (``RX``,
+``RY``, ``RZ``) is the block's angular rate expressed in camera axes,
+positive by the right-hand rule. Pixel centres lie on whole coordinates, so
+column 0 spans -0.5 to 0.5.
+
+A fixed star seen from a turning camera moves the other way. To first order,
+over one frame with rotation angle theta = rate x interval,
+
+    v' = v - theta x v
+
+For example, a rotation of +0.001 rad about ``y`` moves a star on the
+boresight, v = (0, 0, 1), to v' = (-0.001, 0, 1).
+
+Arithmetic
+~~~~~~~~~~
+
+All quantities are integers. ``>>>`` is an arithmetic shift right (floor),
+``sat28`` clamps to -2^27 .. 2^27 - 1, and products are exact.
+
+Vectors are stored as signed 28-bit integers ``X``, ``Y``, ``Z`` (value times
+2^27). A firmware write of the 16-bit value ``v`` stores ``v * 2^12``.
+
+Once a frame, from the copies:
+
+- ``TX = (RX * T) >>> 4``, likewise ``TY`` and ``TZ`` (signed 28-bit,
+  radians times 2^32).
+
+For each enabled star k, in index order:
+
+1. If the stored vector has not been moved to this frame yet, rotate it::
+
+      rnd(a, b) = (a * b + 2^31) >>> 32
+      X' = sat28(X - (rnd(TY, Z) - rnd(TZ, Y)))
+      Y' = sat28(Y - (rnd(TZ, X) - rnd(TX, Z)))
+      Z' = sat28(Z - (rnd(TX, Y) - rnd(TY, X)))
+
+   and write (X', Y', Z') back. A vector counts as moved to this frame once
+   it has been rotated here, or once an accepted write with the current frame
+   tag has stored it. A vector already moved is used as it is.
+
+2. If ``Z' < 2^26`` (z below 0.5) the star is not measured.
+
+3. Project::
+
+      ZR = Z' >>> 8                      (2^18 <= ZR < 2^19)
+      R  = floor(2^40 / ZR)              (unsigned, 2^21 < R <= 2^22)
+      UX = ((X' * R) >>> 27) * F >>> 17
+      UY = ((Y' * R) >>> 27) * F >>> 17
+      PX = CX + UX                       (signed, pixels times 2^8)
+      PY = CY + UY
+
+   Each ``>>>`` applies to the product before it.
+
+4. The window origin is ``OX = (PX - 768) >>> 8`` and ``OY = (PY - 768) >>>
+   8``, which is floor(p - 3) and centres the window on p. The window covers
+   columns ``OX`` to ``OX`` + 7 and rows ``OY`` to ``OY`` + 7. It is measured
+   only if 0 <= ``OX`` <= 1016 and 0 <= ``OY`` <= ``H`` - 8.
+
+A star that is not measured sets its bit in ``STAR_STATUS`` and gives no
+record. Its vector is still rotated.
+
+Centroid
+--------
+
+The 28 border pixels of the window (rows 0 and 7, columns 0 and 7) give the
+background; the 36 interior pixels give the centroid. With pixel value ``p``
+at window column ``i`` and row ``j``::
+
+   B   = sum of the 28 border pixels
+   BG  = (B * 2341) >> 16
+   w   = p - BG   if p > BG + THR, else 0      (interior pixels, 1 <= i, j <= 6)
+   S   = sum of w
+   MX  = sum of w * i
+   MY  = sum of w * j
+
+If ``S`` = 0 the record has ``nosig`` set and ``x``, ``y``, ``gate`` at 0.
+Otherwise::
+
+   QX = floor(MX * 256 / S)         (256 <= QX <= 1536)
+   QY = floor(MY * 256 / S)
+   x  = OX * 256 + QX
+   y  = OY * 256 + QY
+   gate = |x - PX| > GLIM  or  |y - PY| > GLIM
+
+``S`` is at most 36 x 4,095 = 147,420 and fits its 18-bit field.
+
+Drops and errors
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - a window cannot be read before the next row overwrites its top row
+       (records held back by ``rec_ready``, or no free lane)
+     - window dropped, ``DROP_COUNT`` + 1
+   * - a window's bottom row has not arrived when the next frame starts
+     - window dropped, ``DROP_COUNT`` + 1
+   * - star not measurable (z below 0.5, window outside the frame)
+     - no window, bit in ``STAR_STATUS``
+   * - vector write with a stale frame tag or without its first word
+     - vector unchanged, ``REJECT_COUNT`` + 1, OKAY
+   * - row longer or shorter than 1,024 pixels
+     - ``ERRORS.LINE`` set
+   * - unsupported AHB transfer, or any transfer during core reset
+     - ERROR response, nothing changes
+
+A dropped window gives no record. A window once started is never cut short
+by the next frame's prediction, as every window carries its own origin,
+prediction, star index and frame number.

@@ -1,0 +1,313 @@
+Rattlesnake-TRAC design plan
+============================
+
+Rattlesnake-TRAC is the tracking-mode star predictor and windowed centroider of
+a star-tracker SoC. It is built flat as one level, ``trac``, on IHP SG13G2 at
+133 MHz (7.52 ns), with eight ``RM_IHPSG13_1P_256x48_c2_bm_bist`` row banks.
+What is seen at its ports and registers is specified in the Rattlesnake-TRAC
+interface document. This plan gives the units, the data flow, the clocking
+and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Planned cells
+   * - Host interface
+     - ``trac_ahb``
+     - AHB-Lite slave on ``hclk``, level request and acknowledge into the core
+       domain
+     - 1,200
+   * - Register file
+     - ``trac_regs``
+     - configuration, star vectors, counters, per-frame copies, core side of
+       the handshake
+     - 2,500
+   * - Star predictor
+     - ``trac_predict``
+     - rotation, reciprocal and projection through one shared multiplier
+     - 5,000
+   * - Line buffer
+     - ``trac_linebuf``
+     - pixel input, word packing, bank writes, slab reads, capture, slab bus
+       register
+     - 3,500
+   * - Window scheduler
+     - ``trac_sched``
+     - 16 window entries, lane assignment, read issue and sharing, deadlines
+     - 2,500
+   * - Centroid lane (LANES copies)
+     - ``trac_lane``
+     - border sum, background, threshold, signal and first moments
+     - 3,000 each
+   * - Finalizer
+     - ``trac_final``
+     - a divider pair per lane, residual gate, record FIFO, record link
+     - 3,000
+   * - Wrappers
+     - ``trac_sram``, ``trac_clock_gate``, ``trac_sync``
+     - SRAM macro, clock gate cell, two-flop synchronizer
+     -
+
+Shared types are in ``trac_pkg``. The top is ``trac``. LANES is a parameter of
+``trac`` (package constant ``trac_pkg::LANES``), 3 or 4: the slab bus gives at
+most one unaligned window every 6 cycles, so the 24-cycle lane interval holds
+only while 6 x LANES <= 24.
+
+Data flow
+---------
+
+Pixel input and packing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel port is captured by an ungated register every cycle, because a
+gated one would open a cycle too late and lose the first beat after a gap. A
+row sequence counter ``seq`` (12 bits) steps at every row start and runs
+across frames, and row ``seq`` goes to bank ``seq`` mod 8. The row written
+after a window's bottom row therefore always overwrites the window's top row.
+
+Word ``w`` of a row holds columns 4w to 4w+3, with column 4w in bits
+``[11:0]``. The beat for columns 4w and 4w+1 is the word's first half, the
+next beat its second half. The packer writes a bank once it holds a whole
+word. A first half is written alone, with ``A_BM`` enabling only its 24 bits,
+only when no beat follows it and a window whose last pixel lies in that half
+is waiting for it. Writing every lone half at once would keep the write path
+at full activity at half the pixel rate, so lone halves are otherwise held
+until the second half arrives.
+
+The line buffer reports, for the row being written (``wr_seq``), how many
+whole words have landed and whether the first half of the next one has. A
+word has landed once its write has reached the bank-local registers, because
+a read that is issued later reaches the bank after it.
+
+The start-of-frame beat travels through the packer behind the last beats of
+the previous frame. The frame starts (``frame_start``) when that marker leaves
+the write stage, so every row of the previous frame has landed by then.
+
+Banks and slab reads
+~~~~~~~~~~~~~~~~~~~~
+
+A slab read sends one word address to all eight banks and returns 8 rows by 4
+pixels. Bank-local registers beside each macro hold its address, enables,
+mask and write data. They are launched on the falling edge of ``core_clk``,
+which gives every macro input half a period of hold margin against the
+macro's slow-corner hold of up to 1.05 ns, while its setup is still met
+within the other half. Each bank's ``A_DOUT`` goes straight into a capture
+register beside its pins. The slab bus register, in the centre column,
+rotates the eight rows into window order (row 0 at the top) and carries the
+word index and a lane mask.
+
+A write and a read can't share a cycle, as the banks are single-ported. The
+pixel stream never stalls, so writes take precedence, and reads use the
+cycles that no write claims: at least every second cycle.
+
+Window scheduling
+~~~~~~~~~~~~~~~~~
+
+Entry k of the scheduler holds the window of star k: origin, predicted
+position, frame number and the ``seq`` of its bottom row. The predictor fills
+an entry only once it is free. A window needs words ``OX >> 2`` to ``(OX + 7)
+>> 2``, two or three slabs.
+
+1. A free lane takes the waiting window with the earliest bottom row, then
+   the lowest last word. A window gets its lane before its first read.
+2. A window's next slab is readable once that word of its bottom row has
+   landed. A word whose first half alone has landed is readable only for a
+   window whose last pixel lies in that half. Sharers that also need the
+   second half wait for a later read of the word.
+3. In each free read cycle the readable slab of the lane-holding window with
+   the earliest bottom row, then the lowest last word, is read. Every other
+   lane-holding window with the same bottom row whose next slab is that word,
+   and for which the word is readable, shares the read through the lane
+   mask.
+4. A window is dropped when the line buffer writes any part of a word of the
+   row after its bottom row while the window still needs that word or an
+   earlier one. It is also dropped at frame start if its bottom row has not
+   landed. A dropped window frees its entry and its lane.
+
+Windows are read one at a time in this order, so a lane receives its two or
+three slabs within six cycles and has the rest of its 24-cycle interval to
+finish the window.
+
+Centroid lanes and finalizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane adds the border pixels as its slabs pass and captures the 36 interior
+pixels. After the last slab it forms the background, then works through one
+interior column a cycle, adding the signal and both moments. A lane stays
+busy until the finalizer has taken its result. The slab bus feeds every lane,
+so each lane masks it with its registered select to keep its adders still.
+
+The finalizer has a restoring divider pair per lane, producing 11 quotient
+bits each, then the residual gate, a four-entry record FIFO and the record
+output register.
+
+Latency
+~~~~~~~
+
+Counted from the cycle in which the window's last pixel is on the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Pixel input register, word packing
+     - 3
+   * - Bank-local write register and SRAM write
+     - 2
+   * - Read issue to bank-local address register
+     - 1
+   * - SRAM read and capture register
+     - 1
+   * - Slab bus register
+     - 1
+   * - Border adder tree and background multiply
+     - 4
+   * - Six interior columns and moment tree
+     - 8
+   * - Divider pair (11 quotient bits)
+     - 12
+   * - Residual gate, FIFO and output register
+     - 3
+   * - Total, against 44
+     - 35
+
+Unit budgets: port to slab bus at most 11 cycles, slab bus to lane result at
+most 13, lane result to ``rec_valid`` at most 16.
+
+Internal interfaces
+-------------------
+
+All core-domain units share ``clk``, the synchronous active-high reset
+``rst`` (registered from ``rst_n`` at the top) and ``scan_en``.
+
+``trac_pkg``::
+
+   localparam int LANES = 4;
+   typedef struct packed {
+     logic [3:0]  star;
+     logic [2:0]  frame;     // frame number modulo 8
+     logic [9:0]  ox;
+     logic [9:0]  oy;
+     logic [17:0] px;        // prediction, 10.8
+     logic [17:0] py;
+   } window_t;
+   typedef struct packed {
+     window_t     win;
+     logic [17:0] s;
+     logic [19:0] mx;
+     logic [19:0] my;
+   } result_t;
+
+Predictor to scheduler: ``ent_valid``, ``ent_ready``, ``ent_win`` (window_t),
+``ent_bottom[11:0]`` (``seq`` of row OY + 7). The entry is ``ent_win.star``;
+``ent_ready`` is 1 while that entry is free.
+
+Line buffer to scheduler, predictor and register file: ``frame_start``
+(pulse), ``frame_seq0[11:0]`` (``seq`` of the new frame's row 0), landing
+state ``wr_seq[11:0]``, ``wr_words[8:0]``, ``wr_half``, the write event
+``wr_event``, ``wr_event_seq[11:0]``, ``wr_event_word[7:0]`` (every write that
+reaches the bank-local registers), ``line_error`` (pulse). Scheduler to line
+buffer: ``rd_valid``, ``rd_word[7:0]``, ``rd_rot[2:0]`` (bank of window row
+0), ``rd_lanes[LANES-1:0]``, accepted only in a cycle that the line buffer
+flags with ``rd_slot``; ``early_need`` for the first half held in the packer
+(``hold_seq``, ``hold_word``).
+
+Slab bus, line buffer to lanes: ``slab_valid``, ``slab_lanes[LANES-1:0]``,
+``slab_word[7:0]``, ``slab_data[383:0]``, with the pixel of window row r and
+word column c in ``slab_data[(r*4+c)*12 +: 12]``.
+
+Scheduler to lanes: ``lane_assign[LANES-1:0]`` (one-cycle pulse),
+``assign_win`` (window_t), ``lane_abort[LANES-1:0]``; lanes to scheduler:
+``lane_busy[LANES-1:0]``. A lane that is aborted stays busy until every slab
+issued before the abort has passed.
+
+Lanes to finalizer: ``res_valid``, ``res_ready``, ``res`` (result_t), one set
+per lane.
+
+Register file to the other units: the per-frame copies (``cfg_*``), with
+``thr_copy[1:0][11:0]`` and ``glim_copy[1:0][15:0]`` kept for the last two
+frames and chosen by the window's frame number bit 0. ``frame_num[15:0]``.
+Counter inputs: ``drop_inc[4:0]`` (windows dropped this cycle), ``line_error``,
+predictor status.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+   * - ``core_clk``
+     - ``clk``
+     - 7.52 ns
+     - 40 ns
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - 40 ns
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The only
+crossings are the AHB request (``req`` with held address and data, so
+qualified), its acknowledge (``ack`` with held read data and response), and
+the two reset-state synchronizers. Each is a two-flop ``trac_sync``. Crossing
+paths are bounded by ``set_max_delay -ignore_clock_latency`` with a hold false
+path, never by clock groups.
+
+The handshake is four-phase. A toggle handshake cannot tell a reset side
+whether the other side still has a request open, so a reset of one domain
+alone could replay or invent a transfer. With levels, the core executes a
+request when it sees ``req`` rise while ``ack`` is low, raises ``ack``, and
+lowers it once ``req`` has fallen. Either reset clears ``req`` or ``ack`` on
+its own side, and the other side sees the reset state through its
+synchronizer: the slave answers an open request with ERROR on core reset, and
+the core drops ``ack`` and waits for ``req`` to be low on fabric reset. A
+side leaving reset accepts no request until it has seen ``req`` low.
+
+All flops are scan flops with synchronous reset in the D path. The modes are
+``func`` and ``shift``. There are eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``: chains 0 to 6 on ``core_clk`` and chain 7 on ``hclk``. No
+chain ends on a synchronizer's first stage. Falling-edge flops sit at the end
+of their chains.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group sits behind a ``trac_clock_gate`` (``sg13g2_slgcp_1``,
+test enable on ``scan_en``). Unit gates near the root stop each unit when it
+is idle, with finer gates below them. Enables are registered a cycle ahead and
+never come straight from a port, so the port capture registers (pixel input,
+AHB address phase, record link) run ungated.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with the long side south, sized for 53%
+utilization at the first synthesis.
+
+- The banks form two wings in the north of the core, four banks stacked in
+  each: banks 0 to 3 at the west edge (R0), banks 4 to 7 at the east edge
+  (MY). Every bank's pins face south onto a channel of about 60 um that holds
+  its capture and bank-local registers.
+- The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so captured
+  data leave each channel sideways toward the centre column.
+- The centre column holds the slab bus register at the wings' mid-height and
+  the lanes above and below it. The lanes may reach into the top of the south
+  band, with the scheduler and finalizer below them.
+- The south band holds the pixel input and packer (south-west, beside the
+  ``pix_`` pins), the scheduler and finalizer (centre, beside the ``rec_``
+  pins) and the predictor, register file and AHB slave (south-east, beside
+  the ``ahb_`` pins). ``clk`` is mid-south.
+- Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps
+  east-west (crossing the banks' Metal4 supply pins) and TopMetal1 straps
+  north-south, with the block's supply pins on TopMetal1. TopMetal2 is not
+  used.
