@@ -1,0 +1,188 @@
+Rattlesnake-TRAC design review
+==============================
+
+The plan was reviewed against the requirements by reading alone, working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix that the design carries (or the reason for none) and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``); flow runs
+are recorded in ``runs/``. The state column says what has been run so far.
+
+Findings R1 to R11
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Every register group gated with enables a cycle ahead: the
+       ``pix_sof`` beat after an idle gap arrives at a closed gate and is lost;
+       at half rate every beat is lost. Likewise an AHB address phase after an
+       idle cycle and a one-cycle ``rec_ready`` pulse.
+     - high
+     - Port capture registers (pixel input and flags, AHB address phase,
+       record link) run ungated; gating starts at the second stage.
+     - ``test=idle`` (``pix_sof`` after 100 idle cycles with a window on
+       row 0, one-cycle gaps, AHB write after an idle cycle, one-cycle
+       ``rec_ready`` pulse), ``test=halfrate``
+     - see runs/
+   * - R2
+     - A two-word vector write with the predictor reading or writing back
+       star k between the words leaves a torn vector.
+     - high
+     - Multi-word writes are staged and applied in one cycle; a per-star bit
+       says the vector is already moved to this frame, and the predictor's
+       write-back is applied only while it is clear; per-frame copies of the
+       rate and geometry.
+     - ``test=host`` (write of star k swept across a frame start, one cycle a
+       step; afterwards the vector is the new one or the old one rotated)
+     - see runs/
+   * - R3
+     - A reset of one domain alone replays the last AHB request or invents
+       one (toggle handshake, cleared on one side only).
+     - high
+     - Four-phase handshake; either reset clears its own side and the other
+       side sees it through a synchronizer; no request is accepted until
+       ``req`` has been seen low; every request answered exactly once, ERROR
+       when not executed; ``rst_n`` at least 11 core cycles.
+     - ``test=resets`` (each reset alone at its minimum length in every
+       ``hclk`` cycle of a read and a write, then an access in the first
+       cycle after release)
+     - see runs/
+   * - R4
+     - Bank mapping from the row within the frame, and a shared window table,
+       mix frames when frames follow back to back or end early.
+     - high
+     - Row sequence counter across frames picks the bank; each window carries
+       origin, prediction, star and frame; entries are refilled only when
+       free; unlanded windows are dropped at frame start.
+     - ``test=frames`` (back-to-back frames, bottom-right window, windows on
+       the last row, early end), ``test=backpressure`` (``rec_ready`` low
+       across a frame change)
+     - see runs/
+   * - R5
+     - A ``pix_valid`` gap after the first half of the word holding a
+       window's last pixel delays the write and breaks the 44-cycle latency.
+     - medium
+     - A lone first half that a waiting window needs is written at once
+       through ``A_BM`` and marked landed.
+     - ``test=latency`` (all four alignments, gaps of 10 to 200 cycles,
+       ``FIGURE window_latency_cycles``)
+     - see runs/
+   * - R6
+     - The projection had no image centre, so stars left of or above the
+       boresight were rejected.
+     - high
+     - Projection adds the image centre (``CENTER_X``, ``CENTER_Y``).
+     - ``test=geometry`` (boresight and one star in each quadrant)
+     - see runs/
+   * - R7
+     - Origin round(p) - 3 puts the star up to one pixel off the window's
+       centre.
+     - medium
+     - Origin floor(p - 3) on each axis.
+     - ``test=geometry`` (spots at 100.0, 100.5 and 100.75 on each axis), the
+       model's unit tests
+     - see runs/
+   * - R8
+     - Five or six lanes cannot hold the 24-cycle lane interval, since the
+       slab bus delivers one unaligned window every 6 cycles.
+     - high
+     - LANES is 3 or 4, chosen by cell count.
+     - ``test=onerow`` (``FIGURE lane_interval_cycles``)
+     - see runs/
+   * - R9
+     - Four lanes do not fit below the slab register at the wings'
+       mid-height.
+     - high
+     - Lanes fill the centre column above and below the slab register and
+       may reach into the south band; each region's area is derived.
+     - CI placement check (lane-region density)
+     - see runs/
+   * - R10
+     - SRAM input hold binds at the slow corner (1.05 ns on ``A_DIN``); a
+       delay cell sized at the fast corner leaves about -0.19 ns.
+     - high
+     - Bank-local registers launch on the falling edge of ``core_clk``,
+       giving half a period of hold margin.
+     - placed hold report on ``*/A_DIN*`` and ``*/A_ADDR*`` at both corners;
+       sign-off hold check at the first full pass
+     - see runs/
+   * - R11
+     - With no root gate on the register file and read side, idle power is
+       about 37% of full load.
+     - medium
+     - Root gate for every unit; write path gated per bank and by the
+       registered ``pix_valid``; per-unit budget.
+     - power estimate on the placed netlist at three loads; final power at
+       the first full pass
+     - see runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - Windows A and B share a slab read of a word whose first half alone has
+       landed; B needs the second half and takes the previous row's pixels.
+     - high
+     - Landing is tracked per half word; a window joins a read only if every
+       pixel it needs from the word has landed, else the word is read again
+       for it.
+     - ``test=sharing``, Murphi message model
+     - see runs/
+   * - S2
+     - Rotated vectors written back in Q1.15 lose a slow rotation (0.39 LSB
+       a frame rounds to zero), so the star drifts out of its window.
+     - high
+     - Vectors are kept with 12 more fraction bits, cleared by a firmware
+       write; the angle has 2^-32 rad resolution.
+     - ``test=host`` (1.2e-5 rad a frame accumulates), model unit tests
+     - see runs/
+   * - S3
+     - A vector write that crosses a frame start keeps a vector one rotation
+       behind, and firmware cannot tell.
+     - high
+     - The vector's second word carries the frame it belongs to; a stale tag
+       is rejected and counted, and ``FRAME`` is readable.
+     - ``test=host`` (stale tag), R2's sweep
+     - see runs/
+   * - S4
+     - The direction of the rotation was not defined, and the literal reading
+       moves stars the wrong way.
+     - high
+     - v' = v - theta x v with axes and signs in the interface document.
+     - ``test=geometry`` (hand-calculated physical case), model unit test
+     - see runs/
+   * - S5
+     - Writing every lone first half at once keeps the write path at full
+       activity at half rate, and takes read slots.
+     - medium
+     - A lone first half is written early only when a waiting window needs
+       it.
+     - ``test=halfrate`` and the half-rate power estimate
+     - see runs/
+   * - S6
+     - Back-to-back frames: a window ending on the frame's last pixel is
+       dropped because the new frame's start is seen before its word lands.
+     - high
+     - The start-of-frame marker travels behind the last beats; the frame
+       starts when it leaves the write stage.
+     - ``test=frames`` (window on the last pixel, next ``pix_sof`` in the
+       following cycle)
+     - see runs/

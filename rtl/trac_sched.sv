@@ -1,0 +1,549 @@
+module trac_sched
+  import trac_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             ent_valid,
+  output logic             ent_ready,
+  input  window_t          ent_win,
+  input  logic [11:0]      ent_bottom,
+  input  logic             frame_start,
+  input  logic [11:0]      wr_seq,
+  input  logic [8:0]       wr_words,
+  input  logic             wr_half,
+  input  logic             wr_event,
+  input  logic [7:0]       wr_event_word,
+  input  logic [7:0]       hold_word,
+  output logic             early_need,
+  output logic             rd_valid,
+  output logic [7:0]       rd_word,
+  output logic [2:0]       rd_rot,
+  output logic [LANES-1:0] rd_lanes,
+  input  logic             rd_slot,
+  output logic [LANES-1:0] lane_assign,
+  output window_t          assign_win,
+  output logic [LANES-1:0] lane_abort,
+  input  logic [LANES-1:0] lane_busy,
+  output logic [4:0]       drop_inc
+);
+
+  localparam int ENTRIES = 16;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // position of the pair (row, column), row < column, in the order vector
+  function automatic int pair_index(input int row, input int column);
+    return row * (2 * ENTRIES - row - 1) / 2 + column - row - 1;
+  endfunction
+
+  // one-hot of the candidate that ranks ahead of every other candidate
+  function automatic logic [ENTRIES-1:0] first_of(
+    input logic [ENTRIES-1:0]              candidates,
+    input logic [ENTRIES-1:0][ENTRIES-1:0] rank
+  );
+    logic [ENTRIES-1:0] result;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      result[entry] = candidates[entry];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry) begin
+          result[entry] = result[entry] & (~candidates[other] | rank[entry][other]);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // entry contents, written at fill
+  logic [2:0]  entry_frame  [ENTRIES];
+  logic [9:0]  entry_ox     [ENTRIES];
+  logic [9:0]  entry_oy     [ENTRIES];
+  logic [17:0] entry_px     [ENTRIES];
+  logic [17:0] entry_py     [ENTRIES];
+  logic [11:0] entry_bottom [ENTRIES];
+  logic [7:0]  entry_last   [ENTRIES];
+
+  // entry progress
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_settled;
+  logic [ENTRIES-1:0] entry_current;
+  logic [ENTRIES-1:0] entry_passed;
+  logic [7:0]         entry_next      [ENTRIES];
+  logic [1:0]         entry_remaining [ENTRIES];
+  logic [LANES-1:0]   entry_lane      [ENTRIES];
+
+  // fill and ordering
+  logic [ENTRIES-1:0]              fill_select;
+  logic                            fill_now;
+  logic [9:0]                      fill_column;
+  logic [11:0]                     fill_distance;
+  logic                            fill_current;
+  logic                            fill_passed;
+  logic                            settle_valid;
+  logic [3:0]                      settle_index;
+  logic [11:0]                     settle_bottom;
+  logic [7:0]                      settle_last;
+  logic [ENTRIES-1:0]              settle_ahead;
+  logic [PAIRS-1:0]                order;
+  logic [ENTRIES-1:0][ENTRIES-1:0] ahead;
+
+  // per-entry status
+  logic [ENTRIES-1:0] row_match;
+  logic [ENTRIES-1:0] last_slab;
+  logic [ENTRIES-1:0] last_in_lower;
+  logic [ENTRIES-1:0] has_lane;
+  logic [ENTRIES-1:0] reading;
+  logic [ENTRIES-1:0] readable;
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] matches_pick;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] share;
+  logic [ENTRIES-1:0] share_kept;
+  logic [ENTRIES-1:0] commit;
+  logic [ENTRIES-1:0] release_entry;
+  logic [ENTRIES-1:0] drop;
+  logic [ENTRIES-1:0] need_lower;
+
+  // selection stage
+  logic [ENTRIES-1:0] select_one;
+  logic [7:0]         select_word;
+  logic [11:0]        select_bottom;
+  logic               select_any;
+  logic               select_load;
+  logic               pick_valid;
+  logic [ENTRIES-1:0] pick_one;
+  logic [7:0]         pick_word;
+  logic [11:0]        pick_bottom;
+  logic [2:0]         pick_rot;
+  logic               pick_alive;
+  logic               pick_move;
+  logic               pick_vacate;
+  logic               pick_kill;
+
+  // read request
+  logic [ENTRIES-1:0] request_members;
+  logic [ENTRIES-1:0] request_last;
+  logic [ENTRIES-1:0] request_members_next;
+  logic [ENTRIES-1:0] request_last_next;
+  logic [LANES-1:0]   request_lanes_next;
+  logic               request_accept;
+  logic               request_kill;
+  logic               request_cancel;
+  logic               request_vacate;
+
+  // lanes
+  logic [ENTRIES-1:0] assign_one;
+  logic [LANES-1:0]   lane_held;
+  logic [LANES-1:0]   lane_free;
+  logic [LANES-1:0]   lane_choice;
+  logic               assign_open;
+  logic               assign_go;
+  logic [LANES-1:0]   abort_next;
+  logic [4:0]         drop_count;
+  window_t            assign_next;
+
+  // clocks
+  logic root_clock;
+  logic root_enable;
+  logic settle_clock;
+  logic order_clock;
+  logic pick_clock;
+  logic request_clock;
+  logic assign_clock;
+
+  // fill from the predictor
+  assign ent_ready     = ~entry_valid[ent_win.star] & ~frame_start;
+  assign fill_now      = ent_valid & ent_ready;
+  assign fill_column   = ent_win.ox + 10'd7;
+  assign fill_distance = wr_seq - ent_bottom;
+  assign fill_current  = (fill_distance == 12'd0);
+  assign fill_passed   = (fill_distance != 12'd0) & ~fill_distance[11];
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      fill_select[entry] = fill_now & (ent_win.star == 4'(entry));
+    end
+  end
+
+  // the rank of a new entry against every other is found in the cycle after
+  // its fill; bottom rows are compared modulo 4096
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic [11:0] distance;
+      logic        same_row;
+      logic        same_last;
+      distance  = settle_bottom - entry_bottom[entry];
+      same_row  = (distance == 12'd0);
+      same_last = (settle_last == entry_last[entry]);
+      settle_ahead[entry] = distance[11]
+                          | (same_row & (settle_last < entry_last[entry]))
+                          | (same_row & same_last & (settle_index < 4'(entry)));
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < ENTRIES; row++) begin
+      for (int column = 0; column < ENTRIES; column++) begin
+        if (row < column) begin
+          ahead[row][column] = order[pair_index(row, column)];
+        end else if (row > column) begin
+          ahead[row][column] = ~order[pair_index(column, row)];
+        end else begin
+          ahead[row][column] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // readability. Row flags hold the relation to the previous cycle's wr_seq,
+  // which is also the row of every write event.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic word_landed;
+      logic half_match;
+      row_match[entry]     = (entry_bottom[entry] == wr_seq);
+      last_slab[entry]     = (entry_remaining[entry] == 2'd1);
+      last_in_lower[entry] = entry_ox[entry][0] ^ entry_ox[entry][1];
+      has_lane[entry]      = |entry_lane[entry];
+      reading[entry]       = entry_valid[entry] & entry_settled[entry] & has_lane[entry]
+                           & (entry_remaining[entry] != 2'd0);
+      waiting[entry]       = entry_valid[entry] & entry_settled[entry] & ~has_lane[entry]
+                           & (entry_current[entry] | entry_passed[entry]);
+      half_match           = wr_half & ({1'b0, entry_next[entry]} == wr_words)
+                           & last_slab[entry] & last_in_lower[entry];
+      word_landed          = ({1'b0, entry_next[entry]} < wr_words) | half_match;
+      readable[entry]      = entry_passed[entry] | (entry_current[entry] & word_landed);
+      matches_pick[entry]  = pick_valid & (entry_bottom[entry] == pick_bottom)
+                           & (entry_next[entry] == pick_word);
+      need_lower[entry]    = entry_valid[entry] & entry_current[entry] & last_in_lower[entry]
+                           & (entry_last[entry] == hold_word);
+    end
+  end
+
+  assign early_need = |need_lower;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      candidate[entry] = (reading[entry] | (assign_open & assign_one[entry])) & readable[entry]
+                       & ~matches_pick[entry];
+      share[entry]     = reading[entry] & readable[entry] & matches_pick[entry];
+    end
+  end
+
+  // deadlines: a write to a later row at or beyond the next word still needed
+  assign request_kill = rd_valid & wr_event & |(request_members & entry_passed) & (wr_event_word >= rd_word);
+  assign pick_kill    = pick_valid & wr_event & |(pick_one & entry_passed) & (wr_event_word >= pick_word);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic overwritten;
+      logic unlanded;
+      overwritten = wr_event & entry_passed[entry] & (entry_remaining[entry] != 2'd0)
+                  & (wr_event_word >= entry_next[entry]);
+      unlanded    = frame_start & ~entry_passed[entry] & ~entry_current[entry];
+      drop[entry] = entry_valid[entry]
+                  & (overwritten | unlanded
+                     | (request_members[entry] & request_kill)
+                     | (pick_one[entry] & pick_kill));
+    end
+  end
+
+  // selection, first stage: the readable slab of the first lane-holding window.
+  // The window taking a lane in this cycle may already be selected, since its
+  // lane is registered by the time the request is formed.
+  assign select_one = first_of(candidate, ahead);
+  assign select_any = |candidate;
+
+  // second stage: windows on the same row waiting for the same word share it
+  assign request_accept = rd_valid & rd_slot;
+  assign request_cancel = rd_valid & |(request_members & drop);
+  assign request_vacate = ~rd_valid | request_accept | request_cancel;
+  assign pick_alive     = pick_valid & |(pick_one & entry_valid & ~drop);
+  assign pick_move      = pick_alive & request_vacate;
+  assign pick_vacate    = ~pick_alive | pick_move;
+  assign select_load    = select_any & pick_vacate;
+  assign share_kept     = share & ~drop;
+
+  always_comb begin
+    request_members_next = pick_one | share_kept;
+    request_lanes_next   = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      request_lanes_next = request_lanes_next | ({LANES{request_members_next[entry]}} & entry_lane[entry]);
+      request_last_next[entry] = (pick_one[entry] & (entry_remaining[entry] == 2'd0))
+                               | (share_kept[entry] & last_slab[entry]);
+      commit[entry]        = (select_load & select_one[entry]) | (pick_move & share_kept[entry]);
+      release_entry[entry] = request_accept & request_last[entry];
+    end
+  end
+
+  // lane assignment in rank order. A window waits for its bottom row to begin,
+  // so that lanes are never held by windows far down the frame.
+  always_comb begin
+    lane_held = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      lane_held = lane_held | entry_lane[entry];
+    end
+  end
+
+  assign lane_free   = ~lane_busy & ~lane_held;
+  assign lane_choice = lane_free & (~lane_free + LANES'(1));
+  assign assign_one  = first_of(waiting, ahead);
+  assign assign_open = (|waiting) & (|lane_free);
+  assign assign_go   = assign_open & ~|(assign_one & drop);
+
+  always_comb begin
+    assign_next = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      assign_next.star  = assign_next.star | ({4{assign_one[entry]}} & 4'(entry));
+      assign_next.frame = assign_next.frame | ({3{assign_one[entry]}} & entry_frame[entry]);
+      assign_next.ox    = assign_next.ox | ({10{assign_one[entry]}} & entry_ox[entry]);
+      assign_next.oy    = assign_next.oy | ({10{assign_one[entry]}} & entry_oy[entry]);
+      assign_next.px    = assign_next.px | ({18{assign_one[entry]}} & entry_px[entry]);
+      assign_next.py    = assign_next.py | ({18{assign_one[entry]}} & entry_py[entry]);
+    end
+  end
+
+  always_comb begin
+    abort_next = '0;
+    drop_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      abort_next = abort_next | ({LANES{drop[entry]}} & entry_lane[entry]);
+      drop_count = drop_count + 5'(drop[entry]);
+    end
+  end
+
+  // root gate: the scheduler stops when it holds no window
+  assign root_enable = rst | ent_valid | settle_valid | (|entry_valid) | pick_valid | rd_valid
+                     | (|lane_assign) | (|lane_abort) | (|drop_inc);
+
+  trac_clock_gate u_root_gate (
+    .clk     (clk),
+    .en      (root_enable),
+    .test_en (scan_en),
+    .gclk    (root_clock)
+  );
+
+  trac_clock_gate u_settle_gate (
+    .clk     (root_clock),
+    .en      (fill_now),
+    .test_en (scan_en),
+    .gclk    (settle_clock)
+  );
+
+  trac_clock_gate u_order_gate (
+    .clk     (root_clock),
+    .en      (settle_valid),
+    .test_en (scan_en),
+    .gclk    (order_clock)
+  );
+
+  trac_clock_gate u_pick_gate (
+    .clk     (root_clock),
+    .en      (select_load),
+    .test_en (scan_en),
+    .gclk    (pick_clock)
+  );
+
+  trac_clock_gate u_request_gate (
+    .clk     (root_clock),
+    .en      (rst | pick_move),
+    .test_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  trac_clock_gate u_assign_gate (
+    .clk     (root_clock),
+    .en      (rst | assign_go),
+    .test_en (scan_en),
+    .gclk    (assign_clock)
+  );
+
+  // entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic             content_clock;
+    logic             state_clock;
+    logic             state_enable;
+    logic             valid;
+    logic             settled;
+    logic             current;
+    logic             passed;
+    logic [7:0]       next_word;
+    logic [1:0]       remaining;
+    logic [LANES-1:0] lane;
+    logic [2:0]       frame;
+    logic [9:0]       ox;
+    logic [9:0]       oy;
+    logic [17:0]      px;
+    logic [17:0]      py;
+    logic [11:0]      bottom;
+    logic [7:0]       last_word;
+
+    assign state_enable = rst | fill_select[entry] | valid;
+
+    trac_clock_gate u_content_gate (
+      .clk     (root_clock),
+      .en      (fill_select[entry]),
+      .test_en (scan_en),
+      .gclk    (content_clock)
+    );
+
+    trac_clock_gate u_state_gate (
+      .clk     (root_clock),
+      .en      (state_enable),
+      .test_en (scan_en),
+      .gclk    (state_clock)
+    );
+
+    always_ff @(posedge content_clock) begin
+      frame     <= ent_win.frame;
+      ox        <= ent_win.ox;
+      oy        <= ent_win.oy;
+      px        <= ent_win.px;
+      py        <= ent_win.py;
+      bottom    <= ent_bottom;
+      last_word <= fill_column[9:2];
+    end
+
+    always_ff @(posedge state_clock) begin
+      if (rst) begin
+        valid   <= 1'b0;
+        settled <= 1'b0;
+        lane    <= '0;
+      end else if (fill_select[entry]) begin
+        valid   <= 1'b1;
+        settled <= 1'b0;
+        lane    <= '0;
+      end else if (drop[entry] | release_entry[entry]) begin
+        valid   <= 1'b0;
+        settled <= 1'b0;
+        lane    <= '0;
+      end else begin
+        if (settle_valid & (settle_index == 4'(entry))) begin
+          settled <= 1'b1;
+        end
+        if (assign_go & assign_one[entry]) begin
+          lane <= lane_choice;
+        end
+      end
+    end
+
+    always_ff @(posedge state_clock) begin
+      if (fill_select[entry]) begin
+        next_word <= ent_win.ox[9:2];
+        remaining <= 2'd2 + 2'(|ent_win.ox[1:0]);
+        current   <= fill_current;
+        passed    <= fill_passed;
+      end else begin
+        if (commit[entry]) begin
+          next_word <= next_word + 8'd1;
+          remaining <= remaining - 2'd1;
+        end
+        current <= row_match[entry];
+        passed  <= passed | (current & ~row_match[entry]);
+      end
+    end
+
+    assign entry_valid[entry]     = valid;
+    assign entry_settled[entry]   = settled;
+    assign entry_current[entry]   = current;
+    assign entry_passed[entry]    = passed;
+    assign entry_next[entry]      = next_word;
+    assign entry_remaining[entry] = remaining;
+    assign entry_lane[entry]      = lane;
+    assign entry_frame[entry]     = frame;
+    assign entry_ox[entry]        = ox;
+    assign entry_oy[entry]        = oy;
+    assign entry_px[entry]        = px;
+    assign entry_py[entry]        = py;
+    assign entry_bottom[entry]    = bottom;
+    assign entry_last[entry]      = last_word;
+  end
+
+  // control registers
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      settle_valid <= 1'b0;
+      pick_valid   <= 1'b0;
+      rd_valid     <= 1'b0;
+      lane_assign  <= '0;
+      lane_abort   <= '0;
+      drop_inc     <= '0;
+    end else begin
+      settle_valid <= fill_now;
+      if (select_load) begin
+        pick_valid <= 1'b1;
+      end else if (pick_vacate) begin
+        pick_valid <= 1'b0;
+      end
+      if (pick_move) begin
+        rd_valid <= 1'b1;
+      end else if (request_accept | request_cancel) begin
+        rd_valid <= 1'b0;
+      end
+      lane_assign <= assign_go ? lane_choice : '0;
+      lane_abort  <= abort_next;
+      drop_inc    <= drop_count;
+    end
+  end
+
+  always_ff @(posedge settle_clock) begin
+    settle_index  <= ent_win.star;
+    settle_bottom <= ent_bottom;
+    settle_last   <= fill_column[9:2];
+  end
+
+  always_ff @(posedge order_clock) begin
+    for (int row = 0; row < ENTRIES; row++) begin
+      for (int column = row + 1; column < ENTRIES; column++) begin
+        if (settle_index == 4'(row)) begin
+          order[pair_index(row, column)] <= settle_ahead[column];
+        end else if (settle_index == 4'(column)) begin
+          order[pair_index(row, column)] <= ~settle_ahead[row];
+        end
+      end
+    end
+  end
+
+  // the selected window's next word is taken at once, so the next selection
+  // already sees it
+  always_comb begin
+    select_word   = '0;
+    select_bottom = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      select_word   = select_word | ({8{select_one[entry]}} & entry_next[entry]);
+      select_bottom = select_bottom | ({12{select_one[entry]}} & entry_bottom[entry]);
+    end
+  end
+
+  always_ff @(posedge pick_clock) begin
+    pick_one    <= select_one;
+    pick_word   <= select_word;
+    pick_bottom <= select_bottom;
+  end
+
+  assign pick_rot = pick_bottom[2:0] + 3'd1;
+
+  always_ff @(posedge request_clock) begin
+    if (rst) begin
+      rd_word         <= '0;
+      rd_rot          <= '0;
+      rd_lanes        <= '0;
+      request_members <= '0;
+      request_last    <= '0;
+    end else begin
+      rd_word         <= pick_word;
+      rd_rot          <= pick_rot;
+      rd_lanes        <= request_lanes_next;
+      request_members <= request_members_next;
+      request_last    <= request_last_next;
+    end
+  end
+
+  always_ff @(posedge assign_clock) begin
+    if (rst) begin
+      assign_win <= '0;
+    end else begin
+      assign_win <= assign_next;
+    end
+  end
+
+endmodule
