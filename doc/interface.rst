@@ -495,6 +495,11 @@ line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
    order. It finishes before row 7 of the frame is written, as no window can
    end earlier.
 
+A frame start while the predictor is still at work restarts it, and the stars
+it had not reached miss that frame's rotation. The predictor needs about 750
+cycles for 16 stars, plus any wait for an entry whose window of the previous
+frame is still being read, so frames of at least four rows are safe.
+
 ``STAR_STATUS`` is cleared at frame start and shows the enabled stars that
 the predictor found not measurable in this frame.
 

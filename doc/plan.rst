@@ -115,7 +115,10 @@ an entry only once it is free. A window needs words ``OX >> 2`` to ``(OX + 7)
 >> 2``, two or three slabs.
 
 1. A free lane takes the waiting window with the earliest bottom row, then
-   the lowest last word. A window gets its lane before its first read.
+   the lowest last word, once that bottom row is being written. A window
+   gets its lane before or in the cycle of its first read. Assigning lanes
+   earlier would let windows far down the frame hold every lane while a
+   window on the current row misses its deadline.
 2. A window's next slab is readable once that word of its bottom row has
    landed. A word whose first half alone has landed is readable only for a
    window whose last pixel lies in that half. Sharers that also need the
@@ -272,6 +275,13 @@ its own side, and the other side sees the reset state through its
 synchronizer: the slave answers an open request with ERROR on core reset, and
 the core drops ``ack`` and waits for ``req`` to be low on fabric reset. A
 side leaving reset accepts no request until it has seen ``req`` low.
+
+The slave decodes the address phase itself, so a transfer that the map does
+not support gets its ERROR without crossing. The held request (address, write
+data) and the held read data have no reset, because the other domain may still
+be sampling them while this side is in reset. The address-phase capture and
+the response flops are reset by ``hresetn`` directly, so that a transfer
+presented in the first cycle after the reset is not lost.
 
 All flops are scan flops with synchronous reset in the D path. The modes are
 ``func`` and ``shift``. There are eight chains, ``scan_in[7:0]`` to

@@ -1,0 +1,30 @@
+SIGNOFF ?= signoff
+CONFIG  := signoff/trac.toml
+PYTHON  ?= python3
+
+.PHONY: all test cases bench mutants model ci signoff clean
+
+all: place
+
+include flow/flow.mk
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+test:
+	$(PYTHON) -m pytest -q tests
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-test
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
+
+model:
+	$(MAKE) -C model/murphi
+
+ci: test place check-placed early
+
+signoff: place
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff*

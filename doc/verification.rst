@@ -1,0 +1,274 @@
+Rattlesnake-TRAC verification
+=============================
+
+The block is verified at its ports by one self-checking testbench, ``trac_tb``
+(``tb/trac_tb.sv``), against a bit-exact reference model written from the
+Rattlesnake-TRAC interface document, ``model/trac_model.py``. The model covers
+the register file, the staged writes and frame tags, the predictor with its
+28-bit stored vectors, the window origin, and the centroid arithmetic down to
+the record. ``model/make_cases.py`` runs the model over each test and writes
+the bench's stimulus and expected results to ``tests/cases/NAME.hex``. The
+model's arithmetic is checked by ``tests/test_model.py`` against cases worked
+by hand, among them the rotation of +0.001 rad about ``y`` that moves (0, 0, 1)
+to (-0.001, 0, 1).
+
+Testbench
+---------
+
+The design stands once as ``dut`` with its default parameters. ``clk`` runs at
+``+period_ns`` and ``hclk`` at 20 ns, with a non-integer phase between them
+that each case sets. Both resets are held for twice their minimum length at
+the start.
+
+Each case file holds two programs, one for the pixel side on ``clk`` and one
+for the host side on ``hclk``, which wait for each other through marks where
+the order of events matters to the model. The pixel program sends frames row
+by row. The host program drives a pipelined AHB-Lite master that also issues
+IDLE and BUSY transfers, transfers to another slave with wait states (so that
+``ahb_hready`` is low while an address phase to the block is waiting), and
+SEQ transfers. Address, data and flag inputs carry random values whenever they
+are not qualified.
+
+Pixels are made in the bench, so the case files stay small. A pixel of frame
+seed ``s`` at row ``r`` and column ``c`` is
+
+.. code-block:: text
+
+   x = s * 0x9E3779B1 + r * 0x85EBCA77 + c * 0xC2B2AE3D      (mod 2^32)
+   x = x ^ (x >> 15);  x = x * 0x2C1B3C6D;  x = x ^ (x >> 12)
+   x = x * 0x297A2D39;  x = x ^ (x >> 15)
+   p = background + (x & noise_mask) + sum over spots of (a * P[dx] * P[dy]) >> 16
+
+clipped to 4,095, where ``dx`` and ``dy`` are the distances from the spot
+centre in quarter pixels and ``P`` = 256, 248, 226, 193, 155, 117, 83, 55, 35,
+20, 11, 6 (zero beyond). A spot of the other kind sets one pixel to a given
+value. Spots are placed at the predicted positions with random offsets of up
+to 1.5 pixels, so that the gate flag takes both values. Rows that hold no
+window may be sent as one beat, which keeps frames of up to 1,024 rows short.
+Such rows set ``ERRORS.LINE``. Runs of full rows closer than nine rows are
+joined, so that a bank holding a window row is overwritten only by a one-beat
+row (word 0) before the window has been read. A window may also cover a row
+of whole words that is cut short. Its missing pixels are then those of the row
+eight rows earlier, also when that row is the window's bottom row and is ended
+by the next ``pix_sof``. The predictor must finish before
+row 7 of a frame is written, so every window has at least seven full rows
+before its bottom row.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Check
+   * - Records
+     - every record equals the model's record for its star and frame number,
+       in every bit; no record is repeated or unexpected; every record that
+       a run does not allow to drop arrives
+   * - Record order
+     - a record of a later frame closes every open window of earlier frames
+       (a closed window must not give a record later)
+   * - Record link
+     - ``rec_data`` and ``rec_valid`` hold while ``rec_valid`` is 1 and
+       ``rec_ready`` is 0; no unknown value after reset
+   * - Drops
+     - ``DROP_COUNT`` equals the windows of the checked frames that gave no
+       record, plus the windows whose bottom row never came
+   * - AHB responses
+     - each transfer's response and read data against the model; an ERROR
+       takes exactly two cycles; outside a data phase ``ahb_hreadyout`` is 1
+       and ``ahb_hresp`` is 0; a data phase ends within 300 cycles
+   * - Resets
+     - see the table of reset windows below; ``REJECT_COUNT`` shows whether a
+       tracked write ran at most once and whether its response said so
+   * - Latency
+     - counted from the cycle in which the beat with the window's last pixel
+       is on the port to the first cycle in which its record is on
+       ``rec_data``; at most 44 for every window whose last pixel is at
+       least 128 beats from that of any other window of its frame, in a
+       frame sent with ``rec_ready`` held at 1
+   * - Watchdog
+     - a limit in simulated time for each case, and a limit on every wait
+
+Windows are matched to records by star and frame number modulo 8 among the
+windows whose frame has started. The frame number of a window is the value of
+``FRAME`` during its frame, so the first frame after reset is 1.
+
+The reset behaviour that the bench accepts is given in the next table. A
+transfer "sampled" is one whose address phase the slave takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Accepted
+   * - transfer sampled while ``rst_n`` is low
+     - ERROR only
+   * - transfer sampled up to 4 ``hclk`` + 3 ``clk`` cycles after ``rst_n``
+       is released
+     - ERROR, or OKAY with the correct data and effect
+   * - transfer open when ``rst_n`` is asserted
+     - ERROR, or an OKAY that arrives before the release; no effect after
+       the reset
+   * - transfer in its data phase when ``hresetn`` is asserted
+     - abandoned, executed once or never, never later
+   * - address phase presented while ``hresetn`` is low
+     - never executed
+   * - first transfer after ``hresetn``
+     - served normally
+   * - ``rec_valid``
+     - 0 from the third ``clk`` edge at which ``rst_n`` is low
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - 1 and 0 from the second ``hclk`` edge at which ``hresetn`` is low
+
+A frame made of a single beat needs time for the predictor before the status
+and vectors are read. The bench waits 1,200 cycles after the frame's first
+beat (600 with six stars enabled), which covers about 40 cycles a star.
+
+Runs
+----
+
+Each run is named by its plusargs. Cycle counts are those of the run against
+the RTL at 7.52 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 12 14
+
+   * - Plusargs
+     - Covers
+     - Review
+     - Cycles
+   * - ``+test=workload``
+     - six frames of 24 rows back to back at two pixels a cycle, 16 stars,
+       rate, threshold and gate limit changed every frame, vectors rewritten
+       with the current tag, every record checked (activity for power)
+     -
+     - 75,000
+   * - ``+test=halfrate``
+     - four frames as above with ``pix_valid`` every other cycle
+     -
+     - 100,000
+   * - ``+test=idle``
+     - frames with 6,000 idle cycles between them, ``pix_sof`` after 100
+       idle cycles with a window on row 0, random and one-cycle
+       ``pix_valid`` gaps, AHB writes after an idle bus cycle, IDLE and
+       BUSY transfers, records taken by one-cycle ``rec_ready`` pulses
+     - R1
+     - 46,000
+   * - ``+test=onerow``
+     - 16 unaligned windows with no shared word on one bottom row, prints
+       ``FIGURE lane_interval_cycles``
+     - R8
+     - 9,500
+   * - ``+test=latency``
+     - one window at a time in all four word alignments, full and half rate,
+       ``pix_valid`` low for 10 to 200 cycles after a last pixel in the first
+       half of a word, prints ``FIGURE window_latency_cycles``, fails above 44
+     - R5
+     - 64,000
+   * - ``+test=resets``
+     - ``hresetn`` alone and ``rst_n`` alone in mid-frame with bus traffic,
+       a ``pix_sof`` during core reset, both resets together at their
+       minimum lengths, each reset alone at its minimum length asserted in
+       every ``hclk`` cycle from the address phase of a read and of a write
+       through the end of its data phase, both parities, an access in the
+       first cycle after each reset, then a frame against the model
+     - R3
+     - 68,000
+   * - ``+test=host``
+     - register map, masks and reset values, every ERROR case, staged rate
+       and vector writes, frame tags, ``HEIGHT`` limits, ``ENABLE`` off,
+       slow rotation (1.2e-5 rad a frame for 12 frames), rounding of the
+       rotation products, rotation saturating at both ends of the 28-bit
+       range, a frame start that restarts the predictor after 300 cycles
+       (the stars it had reached are rotated twice, and they must be the
+       first ones in index order), the vector write
+       swept across a frame start one cycle a step from 40 cycles before to
+       300 after, with both frame tags around the frame start and the
+       current tag through the predictor's read and write-back of the star
+     - R2
+     - 301,000
+   * - ``+test=frames``
+     - back-to-back frames of 1,001, 1,024 and 1,020 rows with windows on
+       the last rows and in the bottom-right corner, a star at row
+       ``H`` - 7, a record from a window
+       ending on the last pixel before the next ``pix_sof``, a frame that
+       ends early (its windows counted as dropped) in the middle of a
+       window's bottom row, a row of 520 beats, a row of 300 beats under two
+       windows, ``ERRORS`` write-one-to-clear
+     - R4
+     - 57,000
+   * - ``+test=geometry``
+     - boresight star and a star in each quadrant with the image centre at
+       100.0, 100.5 and 100.75 on each axis, stars off the frame, with z
+       below 0.5 and at exactly 0.5, origins at columns -1, 0, 1,016 and
+       1,017 and row -1 (``STAR_STATUS``), +0.001 rad about ``y`` checked
+       against the worked result (-1.2 pixels), a window with ``S`` = 0, an
+       interior pixel at exactly background + THR and one above it, a
+       residual of exactly ``GATE_LIMIT``, windows of one or two bright
+       pixels whose quotients are exact
+     - R6, R7
+     - 99,000
+   * - ``+test=backpressure``
+     - ``rec_ready`` low for two frames across a frame change, then random;
+       records plus ``DROP_COUNT`` equal windows; deadline drops with 16
+       windows on one row
+     - R4
+     - 57,000
+   * - ``+test=sharing``
+     - overlapping windows on one bottom row sharing slab reads, identical
+       windows of two stars, a 60-cycle ``pix_valid`` gap after the first
+       half of a shared word, whose old pixels (4,000) differ from the new
+       ones (100)
+     -
+     - 22,000
+
+The eleven runs take 10 to 17 s together with Verilator on this machine,
+depending on its load. One run of the twelve allowed is left free.
+
+The workload and half-rate runs print ``FIGURE load_start_ns`` and
+``FIGURE load_end_ns`` around their steady frames, and the idle run prints
+``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around its last idle
+stretch of 6,000 cycles, so that power can be taken over those windows.
+
+Building and running
+--------------------
+
+For runs outside the sign-off, the kit's behavioural SRAM model and a local
+model of the clock gate cell are compiled with the RTL::
+
+   RTL="rtl/trac_pkg.sv $(ls rtl/*.sv | grep -v trac_pkg.sv)"
+   verilator --binary --timing -Wno-fatal --top-module trac_tb \
+     +define+FUNCTIONAL --timescale 1ns/1ps -Mdir build/tb/obj $RTL \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     build/sim_models/sg13g2_slgcp_1.sv tb/trac_tb.sv -o trac_sim
+   build/tb/obj/trac_sim +test=workload +period_ns=7.52
+
+``+trace`` prints every AHB transfer, mark and frame start. The cases are
+rebuilt with ``python3 model/make_cases.py`` and the model is tested with
+``python3 -m pytest -p no:cacheprovider tests/test_model.py``.
+
+Not covered
+-----------
+
+- Which windows drop when records are held back. The specification leaves
+  this to the FIFO depth and lane count, so the runs check only that records
+  and ``DROP_COUNT`` add up to the windows. A window dropped while it holds a
+  lane is not provoked.
+- Counter saturation at 65,535 and a firmware write landing in the exact
+  cycle in which a counter steps or a row error is found. These meet only by
+  chance in the runs.
+- A short row that ends in the first half of a word under a window, and a
+  short row in the middle of a frame as the bottom row of a window. The
+  specification leaves both open.
+- The order in which the scheduler serves windows, beyond the latency bound
+  for windows without contention and the lane interval of the one-row run.
+- Scan shift, clock gating as such, and power. The bench checks function
+  only, and Verilator simulates two states, so the unknown-value checks act
+  only in gate-level simulation.
+- Every LANES value other than the one that ``CONFIG`` reports.
