@@ -270,7 +270,8 @@ eight rows earlier.
 The frame height ``H`` comes from register ``HEIGHT``. A frame may have fewer
 or more rows than ``H``. Windows are only placed within rows 0 to ``H`` - 1,
 and a window whose bottom row does not arrive before the next ``pix_sof`` is
-dropped.
+dropped. A row counts as arrived once it has started and the next row or frame
+has begun, even if it was short.
 
 Centroid records
 ----------------
@@ -487,7 +488,8 @@ line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
 1. Windows of earlier frames whose bottom row has not been written are dropped
    and counted in ``DROP_COUNT``. Windows whose bottom row has been written go
    on, and their records follow.
-2. ``FRAME`` steps by 1 (modulo 2^16).
+2. ``FRAME`` steps by 1 (modulo 2^16), so the first frame after reset is
+   frame 1.
 3. ``CTRL``, ``HEIGHT``, ``FOCAL``, ``CENTER_X``, ``CENTER_Y``, ``INTERVAL``,
    the rate, ``THRESHOLD``, ``GATE_LIMIT`` and ``STAR_ENABLE`` are copied, and
    the frame uses only the copies.

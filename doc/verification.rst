@@ -86,9 +86,11 @@ Checks
    * - Latency
      - counted from the cycle in which the beat with the window's last pixel
        is on the port to the first cycle in which its record is on
-       ``rec_data``; at most 44 for every window whose last pixel is at
-       least 128 beats from that of any other window of its frame, in a
-       frame sent with ``rec_ready`` held at 1
+       ``rec_data``; in frames sent with ``rec_ready`` held at 1, at most 44
+       for every window whose last pixel is at least 128 beats from that of
+       any other window of its frame, and at most 44 + 24 x ceil(q / LANES)
+       for every window, where q counts the windows of the frame whose last
+       pixel came no later and whose record was still outstanding
    * - Watchdog
      - a limit in simulated time for each case, and a limit on every wait
 
@@ -111,8 +113,8 @@ transfer "sampled" is one whose address phase the slave takes.
        is released
      - ERROR, or OKAY with the correct data and effect
    * - transfer open when ``rst_n`` is asserted
-     - ERROR, or an OKAY that arrives before the release; no effect after
-       the reset
+     - ERROR, or an OKAY that arrives no later than one ``clk`` cycle after
+       the release; no effect after the reset
    * - transfer in its data phase when ``hresetn`` is asserted
      - abandoned, executed once or never, never later
    * - address phase presented while ``hresetn`` is low
@@ -125,8 +127,9 @@ transfer "sampled" is one whose address phase the slave takes.
      - 1 and 0 from the second ``hclk`` edge at which ``hresetn`` is low
 
 A frame made of a single beat needs time for the predictor before the status
-and vectors are read. The bench waits 1,200 cycles after the frame's first
-beat (600 with six stars enabled), which covers about 40 cycles a star.
+and vectors are read. The predictor needs about 750 cycles for 16 stars, so
+the bench waits 1,200 cycles after the frame's first beat (600 with six stars
+enabled).
 
 Runs
 ----
@@ -186,20 +189,20 @@ the RTL at 7.52 ns.
        rotation products, rotation saturating at both ends of the 28-bit
        range, a frame start that restarts the predictor after 300 cycles
        (the stars it had reached are rotated twice, and they must be the
-       first ones in index order), the vector write
-       swept across a frame start one cycle a step from 40 cycles before to
-       300 after, with both frame tags around the frame start and the
-       current tag through the predictor's read and write-back of the star
+       first ones in index order), the vector write swept across a frame
+       start one cycle a step from 40 cycles before to 300 after, with both
+       frame tags around the frame start and the current tag through the
+       predictor's read and write-back of the star
      - R2
-     - 301,000
+     - 307,000
    * - ``+test=frames``
      - back-to-back frames of 1,001, 1,024 and 1,020 rows with windows on
        the last rows and in the bottom-right corner, a star at row
-       ``H`` - 7, a record from a window
-       ending on the last pixel before the next ``pix_sof``, a frame that
-       ends early (its windows counted as dropped) in the middle of a
-       window's bottom row, a row of 520 beats, a row of 300 beats under two
-       windows, ``ERRORS`` write-one-to-clear
+       ``H`` - 7, a record from a window ending on the last pixel before the
+       next ``pix_sof``, a frame that ends early (its windows counted as
+       dropped) with its last row cut short under a window, a row of 520
+       beats, a row of 300 beats under two windows, ``ERRORS``
+       write-one-to-clear
      - R4
      - 57,000
    * - ``+test=geometry``
@@ -227,7 +230,7 @@ the RTL at 7.52 ns.
      -
      - 22,000
 
-The eleven runs take 10 to 17 s together with Verilator on this machine,
+The eleven runs take 9 to 17 s together with Verilator on this machine,
 depending on its load. One run of the twelve allowed is left free.
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
@@ -249,7 +252,7 @@ model of the clock gate cell are compiled with the RTL::
      build/sim_models/sg13g2_slgcp_1.sv tb/trac_tb.sv -o trac_sim
    build/tb/obj/trac_sim +test=workload +period_ns=7.52
 
-``+trace`` prints every AHB transfer, mark and frame start. The cases are
+``+trace`` prints every AHB transfer, record, mark and frame start. The cases are
 rebuilt with ``python3 model/make_cases.py`` and the model is tested with
 ``python3 -m pytest -p no:cacheprovider tests/test_model.py``.
 
@@ -266,8 +269,8 @@ Not covered
 - A short row that ends in the first half of a word under a window, and a
   short row in the middle of a frame as the bottom row of a window. The
   specification leaves both open.
-- The order in which the scheduler serves windows, beyond the latency bound
-  for windows without contention and the lane interval of the one-row run.
+- The order in which the scheduler serves windows, beyond the latency bounds
+  and the lane interval of the one-row run.
 - Scan shift, clock gating as such, and power. The bench checks function
   only, and Verilator simulates two states, so the unknown-value checks act
   only in gate-level simulation.
