@@ -327,6 +327,14 @@ is at most 44 cycles. The block has LANES centroid lanes (register
 ``CONFIG``). Sixteen windows queued on one bottom row keep every lane busy,
 with at most 24 cycles between the windows on one lane.
 
+Windows with the same bottom row share slab reads. Up to LANES windows that
+need the same words of the same bottom row, with ``OX`` of 16 or more and
+free lanes, are read together: their records leave within LANES cycles of each
+other when ``rec_ready`` is 1, and each still within 44 cycles of its last
+pixel. A window whose last pixel lies in the first half of a word, with a gap
+in ``pix_valid`` after that beat, is read without waiting for the second
+half, whichever star it belongs to.
+
 Register map
 ------------
 

@@ -1,6 +1,6 @@
 package trac_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   typedef struct packed {
     logic [3:0]  star;
