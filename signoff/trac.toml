@@ -23,3 +23,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.76]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -1,0 +1,58 @@
+TRAC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = trac
+export DESIGN_NICKNAME = trac
+export PLATFORM = ihp-sg13g2
+
+# synthesis
+export VERILOG_FILES ?= $(TRAC_ROOT)/rtl/trac_pkg.sv \
+  $(filter-out %/trac_pkg.sv,$(sort $(wildcard $(TRAC_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(TRAC_ROOT)/constraints/trac_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(TRAC_ROOT)/flow/synth.tcl
+export SCAN_MAP_FILE = $(TRAC_ROOT)/flow/scan_map.v
+export SYNTH_UNITS = trac_ahb trac_regs trac_predict trac_linebuf trac_sched trac_lane trac_final
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7520
+
+# banks: the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14, a value
+# in farads in a file whose unit is pF, which stops repair_design (RSZ-0169),
+# so the flow reads run-time copies with 0.064 made by flow.mk
+export BANK_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
+export BANK_VIEWS = $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK_MASTER).gds
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/$(BANK_MASTER)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(BANK_VIEWS)/$(BANK_MASTER)_typ_1p20V_25C.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(BANK_VIEWS)/$(BANK_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(BANK_VIEWS)/$(BANK_MASTER)_fast_1p32V_m55C.lib
+
+# floorplan (DIE_AREA and CORE_AREA come from flow/size_floorplan.py)
+export CORE_UTILIZATION_TARGET = 53
+export DIE_ASPECT = 1.5
+export CORE_MARGIN_X = 9.6
+export CORE_MARGIN_Y = 9.66
+export BANK_EDGE_GAP = 30
+export BANK_CHANNEL = 60
+export BANK_HALO = 10
+export MACRO_PLACE_HALO = $(BANK_HALO) $(BANK_HALO)
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(TRAC_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(TRAC_ROOT)/flow/fastroute.tcl
+export PIN_LAYER = Metal2
+export POST_FLOORPLAN_TCL = $(TRAC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TRAC_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(TRAC_ROOT)/flow/rows.tcl
+export PDN_TCL = $(TRAC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(TRAC_ROOT)/flow/supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TRAC_ROOT)/flow/post_place.tcl

@@ -1,0 +1,81 @@
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_WORK ?= $(PNR_ROOT)/build/flow
+PNR_VARIANT ?= base
+PNR_CORES ?= 8
+PNR_ARGS ?=
+PNR_PLATFORM = $(PNR_FLOW_HOME)/platforms/ihp-sg13g2
+PNR_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+PNR_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/trac/$(PNR_VARIANT)
+PNR_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/trac/$(PNR_VARIANT)
+PNR_LOGS = $(PNR_WORK)/logs/ihp-sg13g2/trac/$(PNR_VARIANT)
+PNR_PLACED = $(PNR_RESULTS)/3_3_place_gp.odb
+PNR_PYTHON ?= python3
+PNR_ORFS = $(MAKE) --no-print-directory -C $(PNR_FLOW_HOME) \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) \
+  FLOW_VARIANT=$(PNR_VARIANT) NUM_CORES=$(PNR_CORES) $(PNR_ARGS)
+PNR_BANK = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+.PHONY: synth floorplan place check-flow check-placed early
+
+PNR_BANK_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(PNR_WORK)/views/$(PNR_BANK)_$(corner).lib)
+
+$(PNR_WORK)/views/%.lib: $(PNR_PLATFORM)/lib/%.lib
+	mkdir -p $(dir $@)
+	sed -E 's/max_capacitance( *): *"6\.4e-14"/max_capacitance\1: 0.064/' $< > $@
+	test "$$(grep -c 'max_capacitance *: 0.064' $@)" -gt 0
+
+define pnr_synth
+$(PNR_ORFS) clean_synth
+$(PNR_ORFS) synth
+$(PNR_PYTHON) $(PNR_ROOT)/flow/unit_cells.py $(PNR_REPORTS)/synth_stat_units.json \
+  --lib $(PNR_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $(PNR_REPORTS)/synth_units.txt
+cat $(PNR_REPORTS)/synth_units.txt
+endef
+
+define pnr_floorplan
+cp $(PNR_ROOT)/constraints/trac_flow.sdc $(PNR_RESULTS)/1_synth.sdc
+$(PNR_PYTHON) $(PNR_ROOT)/flow/size_floorplan.py --stat $(PNR_REPORTS)/synth_stat.json \
+  --lib $(PNR_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --lef $(PNR_PLATFORM)/lef/$(PNR_BANK).lef --config $(PNR_ROOT)/flow/config.mk \
+  --out $(PNR_RESULTS)/floorplan_size.sh > $(PNR_REPORTS)/floorplan_size.txt
+cat $(PNR_REPORTS)/floorplan_size.txt
+. $(PNR_RESULTS)/floorplan_size.sh && \
+  $(PNR_ORFS) do-floorplan DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA"
+endef
+
+# the flow's own checks on the placed database, one session per mode
+define pnr_check_flow
+for sdc in trac_flow trac_func trac_shift; do \
+  PLACED_ODB=$(PNR_PLACED) CHECK_SDC=$(PNR_ROOT)/constraints/$$sdc.sdc \
+    $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_stage.tcl RUN_LOG_NAME_STEM=3_check_$$sdc \
+    > /dev/null 2>&1; status=$$?; \
+  grep -E "^(check|FAIL|\[ERROR|Error)" $(PNR_LOGS)/3_check_$$sdc.log; \
+  test $$status -eq 0 || { echo "check_stage failed with $$sdc.sdc, see $(PNR_LOGS)/3_check_$$sdc.log"; exit 1; }; \
+done
+endef
+
+synth: $(PNR_BANK_VIEWS)
+	$(pnr_synth)
+
+$(PNR_RESULTS)/1_synth.odb: | $(PNR_BANK_VIEWS)
+	$(pnr_synth)
+
+floorplan: | $(PNR_RESULTS)/1_synth.odb $(PNR_BANK_VIEWS)
+	$(pnr_floorplan)
+
+$(PNR_RESULTS)/2_floorplan.odb: | $(PNR_RESULTS)/1_synth.odb $(PNR_BANK_VIEWS)
+	$(pnr_floorplan)
+
+place: | $(PNR_RESULTS)/2_floorplan.odb $(PNR_BANK_VIEWS)
+	$(PNR_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(pnr_check_flow)
+
+check-flow:
+	$(pnr_check_flow)
+
+check-placed:
+	cd $(PNR_ROOT) && $(PNR_PYTHON) scripts/check_placed.py --odb $(PNR_PLACED) --config flow/config.mk
+
+early:
+	cd $(PNR_ROOT) && $(or $(SIGNOFF),signoff) run signoff/trac.toml --early $(PNR_PLACED) \
+	  --out build/signoff-early -j $(PNR_CORES)
