@@ -43,7 +43,10 @@ clipped to 4,095, where ``dx`` and ``dy`` are the distances from the spot
 centre in quarter pixels and ``P`` = 256, 248, 226, 193, 155, 117, 83, 55, 35,
 20, 11, 6 (zero beyond). A spot of the other kind sets one pixel to a given
 value. Spots are placed at the predicted positions with random offsets of up
-to 1.5 pixels, so that the gate flag takes both values. Rows that hold no
+to 1.5 pixels, so that the gate flag takes both values. Frames with a
+background of 0 and a noise mask of 0xFFF have pixels spread over the whole
+range with no spot, so that a pixel taken from another column, or from the
+old row still in a bank, changes the record. Rows that hold no
 window may be sent as one beat, which keeps frames of up to 1,024 rows short.
 Such rows set ``ERRORS.LINE``. Runs of full rows closer than nine rows are
 joined, so that a bank holding a window row is overwritten only by a one-beat
@@ -88,11 +91,28 @@ Checks
        is on the port to the first cycle in which its record is on
        ``rec_data``; in frames sent with ``rec_ready`` held at 1, at most 44
        for every window whose last pixel is at least 128 beats from that of
-       any other window of its frame, and at most 44 + 24 x ceil(q / LANES)
+       any other window of its frame outside its group, and for every window
+       of a group (below), and at most 44 + 24 x ceil(q / LANES)
        for every window, where q counts the windows of the frame whose last
        pixel came no later and whose record was still outstanding
+   * - Groups
+     - the records of a group whose windows need the same words leave within
+       LANES cycles of each other, with ``rec_ready`` held at 1
+   * - Lane interval
+     - in the one-row run, at most 24 cycles between the records of the n-th
+       and the (n + LANES)-th window of a frame
    * - Watchdog
      - a limit in simulated time for each case, and a limit on every wait
+
+A group is a set of at most LANES windows on one bottom row with ``OX`` of 16
+or more, and no other window ends in the 128 beats before it, so that its
+lanes are free. The windows of a group are identical (stars with the same
+vector), lie a pixel apart within the same words, or lie a word apart and
+share only some of their words. The first two kinds need the same words and
+are checked for both the spread of their records and the latency. The third
+kind is held to the latency alone. The groups are sized for one LANES value,
+3 unless the sharing case is made with ``make_cases.py --lanes 4``, and the
+sharing run fails when ``CONFIG`` reports another.
 
 Windows are matched to records by star and frame number modulo 8 among the
 windows whose frame has started. The frame number of a window is the value of
@@ -163,16 +183,22 @@ the RTL at 7.52 ns.
      - R1
      - 46,000
    * - ``+test=onerow``
-     - 16 unaligned windows with no shared word on one bottom row, prints
-       ``FIGURE lane_interval_cycles``
+     - 16 windows with no shared word on one bottom row, first unaligned with
+       star 0 leftmost, then in every alignment with star 15 leftmost on a
+       full-scale noise image, prints ``FIGURE lane_interval_cycles`` over
+       both frames
      - R8
-     - 9,500
+     - 18,000
    * - ``+test=latency``
-     - one window at a time in all four word alignments, full and half rate,
-       ``pix_valid`` low for 10 to 200 cycles after a last pixel in the first
-       half of a word, prints ``FIGURE window_latency_cycles``, fails above 44
+     - one window at a time in four frames, at full and half rate and each
+       twice with the alignments moved by two columns, so that every star
+       has its last pixel once at each rate in the first half of a word with
+       ``pix_valid`` low for 20 to 200 cycles after it, and once in the
+       second half with ``pix_valid`` low for 30 cycles after the first half
+       over old pixels (4,000) that differ from the new ones (150); prints
+       ``FIGURE window_latency_cycles``, fails above 44
      - R5
-     - 64,000
+     - 129,000
    * - ``+test=resets``
      - ``hresetn`` alone and ``rst_n`` alone in mid-frame with bus traffic,
        a ``pix_sof`` during core reset, both resets together at their
@@ -226,11 +252,16 @@ the RTL at 7.52 ns.
      - overlapping windows on one bottom row sharing slab reads, identical
        windows of two stars, a 60-cycle ``pix_valid`` gap after the first
        half of a shared word, whose old pixels (4,000) differ from the new
-       ones (100)
+       ones (100); then 13 frames on full-scale noise with the stars shuffled
+       into groups: eight frames of four groups of LANES and two pairs (each
+       identical, a pixel apart or a word apart) at every alignment, two
+       frames with windows queued behind groups that hold every lane, and
+       three frames of identical windows in twos and threes with
+       ``rec_ready`` random (50% and 22% high) and pulsed every fifth cycle
      -
-     - 22,000
+     - 137,000
 
-The eleven runs take 9 to 17 s together with Verilator on this machine,
+The eleven runs take 10 to 16 s together with Verilator on this machine,
 depending on its load. One run of the twelve allowed is left free.
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
@@ -252,7 +283,8 @@ model of the clock gate cell are compiled with the RTL::
      build/sim_models/sg13g2_slgcp_1.sv tb/trac_tb.sv -o trac_sim
    build/tb/obj/trac_sim +test=workload +period_ns=7.52
 
-``+trace`` prints every AHB transfer, record, mark and frame start. The cases are
+``+trace`` prints every AHB transfer, record (with its latency), mark and frame
+start. The cases are
 rebuilt with ``python3 model/make_cases.py`` and the model is tested with
 ``python3 -m pytest -p no:cacheprovider tests/test_model.py``.
 
@@ -269,8 +301,11 @@ Not covered
 - A short row that ends in the first half of a word under a window, and a
   short row in the middle of a frame as the bottom row of a window. The
   specification leaves both open.
-- The order in which the scheduler serves windows, beyond the latency bounds
-  and the lane interval of the one-row run.
+- The order in which the scheduler serves windows, beyond the latency bounds,
+  the spread of a group and the lane interval of the one-row run.
+- Whether windows that need only some of the same words share a read. A
+  separate read of the shared word costs a few cycles and can still meet the
+  44-cycle bound, which is all the specification states for them.
 - Scan shift, clock gating as such, and power. The bench checks function
   only, and Verilator simulates two states, so the unknown-value checks act
   only in gate-level simulation.

@@ -87,6 +87,7 @@ W_LATENCY = 2
 W_ONEROW = 4
 W_BOUND = 8
 W_QUEUE = 16
+W_SPREAD = 32
 BOUND_SPACING = 128
 
 M32 = 0xFFFFFFFF
@@ -130,6 +131,7 @@ class Case:
         self.bad_rows = []
         self.row_serial = 0
         self.must_drop = {}
+        self.group_of = {}
         self.ready_mode = READY_HIGH
 
     # pixel thread
@@ -185,7 +187,7 @@ class Case:
     def frame(self, spots_for=None, segments=((16, 512),), valid=VALID_FULL, param=0,
               gaps=(), sol_first=True, seed=None, background=180, noise=0x3F,
               status_cycles=STATUS_CYCLES, optional=False, latency=False, onerow=False,
-              at=None):
+              at=None, groups=None, spread=()):
         self.sync_host()
         windows = self.model.frame_start()
         index = len(self.frames)
@@ -228,22 +230,29 @@ class Case:
             self.windows.append((index, window, record, flags))
             records.append((window, record))
 
-        # windows whose last pixel is far from every other one meet no contention
+        # windows whose last pixel is far from every other one meet no contention; a
+        # group of windows read together counts as one
+        groups = groups or {}
         first_beat = [0]
         for beats in beats_of:
             first_beat.append(first_beat[-1] + beats)
         listed = self.windows[win_start:]
         position = [first_beat[window.last_row] + (window.last_col >> 1)
                     for _, window, _, _ in listed]
+        key = [groups.get(window.star, -1 - n) for n, (_, window, _, _) in enumerate(listed)]
         for n, (frame_index, window, record, flags) in enumerate(listed):
             alone = all(abs(position[n] - other) >= BOUND_SPACING
-                        for m, other in enumerate(position) if m != n)
+                        for m, other in enumerate(position) if key[m] != key[n])
             if not optional and self.ready_mode == READY_HIGH:
                 flags |= W_QUEUE
                 if alone:
                     flags |= W_BOUND
+                if key[n] in spread:
+                    flags |= W_SPREAD | W_BOUND
                 listed[n] = (frame_index, window, record, flags)
         self.windows[win_start:] = listed
+        self.group_of.update({(index, window.star): max(0, key[n])
+                              for n, (_, window, _, _) in enumerate(listed)})
         self.must_drop[index] = drops
 
         spot_start = len(self.spots)
@@ -370,8 +379,8 @@ class Case:
         known = sum(self.must_drop.get(index, 0) for index in range(first, last + 1))
         self.host_op(H_DROPCHK, first, last, known + extra)
 
-    def h_lanes(self):
-        self.host_op(H_LANES)
+    def h_lanes(self, expect=0):
+        self.host_op(H_LANES, expect)
 
     def h_fabric_reset(self, cycles=FABRIC_RESET_CYCLES):
         self.host_op(H_HRST, cycles)
@@ -467,7 +476,7 @@ class Case:
         wins = []
         for index, window, record, flags in self.windows:
             wins.append(word(index, window.star, window.ox, window.oy, flags,
-                             window.px, window.py))
+                             window.px, window.py, self.group_of.get((index, window.star), 0)))
             wins.append(word(record >> 32, record))
         sections.append((WIN_BASE, wins))
         for base, items in sections:
@@ -523,10 +532,10 @@ def steady_frames(case, frames, height, valid, param=0, rate_changes=True, rewri
     return last
 
 
-def base_setup(case, height, center_y=None, rate=(900, -700, 3000), **settings):
+def base_setup(case, height, center_y=None, rate=(900, -700, 3000), lanes=0, **settings):
     if center_y is None:
         center_y = height / 2
-    case.h_lanes()
+    case.h_lanes(lanes)
     case.configure(height=height, center=(512.0, center_y), rate=rate, **settings)
 
 
@@ -615,62 +624,213 @@ def case_onerow(directory):
     case = Case("onerow", 404, 2903)
     height = 16
     base_setup(case, height, rate=(0, 0, 0))
-    vectors = []
-    for star in range(16):
-        ox = 12 * star + 1 + star % 3 + 300
-        vectors.append(case.vector_to(ox + 3.5, 8 + 3.5))
-    program_stars(case, vectors)
-    info = case.frame(case.spots_at_predictions(offset=3), segments=((height, 512),),
-                      onerow=True)
-    origins = sorted((window.ox, window.oy) for window in info["windows"])
-    assert len(origins) == 16 and all(oy == 8 and ox % 4 for ox, oy in origins), origins
-    words = [(ox >> 2, (ox + 7) >> 2) for ox, _ in origins]
-    assert all(words[n][1] < words[n + 1][0] for n in range(15)), words
-    case.check_status(info)
-    case.wait_records(info["index"])
+    first = None
+    # star 0 leftmost, then star 15 leftmost on a full-scale noise image with every alignment
+    for reverse in (False, True):
+        vectors = []
+        for star in range(16):
+            if reverse:
+                ox = 12 * (15 - star) + star % 4 + 300
+            else:
+                ox = 12 * star + 1 + star % 3 + 300
+            vectors.append(case.vector_to(ox + 3.5, 8 + 3.5))
+        program_stars(case, vectors)
+        if reverse:
+            info = case.frame(None, segments=((height, 512),), background=0, noise=0xFFF,
+                              onerow=True)
+        else:
+            info = case.frame(case.spots_at_predictions(offset=3), segments=((height, 512),),
+                              onerow=True)
+        origins = sorted((window.ox, window.oy) for window in info["windows"])
+        assert len(origins) == 16 and all(oy == 8 for _, oy in origins), origins
+        assert reverse or all(ox % 4 for ox, _ in origins)
+        words = [(ox >> 2, (ox + 7) >> 2) for ox, _ in origins]
+        assert all(words[n][1] < words[n + 1][0] for n in range(15)), words
+        case.check_status(info)
+        case.wait_records(info["index"])
+        if first is None:
+            first = info["index"]
     case.h_dropchk(0, info["index"])
-    case.finish(figures=[(P_FIGLANE, info["index"], 24)])
-    return case.write(directory, 300)
+    case.finish(figures=[(P_FIGLANE, first, 24, info["index"])])
+    return case.write(directory, 500)
+
+
+def latency_layout(case, shift):
+    """One window at a time, bottom rows apart, with a pix_valid gap at every last word.
+
+    A window ending in the second half of a word has its gap after the first half, over old
+    pixels that differ from the new ones, so that a read of the first half alone shows.
+    """
+    layout = []
+    gaps = []
+    pokes = []
+    for star in range(16):
+        ox = 40 + 56 * star + (star + shift) % 4
+        oy = 2 * star + 1
+        layout.append((ox, oy))
+        last_col = ox + 7
+        if (last_col & 3) < 2:
+            gaps.append((oy + 7, last_col >> 1, [20, 37, 120, 200][star // 4]))
+        else:
+            gaps.append((oy + 7, (last_col >> 1) - 1, 30))
+            for col in ((last_col & ~3) + 2, (last_col & ~3) + 3):
+                pokes.append(tm.Spot.poke(col, oy - 1, 4000))
+                pokes.append(tm.Spot.poke(col, oy + 7, 150))
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1) for ox, oy in layout]
+
+    def spots(case, windows):
+        return case.spots_at_predictions(offset=4)(case, windows) + pokes
+    return layout, vectors, gaps, spots
+
+
+def stale_half_record(window, image):
+    """The record of a window read before the second half of its last word was written."""
+    stale = (window.last_col & ~3) + 2
+    pixels = image.window(window.ox, window.oy)
+    for i in range(8):
+        if window.ox + i >= stale:
+            pixels[7][i] = image.pixel(window.oy - 1, window.ox + i)
+    sums = tm.centroid_sums(pixels, window.threshold)
+    return tm.make_record(window.star, window.frame, window.ox, window.oy,
+                          window.px, window.py, sums, window.gate_limit)
 
 
 def case_latency(directory):
     case = Case("latency", 505, 4589)
     height = 40
     base_setup(case, height, rate=(0, 0, 0))
-    # one window at a time: bottom rows apart, every alignment, R5 gaps
-    layout = []
-    gaps = []
-    for star in range(16):
-        align = star % 4
-        ox = 40 + 56 * star + align
-        oy = 2 * star + 1
-        layout.append((ox, oy))
-        last_col = ox + 7
-        if (last_col & 3) < 2:
-            gaps.append((oy + 7, last_col >> 1, [10, 37, 120, 200][star // 4]))
-    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1) for ox, oy in layout]
-    program_stars(case, vectors)
-    info = case.frame(case.spots_at_predictions(offset=4), segments=((height, 512),),
-                      gaps=gaps, latency=True)
-    got = sorted((window.ox, window.oy) for window in info["windows"])
-    assert got == sorted(layout), (got, layout)
-    case.check_status(info)
-    case.wait_records(info["index"])
-
-    # the same with a half-rate stream
-    info = case.frame(case.spots_at_predictions(offset=4), segments=((height, 512),),
-                      valid=VALID_HALF, gaps=gaps, latency=True)
-    case.check_status(info)
-    case.wait_records(info["index"])
-    case.h_dropchk(0, info["index"])
+    # every star ends in the first half of a word once in each frame pair (review R5)
+    last = None
+    for shift in (0, 2):
+        layout, vectors, gaps, spots = latency_layout(case, shift)
+        program_stars(case, vectors)
+        for valid in (VALID_FULL, VALID_HALF):
+            info = case.frame(spots, segments=((height, 512),), valid=valid, gaps=gaps,
+                              latency=True)
+            got = sorted((window.ox, window.oy) for window in info["windows"])
+            assert got == sorted(layout), (got, layout)
+            for window, record in info["records"]:
+                if window.last_col & 2:
+                    assert stale_half_record(window, info["image"]) != record
+            case.check_status(info)
+            case.wait_records(info["index"])
+            last = info
+    case.h_dropchk(0, last["index"])
     case.finish(figures=[(P_FIGLAT, 44)])
-    return case.write(directory, 1200)
+    return case.write(directory, 2600)
 
 
-def case_sharing(directory):
+GROUP_LANES = 3
+
+
+def group_origins(kind, size, col, align):
+    """Origins of a group of windows on one bottom row.
+
+    "same" windows are identical, "near" ones lie a pixel apart in the same words, and
+    "stagger" ones are a word apart, so that they share only some of their words.
+    """
+    if kind == "same":
+        return [col + align] * size
+    if kind == "near":
+        base = (col & ~3) + 1
+        return [base + (align + n) % 3 for n in range(size)]
+    return [col + align + 4 * n for n in range(size)]
+
+
+def place_groups(case, plan, oy_of, rng, spare=0):
+    """Vectors and star groups for a plan of groups over a shuffled star order."""
+    stars = list(range(16))
+    rng.shuffle(stars)
+    vectors = [None] * 16
+    groups = {}
+    origins = {}
+    for number, (kind, size, row, col, align) in enumerate(plan, 1):
+        members = [stars.pop() for _ in range(size)]
+        for star, ox in zip(members, group_origins(kind, size, col, align)):
+            assert 16 <= ox <= 1008
+            vectors[star] = case.vector_to(ox + 3.5 + 0.1, oy_of[row] + 3.5 - 0.1)
+            groups[star] = number
+            origins[star] = (ox, oy_of[row])
+    assert len(stars) == spare
+    return vectors, groups, origins
+
+
+def sharing_groups(case, lanes):
+    rng = case.rng
+    height = 16
+    case.configure(height=height, center=(512.0, 8.0), rate=(0, 0, 0), threshold=40)
+    rows = (3, 7)
+    slots = [(row, col) for row in range(2) for col in (16, 360, 700)]
+    last = None
+
+    # groups of up to LANES windows on one bottom row, far from each other, on full-scale
+    # noise so that a pixel from a wrong column changes the record
+    kinds = ["same", "near", "stagger", "same", "near", "stagger"]
+    for number in range(8):
+        sizes = [lanes] * 4 + [2] * 2 if lanes == 3 else [lanes] * 4
+        plan = []
+        for index, size in enumerate(sizes):
+            row, col = slots[index]
+            kind = kinds[(number + index) % len(kinds)]
+            plan.append((kind, size, row, col, (number + index) % 4))
+        vectors, groups, origins = place_groups(case, plan, rows, rng)
+        program_stars(case, vectors)
+        spread = {group for group, (kind, _, _, _, _) in enumerate(plan, 1) if kind != "stagger"}
+        info = case.frame(None, segments=((height, 512),), background=0, noise=0xFFF,
+                          groups=groups, spread=spread)
+        assert {window.star: (window.ox, window.oy) for window in info["windows"]} == origins
+        case.check_status(info)
+        case.wait_records(info["index"])
+        last = info
+
+    # windows queued behind a group that holds every lane, so that several lanes come
+    # free together and their new windows have all their words landed
+    for number in range(2):
+        clusters = [(0, 16, lanes), (1, 360, lanes), (0, 700, 2)]
+        plan = [("same", size, row, col, (number + index) % 4)
+                for index, (row, col, size) in enumerate(clusters)]
+        queue_count = 16 - sum(size for _, _, size in clusters)
+        vectors, groups, origins = place_groups(case, plan, rows, rng, spare=queue_count)
+        free = [star for star in range(16) if vectors[star] is None]
+        rng.shuffle(free)
+        queued = {}
+        for index, (row, col, _) in enumerate(clusters):
+            for n in range(queue_count // len(clusters) + (index < queue_count % len(clusters))):
+                star = free.pop()
+                ox = col + 12 + 12 * n + (number + n) % 4
+                vectors[star] = case.vector_to(ox + 3.5 + 0.1, rows[row] + 3.5 - 0.1)
+                queued[star] = (ox, rows[row])
+        assert not free
+        program_stars(case, vectors)
+        info = case.frame(None, segments=((height, 512),), background=0, noise=0xFFF,
+                          groups=groups, spread=set(groups.values()))
+        got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+        assert got == {**origins, **queued}
+        case.check_status(info)
+        case.wait_records(info["index"])
+        last = info
+
+    # identical windows finishing together on two to LANES lanes while rec_ready toggles
+    for number, (mode, param) in enumerate(((READY_RANDOM, 128), (READY_RANDOM, 200),
+                                            (READY_PULSE, 5))):
+        sizes = [2, 3, 2, 3, 3, 3] if lanes == 3 else [2, 3, 4, 3, 4]
+        plan = [("same", size, slots[index][0], slots[index][1], (number + index) % 4)
+                for index, size in enumerate(sizes)]
+        vectors, groups, origins = place_groups(case, plan, rows, rng)
+        program_stars(case, vectors)
+        case.p_ready(mode, param)
+        info = case.frame(None, segments=((height, 512),), background=0, noise=0xFFF)
+        case.check_status(info)
+        case.wait_records(info["index"])
+        case.p_ready(READY_HIGH)
+        last = info
+    return last
+
+
+def case_sharing(directory, lanes):
     case = Case("sharing", 606, 6151)
     height = 16
-    base_setup(case, height, rate=(0, 0, 0))
+    base_setup(case, height, rate=(0, 0, 0), lanes=lanes)
     oy = 6
     bottom = oy + 7
     # cluster A: shared word w, A ends in its first half, B in its second half
@@ -704,9 +864,10 @@ def case_sharing(directory):
                       gaps=gaps)
     case.check_status(info)
     case.wait_records(info["index"])
+    info = sharing_groups(case, lanes)
     case.h_dropchk(0, info["index"])
     case.finish()
-    return case.write(directory, 500)
+    return case.write(directory, 1800)
 
 
 def case_backpressure(directory):
@@ -1339,11 +1500,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
+    parser.add_argument("--lanes", type=int, choices=(3, 4), default=GROUP_LANES,
+                        help="LANES of the design, which sizes the groups of windows read together")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or CASES:
-        path = CASES[name](args.out)
+        if name == "sharing":
+            path = CASES[name](args.out, args.lanes)
+        else:
+            path = CASES[name](args.out)
         print(path)
 
 

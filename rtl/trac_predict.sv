@@ -47,6 +47,7 @@ module trac_predict (
     WAIT,
     PROJECT,
     ORIGIN,
+    CHECK,
     OFFER
   } state_t;
 
@@ -148,6 +149,7 @@ module trac_predict (
   logic signed [17:0] row;
   logic [10:0]        row_limit;
   logic               in_frame;
+  logic               in_frame_q;
 
   // clock gates
   logic               unit_enable;
@@ -182,7 +184,7 @@ module trac_predict (
   assign last_star   = (star == 4'd15);
   assign star_done   = ((state == OFFER) & ent_ready) | star_missed;
   assign settled     = ~rotation_pending & ~divide_start & ~divide_busy;
-  assign star_missed = ((state == WAIT) & settled & z_low) | ((state == ORIGIN) & ~in_frame);
+  assign star_missed = ((state == WAIT) & settled & z_low) | ((state == CHECK) & ~in_frame_q);
 
   assign vec_read = (state == READ);
   assign vec_star = star;
@@ -251,7 +253,10 @@ module trac_predict (
           end
         end
         ORIGIN: begin
-          if (in_frame) begin
+          state <= CHECK;
+        end
+        CHECK: begin
+          if (in_frame_q) begin
             state     <= OFFER;
             ent_valid <= 1'b1;
           end
@@ -762,7 +767,9 @@ module trac_predict (
     if (rst) begin
       ent_win    <= '0;
       ent_bottom <= '0;
+      in_frame_q <= 1'b0;
     end else begin
+      in_frame_q    <= in_frame;
       ent_win.star  <= star;
       ent_win.frame <= frame_tag;
       ent_win.ox    <= 10'(column - 18'sd3);

@@ -59,6 +59,7 @@ module trac_tb;
   localparam int W_ONEROW = 4;
   localparam int W_BOUND = 8;
   localparam int W_QUEUE = 16;
+  localparam int W_SPREAD = 32;
   localparam int LANE_INTERVAL_LIMIT = 24;
   localparam int LATENCY_LIMIT = 44;
 
@@ -148,6 +149,7 @@ module trac_tb;
   int win_ox [MAX_WINDOWS];
   int win_oy [MAX_WINDOWS];
   int win_flags [MAX_WINDOWS];
+  int win_group [MAX_WINDOWS];
   logic [63:0] win_rec [MAX_WINDOWS];
   bit win_done [MAX_WINDOWS];
   bit win_void [MAX_WINDOWS];
@@ -219,6 +221,7 @@ module trac_tb;
       win_ox[w] = field(mem[WIN_BASE + 2 * w], 2);
       win_oy[w] = field(mem[WIN_BASE + 2 * w], 3);
       win_flags[w] = field(mem[WIN_BASE + 2 * w], 4);
+      win_group[w] = field(mem[WIN_BASE + 2 * w], 7);
       win_rec[w] = {field(mem[WIN_BASE + 2 * w + 1], 0), field(mem[WIN_BASE + 2 * w + 1], 1)};
       win_beat[w] = -1;
       win_seen[w] = -1;
@@ -297,7 +300,7 @@ module trac_tb;
     if (data !== win_rec[found])
       fail($sformatf("record %016h, expected %016h (star %0d, case frame %0d, origin %0d,%0d)",
                      data, win_rec[found], star, win_frame[found], win_ox[found], win_oy[found]));
-    if (trace) $display("record %016h seen %0d taken %0d", data, seen, cyc);
+    if (trace) $display("record %016h seen %0d taken %0d latency %0d", data, seen, cyc, seen - win_beat[found]);
     win_done[found] = 1'b1;
     win_seen[found] = seen;
     records_taken++;
@@ -524,6 +527,40 @@ module trac_tb;
     if (last > queue_checked) queue_checked = last;
   endtask
 
+  // windows read together leave within LANES cycles of each other
+  int spread_checked = -1;
+  longint spread_worst = -1;
+
+  task automatic check_spread(int last);
+    for (int f = spread_checked + 1; f <= last && f < frame_count; f++) begin
+      for (int i = fr_win_start[f]; i < fr_win_start[f] + fr_win_count[f]; i++) begin
+        longint first;
+        longint final_seen;
+        int members;
+        if (!(win_flags[i] & W_SPREAD)) continue;
+        if (lanes < 1) fail("LANES not read");
+        first = -1;
+        final_seen = -1;
+        members = 0;
+        for (int j = fr_win_start[f]; j < fr_win_start[f] + fr_win_count[f]; j++) begin
+          if (!(win_flags[j] & W_SPREAD) || win_group[j] != win_group[i]) continue;
+          if (j < i) break;
+          if (!win_done[j]) fail($sformatf("no record for star %0d of group %0d", win_star[j], win_group[j]));
+          if (first < 0 || win_seen[j] < first) first = win_seen[j];
+          if (win_seen[j] > final_seen) final_seen = win_seen[j];
+          members++;
+        end
+        if (members == 0) continue;
+        if (members > lanes) fail($sformatf("group %0d has %0d windows, more than LANES", win_group[i], members));
+        if (final_seen - first > lanes)
+          fail($sformatf("records of group %0d (case frame %0d, %0d windows read together) spread over %0d cycles",
+                         win_group[i], f, members, final_seen - first));
+        if (final_seen - first > spread_worst) spread_worst = final_seen - first;
+      end
+    end
+    if (last > spread_checked) spread_checked = last;
+  endtask
+
   task automatic figure_latency(int limit);
     longint worst;
     int count;
@@ -540,20 +577,22 @@ module trac_tb;
     if (worst > limit) fail($sformatf("window latency %0d over %0d", worst, limit));
   endtask
 
-  task automatic figure_lanes(int frame, int limit);
-    longint seen [$];
+  task automatic figure_lanes(int first_frame, int last_frame, int limit);
     longint worst;
     if (lanes < 1) fail("LANES not read");
-    for (int w = fr_win_start[frame]; w < fr_win_start[frame] + fr_win_count[frame]; w++) begin
-      if (!(win_flags[w] & W_ONEROW)) continue;
-      if (!win_done[w]) fail($sformatf("no record for star %0d", win_star[w]));
-      seen.push_back(win_seen[w]);
-    end
-    seen.sort();
-    if (seen.size() <= lanes) fail("too few windows for the lane interval");
     worst = 0;
-    for (int n = 0; n + lanes < seen.size(); n++)
-      if (seen[n + lanes] - seen[n] > worst) worst = seen[n + lanes] - seen[n];
+    for (int f = first_frame; f <= last_frame; f++) begin
+      longint seen [$];
+      for (int w = fr_win_start[f]; w < fr_win_start[f] + fr_win_count[f]; w++) begin
+        if (!(win_flags[w] & W_ONEROW)) continue;
+        if (!win_done[w]) fail($sformatf("no record for star %0d", win_star[w]));
+        seen.push_back(win_seen[w]);
+      end
+      seen.sort();
+      if (seen.size() <= lanes) fail("too few windows for the lane interval");
+      for (int n = 0; n + lanes < seen.size(); n++)
+        if (seen[n + lanes] - seen[n] > worst) worst = seen[n + lanes] - seen[n];
+    end
     $display("FIGURE lane_interval_cycles %0d", worst);
     if (worst > limit) fail($sformatf("lane interval %0d over %0d", worst, limit));
   endtask
@@ -599,9 +638,10 @@ module trac_tb;
             if (waited > field(op, 2)) report_missing(field(op, 1));
           end
           check_queue(field(op, 1));
+          check_spread(field(op, 1));
         end
         P_FIGLAT: figure_latency(field(op, 1));
-        P_FIGLANE: figure_lanes(field(op, 1), field(op, 2));
+        P_FIGLANE: figure_lanes(field(op, 1), field(op, 3), field(op, 2));
         P_BASE: base_time = $realtime;
         P_STAMP: begin
           string name;
@@ -618,6 +658,8 @@ module trac_tb;
           repeat (300) idle_cycle();
           report_missing(frame_count);
           check_queue(frame_count - 1);
+          check_spread(frame_count - 1);
+          if (spread_worst >= 0) $display("group spread %0d", spread_worst);
           $display("FIGURE cycles %0d", cyc);
           if (trace) $display("queue slack %0d", queue_slack);
           $display("records %0d", records_taken);
@@ -1005,6 +1047,8 @@ module trac_tb;
         H_LANES: begin
           host_read(12'h044, value);
           if (value != 3 && value != 4) fail($sformatf("CONFIG %08h, LANES must be 3 or 4", value));
+          if (field(op, 1) != 0 && value != field(op, 1))
+            fail($sformatf("case made for LANES = %0d, CONFIG gives %0d", field(op, 1), value));
           lanes = value;
           $display("LANES %0d", lanes);
         end

@@ -632,7 +632,7 @@ begin
       if lane[l].state = ACTIVE then
         assert lane[l].star = slab.star[l] "slab for another window";
         assert first_word(lane[l].shape) + lane[l].got = slab.word "slab out of order";
-        assert slab.good[l] "slab data not of the window's rows";
+        assert slab.good[l] "slab data not from the rows of the window";
         lane[l].got := lane[l].got + 1;
         if lane[l].got = slab_total(lane[l].shape) then
           free_lane(l);

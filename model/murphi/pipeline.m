@@ -16,6 +16,7 @@ const
   DROP_BYPASS: true;
   SHARE_HALF_LANDED: false;
   SLOT_EVERY_SECOND: false;
+  ABORT_FREES_LANE: true;
 
 type
   Rel: -5..4;
@@ -454,7 +455,7 @@ begin
     for m: Lane do
       if local.take[m] then
         assert data_good(local.shape[m], local.bottom[m], local.word)
-          "slab data not of the window's rows";
+          "slab data not from the rows of the window";
       end;
     end;
   end;
@@ -588,7 +589,7 @@ begin
 
   -- an aborted lane stays busy until its issued slabs have passed
   for m: Lane do
-    if lane[m].state = DRAIN & !in_flight(m) then free_lane(m); end;
+    if ABORT_FREES_LANE & lane[m].state = DRAIN & !in_flight(m) then free_lane(m); end;
   end;
 
   -- finalizer and record link
