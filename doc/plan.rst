@@ -128,10 +128,20 @@ an entry only once it is free. A window needs words ``OX >> 2`` to ``(OX + 7)
    lane-holding window with the same bottom row whose next slab is that word,
    and for which the word is readable, shares the read through the lane
    mask.
-4. A window is dropped when the line buffer writes any part of a word of the
+4. A window is dropped when the line buffer writes any part of a word of any
    row after its bottom row while the window still needs that word or an
-   earlier one. It is also dropped at frame start if its bottom row has not
-   landed. A dropped window frees its entry and its lane.
+   earlier one. Any later row counts, not only the next, because a short row
+   after the bottom row lets the row after it overwrite another of the
+   window's banks. The write is seen in the cycle it enters the write stage,
+   and a read request waiting for that cycle's slot is withdrawn, so no read
+   reaches a bank after the write that overwrote it. A window is also dropped
+   at frame start if its bottom row has not landed. A dropped window frees its
+   entry and its lane.
+
+A lone first half written early and its second half can take two cycles in a
+row, so one read slot is lost for each window that ends in a first half
+followed by a gap. At three lanes the read bus needs 18 of the 24 cycles of a
+lane interval, which covers that loss.
 
 Windows are read one at a time in this order, so a lane receives its two or
 three slabs within six cycles and has the rest of its 24-cycle interval to

@@ -68,6 +68,7 @@ module trac_sched
   logic [ENTRIES-1:0] entry_current;
   logic [ENTRIES-1:0] entry_passed;
   logic [7:0]         entry_next      [ENTRIES];
+  logic [ENTRIES-1:0] entry_landed;
   logic [1:0]         entry_remaining [ENTRIES];
   logic [LANES-1:0]   entry_lane      [ENTRIES];
 
@@ -194,12 +195,12 @@ module trac_sched
     end
   end
 
-  // readability. Row flags hold the relation to the previous cycle's wr_seq,
-  // which is also the row of every write event.
+  // readability. Row flags and the landed flag both hold the previous cycle's
+  // landing state, which is also the row of every write event. Taking landing
+  // a cycle late only delays a read, and keeps the landing compare off the
+  // selection path.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      logic word_landed;
-      logic half_match;
       row_match[entry]     = (entry_bottom[entry] == wr_seq);
       last_slab[entry]     = (entry_remaining[entry] == 2'd1);
       last_in_lower[entry] = entry_ox[entry][0] ^ entry_ox[entry][1];
@@ -208,10 +209,7 @@ module trac_sched
                            & (entry_remaining[entry] != 2'd0);
       waiting[entry]       = entry_valid[entry] & entry_settled[entry] & ~has_lane[entry]
                            & (entry_current[entry] | entry_passed[entry]);
-      half_match           = wr_half & ({1'b0, entry_next[entry]} == wr_words)
-                           & last_slab[entry] & last_in_lower[entry];
-      word_landed          = ({1'b0, entry_next[entry]} < wr_words) | half_match;
-      readable[entry]      = entry_passed[entry] | (entry_current[entry] & word_landed);
+      readable[entry]      = entry_passed[entry] | (entry_current[entry] & entry_landed[entry]);
       matches_pick[entry]  = pick_valid & (entry_bottom[entry] == pick_bottom)
                            & (entry_next[entry] == pick_word);
       need_lower[entry]    = entry_valid[entry] & entry_current[entry] & last_in_lower[entry]
@@ -368,6 +366,12 @@ module trac_sched
     logic             passed;
     logic [7:0]       next_word;
     logic [1:0]       remaining;
+    logic             landed;
+    logic [8:0]       word_now;
+    logic [8:0]       word_after;
+    logic             lower;
+    logic             landed_now;
+    logic             landed_after;
     logic [LANES-1:0] lane;
     logic [2:0]       frame;
     logic [9:0]       ox;
@@ -426,13 +430,24 @@ module trac_sched
       end
     end
 
+    // landing of the next word, and of the word after it for a commit
+    assign word_now     = {1'b0, next_word};
+    assign word_after   = {1'b0, next_word} + 9'd1;
+    assign lower        = ox[0] ^ ox[1];
+    assign landed_now   = (word_now < wr_words)
+                        | (wr_half & (word_now == wr_words) & (remaining == 2'd1) & lower);
+    assign landed_after = (word_after < wr_words)
+                        | (wr_half & (word_after == wr_words) & (remaining == 2'd2) & lower);
+
     always_ff @(posedge state_clock) begin
       if (fill_select[entry]) begin
         next_word <= ent_win.ox[9:2];
         remaining <= 2'd2 + 2'(|ent_win.ox[1:0]);
+        landed    <= 1'b0;
         current   <= fill_current;
         passed    <= fill_passed;
       end else begin
+        landed <= commit[entry] ? landed_after : landed_now;
         if (commit[entry]) begin
           next_word <= next_word + 8'd1;
           remaining <= remaining - 2'd1;
@@ -447,6 +462,7 @@ module trac_sched
     assign entry_current[entry]   = current;
     assign entry_passed[entry]    = passed;
     assign entry_next[entry]      = next_word;
+    assign entry_landed[entry]    = landed;
     assign entry_remaining[entry] = remaining;
     assign entry_lane[entry]      = lane;
     assign entry_frame[entry]     = frame;
