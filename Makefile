@@ -7,6 +7,7 @@ PYTHON  ?= python3
 all: place
 
 include flow/flow.mk
+include scripts/power/power.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -21,7 +22,7 @@ mutants:
 model:
 	$(MAKE) -C model/murphi
 
-ci: test place check-placed early
+ci: test mutants place check-placed early
 
 signoff: place
 	$(SIGNOFF) run $(CONFIG)

@@ -101,13 +101,17 @@ module trac_linebuf
       in_sol   <= 1'b0;
     end else begin
       in_valid <= pix_valid;
-      in_sof   <= pix_sof;
-      in_sol   <= pix_sol;
+      in_sof   <= pix_valid & pix_sof;
+      in_sol   <= pix_valid & pix_sol;
     end
   end
 
+  // hold the last beat between beats, so that an idle port does not toggle
+  // the write path's inputs
   always_ff @(posedge clk) begin
-    in_data <= pix_data;
+    if (pix_valid) begin
+      in_data <= pix_data;
+    end
   end
 
   // beat classification

@@ -144,6 +144,8 @@ module trac_sched
 
   // clocks
   logic root_clock;
+  logic [11:0] seq_seen;
+  logic row_step;
   logic root_enable;
   logic settle_clock;
   logic order_clock;
@@ -355,6 +357,13 @@ module trac_sched
     .gclk    (assign_clock)
   );
 
+  // row changes, for the entries that wait for a later row
+  always_ff @(posedge root_clock) begin
+    seq_seen <= wr_seq;
+  end
+
+  assign row_step = (wr_seq != seq_seen);
+
   // entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic             content_clock;
@@ -381,7 +390,10 @@ module trac_sched
     logic [11:0]      bottom;
     logic [7:0]       last_word;
 
-    assign state_enable = rst | fill_select[entry] | valid;
+    // a window whose bottom row is still ahead only needs a clock when the
+    // row changes or a frame starts
+    assign state_enable = rst | fill_select[entry]
+                        | (valid & (|lane | ~settled | current | passed | row_step | frame_start));
 
     trac_clock_gate u_content_gate (
       .clk     (root_clock),

@@ -1,0 +1,85 @@
+POWER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+POWER_SCRIPTS = $(POWER_ROOT)/scripts/power
+POWER_RUN ?= $(POWER_ROOT)/build/power/run
+POWER_PLACED ?= $(POWER_ROOT)/build/flow/results/ihp-sg13g2/trac/base/3_3_place_gp.odb
+POWER_THREADS ?= 4
+POWER_LOADS = workload halfrate idle
+POWER_PERIOD = 7.52
+POWER_PYTHON ?= python3
+POWER_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+POWER_SCOPE ?= TOP/power_tb/bench/dut
+
+POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LIB = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_SRAM_LIB = $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+POWER_SRAM_MODELS = $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+POWER_RTL = $(POWER_ROOT)/rtl/trac_pkg.sv \
+  $(filter-out %/trac_pkg.sv,$(sort $(wildcard $(POWER_ROOT)/rtl/*.sv)))
+POWER_VERILATOR = verilator --timing -j $(POWER_THREADS) -Wno-fatal +define+FUNCTIONAL \
+  --timescale 1ns/1ps $(POWER_SRAM_MODELS)
+
+.PHONY: power-estimate power-build power-report
+.PRECIOUS: $(POWER_RUN)/%/rtl.log $(POWER_RUN)/%/activity.vcd
+
+# the placed database is copied first, because the flow may rewrite it
+power-estimate:
+	rm -rf $(POWER_RUN)
+	mkdir -p $(POWER_RUN)
+	cp -p $(POWER_PLACED) $(POWER_RUN)/placed.odb
+	ls -l --time-style=+%F.%T $(POWER_PLACED) | tee $(POWER_RUN)/placed.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-build
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 3 power-report
+
+power-build: $(POWER_RUN)/rtl/sim $(POWER_RUN)/gate/sim
+
+$(POWER_RUN)/netlist.v: $(POWER_RUN)/placed.odb
+	POWER_ODB=$< POWER_NETLIST=$@ openroad -no_init -exit -threads 1 \
+	  $(POWER_SCRIPTS)/netlist.tcl > $(POWER_RUN)/netlist.log 2>&1
+
+$(POWER_RUN)/cells.v: $(POWER_LIB)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# the bench's own run against the RTL, for the windows
+$(POWER_RUN)/rtl/sim: $(POWER_RTL)
+	$(POWER_VERILATOR) --binary --top-module trac_tb -Mdir $(@D) -o sim \
+	  $(POWER_SCRIPTS)/sg13g2_slgcp_1.v $(POWER_RTL) $(POWER_ROOT)/tb/trac_tb.sv \
+	  > $(POWER_RUN)/rtl.build.log 2>&1
+
+$(POWER_RUN)/gate/sim: $(POWER_RUN)/netlist.v $(POWER_RUN)/cells.v
+	$(POWER_VERILATOR) --cc --exe --build --trace-vcd --top-module power_tb -Mdir $(@D) -o sim \
+	  $(POWER_RUN)/cells.v $(POWER_SCRIPTS)/sg13g2_slgcp_1.v $(POWER_RUN)/netlist.v \
+	  $(POWER_ROOT)/tb/trac_tb.sv $(POWER_SCRIPTS)/power_tb.sv $(POWER_SCRIPTS)/power_main.cpp \
+	  > $(POWER_RUN)/gate.build.log 2>&1
+
+$(POWER_RUN)/%/rtl.log: $(POWER_RUN)/rtl/sim
+	mkdir -p $(@D)
+	cd $(POWER_ROOT) && $< +test=$* +period_ns=$(POWER_PERIOD) > $@
+	grep -q "^BENCH PASS" $@
+
+# gate-level verdict, kept for the record
+$(POWER_RUN)/%/gate.log: $(POWER_RUN)/gate/sim
+	mkdir -p $(@D)
+	cd $(POWER_ROOT) && $< +test=$* +period_ns=$(POWER_PERIOD) > $@
+	grep -E "^BENCH (PASS|FAIL)" $@
+
+$(POWER_RUN)/%/activity.vcd: $(POWER_RUN)/%/rtl.log $(POWER_RUN)/gate/sim
+	start=$$(awk '/^FIGURE (load|idle)_start_ns/ {print $$3}' $<); \
+	end=$$(awk '/^FIGURE (load|idle)_end_ns/ {print $$3}' $<); \
+	test -n "$$start" -a -n "$$end" || { echo "$<: no window stamps"; exit 1; }; \
+	cd $(POWER_ROOT) && $(POWER_RUN)/gate/sim +test=$* +period_ns=$(POWER_PERIOD) +keep_going \
+	  +dump=$@ +start_ns=$$start +end_ns=$$end > $(@D)/dump.log
+	grep -q "^POWER dump" $(@D)/dump.log
+
+$(POWER_RUN)/%/power.log: $(POWER_RUN)/%/activity.vcd
+	POWER_LIB=$(POWER_LIB) POWER_SRAM_LIB=$(POWER_SRAM_LIB) POWER_ODB=$(POWER_RUN)/placed.odb \
+	POWER_SDC=$(POWER_ROOT)/constraints/trac_func.sdc \
+	POWER_RC=$(POWER_FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	POWER_SCOPE=$(POWER_SCOPE) POWER_VCD=$< POWER_INSTANCES=$(@D)/instances.txt \
+	  openroad -no_init -exit -threads 1 $(POWER_SCRIPTS)/power.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+power-report: $(foreach load,$(POWER_LOADS),$(POWER_RUN)/$(load)/power.log $(POWER_RUN)/$(load)/gate.log)
+	$(POWER_PYTHON) $(POWER_SCRIPTS)/power_report.py --netlist $(POWER_RUN)/netlist.v \
+	  --liberty $(POWER_LIB) $(POWER_SRAM_LIB) --dir $(POWER_RUN) --loads $(POWER_LOADS) --period $(POWER_PERIOD) \
+	  > $(POWER_RUN)/report.txt; status=$$?; cat $(POWER_RUN)/report.txt; exit $$status
