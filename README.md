@@ -18,12 +18,12 @@ placement; clock tree, routing and GDS have not been run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 7.52 ns at slow corner | global placement WNS -0.402 ns (ideal clocks, no repair) | r04, a0795c7 |
+| Clock | 7.52 ns at slow corner | global placement WNS -0.140 ns, TNS -0.97 ns (ideal clocks, placement parasitics, OCV and uncertainty) | r04, a0795c7 |
 | Cells | about 31,000 planned | 56,180 at LANES = 3 | r04, a0795c7 |
 | LANES | 3 or 4 | 3 | r01, r02 |
 | Window latency | at most 44 cycles | 35 cycles | bench `test=latency`, a0795c7 |
 | Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, a0795c7 |
-| Utilization | 53% at start | 53.0% sized, 1.5:1 | r04, a0795c7 |
+| Utilization | 53% at start | 52.9% sized, 54.7% placed; die 2207.52 x 1474.62 um, 1.497:1 | r04, a0795c7 |
 | SRAM input hold (R10) | met at both corners | +3.05 ns slow, +3.47 ns fast | r04, a0795c7 |
 | Idle power | at most 15% of full load | see doc/power.rst (estimate) | power estimate |
 | Half-rate power | at most 65% of full load | see doc/power.rst (estimate) | power estimate |
