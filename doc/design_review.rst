@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reading alone, working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix that the design carries (or the reason for none) and the test or run that
 covers it. Bench runs are named by their plusargs (``test=NAME``); flow runs
-are recorded in ``runs/``. The state column says what has been run so far.
+are recorded in ``runs/``. The state column says what has been run so far: "passes" means that the
+named bench runs pass on the RTL of the commit that carries this table.
 
 Findings R1 to R11
 ------------------
@@ -31,7 +32,7 @@ Findings R1 to R11
      - ``test=idle`` (``pix_sof`` after 100 idle cycles with a window on
        row 0, one-cycle gaps, AHB write after an idle cycle, one-cycle
        ``rec_ready`` pulse), ``test=halfrate``
-     - see runs/
+     - passes
    * - R2
      - A two-word vector write with the predictor reading or writing back
        star k between the words leaves a torn vector.
@@ -42,7 +43,7 @@ Findings R1 to R11
        rate and geometry.
      - ``test=host`` (write of star k swept across a frame start, one cycle a
        step; afterwards the vector is the new one or the old one rotated)
-     - see runs/
+     - passes
    * - R3
      - A reset of one domain alone replays the last AHB request or invents
        one (toggle handshake, cleared on one side only).
@@ -54,7 +55,7 @@ Findings R1 to R11
      - ``test=resets`` (each reset alone at its minimum length in every
        ``hclk`` cycle of a read and a write, then an access in the first
        cycle after release)
-     - see runs/
+     - passes
    * - R4
      - Bank mapping from the row within the frame, and a shared window table,
        mix frames when frames follow back to back or end early.
@@ -65,7 +66,7 @@ Findings R1 to R11
      - ``test=frames`` (back-to-back frames, bottom-right window, windows on
        the last row, early end), ``test=backpressure`` (``rec_ready`` low
        across a frame change)
-     - see runs/
+     - passes
    * - R5
      - A ``pix_valid`` gap after the first half of the word holding a
        window's last pixel delays the write and breaks the 44-cycle latency.
@@ -74,14 +75,14 @@ Findings R1 to R11
        through ``A_BM`` and marked landed.
      - ``test=latency`` (all four alignments, gaps of 10 to 200 cycles,
        ``FIGURE window_latency_cycles``)
-     - see runs/
+     - passes; 35 cycles
    * - R6
      - The projection had no image centre, so stars left of or above the
        boresight were rejected.
      - high
      - Projection adds the image centre (``CENTER_X``, ``CENTER_Y``).
      - ``test=geometry`` (boresight and one star in each quadrant)
-     - see runs/
+     - passes
    * - R7
      - Origin round(p) - 3 puts the star up to one pixel off the window's
        centre.
@@ -89,14 +90,14 @@ Findings R1 to R11
      - Origin floor(p - 3) on each axis.
      - ``test=geometry`` (spots at 100.0, 100.5 and 100.75 on each axis), the
        model's unit tests
-     - see runs/
+     - passes
    * - R8
      - Five or six lanes cannot hold the 24-cycle lane interval, since the
        slab bus delivers one unaligned window every 6 cycles.
      - high
      - LANES is 3 or 4, chosen by cell count.
      - ``test=onerow`` (``FIGURE lane_interval_cycles``)
-     - see runs/
+     - LANES = 3; 22 cycles
    * - R9
      - Four lanes do not fit below the slab register at the wings'
        mid-height.
@@ -104,7 +105,7 @@ Findings R1 to R11
      - Lanes fill the centre column above and below the slab register and
        may reach into the south band; each region's area is derived.
      - CI placement check (lane-region density)
-     - see runs/
+     - r05: lane region 48.0% dense, 71% of lane cells inside
    * - R10
      - SRAM input hold binds at the slow corner (1.05 ns on ``A_DIN``); a
        delay cell sized at the fast corner leaves about -0.19 ns.
@@ -113,7 +114,7 @@ Findings R1 to R11
        giving half a period of hold margin.
      - placed hold report on ``*/A_DIN*`` and ``*/A_ADDR*`` at both corners;
        sign-off hold check at the first full pass
-     - see runs/
+     - r05: hold +3.06 ns slow, +3.47 ns fast; sign-off not run
    * - R11
      - With no root gate on the register file and read side, idle power is
        about 37% of full load.
@@ -122,7 +123,7 @@ Findings R1 to R11
        registered ``pix_valid``; per-unit budget.
      - power estimate on the placed netlist at three loads; final power at
        the first full pass
-     - see runs/
+     - see Power below
 
 Second review
 -------------
@@ -145,7 +146,7 @@ Second review
        pixel it needs from the word has landed, else the word is read again
        for it.
      - ``test=sharing``, Murphi message model
-     - see runs/
+     - passes; Murphi models pass
    * - S2
      - Rotated vectors written back in Q1.15 lose a slow rotation (0.39 LSB
        a frame rounds to zero), so the star drifts out of its window.
@@ -153,7 +154,7 @@ Second review
      - Vectors are kept with 12 more fraction bits, cleared by a firmware
        write; the angle has 2^-32 rad resolution.
      - ``test=host`` (1.2e-5 rad a frame accumulates), model unit tests
-     - see runs/
+     - passes
    * - S3
      - A vector write that crosses a frame start keeps a vector one rotation
        behind, and firmware cannot tell.
@@ -161,14 +162,14 @@ Second review
      - The vector's second word carries the frame it belongs to; a stale tag
        is rejected and counted, and ``FRAME`` is readable.
      - ``test=host`` (stale tag), R2's sweep
-     - see runs/
+     - passes
    * - S4
      - The direction of the rotation was not defined, and the literal reading
        moves stars the wrong way.
      - high
      - v' = v - theta x v with axes and signs in the interface document.
      - ``test=geometry`` (hand-calculated physical case), model unit test
-     - see runs/
+     - passes
    * - S5
      - Writing every lone first half at once keeps the write path at full
        activity at half rate, and takes read slots.
@@ -176,7 +177,7 @@ Second review
      - A lone first half is written early only when a waiting window needs
        it.
      - ``test=halfrate`` and the half-rate power estimate
-     - see runs/
+     - passes; see Power below
    * - S6
      - Back-to-back frames: a window ending on the frame's last pixel is
        dropped because the new frame's start is seen before its word lands.
@@ -185,4 +186,38 @@ Second review
        starts when it leaves the write stage.
      - ``test=frames`` (window on the last pixel, next ``pix_sof`` in the
        following cycle)
-     - see runs/
+     - passes
+
+Power
+-----
+
+R11 and S5 rest on the power estimate (Rattlesnake-TRAC power estimate),
+which runs the bench's full-load, half-rate and idle cases on the placed
+netlist. Two estimates have been made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed run
+     - Idle / full load
+     - Half rate / full load
+     - Flops behind a gate
+   * - r04
+     - 17.3%
+     - 83.8%
+     - 99.3%
+   * - r05
+     - 13.3%
+     - 69.1%
+     - 99.3%
+   * - target
+     - at most 15%
+     - at most 65%
+     - at least 90%
+
+Between the two, the pixel register stopped loading an idle port, and the
+scheduler's waiting entries stopped being clocked in every cycle (run record
+r05). Half rate still misses its target by 4.1 points. The line buffer falls
+to 59% of its full-load power at half rate and the scheduler to 82%, so the
+next gating step is in the scheduler's lane-holding entries and its root
+clock, which still run in every cycle while any window is open.

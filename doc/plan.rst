@@ -18,46 +18,66 @@ Units
      - Module
      - Function
      - Planned cells
+     - Synthesized cells (r05)
    * - Host interface
      - ``trac_ahb``
      - AHB-Lite slave on ``hclk``, level request and acknowledge into the core
        domain
      - 1,200
+     - 237
    * - Register file
      - ``trac_regs``
      - configuration, star vectors, counters, per-frame copies, core side of
        the handshake
      - 2,500
+     - 6,177
    * - Star predictor
      - ``trac_predict``
      - rotation, reciprocal and projection through one shared multiplier
      - 5,000
+     - 8,686
    * - Line buffer
      - ``trac_linebuf``
      - pixel input, word packing, bank writes, slab reads, capture, slab bus
        register
      - 3,500
+     - 3,712
    * - Window scheduler
      - ``trac_sched``
      - 16 window entries, lane assignment, read issue and sharing, deadlines
      - 2,500
+     - 12,026
    * - Centroid lane (LANES copies)
      - ``trac_lane``
      - border sum, background, threshold, signal and first moments
      - 3,000 each
+     - 6,921 each
    * - Finalizer
      - ``trac_final``
      - a divider pair per lane, residual gate, record FIFO, record link
      - 3,000
+     - 4,466
    * - Wrappers
      - ``trac_sram``, ``trac_clock_gate``, ``trac_sync``
      - SRAM macro, clock gate cell, two-flop synchronizer
      -
+     -
 
-Shared types are in ``trac_pkg``. The top is ``trac``. LANES is a parameter of
-``trac`` (package constant ``trac_pkg::LANES``), 3 or 4: the slab bus gives at
-most one unaligned window every 6 cycles, so the 24-cycle lane interval holds
-only while 6 x LANES <= 24.
+Cell counts leave out ABC's buffers, tie cells and the banks, and are taken
+before scan replacement (the flow's unit report of run r05). The block comes
+to 56,069 cells at three lanes, 1.8 times the planned 31,000. The register
+file holds 1,344 vector bits in flops (16 stars x 3 x 28 bits), and each lane
+keeps its 36 interior pixels in eight column slots (576 flops) to avoid a
+4:1 select in front of them. The scheduler's 16 entries (1,264 flops) carry
+each window's origin, prediction and frame, and its 16-way ordering and
+sharing logic makes up most of the rest. These are the first places to look
+for area before RTL freeze.
+
+Shared types are in ``trac_pkg``. The top is ``trac``. LANES is the package constant
+``trac_pkg::LANES``, 3 or 4: the slab bus gives at most one unaligned window
+every 6 cycles, so the 24-cycle lane interval holds only while 6 x LANES <=
+24. It is 3, because the first synthesis gave 63,721 cells at four lanes and
+about 56,800 at three, and three comes nearer the planned 31,000.
 
 Data flow
 ---------
@@ -174,6 +194,8 @@ Counted from the cycle in which the window's last pixel is on the port:
      - 3
    * - Bank-local write register and SRAM write
      - 2
+   * - Landing flag in the scheduler
+     - 1
    * - Read issue to bank-local address register
      - 1
    * - SRAM read and capture register
@@ -189,7 +211,11 @@ Counted from the cycle in which the window's last pixel is on the port:
    * - Residual gate, FIFO and output register
      - 3
    * - Total, against 44
-     - 35
+     - 36
+
+The testbench measures 35 cycles for an uncontended window (run
+``test=latency``), one less than the table, because the packer writes a whole
+word one cycle after its second half arrives in the best alignment.
 
 Unit budgets: port to slab bus at most 11 cycles, slab bus to lane result at
 most 13, lane result to ``rec_valid`` at most 16.
@@ -331,3 +357,42 @@ utilization at the first synthesis.
   east-west (crossing the banks' Metal4 supply pins) and TopMetal1 straps
   north-south, with the block's supply pins on TopMetal1. TopMetal2 is not
   used.
+
+Sizes
+~~~~~
+
+The floorplan script (``flow/size_floorplan.py``) sizes the core from the
+synthesized netlist. In run r05 the standard cells, without ABC's buffers,
+take 1,119,989 um2 and the eight banks 566,799 um2 (596.48 x 118.78 um each).
+At 53% utilization the core needs 3.18 mm2, which at 1.5:1 gives a core of
+2190.24 x 1455.30 um and, with 9.6 um margins, a die of 2209.44 x 1474.62 um
+(3.258 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+     - Density after placement (r05)
+   * - Bank wings
+     - 596.48 um wide, 4 x (118.78 + 62.66) um tall, at each side
+     - banks and their 62.66 um channels (60 um rounded up to whole rows)
+     - channels only
+   * - Centre column
+     - 937.3 um wide, between the wings
+     - slab bus register, lanes
+     -
+   * - Lane region
+     - 917 x 756 um (0.69 mm2)
+     - three lanes, 364,428 um2 of cells, 71% of it inside the region
+     - 48.0%
+   * - South band
+     - full width, 710.2 um tall
+     - pixel input, scheduler, finalizer, predictor, register file, AHB slave
+     -
+
+The lanes were planned to need 0.51 mm2 at 53% for four lanes. At three lanes
+of 6,921 cells they need about 0.69 mm2 at 53%, which the lane region holds,
+so they spill into the south band only by the 29% that the placer puts next
+to the scheduler and finalizer.

@@ -20,6 +20,16 @@ The design stands once as ``dut`` with its default parameters. ``clk`` runs at
 that each case sets. Both resets are held for twice their minimum length at
 the start.
 
+Every input changes 1 ns after the rising edge of its clock. The pixel inputs,
+``rec_ready`` and ``rst_n`` follow ``clk``, and the AHB inputs and ``hresetn``
+follow ``hclk``. Outputs are sampled at the falling edge of their clock, which
+in a simulation without delays gives the values that the next rising edge
+sees. No input then changes in the time step of a clock edge, so the RTL and a
+netlist take each input at the same edge. Cycle n of ``clk`` begins at its
+n-th rising edge. A beat driven in cycle n is taken at the edge that ends it,
+and a record that a register loads at that edge is on ``rec_data`` in cycle
+n + 1, a latency of one cycle.
+
 Each case file holds two programs, one for the pixel side on ``clk`` and one
 for the host side on ``hclk``, which wait for each other through marks where
 the order of events matters to the model. The pixel program sends frames row
@@ -142,9 +152,9 @@ transfer "sampled" is one whose address phase the slave takes.
    * - first transfer after ``hresetn``
      - served normally
    * - ``rec_valid``
-     - 0 from the third ``clk`` edge at which ``rst_n`` is low
+     - 0 after the second ``clk`` edge that samples ``rst_n`` low
    * - ``ahb_hreadyout``, ``ahb_hresp``
-     - 1 and 0 from the second ``hclk`` edge at which ``hresetn`` is low
+     - 1 and 0 after the first ``hclk`` edge that samples ``hresetn`` low
 
 A frame made of a single beat needs time for the predictor before the status
 and vectors are read. The predictor needs about 750 cycles for 16 stars, so
@@ -282,6 +292,15 @@ model of the clock gate cell are compiled with the RTL::
      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
      build/sim_models/sg13g2_slgcp_1.sv tb/trac_tb.sv -o trac_sim
    build/tb/obj/trac_sim +test=workload +period_ns=7.52
+
+The power estimate build also runs the bench on the placed netlist, with
+cells made from the kit's Liberty and no delays. ``make power-build`` with
+``POWER_RUN`` set to a folder of one's own and ``POWER_PLACED`` to a copy of
+the placed database makes ``POWER_RUN/gate/sim``, which takes the same
+plusargs. Its ``+keep_going`` switch lets a power run go on past a failure and
+must not be used to judge a run. The checks start once both resets have been
+released, so a run from a random or all-ones state judges no output before the
+resets have acted.
 
 ``+trace`` prints every AHB transfer, record (with its latency), mark and frame
 start. The cases are

@@ -1,0 +1,77 @@
+Rattlesnake-TRAC runs
+=====================
+
+Each run is ``make synth floorplan place`` from a clean build folder on 8
+threads, at the commit named. Slack is at the slow corner with ideal clocks,
+placement parasitics, 5% OCV and 3% setup uncertainty. Hold is the worst
+slack at the banks' ``A_DIN`` and ``A_ADDR`` pins at the fast and slow
+corners. Overflow and DRC count need global and detailed routing, which no
+run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold at banks (ns)
+     - Overflow
+     - DRC
+     - Die (um)
+     - Cells
+   * - r01
+     - 787450d
+     - global placement
+     - +0.070
+     - 0
+     - +3.05
+     - not run
+     - not run
+     - 2292.96 x 1531.32
+     - 63,721
+   * - r02
+     - 78d224c
+     - global placement
+     - -1.002
+     - -14.03
+     - +3.05
+     - not run
+     - not run
+     - 2203.20 x 1470.84
+     - 55,788
+   * - r03
+     - 3ab7222
+     - global placement
+     - -0.673
+     - -30.81
+     - +3.05
+     - not run
+     - not run
+     - 2205.12 x 1470.84
+     - 56,069
+   * - r04
+     - a0795c7
+     - global placement
+     - -0.140
+     - -0.97
+     - +3.05
+     - not run
+     - not run
+     - 2207.52 x 1474.62
+     - 56,180
+   * - r05
+     - 78ac52b
+     - global placement
+     - -0.194
+     - -1.75
+     - +3.06
+     - not run
+     - not run
+     - 2209.44 x 1474.62
+     - 56,069
+
+Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
+(predictor frame test), r03_predictor_frame_test.rst (scheduler landing
+compare), r04_scheduler_landing.rst, r05_power_gating.rst.

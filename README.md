@@ -9,7 +9,7 @@ over AHB-Lite. The block is SystemVerilog, built flat as the level `trac` on
 IHP SG13G2 at 133 MHz with eight `RM_IHPSG13_1P_256x48_c2_bm_bist` banks,
 through OpenROAD-flow-scripts with Tcl hooks and Python.
 
-![placed layout](runs/r04_placed.png)
+![placed layout](runs/r05_placed.png)
 
 The block is **not signed off**. It has been carried through global
 placement; clock tree, routing and GDS have not been run.
@@ -18,16 +18,16 @@ placement; clock tree, routing and GDS have not been run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 7.52 ns at slow corner | global placement WNS -0.140 ns, TNS -0.97 ns (ideal clocks, placement parasitics, OCV and uncertainty) | r04, a0795c7 |
-| Cells | about 31,000 planned | 56,180 at LANES = 3 | r04, a0795c7 |
+| Clock | 7.52 ns at slow corner | global placement WNS -0.194 ns, TNS -1.75 ns (ideal clocks, placement parasitics, OCV and uncertainty) | r05, 78ac52b |
+| Cells | about 31,000 planned | 56,069 at LANES = 3 | r05, 78ac52b |
 | LANES | 3 or 4 | 3 | r01, r02 |
-| Window latency | at most 44 cycles | 35 cycles | bench `test=latency`, a0795c7 |
-| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, a0795c7 |
-| Utilization | 53% at start | 52.9% sized, 54.7% placed; die 2207.52 x 1474.62 um, 1.497:1 | r04, a0795c7 |
-| SRAM input hold (R10) | met at both corners | +3.05 ns slow, +3.47 ns fast | r04, a0795c7 |
-| Idle power | at most 15% of full load | see doc/power.rst (estimate) | power estimate |
-| Half-rate power | at most 65% of full load | see doc/power.rst (estimate) | power estimate |
-| Gated flops | at least 90% | see doc/power.rst | power estimate |
+| Window latency | at most 44 cycles | 35 cycles | bench `test=latency`, 78ac52b |
+| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, 78ac52b |
+| Utilization | 53% at start | 52.9% sized; die 2209.44 x 1474.62 um, 1.498:1 | r05, 78ac52b |
+| SRAM input hold (R10) | met at both corners | +3.06 ns slow, +3.47 ns fast at placement | r05, 78ac52b |
+| Idle power | at most 15% of full load | 13.3% (estimate, placed netlist) | power estimate on r05 |
+| Half-rate power | at most 65% of full load | 69.1% (estimate, missed) | power estimate on r05 |
+| Gated flops | at least 90% | 99.3% | power estimate on r05 |
 | Static IR drop | 3% a rail | not run | |
 | DRC, LVS | clean | not run | |
 
