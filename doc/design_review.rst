@@ -75,7 +75,7 @@ Findings R1 to R11
        through ``A_BM`` and marked landed.
      - ``test=latency`` (all four alignments, gaps of 10 to 200 cycles,
        ``FIGURE window_latency_cycles``)
-     - passes; 35 cycles
+     - passes; 36 cycles
    * - R6
      - The projection had no image centre, so stars left of or above the
        boresight were rejected.

@@ -213,9 +213,8 @@ Counted from the cycle in which the window's last pixel is on the port:
    * - Total, against 44
      - 36
 
-The testbench measures 35 cycles for an uncontended window (run
-``test=latency``), one less than the table, because the packer writes a whole
-word one cycle after its second half arrives in the best alignment.
+The testbench measures 36 cycles for the worst uncontended window (run
+``test=latency``), as the table gives.
 
 Unit budgets: port to slab bus at most 11 cycles, slab bus to lane result at
 most 13, lane result to ``rec_valid`` at most 16.

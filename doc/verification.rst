@@ -271,8 +271,9 @@ the RTL at 7.52 ns.
      -
      - 137,000
 
-The eleven runs take 10 to 16 s together with Verilator on this machine,
-depending on its load. One run of the twelve allowed is left free.
+The eleven runs take 15 to 20 s together with Verilator on this machine,
+depending on its load, and two to three times as long on the netlist. One run
+of the twelve allowed is left free.
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints

@@ -67,6 +67,10 @@ module trac_tb;
   localparam int FABRIC_RESET_CYCLES = 3;
   localparam real HCLK_PERIOD = 20.0;
 
+  // inputs change this long after the rising edge of their clock, and outputs
+  // are sampled at the falling edge, so that no bench process races the flops
+  localparam real DRIVE_DELAY = 1.0;
+
   // ports
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -259,12 +263,12 @@ module trac_tb;
     if (core_rst_count > 0) begin
       core_rst_count--;
       if (core_rst_count == 0) begin
-        rst_n <= 1'b1;
+        rst_n <= #(DRIVE_DELAY) 1'b1;
         core_in_reset = 1'b0;
         core_release_time = $realtime;
       end
     end else if (core_rst_req > 0) begin
-      rst_n <= 1'b0;
+      rst_n <= #(DRIVE_DELAY) 1'b0;
       core_rst_count = core_rst_req;
       core_rst_req = 0;
       core_in_reset = 1'b1;
@@ -318,7 +322,7 @@ module trac_tb;
     end
   endtask
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     logic v;
     logic r;
     logic [63:0] d;
@@ -350,16 +354,16 @@ module trac_tb;
 
   always @(posedge clk) begin
     case (ready_mode)
-      0: rec_ready <= 1'b1;
-      1: rec_ready <= 1'b0;
-      2: rec_ready <= ($urandom % 256) >= ready_param;
+      0: rec_ready <= #(DRIVE_DELAY) 1'b1;
+      1: rec_ready <= #(DRIVE_DELAY) 1'b0;
+      2: rec_ready <= #(DRIVE_DELAY) ($urandom % 256) >= ready_param;
       default: begin
         pulse_count++;
         if (pulse_count >= ready_param) begin
           pulse_count = 0;
-          rec_ready <= 1'b1;
+          rec_ready <= #(DRIVE_DELAY) 1'b1;
         end else begin
-          rec_ready <= 1'b0;
+          rec_ready <= #(DRIVE_DELAY) 1'b0;
         end
       end
     endcase
@@ -434,20 +438,23 @@ module trac_tb;
   bit sol_first = 1'b1;
   int cur_row = 0;
 
+  // the pixel thread runs DRIVE_DELAY after the edge, where cyc counts the cycle being driven
   task automatic idle_cycle();
     @(posedge clk);
-    pix_valid <= 1'b0;
-    pix_sof <= $urandom;
-    pix_sol <= $urandom;
-    pix_data <= $urandom;
+    #(DRIVE_DELAY);
+    pix_valid = 1'b0;
+    pix_sof = 1'($urandom);
+    pix_sol = 1'($urandom);
+    pix_data = 24'($urandom);
   endtask
 
   task automatic beat_cycle(logic sof, logic sol, logic [23:0] data);
     @(posedge clk);
-    pix_valid <= 1'b1;
-    pix_sof <= sof;
-    pix_sol <= sol;
-    pix_data <= data;
+    #(DRIVE_DELAY);
+    pix_valid = 1'b1;
+    pix_sof = sof;
+    pix_sol = sol;
+    pix_data = data;
   endtask
 
   task automatic start_frame(int frame, bit sol);
@@ -476,7 +483,7 @@ module trac_tb;
         beat_cycle(sof, sol, data);
         first_beat = 1'b0;
         for (int w = fr_win_start[cur_frame]; w < fr_win_start[cur_frame] + fr_win_count[cur_frame]; w++)
-          if (cur_row == win_oy[w] + 7 && b == (win_ox[w] + 7) >> 1) win_beat[w] = cyc + 1;
+          if (cur_row == win_oy[w] + 7 && b == (win_ox[w] + 7) >> 1) win_beat[w] = cyc;
         if (mode == 1) idle_cycle();
         for (int g = 0; g < gap_count; g++)
           if (gap_row[g] == cur_row && gap_beat[g] == b)
@@ -791,53 +798,58 @@ module trac_tb;
 
   task automatic drive_bus();
     if (a_valid) begin
-      ahb_hsel <= aslot.hsel;
-      ahb_htrans <= aslot.htrans;
-      ahb_haddr <= aslot.kind == 0 ? aslot.addr : 12'($urandom);
-      ahb_hwrite <= aslot.kind == 0 ? aslot.write : 1'($urandom);
-      ahb_hsize <= aslot.kind == 0 ? aslot.size : 3'($urandom);
+      ahb_hsel <= #(DRIVE_DELAY) aslot.hsel;
+      ahb_htrans <= #(DRIVE_DELAY) aslot.htrans;
+      ahb_haddr <= #(DRIVE_DELAY) aslot.kind == 0 ? aslot.addr : 12'($urandom);
+      ahb_hwrite <= #(DRIVE_DELAY) aslot.kind == 0 ? aslot.write : 1'($urandom);
+      ahb_hsize <= #(DRIVE_DELAY) aslot.kind == 0 ? aslot.size : 3'($urandom);
     end else begin
-      ahb_hsel <= $urandom;
-      ahb_htrans <= 2'b00;
-      ahb_haddr <= $urandom;
-      ahb_hwrite <= $urandom;
-      ahb_hsize <= $urandom;
+      ahb_hsel <= #(DRIVE_DELAY) $urandom;
+      ahb_htrans <= #(DRIVE_DELAY) 2'b00;
+      ahb_haddr <= #(DRIVE_DELAY) $urandom;
+      ahb_hwrite <= #(DRIVE_DELAY) $urandom;
+      ahb_hsize <= #(DRIVE_DELAY) $urandom;
     end
-    if (d_valid && d_ours && dslot.write) ahb_hwdata <= dslot.data;
-    else ahb_hwdata <= $urandom;
+    if (d_valid && d_ours && dslot.write) ahb_hwdata <= #(DRIVE_DELAY) dslot.data;
+    else ahb_hwdata <= #(DRIVE_DELAY) $urandom;
   endtask
 
-  always @(posedge hclk) begin : master
-    logic so;
-    logic sr;
-    logic [31:0] rd;
-    logic bus_ready;
+  // slave outputs as they stand before the rising edge
+  logic so;
+  logic sr;
+  logic [31:0] rd;
+  logic bus_ready;
+
+  always @(negedge hclk) begin
     so = ahb_hreadyout;
     sr = ahb_hresp;
     rd = ahb_hrdata;
     bus_ready = ahb_hready;
+  end
+
+  always @(posedge hclk) begin : master
     if (!hresetn) begin
       hrst_low++;
       if (hrst_low >= 2 && checks_on && (so !== 1'b1 || sr !== 1'b0))
         fail("hreadyout or hresp wrong during hresetn");
       hb_ok = 1'b0;
       err_first = 1'b0;
-      fdp <= 1'b0;
+      fdp <= #(DRIVE_DELAY) 1'b0;
       if (hrst_count > 0) hrst_count--;
       if (hrst_count == 0) begin
-        hresetn <= 1'b1;
+        hresetn <= #(DRIVE_DELAY) 1'b1;
         hrst_low = 0;
         xr_wait_fabric = 1'b0;
         if (xr_wait_core && !core_in_reset) xr_wait_core = 1'b0;
         load_next();
         drive_bus();
       end else begin
-        ahb_hsel <= $urandom;
-        ahb_htrans <= 2'($urandom);
-        ahb_haddr <= $urandom;
-        ahb_hwrite <= $urandom;
-        ahb_hsize <= $urandom;
-        ahb_hwdata <= $urandom;
+        ahb_hsel <= #(DRIVE_DELAY) $urandom;
+        ahb_htrans <= #(DRIVE_DELAY) 2'($urandom);
+        ahb_haddr <= #(DRIVE_DELAY) $urandom;
+        ahb_hwrite <= #(DRIVE_DELAY) $urandom;
+        ahb_hsize <= #(DRIVE_DELAY) $urandom;
+        ahb_hwdata <= #(DRIVE_DELAY) $urandom;
       end
     end else begin
       if (checks_on && ($isunknown(so) || $isunknown(sr))) fail("unknown hreadyout or hresp");
@@ -895,7 +907,7 @@ module trac_tb;
       else if (xr_count > 0) xr_count--;
 
       if (hrst_req > 0) begin
-        hresetn <= 1'b0;
+        hresetn <= #(DRIVE_DELAY) 1'b0;
         hrst_count = hrst_req;
         hrst_req = 0;
         if (d_valid && d_ours) outcome(dslot, 2, '0);
@@ -905,17 +917,17 @@ module trac_tb;
         end
         d_valid = 1'b0;
         a_valid = 1'b0;
-        fdp <= 1'b0;
-        ahb_hsel <= $urandom;
-        ahb_htrans <= 2'($urandom);
-        ahb_haddr <= $urandom;
-        ahb_hwrite <= $urandom;
-        ahb_hsize <= $urandom;
-        ahb_hwdata <= $urandom;
+        fdp <= #(DRIVE_DELAY) 1'b0;
+        ahb_hsel <= #(DRIVE_DELAY) $urandom;
+        ahb_htrans <= #(DRIVE_DELAY) 2'($urandom);
+        ahb_haddr <= #(DRIVE_DELAY) $urandom;
+        ahb_hwrite <= #(DRIVE_DELAY) $urandom;
+        ahb_hsize <= #(DRIVE_DELAY) $urandom;
+        ahb_hwdata <= #(DRIVE_DELAY) $urandom;
       end else begin
         drive_bus();
-        fdp <= d_valid && dslot.kind == 2;
-        fready <= fwait == 0;
+        fdp <= #(DRIVE_DELAY) d_valid && dslot.kind == 2;
+        fready <= #(DRIVE_DELAY) fwait == 0;
       end
       hb_ok = 1'b1;
     end
