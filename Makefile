@@ -1,4 +1,5 @@
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 CONFIG  := signoff/trac.toml
 PYTHON  ?= python3
 
@@ -14,10 +15,10 @@ cases:
 
 test:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-test -j $(SIGNOFF_CORES)
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants -j $(SIGNOFF_CORES)
 
 model:
 	$(MAKE) -C model/murphi
