@@ -21,8 +21,8 @@ placement; clock tree, routing and GDS have not been run.
 | Clock | 7.52 ns at slow corner | global placement WNS -0.194 ns, TNS -1.75 ns (ideal clocks, placement parasitics, OCV and uncertainty) | r05, 78ac52b |
 | Cells | about 31,000 planned | 56,069 at LANES = 3 | r05, 78ac52b |
 | LANES | 3 or 4 | 3 | r01, r02 |
-| Window latency | at most 44 cycles | 36 cycles | bench `test=latency` |
-| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow` |
+| Window latency | at most 44 cycles | 36 cycles | bench `test=latency`, e5aae32 |
+| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, e5aae32 |
 | Utilization | 53% at start | 52.9% sized; die 2209.44 x 1474.62 um, 1.498:1 | r05, 78ac52b |
 | SRAM input hold (R10) | met at both corners | +3.06 ns slow, +3.47 ns fast at placement | r05, 78ac52b |
 | Idle power | at most 15% of full load | 13.3% (estimate, placed netlist) | power estimate on r05 |
