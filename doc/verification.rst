@@ -124,6 +124,22 @@ kind is held to the latency alone. The groups are sized for one LANES value,
 3 unless the sharing case is made with ``make_cases.py --lanes 4``, and the
 sharing run fails when ``CONFIG`` reports another.
 
+The backpressure run ends with 16 frames of 11 full rows that make windows of
+two bottom rows wait for lanes at the same time. ``rec_ready`` is held low from
+the first beat of each, and eleven windows on rows 7 and 8 fill the output
+register, the four-entry record FIFO, the dividers and the lanes when LANES is
+3. One window on row 9 and four on row 10 are left waiting. Row 10 stops after
+beat 100 for 400 cycles, and ``rec_ready`` rises 100 cycles into that gap, when
+every word of the row-10 windows has landed. The row-9 window starts at word
+100 or later, which row 10 reaches only 100 cycles after the gap, so all five
+windows can still be read in time and their records are required. The row-9
+window takes the first free lane and the row-10 windows with the lowest last
+words take the next ones, so the lanes hold windows of both bottom rows while
+their slabs are readable. The eleven windows in front may drop, because how
+many of them wait depends on the FIFO depth. In the n-th of these frames (n
+from 0 to 15) the row-9 window belongs to star n and the row-10 windows to
+stars n + 11, n + 13, n + 5 and n + 7, modulo 16.
+
 Windows are matched to records by star and frame number modulo 8 among the
 windows whose frame has started. The frame number of a window is the value of
 ``FRAME`` during its frame, so the first frame after reset is 1.
@@ -255,9 +271,10 @@ the RTL at 7.52 ns.
    * - ``+test=backpressure``
      - ``rec_ready`` low for two frames across a frame change, then random;
        records plus ``DROP_COUNT`` equal windows; deadline drops with 16
-       windows on one row
+       windows on one row; 16 frames in which windows of two bottom rows
+       wait behind held records and are released in a ``pix_valid`` gap
      - R4
-     - 57,000
+     - 164,000
    * - ``+test=sharing``
      - overlapping windows on one bottom row sharing slab reads, identical
        windows of two stars, a 60-cycle ``pix_valid`` gap after the first
@@ -313,8 +330,9 @@ Not covered
 
 - Which windows drop when records are held back. The specification leaves
   this to the FIFO depth and lane count, so the runs check only that records
-  and ``DROP_COUNT`` add up to the windows. A window dropped while it holds a
-  lane is not provoked.
+  and ``DROP_COUNT`` add up to the windows, and that windows which can still
+  be read in a ``pix_valid`` gap give their records. A window dropped while
+  it holds a lane is not provoked.
 - Counter saturation at 65,535 and a firmware write landing in the exact
   cycle in which a counter steps or a row error is found. These meet only by
   chance in the runs.
@@ -322,7 +340,14 @@ Not covered
   short row in the middle of a frame as the bottom row of a window. The
   specification leaves both open.
 - The order in which the scheduler serves windows, beyond the latency bounds,
-  the spread of a group and the lane interval of the one-row run.
+  the spread of a group and the lane interval of the one-row run. Records
+  leave in any order, so a changed read order shows only where it costs a
+  record or breaks a bound. In the frames released in a gap every order
+  meets the deadlines.
+- Star pairs in the read-order frames of the backpressure run. Those frames
+  cover 64 of the 240 ordered pairs of a row-9 and a row-10 star, chosen to
+  include the two pairs on which a changed read order was seen to lose a
+  record. The other pairs are not run.
 - Whether windows that need only some of the same words share a read. A
   separate read of the shared word costs a few cycles and can still meet the
   44-cycle bound, which is all the specification states for them.

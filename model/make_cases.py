@@ -49,6 +49,7 @@ READY_HIGH = 0
 READY_LOW = 1
 READY_RANDOM = 2
 READY_PULSE = 3
+READY_DELAYED = 4
 
 # host thread
 H_WR = 1
@@ -221,7 +222,7 @@ class Case:
             record = tm.make_record(window.star, window.frame, window.ox, window.oy,
                                     window.px, window.py, sums, window.gate_limit)
             flags = 0
-            if optional:
+            if optional is True or (optional and window.star in optional):
                 flags |= W_OPTIONAL
             if latency:
                 flags |= W_LATENCY
@@ -243,7 +244,7 @@ class Case:
         for n, (frame_index, window, record, flags) in enumerate(listed):
             alone = all(abs(position[n] - other) >= BOUND_SPACING
                         for m, other in enumerate(position) if key[m] != key[n])
-            if not optional and self.ready_mode == READY_HIGH:
+            if not flags & W_OPTIONAL and self.ready_mode == READY_HIGH:
                 flags |= W_QUEUE
                 if alone:
                     flags |= W_BOUND
@@ -911,8 +912,60 @@ def case_backpressure(directory):
     mark = case.pixel_mark()
     case.wait_host_for(mark)
     case.h_dropchk(info["index"], info["index"])
+
+    first = info["index"]
+    for number in range(CONTEST_FRAMES):
+        info = contest_frame(case, number)
+    case.h_dropchk(first, info["index"])
     case.finish()
-    return case.write(directory, 1200)
+    return case.write(directory, 2000)
+
+
+CONTEST_FRAMES = 16
+CONTEST_GAP_BEAT = 100
+CONTEST_GAP = 400
+CONTEST_RELEASE = 100
+
+
+def contest_frame(case, number):
+    """Windows of two bottom rows queued behind held records, released in a pix_valid gap.
+
+    Eleven windows on rows 7 and 8 fill the output register, the record FIFO, the dividers
+    and the lanes while rec_ready is low, and one window on row 9 and four on row 10 wait.
+    rec_ready rises in a gap after beat 100 of row 10, when the row-10 windows have all
+    their words. Row 10 reaches the row-9 window's first word 100 cycles after the gap, so
+    none of the five may drop.
+    """
+    height = 16
+    rows = 11
+    star_a = number % 16
+    stars_b = [(number + offset) % 16 for offset in (11, 13, 5, 7)]
+    fillers = [star for star in range(16) if star != star_a and star not in stars_b]
+    origins = {star_a: (400 + number % 4, 2)}
+    for n, star in enumerate(stars_b):
+        origins[star] = (16 + 40 * n + (number + n) % 4, 3)
+    for n, star in enumerate(fillers):
+        origins[star] = (40 + 80 * n + n % 4, n % 2)
+    if number == 0:
+        case.configure(height=height, center=(512.0, 8.0), rate=(0, 0, 0), threshold=40)
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+               for ox, oy in (origins[star] for star in range(16))]
+    program_stars(case, vectors)
+    case.sync_host()
+    case.p_ready(READY_DELAYED, (rows - 1) * 512 + CONTEST_GAP_BEAT + CONTEST_RELEASE)
+    ready_step = len(case.pix)
+    info = case.frame(None, segments=((rows, 512),), background=0, noise=0xFFF,
+                      gaps=[(rows - 1, CONTEST_GAP_BEAT, CONTEST_GAP)], optional=set(fillers))
+    # the countdown must start with the frame's first beat
+    assert case.pix[ready_step] >> 224 == P_FRAME
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == origins, got
+    assert all(ox + 7 < 2 * CONTEST_GAP_BEAT for ox, oy in origins.values() if oy == 3)
+    assert origins[star_a][0] >> 2 >= CONTEST_GAP_BEAT // 2 + 50
+    case.check_status(info)
+    case.wait_records(info["index"])
+    case.p_ready(READY_HIGH)
+    return info
 
 
 def rows_for(total, head=8, tail=0, extra=()):

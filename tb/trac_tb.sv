@@ -357,6 +357,11 @@ module trac_tb;
       0: rec_ready <= #(DRIVE_DELAY) 1'b1;
       1: rec_ready <= #(DRIVE_DELAY) 1'b0;
       2: rec_ready <= #(DRIVE_DELAY) ($urandom % 256) >= ready_param;
+      // low for ready_param cycles, then high
+      4: begin
+        rec_ready <= #(DRIVE_DELAY) ready_param == 0;
+        if (ready_param > 0) ready_param--;
+      end
       default: begin
         pulse_count++;
         if (pulse_count >= ready_param) begin
