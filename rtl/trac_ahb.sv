@@ -95,7 +95,7 @@ module trac_ahb (
     end else begin
       phase_access <= boundary & start & ~unsupported;
       phase_error  <= boundary & start & unsupported;
-      if (boundary) begin
+      if (boundary & start) begin
         phase_write <= ahb_hwrite;
         phase_addr  <= word;
       end
