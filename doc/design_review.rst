@@ -210,14 +210,19 @@ netlist. Two estimates have been made:
      - 13.3%
      - 69.1%
      - 99.3%
+   * - r06
+     - 12.6%
+     - 68.9%
+     - 99.3%
    * - target
      - at most 15%
      - at most 65%
      - at least 90%
 
-Between the two, the pixel register stopped loading an idle port, and the
-scheduler's waiting entries stopped being clocked in every cycle (run record
-r05). Half rate still misses its target by 4.1 points. The line buffer falls
+Between r04 and r05 the pixel register stopped loading an idle port and the
+scheduler's waiting entries stopped being clocked in every cycle; in r06 the
+AHB address-phase register stopped following other slaves' transfers (run
+records r05 and r06). Half rate still misses its target by 3.9 points. The line buffer falls
 to 59% of its full-load power at half rate and the scheduler to 82%, so the
 next gating step is in the scheduler's lane-holding entries and its root
 clock, which still run in every cycle while any window is open.

@@ -72,6 +72,17 @@ run has reached yet.
      - 2209.44 x 1474.62
      - 56,069
 
+   * - r06
+     - c241975
+     - global placement
+     - -0.825
+     - -26.18
+     - +3.05
+     - not run
+     - not run
+     - 2209.44 x 1474.62
+     - 56,065
+
 Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 (predictor frame test), r03_predictor_frame_test.rst (scheduler landing
-compare), r04_scheduler_landing.rst, r05_power_gating.rst.
+compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst.

@@ -18,16 +18,16 @@ placement; clock tree, routing and GDS have not been run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 7.52 ns at slow corner | global placement WNS -0.194 ns, TNS -1.75 ns (ideal clocks, placement parasitics, OCV and uncertainty) | r05, 78ac52b |
+| Clock | 7.52 ns at slow corner | global placement WNS -0.194 ns, TNS -1.75 ns (ideal clocks, placement parasitics, OCV and uncertainty); -0.825 ns in r06 on the same scheduler RTL | r05, 78ac52b; r06, c241975 |
 | Cells | about 31,000 planned | 56,069 at LANES = 3 | r05, 78ac52b |
 | LANES | 3 or 4 | 3 | r01, r02 |
 | Window latency | at most 44 cycles | 36 cycles | bench `test=latency`, e5aae32 |
 | Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, e5aae32 |
 | Utilization | 53% at start | 52.9% sized; die 2209.44 x 1474.62 um, 1.498:1 | r05, 78ac52b |
 | SRAM input hold (R10) | met at both corners | +3.06 ns slow, +3.47 ns fast at placement | r05, 78ac52b |
-| Idle power | at most 15% of full load | 13.3% (estimate, placed netlist) | power estimate on r05 |
-| Half-rate power | at most 65% of full load | 69.1% (estimate, missed) | power estimate on r05 |
-| Gated flops | at least 90% | 99.3% | power estimate on r05 |
+| Idle power | at most 15% of full load | 12.6% (estimate, placed netlist) | power estimate on r06, c241975 |
+| Half-rate power | at most 65% of full load | 68.9% (estimate, missed) | power estimate on r06, c241975 |
+| Gated flops | at least 90% | 99.3% | power estimate on r06, c241975 |
 | Static IR drop | 3% a rail | not run | |
 | DRC, LVS | clean | not run | |
 
