@@ -37,8 +37,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {rec_valid rec_data[*]}]
 # core reset and core scan chains 0 to 6
 set_input_delay {*}$core_outside -max 3.76 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_outside -max 3.76 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# chains 0 to 6 end on the bank-local registers, which launch on the
+# falling edge, so their scan_out is taken on the falling edge too
+set_output_delay {*}$core_outside -clock_fall -max 3.76 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -clock_fall -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # AHB-Lite slave
 set_input_delay {*}$hclk_outside -max 8.0 [get_ports {ahb_hsel ahb_hready ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_haddr[*] ahb_hwdata[*]}]

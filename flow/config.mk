@@ -56,3 +56,39 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TRAC_ROOT)/flow/post_place.tcl
+
+# scan: chains stitched by location on the globally placed cells, ahead of
+# repair_design, with a buffer at each scan port
+export PRE_RESIZE_TCL = $(TRAC_ROOT)/flow/scan_chains.tcl
+export SCAN_BAND = 40
+export SCAN_PORT_BUFFER = sg13g2_buf_1
+
+# clock tree: Liberty's fanout limit of 8 binds clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CLOCK_FANOUT_LIMIT = 8
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.02
+
+# port delays count from the built tree, so the SDC is read again after CTS
+# (SDC_FILE is unset by then) and timing is repaired in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRAC_SDC_FILE = $(TRAC_ROOT)/constraints/trac_flow.sdc
+export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
+
+# global route: Metal2 and Metal3 kept sparse, which shortens detailed
+# routing; set here and not in FASTROUTE_TCL, which the placer reads too
+export PRE_GLOBAL_ROUTE_TCL = $(TRAC_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TRAC_ROOT)/flow/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route, entered only with global-route setup slack above
+# -ROUTE_SETUP_LIMIT and hold slack above -ROUTE_HOLD_LIMIT (ns)
+export PRE_DETAIL_ROUTE_TCL = $(TRAC_ROOT)/flow/route_gate.tcl
+export ROUTE_SETUP_LIMIT = 0.1
+export ROUTE_HOLD_LIMIT = 0.02
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# decap cells break M1.b, so the rows are filled with plain fill cells only
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

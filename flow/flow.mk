@@ -79,3 +79,74 @@ check-placed:
 early:
 	cd $(PNR_ROOT) && $(or $(SIGNOFF),signoff) run signoff/trac.toml --early $(PNR_PLACED) \
 	  --out build/signoff-early -j $(PNR_CORES)
+
+# stages after placement, each restarting from the database of the one before
+.PHONY: cts check-scan global-route detailed-route route finish eco
+
+define pnr_cts
+$(PNR_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+cat $(PNR_REPORTS)/scan_chains.txt $(PNR_REPORTS)/4_cts_timing.txt
+$(pnr_check_scan)
+endef
+
+# chains traced on the clock-tree database against the stitch's own order
+define pnr_check_scan
+SCAN_ODB=$(PNR_RESULTS)/4_cts.odb SCAN_ORDER=$(PNR_REPORTS)/scan_chains_order.txt \
+  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_scan.tcl RUN_LOG_NAME_STEM=4_check_scan > /dev/null 2>&1; status=$$?; \
+grep -E "^(check|FAIL|\[ERROR|Error)" $(PNR_LOGS)/4_check_scan.log; \
+test $$status -eq 0 || { echo "check_scan failed, see $(PNR_LOGS)/4_check_scan.log"; exit 1; }
+endef
+
+define pnr_global_route
+$(PNR_ORFS) do-5_1_grt
+sed -n '/Final congestion report/,/^Total/p' $(PNR_LOGS)/5_1_grt.log
+cat $(PNR_REPORTS)/5_1_grt_timing.txt
+endef
+
+define pnr_detailed_route
+$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+cts: | $(PNR_PLACED) $(PNR_BANK_VIEWS)
+	$(pnr_cts)
+
+$(PNR_RESULTS)/4_cts.odb: | $(PNR_PLACED) $(PNR_BANK_VIEWS)
+	$(pnr_cts)
+
+check-scan:
+	$(pnr_check_scan)
+
+global-route: | $(PNR_RESULTS)/4_cts.odb
+	$(pnr_global_route)
+
+$(PNR_RESULTS)/5_1_grt.odb: | $(PNR_RESULTS)/4_cts.odb
+	$(pnr_global_route)
+
+detailed-route: | $(PNR_RESULTS)/5_1_grt.odb
+	$(pnr_detailed_route)
+
+route: | $(PNR_RESULTS)/4_cts.odb
+	$(pnr_global_route)
+	$(pnr_detailed_route)
+
+$(PNR_RESULTS)/5_route.odb: | $(PNR_RESULTS)/4_cts.odb
+	$(pnr_global_route)
+	$(pnr_detailed_route)
+
+define pnr_finish
+$(PNR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+PLACED_ODB=$(PNR_RESULTS)/6_final.odb IMAGE=$(PNR_WORK)/trac_$(PNR_VARIANT)_routed.png QT_QPA_PLATFORM=offscreen \
+  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=6_image
+endef
+
+finish: | $(PNR_RESULTS)/5_route.odb
+	$(pnr_finish)
+
+$(PNR_RESULTS)/6_final.odb: | $(PNR_RESULTS)/5_route.odb
+	$(pnr_finish)
+
+# incremental repair on the routed database, written as 7_eco.odb; after
+# any edit its GDS must be streamed again
+eco: | $(PNR_RESULTS)/6_final.odb
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cat $(PNR_REPORTS)/7_eco_timing.txt

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+source [file join [file dirname [info script]] clock_fanout.tcl]
+global_connect
+
+# port delays count from the mean clock arrival, which the SDC measures only
+# once the tree exists, so it is read again here before any repair
+set ::clock_tree_built 1
+read_sdc $::env(TRAC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+write_timing_summary 4_cts_before_repair
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_timing_summary 4_cts
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end > $::env(REPORTS_DIR)/4_cts_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $::env(REPORTS_DIR)/4_cts_paths.rpt
