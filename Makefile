@@ -25,8 +25,8 @@ model:
 
 ci: test mutants place check-placed early
 
-signoff: place
-	$(SIGNOFF) run $(CONFIG)
+signoff: finish
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/flow build/signoff*

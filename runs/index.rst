@@ -5,8 +5,8 @@ Each run is ``make synth floorplan place`` from a clean build folder on 8
 threads, at the commit named. Slack is at the slow corner with ideal clocks,
 placement parasitics, 5% OCV and 3% setup uncertainty. Hold is the worst
 slack at the banks' ``A_DIN`` and ``A_ADDR`` pins at the fast and slow
-corners. Overflow and DRC count need global and detailed routing, which no
-run has reached yet.
+corners. Overflow and DRC count come from global and detailed routing, which only r07
+has reached.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,20 @@ run has reached yet.
      - 2209.44 x 1474.62
      - 56,065
 
+   * - r07
+     - 00a2e41 (RTL 78ac52b)
+     - GDS
+     - -0.135
+     - -0.94
+     - +0.009 (fast), +0.152 (slow)
+     - 0
+     - 0
+     - 2209.44 x 1474.62
+     - 56,069
+
+r07's slack and hold are the flow's own figures on the routed database
+(flow SDC, all registers), not the sign-off's.
+
 Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 (predictor frame test), r03_predictor_frame_test.rst (scheduler landing
-compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst.
+compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst.

@@ -9,10 +9,11 @@ over AHB-Lite. The block is SystemVerilog, built flat as the level `trac` on
 IHP SG13G2 at 133 MHz with eight `RM_IHPSG13_1P_256x48_c2_bm_bist` banks,
 through OpenROAD-flow-scripts with Tcl hooks and Python.
 
-![placed layout](runs/r05_placed.png)
+![routed layout](runs/r07_routed.png)
 
-The block is **not signed off**. It has been carried through global
-placement; clock tree, routing and GDS have not been run.
+The block is **not signed off**. It has been carried to GDS once (run r07:
+scan stitched, clock tree, routed with no violation), but no sign-off run has
+been made on that database yet.
 
 ## Targets and results
 
@@ -28,6 +29,8 @@ placement; clock tree, routing and GDS have not been run.
 | Idle power | at most 15% of full load | 12.6% (estimate, placed netlist) | power estimate on r06, c241975 |
 | Half-rate power | at most 65% of full load | 68.9% (estimate, missed) | power estimate on r06, c241975 |
 | Gated flops | at least 90% | 99.3% | power estimate on r06, c241975 |
+| Routing | no violation, no overflow | 0 router violations, 0 antenna violations, no overflow | r07, 00a2e41 |
+| Routed timing (flow's own report) | met at slow and fast | setup -0.135 ns slow; hold +0.009 ns fast | r07, 00a2e41 |
 | Static IR drop | 3% a rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -39,9 +42,9 @@ table (`doc/design_review.rst`), the Murphi models of the ordering rules
 model and the testbench (11 runs, all passing), the constraints by mode, and
 the flow through global placement with its checks.
 
-Open: the design is 1.8 times its planned size (see runs/r01); scan chains
-are replaced but not stitched; no clock tree, routing, GDS or whole sign-off
-run yet; the supply grid has no Metal5 straps over the core area; power is an
+Open: the design is 1.8 times its planned size (see runs/r01); no whole
+sign-off run yet, so DRC, LVS, IR drop, equivalence, extracted timing and the
+project's own scan and four-state simulations are not run; the supply grid has no Metal5 straps over the core area; power is an
 estimate on the placed netlist. Items that the sign-off does not meet yet are
 listed in `signoff/pending`.
 
@@ -50,6 +53,7 @@ listed in `signoff/pending`.
     make test          # model unit tests; signoff lock, design and bench
     make mutants       # signoff mutant check
     make synth floorplan place check-placed early
+    make cts route finish eco   # past placement, outside CI
     make power-estimate
     make model         # Murphi models (needs rumur), outside CI
     make ci            # what CI runs
