@@ -191,8 +191,10 @@ Port timing
      - 0, 50% of the period
      - 0, 50% of the period
 
-Every input is assumed driven by an ``sg13g2_buf_4`` and every output loaded
-with 10 fF. Port delays count from the mean arrival of the clock at the
+Chains 0 to 6 end on the falling-edge bank registers, so ``scan_out[6:0]``
+change after the falling edge of ``clk`` and their output delay counts from
+that edge. Every input is assumed driven by an ``sg13g2_buf_4`` and every
+output loaded with 10 fF. Port delays count from the mean arrival of the clock at the
 block's registers.
 
 Clocks and resets

@@ -61,6 +61,17 @@ resize and scan 1:41, clock tree 3:32, global route 8:51, detailed route
 .. image:: r07_routed.png
    :width: 600
 
+The ECO stage does not work yet on a routed database. With repairs to make
+(13 cells upsized, 16 hold buffers), the detailed router stopped with
+DRT-1010 (non-orthogonal wires on nets at bank and port pins); rerouting those
+nets as well cleared that, but the next run rose to 549,000 violations in its
+first iteration and was stopped, so there is no ``7_eco.odb``. The clock tree
+builder left the nets below the inverter that feeds the falling-edge bank
+gates unbuffered (fanout 48), and ``flow/clock_fanout.tcl`` now splits every
+clock net of more than 8 sinks; those leaves are not balanced. The tree used
+3,949 buffers (178,915 um2), mostly ``sg13g2_buf_16``, since no buffer list is
+set.
+
 Not run: the sign-off on this database (slack at extracted parasitics in
 each mode and corner, DRC, LVS, IR drop, equivalence, gate-level
-simulation). The ECO stage made no edit beyond a repair pass.
+simulation). 

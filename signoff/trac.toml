@@ -44,3 +44,9 @@ output_ns = [0.0, 3.4]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.76]
+output_ns = [0.0, 3.76]
