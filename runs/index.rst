@@ -95,7 +95,8 @@ has reached.
      - 56,069
 
 r07's slack and hold are the flow's own figures on the routed database
-(flow SDC, all registers), not the sign-off's.
+(flow SDC, all registers). The sign-off's timing check on the same database
+gave setup -0.530 ns and hold +0.004 ns (see its record).
 
 Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 (predictor frame test), r03_predictor_frame_test.rst (scheduler landing

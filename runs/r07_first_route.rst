@@ -72,6 +72,38 @@ clock net of more than 8 sinks; those leaves are not balanced. The tree used
 3,949 buffers (178,915 um2), mostly ``sg13g2_buf_16``, since no buffer list is
 set.
 
-Not run: the sign-off on this database (slack at extracted parasitics in
+Sign-off timing
+---------------
+
+``signoff run --only timing`` on this database, through a copy of the
+sign-off configuration whose files point at the ``full`` run folder (it
+predates the functional budget for the scan ports, so ``sdc`` failed on
+those ports alone; the configuration has it now)::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/slow_1p08V_125C: -0.52994 ns (at least 0), u_sched.g_entry[2].passed$_DFF_P_/Q
+              to u_sched.pick_word[3]$_DFF_P_/D; 181 of 20457 endpoints miss, by 25.36 ns in all
+   FAIL  clocks       12 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/core_clk: 1.5117 ns (at most 0.5),
+              u_linebuf.g_bank[4].local_din[0]$_DFF_P_/CLK at 4.588, mean 3.076; 39 of 109 port registers over
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 5 pins over; worst u_linebuf.g_bank[0].local_din[22]$_DFF_P_/D 2.781 ns
+         fail capacitance/func/typ_1p20V_25C: 26 pins over; worst place29836/X 390.7 fF (at most 300),
+              u_linebuf.g_bank[3].u_sram.u_macro/A_DOUT[14] 106.5 fF (at most 64)
+   PASS  constrained, exceptions
+   figures: setup_slack_ns=-0.52994 hold_slack_ns=0.004043
+
+The sign-off's setup slack is 0.4 ns worse than the flow's own figure on the
+same path, the scheduler's read selection, which is therefore the next RTL
+change. The port-skew misses come from the chain ends: ``scan_out[6:0]`` are
+taken from the falling-edge bank registers, whose clock arrives 1.5 ns after
+the mean of the other port registers at the slow corner. The bank outputs
+``A_DOUT`` carry more than the 64 fF that the kit's Liberty allows, because
+the flow read copies with that limit in other units; the capture registers
+must sit closer to the pins.
+
+Not run: the rest of the sign-off on this database (slack at extracted parasitics in
 each mode and corner, DRC, LVS, IR drop, equivalence, gate-level
 simulation). 

@@ -30,7 +30,7 @@ been made on that database yet.
 | Half-rate power | at most 65% of full load | 68.9% (estimate, missed) | power estimate on r06, c241975 |
 | Gated flops | at least 90% | 99.3% | power estimate on r06, c241975 |
 | Routing | no violation, no overflow | 0 router violations, 0 antenna violations, no overflow | r07, 00a2e41 |
-| Routed timing (flow's own report) | met at slow and fast | setup -0.135 ns slow; hold +0.009 ns fast | r07, 00a2e41 |
+| Routed timing | met at slow and fast | sign-off timing check: setup -0.530 ns (slow, func), hold +0.004 ns; port skew and capacitance missed | r07, 00a2e41 |
 | Static IR drop | 3% a rail | not run | |
 | DRC, LVS | clean | not run | |
 
