@@ -23,10 +23,10 @@ Synthesis gave 56,065 cells; die 2209.44 x 1474.62 um. Placement::
 The RTL of the scheduler is the same as in r05, where this path was not
 among the worst. Global placement resizes no gate, and the path runs through
 minimum-size cells with slews of 0.8 to 1.3 ns, so its slack moves by several
-tenths of a nanosecond from run to run. The same scheduler selection path
-closes after clock tree synthesis and repair in the full flow on r05's RTL (-0.05 ns at
-the slow corner after the clock tree). It stays the first candidate for an
-RTL change if repair leaves it short.
+tenths of a nanosecond from run to run. In the full flow on r05's RTL (r07),
+repair after the clock tree brought it to -0.05 ns, and the sign-off's timing
+check on the routed database reads -0.53 ns on the same selection path. It is
+the next RTL change.
 
 Power estimate on this netlist (make power-estimate):
 
