@@ -97,6 +97,15 @@ module trac_sched
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] matches_pick;
   logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] holding_candidate;
+  logic [ENTRIES-1:0] arriving_candidate;
+  logic [ENTRIES-1:0] beats_holding;
+  logic [ENTRIES-1:0] holding_first;
+  logic               arriving_first;
+  logic [7:0]         holding_word;
+  logic [7:0]         arriving_word;
+  logic [11:0]        holding_bottom;
+  logic [11:0]        arriving_bottom;
   logic [ENTRIES-1:0] share;
   logic [ENTRIES-1:0] share_kept;
   logic [ENTRIES-1:0] commit;
@@ -223,8 +232,8 @@ module trac_sched
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      candidate[entry] = (reading[entry] | (assign_open & assign_one[entry])) & readable[entry]
-                       & ~matches_pick[entry];
+      holding_candidate[entry]  = reading[entry] & readable[entry] & ~matches_pick[entry];
+      arriving_candidate[entry] = assign_open & assign_one[entry] & readable[entry] & ~matches_pick[entry];
       share[entry]     = reading[entry] & readable[entry] & matches_pick[entry];
     end
   end
@@ -249,9 +258,26 @@ module trac_sched
 
   // selection, first stage: the readable slab of the first lane-holding window.
   // The window taking a lane in this cycle may already be selected, since its
-  // lane is registered by the time the request is formed.
-  assign select_one = first_of(candidate, ahead);
-  assign select_any = |candidate;
+  // lane is registered by the time the request is formed. That window comes
+  // out of its own rank search, so it is only compared with the first
+  // lane-holding candidate here. Ranks form a total order, so the result
+  // equals one search over both sets, without a second search in series.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      beats_holding[entry] = 1'b1;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry) begin
+          beats_holding[entry] = beats_holding[entry] & (~holding_candidate[other] | ahead[entry][other]);
+        end
+      end
+    end
+  end
+
+  assign holding_first  = holding_candidate & beats_holding;
+  assign arriving_first = |(arriving_candidate & beats_holding);
+  assign candidate      = holding_candidate | arriving_candidate;
+  assign select_one     = arriving_first ? arriving_candidate : holding_first;
+  assign select_any     = |candidate;
 
   // second stage: windows on the same row waiting for the same word share it
   assign request_accept = rd_valid & rd_slot;
@@ -534,13 +560,20 @@ module trac_sched
   // the selected window's next word is taken at once, so the next selection
   // already sees it
   always_comb begin
-    select_word   = '0;
-    select_bottom = '0;
+    holding_word    = '0;
+    holding_bottom  = '0;
+    arriving_word   = '0;
+    arriving_bottom = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      select_word   = select_word | ({8{select_one[entry]}} & entry_next[entry]);
-      select_bottom = select_bottom | ({12{select_one[entry]}} & entry_bottom[entry]);
+      holding_word    = holding_word | ({8{holding_first[entry]}} & entry_next[entry]);
+      holding_bottom  = holding_bottom | ({12{holding_first[entry]}} & entry_bottom[entry]);
+      arriving_word   = arriving_word | ({8{arriving_candidate[entry]}} & entry_next[entry]);
+      arriving_bottom = arriving_bottom | ({12{arriving_candidate[entry]}} & entry_bottom[entry]);
     end
   end
+
+  assign select_word   = arriving_first ? arriving_word : holding_word;
+  assign select_bottom = arriving_first ? arriving_bottom : holding_bottom;
 
   always_ff @(posedge pick_clock) begin
     pick_one    <= select_one;
