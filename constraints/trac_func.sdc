@@ -37,10 +37,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {rec_valid rec_data[*]}]
 # core reset and core scan chains 0 to 6
 set_input_delay {*}$core_outside -max 3.76 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-# chains 0 to 6 end on the bank-local registers, which launch on the
-# falling edge, so their scan_out is taken on the falling edge too
-set_output_delay {*}$core_outside -clock_fall -max 3.76 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -clock_fall -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max 3.76 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # AHB-Lite slave
 set_input_delay {*}$hclk_outside -max 8.0 [get_ports {ahb_hsel ahb_hready ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_haddr[*] ahb_hwdata[*]}]
@@ -61,12 +59,15 @@ set_input_delay {*}$hclk_outside -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # clock crossings
-# the request crosses through a two-flop synchronizer, with the address and
-# write data held while it does, so one core period bounds them
+# the request crosses through a two-flop synchronizer while the address and
+# write data are held, so one core period bounds them
 set_max_delay 7.52 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-# the acknowledge, read data and response go back to the slave the same way
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+
 # asynchronous clocks, so no hold relation into the core
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# nor back into the slave
+
+# the acknowledge and the held read data return to the slave the same way
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# and no hold relation back into the slave
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -191,9 +191,11 @@ Port timing
      - 0, 50% of the period
      - 0, 50% of the period
 
-Chains 0 to 6 end on the falling-edge bank registers, so ``scan_out[6:0]``
-change after the falling edge of ``clk`` and their output delay counts from
-that edge. Every input is assumed driven by an ``sg13g2_buf_4`` and every
+Every chain begins and ends on a rising-edge register, so every scan port
+is timed from the rising edge of its clock. In chains 0 to 6 the falling-edge
+bank registers follow the first register of the chain. The first of them
+repeats the register ahead of it during shift, so each of these chains shifts
+one stage fewer than it holds registers. Every input is assumed driven by an ``sg13g2_buf_4`` and every
 output loaded with 10 fF. Port delays count from the mean arrival of the clock at the
 block's registers.
 

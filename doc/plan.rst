@@ -321,8 +321,9 @@ presented in the first cycle after the reset is not lost.
 All flops are scan flops with synchronous reset in the D path. The modes are
 ``func`` and ``shift``. There are eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``: chains 0 to 6 on ``core_clk`` and chain 7 on ``hclk``. No
-chain ends on a synchronizer's first stage. Falling-edge flops sit at the end
-of their chains.
+chain ends on a synchronizer's first stage. The falling-edge bank registers
+follow the first flop of their chain, so both ends of every chain are
+rising-edge port registers.
 
 Clock gating
 ~~~~~~~~~~~~

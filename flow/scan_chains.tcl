@@ -77,7 +77,10 @@ if {[llength $first_stages] == 0} {
   utl::error FLW 945 "no synchronizer first stages found"
 }
 
-# chain lengths balanced over chains 0 to 6, falling-edge flops last
+# chain lengths balanced over chains 0 to 6. The falling-edge flops follow
+# the first flop of each chain, so that both ends of a chain are rising-edge
+# port registers. The first falling-edge flop then repeats the flop ahead of
+# it in shift, and the chain shifts one stage fewer than it has flops.
 set rising_count [llength $rising_flops]
 set falling_count [llength $falling_flops]
 set totals [even_sizes [expr {$rising_count + $falling_count}] $core_chains]
@@ -109,7 +112,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set falling_part [lrange $falling_west_to_east $falling_start [expr {$falling_start + $falling_size - 1}]]
   incr rising_start $rising_size
   incr falling_start $falling_size
-  lappend chains [concat [serpentine $rising_part $band] $falling_part]
+  set rising_part [serpentine $rising_part $band]
+  lappend chains [concat [lrange $rising_part 0 0] $falling_part [lrange $rising_part 1 end]]
 }
 lappend chains [serpentine $hclk_flops $band]
 
