@@ -59,23 +59,43 @@ export POST_GLOBAL_PLACE_TCL = $(TRAC_ROOT)/flow/post_place.tcl
 
 # scan: chains stitched by location on the globally placed cells, ahead of
 # repair_design, with a buffer at each scan port
-export PRE_RESIZE_TCL = $(TRAC_ROOT)/flow/scan_chains.tcl
+export PRE_RESIZE_TCL = $(TRAC_ROOT)/flow/pre_resize.tcl
 export SCAN_BAND = 40
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 
+# bank outputs: a buffer 12 um outside each A_DOUT pin
+export BANK_OUTPUT_BUFFER = sg13g2_buf_4
+export BANK_OUTPUT_GAP = 12
+
+# repair keeps a margin on Liberty's capacitance and slew limits, since
+# routed nets came out above the estimates of global routing (r07)
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
+
 # clock tree: Liberty's fanout limit of 8 binds clock nets too
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
+
+# repair margins. The sign-off read 0.4 ns less setup slack than the flow on
+# the same routed path (r07): its slow corner takes 12% more capacitance, and
+# derates nets as well as cells.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.02
+export SETUP_SLACK_MARGIN = 0.25
 
 # port delays count from the built tree, so the SDC is read again after CTS
 # (SDC_FILE is unset by then) and timing is repaired in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRAC_SDC_FILE = $(TRAC_ROOT)/constraints/trac_flow.sdc
 export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
+
+# port registers brought to within 0.25 ns of the mean clock arrival at the
+# slow corner, half of the sign-off's port skew window with banks
+export PORT_DELAY_BUFFER = sg13g2_buf_2
+export PORT_SKEW_TARGET = 0.25
+export PORT_DELAY_ROUNDS = 10
 
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
 # routing; set here and not in FASTROUTE_TCL, which the placer reads too
