@@ -15,7 +15,7 @@ cases:
 
 test:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-test -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff-test -j $(SIGNOFF_CORES)
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants -j $(SIGNOFF_CORES)
