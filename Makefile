@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include scripts/power/power.mk
+include scripts/xcheck/xcheck.mk
 
 cases:
 	$(PYTHON) model/make_cases.py

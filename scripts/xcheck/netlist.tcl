@@ -1,0 +1,2 @@
+read_db $::env(XCHECK_ODB)
+write_verilog $::env(XCHECK_NETLIST)
