@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include scripts/power/power.mk
 include scripts/xcheck/xcheck.mk
+include scripts/scan/scan.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
