@@ -80,10 +80,11 @@ export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 
 # repair margins. The sign-off read 0.4 ns less setup slack than the flow on
-# the same routed path (r07): its slow corner takes 12% more capacitance, and
-# derates nets as well as cells.
+# the same routed path (r07), about half of it from the 12% more capacitance
+# that it extracts at the slow corner, which flow/corner_rc.tcl now applies
+# from the tree on.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.25
+export SETUP_SLACK_MARGIN = 0.15
 
 # port delays count from the built tree, so the SDC is read again after CTS
 # (SDC_FILE is unset by then) and timing is repaired in the hook

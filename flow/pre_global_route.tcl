@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] corner_rc.tcl]
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
