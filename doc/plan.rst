@@ -337,8 +337,9 @@ AHB address phase, record link) run ungated.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with the long side south, sized for 53%
-utilization at the first synthesis.
+The outline is a 1.5:1 rectangle with the long side south. It was sized for
+53% utilization of the netlist of run r08 and fixed at RTL freeze: a die of
+2213.76 x 1478.40 um (3.273 mm2, 1.497:1) and a core of 2194.56 x 1459.08 um.
 
 - The banks form two wings in the north of the core, four banks stacked in
   each: banks 0 to 3 at the west edge (R0), banks 4 to 7 at the east edge
@@ -362,11 +363,14 @@ Sizes
 ~~~~~
 
 The floorplan script (``flow/size_floorplan.py``) sizes the core from the
-synthesized netlist. In run r05 the standard cells, without ABC's buffers,
-take 1,119,989 um2 and the eight banks 566,799 um2 (596.48 x 118.78 um each).
-At 53% utilization the core needs 3.18 mm2, which at 1.5:1 gives a core of
-2190.24 x 1455.30 um and, with 9.6 um margins, a die of 2209.44 x 1474.62 um
-(3.258 mm2).
+synthesized netlist. In run r08 (the RTL at freeze) the standard cells,
+without ABC's buffers, take 1,126,760 um2 and the eight banks 566,799 um2
+(596.48 x 118.78 um each). At 53% utilization the core needs 3.20 mm2, which
+at 1.5:1 gives a core of 2194.56 x 1459.08 um and, with 9.6 um margins, a die
+of 2213.76 x 1478.40 um (3.273 mm2). From RTL freeze on this core is fixed in
+the flow's configuration (``FROZEN_CORE_SIZE``), and the script only reports
+what a later netlist alone would need. The region figures below are those of
+run r05, whose die was 2209.44 x 1474.62 um.
 
 .. list-table::
    :header-rows: 1

@@ -32,11 +32,14 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(BANK_VIEWS)/$(BANK_MASTER)_fast_1p32V_m55C.lib
 
-# floorplan (DIE_AREA and CORE_AREA come from flow/size_floorplan.py)
+# floorplan (DIE_AREA and CORE_AREA come from flow/size_floorplan.py). The
+# core was fixed at RTL freeze to the size that 53% gave for the netlist of
+# r08: die 2213.76 x 1478.40 um.
 export CORE_UTILIZATION_TARGET = 53
 export DIE_ASPECT = 1.5
 export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 9.66
+export FROZEN_CORE_SIZE = 2194.56 1459.08
 export BANK_EDGE_GAP = 30
 export BANK_CHANNEL = 60
 export BANK_HALO = 10

@@ -107,6 +107,16 @@ def main():
     core_width = snap_up(aspect * height_die - 2 * margin_x, 0.48)
     core_height = snap_up(height_die - 2 * margin_y, 3.78)
 
+    # the outline is fixed from RTL freeze on; the sizing above is then only
+    # reported against it
+    if config.get("FROZEN_CORE_SIZE"):
+        sized = f"{core_width:.2f} x {core_height:.2f}"
+        try:
+            core_width, core_height = (float(value) for value in config["FROZEN_CORE_SIZE"].split())
+        except ValueError:
+            sys.exit(f"size_floorplan: FROZEN_CORE_SIZE {config['FROZEN_CORE_SIZE']!r} is not two numbers")
+        print(f"core frozen at {core_width:.2f} x {core_height:.2f} um; this netlist alone would give {sized} um")
+
     wing_width = edge_gap + macro_width
     wing_height = edge_gap + 4 * (macro_height + channel)
     centre = core_width - 2 * wing_width
