@@ -297,6 +297,40 @@ The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around its last idle
 stretch of 6,000 cycles, so that power can be taken over those windows.
 
+Scan shift
+----------
+
+``make scan-shift SCAN_VARIANT=<variant>`` flushes all eight chains of the
+routed netlist in Icarus Verilog, with cell models built from the Liberty
+files. With ``scan_en`` high, ``clk`` and ``hclk`` both run at the 40 ns shift
+period and every ``scan_in`` receives its own PRBS-31 stream. The depth of
+each chain is counted from the flow's chain order. The edge of each register
+is found by tracing its clock pin back to the port over buffers, inverters and
+clock gates. A falling-edge register adds a stage only behind another
+falling-edge register. Each ``scan_out`` must return its stream at that depth
+and must carry no unknown value once the chain has been flushed. Capture,
+shift timing and every path with delay are not covered, because the
+simulation has none. ``make scan-shift-broken`` swaps two links in chain 2 and
+leaves one scan input of chain 5 open, and passes only when those two chains
+fail.
+
+Four-state simulation
+---------------------
+
+The routed netlist is simulated in Icarus Verilog with the kit's cell and SRAM
+models, so every register starts unknown (``make four-state``, layout chosen by
+``XCHECK_VARIANT``). Both resets are held for twice their minimum. From the end
+of the minimum assertion on, ``rec_valid``, ``ahb_hreadyout`` and ``ahb_hresp``
+are sampled at both edges of their clock and must be 0 or 1. The run reads
+``ID``, ``CONFIG``, ``HEIGHT`` and ``FRAME``, takes one ERROR response, programs
+one star on the boresight and sends eight rows of four beats, and one record
+leaves the block. ``rec_data`` must be known while ``rec_valid`` is 1, as must
+``ahb_hrdata`` at the end of every read with OKAY, and both must equal the
+values worked out by hand. Flops and latches in the cell models get a 100 ps
+output delay, because with zero-delay clock buffers a flop reached late by the
+edge could take the new value of one reached early. The same run with
+``XCHECK_RESET=no`` never asserts a reset and fails.
+
 Building and running
 --------------------
 
@@ -351,7 +385,11 @@ Not covered
 - Whether windows that need only some of the same words share a read. A
   separate read of the shared word costs a few cycles and can still meet the
   44-cycle bound, which is all the specification states for them.
-- Scan shift, clock gating as such, and power. The bench checks function
-  only, and Verilator simulates two states, so the unknown-value checks act
-  only in gate-level simulation.
+- Clock gating as such, and power. The bench checks function only, and
+  Verilator simulates two states, so the unknown-value checks act only in
+  gate-level simulation (four-state simulation above).
+- Capture in test mode and the test value of any register: the scan shift
+  simulation only flushes the chains. In chains 0 to 6 the first falling-edge
+  bank register repeats the register ahead of it during shift, so it cannot be
+  loaded with a value of its own.
 - Every LANES value other than the one that ``CONFIG`` reports.
