@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/power/power.mk
 include scripts/xcheck/xcheck.mk
 include scripts/scan/scan.mk
+include scripts/layout/layout.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
