@@ -7,10 +7,9 @@ from collections import Counter, defaultdict
 LOADS = ("workload", "halfrate", "idle")
 UNITS = ("u_ahb", "u_regs", "u_predict", "u_linebuf", "u_sched",
          "g_lane[0]", "g_lane[1]", "g_lane[2]", "g_lane[3]", "u_final", "top")
+GROUPS = ("flops", "clock gates", "clock tree", "buffers", "logic")
+CLOCK_PORTS = {"clk": "core_clk", "hclk": "hclk"}
 MIN_ANNOTATED = 0.90
-IDLE_LIMIT = 0.15
-HALFRATE_LIMIT = 0.65
-GATED_FLOOR = 0.90
 
 
 class Failure(Exception):
@@ -40,26 +39,37 @@ def read_directions(paths):
 def read_netlist(path):
     text = open(path).read()
     instances = {}
+    net = r'\\\S+\s|[\w\[\]]+'
     for match in re.finditer(r'^ (\w+) (\\\S+|\w+)\s+\((.*?)\);', text, re.M | re.S):
         master, name, body = match.groups()
         if master in ("input", "output", "wire", "assign"):
             continue
-        pins = dict(re.findall(r'\.(\w+)\(\s*(\\\S+|[\w\[\]]+)\s*\)', body))
-        pins = {pin: net.lstrip("\\") for pin, net in pins.items()}
+        pins = {}
+        for pin, single, bus in re.findall(rf'\.(\w+)\(\s*(?:({net})|\{{(.*?)\}})\s*\)', body, re.S):
+            if bus:
+                # a concatenation lists the most significant bit first
+                nets = re.findall(net, bus)
+                for index, bit in enumerate(reversed(nets)):
+                    pins[f"{pin}[{index}]"] = bit.strip().lstrip("\\")
+            else:
+                pins[pin] = single.strip().lstrip("\\")
         instances[name.lstrip("\\")] = (master, pins)
     if not instances:
         raise Failure(f"no instances read from {path}")
     return instances
 
 
-def drivers_of(instances, directions):
+def connections(instances, directions):
     driver = {}
+    loads = defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
             base = re.sub(r'\[\d+\]$', '', pin)
             if directions.get((master, pin), directions.get((master, base))) == "output":
                 driver[net] = (name, master, pins)
-    return driver
+            else:
+                loads[net].append((name, master, pin))
+    return driver, loads
 
 
 def is_flop(master):
@@ -68,6 +78,21 @@ def is_flop(master):
 
 def is_buffer(master):
     return re.match(r'sg13g2_(buf|inv|dlygate)', master) is not None
+
+
+def is_gate(master):
+    return master == "sg13g2_slgcp_1"
+
+
+def is_sram(master):
+    return master.startswith("RM_IHPSG13")
+
+
+def output_net(master, pins):
+    for pin in ("X", "Y", "GCLK"):
+        if pin in pins:
+            return pins[pin]
+    return None
 
 
 def gated_share(instances, driver):
@@ -82,7 +107,7 @@ def gated_share(instances, driver):
             if source is None:
                 break
             _, source_master, source_pins = source
-            if source_master == "sg13g2_slgcp_1":
+            if is_gate(source_master):
                 kind = "gated"
                 break
             if not is_buffer(source_master):
@@ -93,25 +118,82 @@ def gated_share(instances, driver):
     return kinds
 
 
-def unit_of(name, instances, driver):
-    # buffers that placement inserted carry no unit name, so they take the
-    # unit of the cell that drives them
+def clock_network(instances, loads):
+    # every cell reached from a clock port through buffers, inverters and
+    # gates, with the nearest gate above it (or the clock's root)
+    branch_of = {}
+    tree = set()
+    pending = [(port, f"{clock} root") for port, clock in CLOCK_PORTS.items()]
+    seen = set()
+    while pending:
+        net, branch = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, master, pin in loads.get(net, ()):
+            _, pins = instances[name]
+            if is_gate(master) and pin == "CLK":
+                branch_of[name] = branch
+                pending.append((pins["GCLK"], name))
+            elif is_buffer(master) or master == "sg13g2_antennanp":
+                branch_of[name] = branch
+                tree.add(name)
+                out = output_net(master, pins)
+                if out:
+                    pending.append((out, branch))
+            elif (is_flop(master) and pin == "CLK") or (is_sram(master) and pin == "A_CLK"):
+                branch_of[name] = branch
+    return branch_of, tree
+
+
+def named_unit(name):
+    head = name.split(".")[0]
+    if head in UNITS:
+        return head
+    if head == "u_pred":
+        return "u_predict"
+    return None
+
+
+def unit_of(name, instances, driver, branch_of, tree):
+    # cells added by the flow carry no unit name: clock tree cells take the
+    # unit of the gate above them, other buffers that of their driver
     for _ in range(64):
-        head = name.split(".")[0]
-        if head in UNITS:
-            return head
-        if head == "u_pred":
-            return "u_predict"
-        if re.match(r'(input|output)\d+$', name):
+        unit = named_unit(name)
+        if unit:
+            return unit
+        if name in tree:
+            branch = branch_of[name]
+            return "clock root" if branch.endswith(" root") else named_unit(branch) or "top"
+        if re.match(r'(input|output)\d+$|scan_(in|out)_buffer', name):
             return "ports"
-        if not re.match(r'(place|rebuffer|split|wire|max_length|clone)\d+$', name):
+        master, pins = instances[name]
+        if not (is_buffer(master) or master == "sg13g2_antennanp"):
             return "top"
-        _, pins = instances[name]
         source = driver.get(pins.get("A"))
         if source is None:
-            return "top"
+            return "ports"
         name = source[0]
     return "top"
+
+
+def group_of(name, master, tree):
+    if is_flop(master):
+        return "flops"
+    if is_gate(master):
+        return "clock gates"
+    if name in tree:
+        return "clock tree"
+    if is_buffer(master) or master == "sg13g2_antennanp":
+        return "buffers"
+    return "logic"
+
+
+def register_of(name):
+    # u_sched.g_entry[3].row[5]$_DFFE_PP_ becomes u_sched.g_entry[*].row
+    name = re.sub(r'\$.*$', '', name)
+    name = re.sub(r'\[\d+\]$', '', name)
+    return re.sub(r'\[\d+\]', '[*]', name)
 
 
 def read_power(log_path, instances_path):
@@ -132,7 +214,7 @@ def read_power(log_path, instances_path):
     power = {}
     for line in open(instances_path):
         fields = line.split()
-        if len(fields) != 5 or not re.match(r'[\d.]+e[-+]\d+$', fields[0]):
+        if len(fields) != 5 or not re.match(r'-?[\d.]+e[-+]\d+$', fields[3]):
             continue
         power[fields[4].replace("\\", "")] = float(fields[3]) * 1e3
     if not power:
@@ -140,16 +222,30 @@ def read_power(log_path, instances_path):
     return annotated, groups, power
 
 
+def read_gates(path):
+    activity = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 2:
+            raise Failure(f"{path}: unparsed line {line.strip()!r}")
+        activity[fields[0].replace("\\", "")] = float(fields[1])
+    if not activity:
+        raise Failure(f"{path}: no clock gates")
+    return activity
+
+
 def read_run(folder, period):
-    rtl = open(f"{folder}/rtl.log").read()
-    stamps = dict((key, int(value)) for key, value in
-                  re.findall(r'^FIGURE (?:load|idle)_(start|end)_ns (\d+)', rtl, re.M))
+    pattern = r'^FIGURE (?:load|idle)_(start|end)_ns (\d+)'
+    stamps = dict((key, int(value)) for key, value in re.findall(pattern, open(f"{folder}/rtl.log").read(), re.M))
     if len(stamps) != 2:
         raise Failure(f"{folder}/rtl.log: no window stamps")
-    dump = open(f"{folder}/dump.log").read()
-    start = re.search(r'^FIGURE (?:load|idle)_start_ns (\d+)', dump, re.M)
-    if not start or int(start.group(1)) != stamps["start"]:
-        raise Failure(f"{folder}/dump.log: the gate-level run does not start the window where the RTL run does")
+    gate_stamps = dict((key, int(value)) for key, value in re.findall(pattern, open(f"{folder}/dump.log").read(), re.M))
+    for key, value in gate_stamps.items():
+        if value != stamps[key]:
+            raise Failure(f"{folder}/dump.log: the gate-level run puts the window {key} at {value} ns, "
+                          f"the RTL run at {stamps[key]} ns")
+    if "start" not in gate_stamps:
+        raise Failure(f"{folder}/dump.log: no window start")
     verdict = re.search(r'^BENCH (PASS|FAIL.*)$', open(f"{folder}/gate.log").read(), re.M)
     if not verdict:
         raise Failure(f"{folder}/gate.log: no bench verdict")
@@ -157,20 +253,39 @@ def read_run(folder, period):
     return cycles, verdict.group(1)
 
 
+def table(title, rows, loads, values, fmt="11.3f"):
+    lines = [f"{title:34}" + "".join(f"{load:>11}" for load in loads)]
+    for row in rows:
+        lines.append(f"{row:34}" + "".join(format(values(load, row), fmt) for load in loads))
+    return lines
+
+
+def ratio(part, whole):
+    return part / whole if whole else 0.0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--dir", required=True, help="folder with LOAD/power.log and LOAD/instances.txt")
+    parser.add_argument("--dir", required=True, help="folder with LOAD/power.log, instances.txt and gates.txt")
     parser.add_argument("--loads", nargs="+", default=list(LOADS))
     parser.add_argument("--period", type=float, default=7.52)
+    parser.add_argument("--database", help="listing of the database the run was made on")
+    parser.add_argument("--idle-limit", type=float, default=0.15)
+    parser.add_argument("--halfrate-limit", type=float, default=0.65)
+    parser.add_argument("--gated-floor", type=float, default=0.90)
+    parser.add_argument("--detail", help="file for the tables by cell group, clock branch and register")
     args = parser.parse_args()
 
     try:
+        database = open(args.database).read().split()[-1] if args.database else None
         directions = read_directions(args.liberty)
         instances = read_netlist(args.netlist)
-        driver = drivers_of(instances, directions)
-        sram = {name for name, (master, _) in instances.items() if master.startswith("RM_IHPSG13")}
+        driver, loads = connections(instances, directions)
+        if not any(net in loads for net in CLOCK_PORTS):
+            raise Failure(f"{args.netlist}: no load on the clock ports")
+        branch_of, tree = clock_network(instances, loads)
 
         kinds = gated_share(instances, driver)
         flops = sum(kinds.values())
@@ -178,62 +293,153 @@ def main():
             raise Failure("no flops found in the netlist")
         gated = kinds["gated"] / flops
 
-        units = {name: unit_of(name, instances, driver) for name in instances}
+        units = {name: unit_of(name, instances, driver, branch_of, tree) for name in instances}
+        groups = {name: "sram" if is_sram(master) else group_of(name, master, tree)
+                  for name, (master, _) in instances.items()}
         results = {}
         runs = {}
         for load in args.loads:
-            annotated, groups, power = read_power(f"{args.dir}/{load}/power.log",
-                                                  f"{args.dir}/{load}/instances.txt")
+            annotated, tool_groups, power = read_power(f"{args.dir}/{load}/power.log",
+                                                       f"{args.dir}/{load}/instances.txt")
             missing = set(instances) - set(power)
             if len(missing) > 0.001 * len(instances):
                 raise Failure(f"{load}: {len(missing)} netlist instances have no power line")
             per_unit = defaultdict(float)
+            per_group = defaultdict(float)
+            per_unit_group = defaultdict(float)
             for name, value in power.items():
-                if name in sram:
-                    per_unit["sram"] += value
-                else:
-                    per_unit[units.get(name, "top")] += value
+                # fill cells are not in the netlist and draw no power
+                if name not in instances:
+                    if value:
+                        per_unit["fill"] += value
+                        per_group["fill"] += value
+                    continue
+                unit = "sram" if groups[name] == "sram" else units[name]
+                group = groups[name]
+                per_unit[unit] += value
+                per_group[group] += value
+                per_unit_group[unit, group] += value
             cells = sum(value for key, value in per_unit.items() if key != "sram")
-            results[load] = (annotated, groups, per_unit, cells)
+            gates = read_gates(f"{args.dir}/{load}/gates.txt")
+            results[load] = dict(annotated=annotated, tool=tool_groups, power=power, unit=per_unit,
+                                 group=per_group, unit_group=per_unit_group, cells=cells, gates=gates)
             runs[load] = read_run(f"{args.dir}/{load}", args.period)
-    except (Failure, OSError, KeyError) as error:
+    except (Failure, OSError, KeyError, ValueError, IndexError) as error:
         print(f"POWER ERROR: {error}")
         return 2
 
+    if database:
+        print(f"database {database}")
     for load, (cycles, verdict) in runs.items():
         print(f"{load}: window of {cycles} cycles, gate-level bench {verdict}")
-    rows = [unit for unit in UNITS + ("ports",) if any(unit in results[load][2] for load in results)]
-    print(f"{'unit (mW)':14}" + "".join(f"{load:>11}" for load in results))
-    for unit in rows:
-        print(f"{unit:14}" + "".join(f"{results[load][2].get(unit, 0.0):11.3f}" for load in results))
-    print(f"{'cells':14}" + "".join(f"{results[load][3]:11.3f}" for load in results))
-    print(f"{'clock group':14}" + "".join(f"{results[load][1]['Clock']:11.3f}" for load in results))
-    print(f"{'sram':14}" + "".join(f"{results[load][2].get('sram', 0.0):11.3f}" for load in results))
-    print(f"{'sram share':14}" + "".join(
-        f"{results[load][2].get('sram', 0.0) / (results[load][3] + results[load][2].get('sram', 0.0)):11.1%}"
-        for load in results))
-    print(f"{'annotated':14}" + "".join(f"{results[load][0]:11.1%}" for load in results))
+    rows = [unit for unit in UNITS + ("clock root", "ports", "fill")
+            if any(unit in results[load]["unit"] for load in results)]
+    lines = table("unit (mW)", rows, results, lambda load, row: results[load]["unit"].get(row, 0.0))
+    lines += table("standard cells (mW)", ["cells", "clock group"], results,
+                   lambda load, row: results[load]["cells"] if row == "cells" else results[load]["tool"]["Clock"])
+    lines += table("share of standard cells (%)", ["clock group"], results,
+                   lambda load, row: ratio(results[load]["tool"]["Clock"], results[load]["cells"]) * 100, "11.1f")
+    group_rows = [group for group in GROUPS + ("fill",) if any(group in results[load]["group"] for load in results)]
+    lines += table("cell group (mW)", group_rows, results, lambda load, row: results[load]["group"].get(row, 0.0))
+    lines += table("macros (mW)", ["sram"], results, lambda load, row: results[load]["unit"].get("sram", 0.0))
+    lines += table("share of all power (%)", ["sram"], results,
+                   lambda load, row: ratio(results[load]["unit"].get("sram", 0.0),
+                                           results[load]["cells"] + results[load]["unit"].get("sram", 0.0)) * 100,
+                   "11.1f")
+    lines += table("pins with activity (%)", ["annotated"], results,
+                   lambda load, row: results[load]["annotated"] * 100, "11.1f")
+    print("\n".join(lines))
     print(f"flops {flops}: behind a clock gate {kinds['gated']}, ungated {kinds['ungated']}, "
           f"clocked through other logic {kinds['other logic']}")
 
+    if args.detail:
+        write_detail(args.detail, results, instances, branch_of, units, groups, args.period)
+        print(f"tables by cell group, clock branch and register in {args.detail}")
+
     failed = False
-    for load, (annotated, _, _, _) in results.items():
-        if annotated < MIN_ANNOTATED:
-            print(f"POWER ERROR: {load}: activity on {annotated:.1%} of pins, below {MIN_ANNOTATED:.0%}")
+    for load, result in results.items():
+        if result["annotated"] < MIN_ANNOTATED:
+            print(f"POWER ERROR: {load}: activity on {result['annotated']:.1%} of pins, below {MIN_ANNOTATED:.0%}")
             failed = True
 
-    checks = [("gated flops", gated, ">=", GATED_FLOOR)]
+    checks = [("gated flops", gated, ">=", args.gated_floor)]
     if "workload" in results:
-        full = results["workload"][3]
+        full = results["workload"]["cells"]
         if "idle" in results:
-            checks.append(("idle / full load", results["idle"][3] / full, "<=", IDLE_LIMIT))
+            checks.append(("idle / full load", results["idle"]["cells"] / full, "<=", args.idle_limit))
         if "halfrate" in results:
-            checks.append(("half rate / full load", results["halfrate"][3] / full, "<=", HALFRATE_LIMIT))
+            checks.append(("half rate / full load", results["halfrate"]["cells"] / full, "<=", args.halfrate_limit))
     for label, value, sense, limit in checks:
         ok = value >= limit if sense == ">=" else value <= limit
         failed |= not ok
-        print(f"{label:22} {value:7.1%}  target {sense} {limit:.0%}  {'PASS' if ok else 'FAIL'}")
+        print(f"{label:22} {value:7.1%}  target {sense} {limit:.1%}  {'PASS' if ok else 'FAIL'}")
     return 1 if failed else 0
+
+
+def write_detail(path, results, instances, branch_of, units, groups, period):
+    loads = list(results)
+    lines = []
+
+    unit_rows = sorted({key for result in results.values() for key in result["unit_group"]},
+                       key=lambda key: (units_order(key[0]), GROUPS.index(key[1]) if key[1] in GROUPS else 9))
+    lines += table("unit, cell group (mW)", [f"{unit} {group}" for unit, group in unit_rows], loads,
+                   lambda load, row: results[load]["unit_group"].get(split_row(row), 0.0))
+    lines.append("")
+
+    # a branch is a gate (or a clock root) with the tree cells, flops and
+    # macros below it down to the next gate
+    members = defaultdict(list)
+    for name, branch in branch_of.items():
+        members[name if is_gate(instances[name][0]) else branch].append(name)
+    branch_power = {load: {branch: sum(results[load]["power"].get(name, 0.0) for name in names)
+                           for branch, names in members.items()} for load in loads}
+    full = "workload" if "workload" in loads else loads[0]
+    half = "halfrate" if "halfrate" in loads else loads[-1]
+    order = sorted(members, key=lambda branch: -branch_power[half][branch])
+    lines.append("clock branches by power at half rate: mW at each load, half/full, "
+                 "share of cycles with the gate open at each load, flops, tree cells")
+    lines.append(f"{'branch':58}" + "".join(f"{load:>10}" for load in loads)
+                 + f"{'half/full':>10}" + "".join(f"{'open ' + load[:4]:>11}" for load in loads)
+                 + f"{'flops':>7}{'tree':>6}")
+    for branch in order:
+        names = members[branch]
+        flop_count = sum(1 for name in names if is_flop(instances[name][0]))
+        tree_count = sum(1 for name in names if groups.get(name) == "clock tree")
+        # a clock that runs in every cycle makes two transitions a period
+        opens = "".join(f"{results[load]['gates'][branch] * period * 1e-9 / 2:11.1%}"
+                        if branch in results[load]["gates"] else f"{'-':>11}" for load in loads)
+        lines.append(f"{branch:58}" + "".join(f"{branch_power[load][branch]:10.4f}" for load in loads)
+                     + f"{ratio(branch_power[half][branch], branch_power[full][branch]):10.2f}"
+                     + opens + f"{flop_count:7d}{tree_count:6d}")
+    lines.append("")
+
+    registers = defaultdict(list)
+    for name, (master, _) in instances.items():
+        if is_flop(master):
+            registers[register_of(name)].append(name)
+    register_power = {load: {register: sum(results[load]["power"].get(name, 0.0) for name in names)
+                             for register, names in registers.items()} for load in loads}
+    order = sorted(registers, key=lambda register: -register_power[half][register])
+    lines.append("registers (flops only, generate indices merged) by power at half rate: mW at each load, "
+                 "half/full, flops")
+    lines.append(f"{'register':58}" + "".join(f"{load:>10}" for load in loads) + f"{'half/full':>10}{'flops':>7}")
+    for register in order:
+        lines.append(f"{register:58}" + "".join(f"{register_power[load][register]:10.4f}" for load in loads)
+                     + f"{ratio(register_power[half][register], register_power[full][register]):10.2f}"
+                     + f"{len(registers[register]):7d}")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def units_order(unit):
+    order = UNITS + ("clock root", "ports", "sram", "fill")
+    return order.index(unit) if unit in order else len(order)
+
+
+def split_row(row):
+    for group in GROUPS + ("sram", "fill"):
+        if row.endswith(" " + group):
+            return row[:-len(group) - 1], group
+    return row, ""
 
 
 if __name__ == "__main__":
