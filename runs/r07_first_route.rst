@@ -107,3 +107,31 @@ must sit closer to the pins.
 Not run: the rest of the sign-off on this database (slack at extracted parasitics in
 each mode and corner, DRC, LVS, IR drop, equivalence, gate-level
 simulation). 
+
+Whole sign-off
+--------------
+
+``signoff run signoff/trac.toml -D variant=full -j 6`` on the same database,
+with the RTL and constraints of commit 1c0cf85, took 43 minutes and ended in
+SIGNOFF FAIL. Every check ran::
+
+   PASS  lock, design, size, bench, placement, antenna, grid, coverage, equiv,
+         parasitics, corners, macros, constrained, sdc, power, routing, lvs,
+         ir, gatesim, mutants, drc, goals
+   FAIL  structure    constant_output rec_data[2]; unread_input ahb_htrans[0]
+   FAIL  crossings    79 crossings with no [[crossing]] entry (AHB handshake)
+   FAIL  electrical   slew on local_din D (2.78 ns at slow); capacitance on
+                      placement buffers (435.6 fF at slow) and A_DOUT (106.5 fF)
+   FAIL  slack        setup -0.530 ns (slow, func), 181 endpoints
+   FAIL  clocks       port skew 1.51 ns at slow (39 of 109 port registers)
+   FAIL  exceptions   two false paths read without their own comment
+   FAIL  rtl          11 registers of u_ahb differ: the layout predates the
+                      AHB change of c241975
+   ERROR record       runs/signoff.csv has no row yet
+   figures: power_mw=12.916 setup_slack_ns=-0.52994 hold_slack_ns=0.004043
+            die_area_um2=3.2581e+06 cell_area_um2=1.3797e+06
+
+DRC (43 minutes, most of the run), LVS and static IR drop passed on the first
+routed database. Structure, crossings and exceptions were mended in the
+sign-off configuration and the SDC (commit 1c0cf85 and 9b03886). Slack, port
+skew and the electrical misses went into the RTL and flow changes of r08.
