@@ -75,7 +75,10 @@ export BANK_OUTPUT_GAP = 12
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
-# clock tree: Liberty's fanout limit of 8 binds clock nets too
+# clock tree: Liberty's fanout limit of 8 binds clock nets too. The builder's
+# delay buffers on the root are kept: without them (-no_insertion_delay) the
+# clock gates ran 1 ns ahead of the registers that enable them, and repair
+# added 1,218 hold buffers and still missed setup by 0.15 ns (r08).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
@@ -100,6 +103,10 @@ export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
 export PORT_DELAY_BUFFER = sg13g2_buf_2
 export PORT_SKEW_TARGET = 0.25
 export PORT_DELAY_ROUNDS = 10
+
+# bank capture registers clocked 1 ns late, as useful skew for the read path
+export CAPTURE_DELAY_BUFFER = sg13g2_buf_2
+export CAPTURE_CLOCK_DELAY = 1.0
 
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
 # routing; set here and not in FASTROUTE_TCL, which the placer reads too

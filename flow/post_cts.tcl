@@ -10,6 +10,7 @@ read_sdc $::env(TRAC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] corner_rc.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] capture_clocks.tcl]
 
 estimate_parasitics -placement
 write_timing_summary 4_cts_before_repair

@@ -113,20 +113,30 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   incr rising_start $rising_size
   incr falling_start $falling_size
   set rising_part [serpentine $rising_part $band]
+  set head 0
+  while {[string match *capture_data* [[lindex $rising_part $head] getName]]} {
+    incr head
+  }
+  set rising_part [concat [lrange $rising_part $head $head] [lreplace $rising_part $head $head]]
   lappend chains [concat [lrange $rising_part 0 0] $falling_part [lrange $rising_part 1 end]]
 }
 lappend chains [serpentine $hclk_flops $band]
 
-# no chain ends on a synchronizer's first stage: the flop before it moves
-# to the end instead
+# no chain ends on a synchronizer's first stage, nor on a bank capture
+# register, whose clock is delayed after the tree for the read path and
+# would then miss the port skew: the flop before it moves to the end instead
+proc unfit_end {inst first_stages} {
+  return [expr {$inst in $first_stages || [string match *capture_data* [$inst getName]]}]
+}
+
 set index 0
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
-  while {[lindex $chain $last] in $first_stages} {
+  while {$last >= 0 && [unfit_end [lindex $chain $last] $first_stages]} {
     incr last -1
   }
   if {$last < 0} {
-    utl::error FLW 946 "chain $index holds only synchronizer first stages"
+    utl::error FLW 946 "chain $index holds only synchronizer first stages and capture registers"
   }
   set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
   lset chains $index $chain
