@@ -10,6 +10,12 @@ that is seen at the ports and registers, with the arithmetic that makes the
 records bit-exact. The implementation is described in the Rattlesnake-TRAC
 design plan.
 
+The RTL is frozen at commit 8484728, and with it this interface, the pin
+order below and the block's outline: a die of 2213.76 x 1478.40 um (3.273
+mm2, 1.497:1), sized for 53% utilization (Rattlesnake-TRAC design plan,
+section Floorplan). A later change to the RTL needs a reason from a report,
+a review or a failing test, and is recorded with it.
+
 Ports
 -----
 

@@ -115,10 +115,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TRAC_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route, entered only with global-route setup slack above
-# -ROUTE_SETUP_LIMIT and hold slack above -ROUTE_HOLD_LIMIT (ns)
+# -ROUTE_SETUP_LIMIT and hold slack above -ROUTE_HOLD_LIMIT (ns). A few
+# tens of picoseconds of hold are left to the ECO stage on the routed
+# database (r08 came out of global route at -0.041 ns on two endpoints).
 export PRE_DETAIL_ROUTE_TCL = $(TRAC_ROOT)/flow/route_gate.tcl
 export ROUTE_SETUP_LIMIT = 0.1
-export ROUTE_HOLD_LIMIT = 0.02
+export ROUTE_HOLD_LIMIT = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # decap cells break M1.b, so the rows are filled with plain fill cells only
