@@ -5,8 +5,8 @@ Each run is ``make synth floorplan place`` from a clean build folder on 8
 threads, at the commit named. Slack is at the slow corner with ideal clocks,
 placement parasitics, 5% OCV and 3% setup uncertainty. Hold is the worst
 slack at the banks' ``A_DIN`` and ``A_ADDR`` pins at the fast and slow
-corners. Overflow and DRC count come from global and detailed routing, which only r07
-has reached.
+corners. Overflow and DRC count come from global and detailed routing, which
+r07 and r08 reached.
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +94,22 @@ has reached.
      - 2209.44 x 1474.62
      - 56,069
 
+   * - r08
+     - c0d480a (RTL 8484728)
+     - GDS, sign-off
+     - -0.595 (sign-off)
+     - -11.47 (sign-off)
+     - -0.322 (sign-off, slow)
+     - 0
+     - 0
+     - 2213.76 x 1478.40
+     - 56,972
+
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
-gave setup -0.530 ns and hold +0.004 ns (see its record).
+gave setup -0.530 ns and hold +0.004 ns (see its record). r08's figures are
+the sign-off's own, on extracted parasitics in every mode and corner.
 
 Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 (predictor frame test), r03_predictor_frame_test.rst (scheduler landing
-compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst.
+compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst, r08_freeze_route.rst.
