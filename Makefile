@@ -28,8 +28,13 @@ model:
 
 ci: test mutants place check-placed early
 
+# the sign-off and then the project's own checks on the same layout. Every
+# one of them runs, and the target fails if any fails.
 signoff: finish
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift four-state layout-report power-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff*
