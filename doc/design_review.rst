@@ -105,7 +105,8 @@ Findings R1 to R11
      - Lanes fill the centre column above and below the slab register and
        may reach into the south band; each region's area is derived.
      - CI placement check (lane-region density)
-     - r05: lane region 48.0% dense, 71% of lane cells inside
+     - r05: lane region 48.0% dense, 71% of lane cells inside; r08: 48.6%,
+       72% inside
    * - R10
      - SRAM input hold binds at the slow corner (1.05 ns on ``A_DIN``); a
        delay cell sized at the fast corner leaves about -0.19 ns.
@@ -114,7 +115,9 @@ Findings R1 to R11
        giving half a period of hold margin.
      - placed hold report on ``*/A_DIN*`` and ``*/A_ADDR*`` at both corners;
        sign-off hold check at the first full pass
-     - r05: hold +3.06 ns slow, +3.47 ns fast; sign-off not run
+     - r05: hold +3.06 ns slow, +3.47 ns fast at placement; r08 sign-off on
+       the routed database: worst hold at any bank input +1.94 ns slow,
+       +2.96 ns fast
    * - R11
      - With no root gate on the register file and read side, idle power is
        about 37% of full load.

@@ -325,6 +325,28 @@ chain ends on a synchronizer's first stage. The falling-edge bank registers
 follow the first flop of their chain, so both ends of every chain are
 rising-edge port registers.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow from ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+with clusters of at most eight sinks, since Liberty's fanout limit of 8 binds
+clock nets too. The builder stops at the inverter ahead of the falling-edge
+bank gates, so every clock net of more than eight sinks that it leaves is
+split into groups behind ``sg13g2_buf_8`` buffers (``flow/clock_fanout.tcl``).
+Two measures follow the tree, ahead of timing repair:
+
+- Port registers on ``core_clk`` run on the ungated part of the tree and
+  reach their clock about 0.8 ns before the mean arrival at the slow corner,
+  from which their port delays count. Buffers go into their clock pins until
+  each is within 0.25 ns of the mean (``flow/port_registers.tcl``).
+- Each bank's capture registers are clocked about 1 ns later, by buffers in
+  front of their gate (``flow/capture_clocks.tcl``). The read path is 5.6 ns
+  from ``A_CLK`` to ``A_DOUT`` at the slow corner, and the builder's delay
+  buffers bring the bank clock to the registers' latency.
+
+A buffer next to each ``A_DOUT`` pin keeps the pin's load within the kit's
+64 fF.
+
 Clock gating
 ~~~~~~~~~~~~
 
