@@ -122,7 +122,10 @@ share only some of their words. The first two kinds need the same words and
 are checked for both the spread of their records and the latency. The third
 kind is held to the latency alone. The groups are sized for one LANES value,
 3 unless the sharing case is made with ``make_cases.py --lanes 4``, and the
-sharing run fails when ``CONFIG`` reports another.
+sharing run fails when ``CONFIG`` reports another. The groups of the last two
+sharing frames take the stars in index order, from star 0 and then from star
+1, so that every star shares a group with the stars next to it. Their bottom
+rows lie past row 511.
 
 The backpressure run ends with 16 frames of 11 full rows that make windows of
 two bottom rows wait for lanes at the same time. ``rec_ready`` is held low from
@@ -139,6 +142,18 @@ their slabs are readable. The eleven windows in front may drop, because how
 many of them wait depends on the FIFO depth. In the n-th of these frames (n
 from 0 to 15) the row-9 window belongs to star n and the row-10 windows to
 stars n + 11, n + 13, n + 5 and n + 7, modulo 16.
+
+Four more frames of 12 and 13 rows hold back windows on bottom rows 10 and 11,
+which differ only in the lowest bit of the row number. One row-11 window lies
+at the same columns as a row-10 window and another one word to the right of a
+second row-10 window, and a third row-10 window ends before them. The eleven
+windows on rows 7 and 8 hold the lanes as before. Row 11 stops after beat 100
+for 400 cycles, and ``rec_ready`` rises 100 cycles into that gap. The row-10
+windows start at column 212 or later, so they are still readable in the gap,
+while the row-11 windows must wait until row 11 goes on. A slab read shared
+across the two rows would give a row-11 window the pixels of rows 3 to 10. All
+five records are required. The alternating frame length puts rows 10 and 11
+on both parities of the row count since reset.
 
 Windows are matched to records by star and frame number modulo 8 among the
 windows whose frame has started. The frame number of a window is the value of
@@ -272,9 +287,11 @@ the RTL at 7.52 ns.
      - ``rec_ready`` low for two frames across a frame change, then random;
        records plus ``DROP_COUNT`` equal windows; deadline drops with 16
        windows on one row; 16 frames in which windows of two bottom rows
-       wait behind held records and are released in a ``pix_valid`` gap
+       wait behind held records and are released in a ``pix_valid`` gap;
+       four frames with windows at the same columns on bottom rows 10 and
+       11 held back together
      - R4
-     - 164,000
+     - 194,000
    * - ``+test=sharing``
      - overlapping windows on one bottom row sharing slab reads, identical
        windows of two stars, a 60-cycle ``pix_valid`` gap after the first
@@ -284,9 +301,11 @@ the RTL at 7.52 ns.
        identical, a pixel apart or a word apart) at every alignment, two
        frames with windows queued behind groups that hold every lane, and
        three frames of identical windows in twos and threes with
-       ``rec_ready`` random (50% and 22% high) and pulsed every fifth cycle
+       ``rec_ready`` random (50% and 22% high) and pulsed every fifth cycle;
+       then two frames of ``H`` = 1,024 with groups on bottom rows 607 and
+       611, whose stars are taken in index order
      -
-     - 137,000
+     - 162,000
 
 The eleven runs take 15 to 20 s together with Verilator on this machine,
 depending on its load, and two to three times as long on the netlist. One run
@@ -393,3 +412,12 @@ Not covered
   bank register repeats the register ahead of it during shift, so it cannot be
   loaded with a value of its own.
 - Every LANES value other than the one that ``CONFIG`` reports.
+- The bottom row kept for a window that takes its lane in the cycle its first
+  read is chosen. With bit 9 of that row held at 0 (a surviving mutant), no
+  record and no group spread changed in about 1,500 trial frames on rows 512
+  to 1,023; only crowded random layouts moved a record by a cycle or swapped
+  an order.
+- A row-10 window that needs only the second half of a word, after row 11 has
+  written just the first half of that word and paused. Trial cases showed the
+  window dropped although its top-row pixels were intact, which the drop rule
+  of the specification may not allow. No run checks this case.

@@ -738,10 +738,13 @@ def group_origins(kind, size, col, align):
     return [col + align + 4 * n for n in range(size)]
 
 
-def place_groups(case, plan, oy_of, rng, spare=0):
-    """Vectors and star groups for a plan of groups over a shuffled star order."""
-    stars = list(range(16))
-    rng.shuffle(stars)
+def place_groups(case, plan, oy_of, rng, spare=0, order=None):
+    """Vectors and star groups for a plan of groups over a shuffled or given star order."""
+    if order is None:
+        stars = list(range(16))
+        rng.shuffle(stars)
+    else:
+        stars = list(reversed(order))
     vectors = [None] * 16
     groups = {}
     origins = {}
@@ -828,6 +831,38 @@ def sharing_groups(case, lanes):
     return last
 
 
+def high_groups(case, lanes):
+    """Groups as above on bottom rows 607 and 611, past row 511, in frames of H = 1024.
+
+    The stars fill the groups in index order, and one star later in the second frame, so
+    that every star shares a group with the stars next to it in index order.
+    """
+    rng = case.rng
+    height = 1024
+    rows = (600, 604)
+    case.configure(height=height, center=(512.0, 602.0), rate=(0, 0, 0), threshold=40)
+    slots = [(row, col) for row in range(2) for col in (16, 360, 700)]
+    sizes = [lanes] * 4 + [2] * 2 if lanes == 3 else [lanes] * 4
+    last = None
+    for number in range(2):
+        plan = []
+        for index, size in enumerate(sizes):
+            row, col = slots[index]
+            kind = ("same", "near")[(number + index) % 2]
+            plan.append((kind, size, row, col, 1 + (number + index) % 3))
+        order = [(star + number) % 16 for star in range(16)]
+        vectors, groups, origins = place_groups(case, plan, rows, rng, order=order)
+        program_stars(case, vectors)
+        info = case.frame(None, segments=rows_for(height), background=0, noise=0xFFF,
+                          groups=groups, spread=set(groups.values()))
+        assert {window.star: (window.ox, window.oy) for window in info["windows"]} == origins
+        assert all(window.last_row >> 9 & 1 for window in info["windows"])
+        case.check_status(info)
+        case.wait_records(info["index"])
+        last = info
+    return last
+
+
 def case_sharing(directory, lanes):
     case = Case("sharing", 606, 6151)
     height = 16
@@ -865,7 +900,8 @@ def case_sharing(directory, lanes):
                       gaps=gaps)
     case.check_status(info)
     case.wait_records(info["index"])
-    info = sharing_groups(case, lanes)
+    sharing_groups(case, lanes)
+    info = high_groups(case, lanes)
     case.h_dropchk(0, info["index"])
     case.finish()
     return case.write(directory, 1800)
@@ -917,6 +953,9 @@ def case_backpressure(directory):
     for number in range(CONTEST_FRAMES):
         info = contest_frame(case, number)
     case.h_dropchk(first, info["index"])
+    for number in range(PAIR_FRAMES):
+        info = pair_frame(case, number)
+    case.h_dropchk(first, info["index"])
     case.finish()
     return case.write(directory, 2000)
 
@@ -962,6 +1001,49 @@ def contest_frame(case, number):
     assert got == origins, got
     assert all(ox + 7 < 2 * CONTEST_GAP_BEAT for ox, oy in origins.values() if oy == 3)
     assert origins[star_a][0] >> 2 >= CONTEST_GAP_BEAT // 2 + 50
+    case.check_status(info)
+    case.wait_records(info["index"])
+    case.p_ready(READY_HIGH)
+    return info
+
+
+PAIR_FRAMES = 4
+PAIR_GAP_BEAT = 100
+
+
+def pair_frame(case, number):
+    """Windows at the same columns on bottom rows 10 and 11, held back together.
+
+    Eleven windows on rows 7 and 8 hold the lanes as in the frames above. Row 11 stops
+    after beat 100 for 400 cycles and rec_ready rises 100 cycles into the gap, when the
+    row-10 windows are still readable and the row-11 windows are not. A read of a row-10
+    window that also served a row-11 window would give the latter rows 3 to 10. Frames of
+    12 and 13 rows alternate, so that rows 10 and 11 fall on both parities of the row count
+    since reset.
+    """
+    rows = 12 + number % 2
+    gap_row = 11
+    lead = [(number + offset) % 16 for offset in (0, 3, 6, 9, 12)]
+    fillers = [star for star in range(16) if star not in lead]
+    near, upper, lower, upper_next, lower_next = lead
+    align = number
+    origins = {near: (212 + (align + 1) % 4, 3),
+               upper: (300 + align, 3), lower: (300 + align, 4),
+               upper_next: (420 + (align + 2) % 4, 3), lower_next: (424 + (align + 2) % 4, 4)}
+    for n, star in enumerate(fillers):
+        origins[star] = (40 + 80 * n + n % 4, n % 2)
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+               for ox, oy in (origins[star] for star in range(16))]
+    program_stars(case, vectors)
+    case.sync_host()
+    case.p_ready(READY_DELAYED, gap_row * 512 + PAIR_GAP_BEAT + CONTEST_RELEASE)
+    ready_step = len(case.pix)
+    info = case.frame(None, segments=((rows, 512),), background=0, noise=0xFFF,
+                      gaps=[(gap_row, PAIR_GAP_BEAT, CONTEST_GAP)], optional=set(fillers))
+    assert case.pix[ready_step] >> 224 == P_FRAME
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == origins, got
+    assert all(ox >= 2 * PAIR_GAP_BEAT + 8 for ox, oy in origins.values() if oy >= 3)
     case.check_status(info)
     case.wait_records(info["index"])
     case.p_ready(READY_HIGH)
