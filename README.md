@@ -39,7 +39,7 @@ equivalence and port skew among them. The misses are listed in
 | TopMetal2 | not used | no shape | r08, `make layout-report` |
 | Scan | eight chains, full scan | all chains shift at their expected depth | r08, `make scan-shift` |
 | Four-state reset | no unknown control output | passed | r08, `make four-state` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (missed) | r08 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control (r08 sign-off: 25 of 30 before two bench cases were added) | f423ff4 |
 | Coverage | sign-off's bars | passed | r08 sign-off, in CI |
 
 ## Status
@@ -54,8 +54,8 @@ checks (scan shift, four-state simulation, layout report, power at three
 loads) run on the routed database.
 
 Open, as listed in `signoff/pending`: setup in the scheduler and hold on two
-scan links, capacitance and clock-pin slew on clock cells, one LVS short, one
-mutant short of the bar, and both power ratios. The ECO stage on the routed
+scan links, capacitance and clock-pin slew on clock cells, one LVS short,
+and both power ratios. The ECO stage on the routed
 database, meant for the timing and electrical misses, does not yet finish
 cleanly. The design is 1.8 times its planned size, and the supply grid has
 Metal5 straps only over the banks.
