@@ -1,88 +1,326 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# the router reads the wires of a block once per session, and a later call
+# does not see wires removed in between, so diodes are inserted in sessions
+# of their own (ECO_STEP=antenna, round ECO_ROUND of ECO_ROUNDS) on 7_eco.odb
+set antenna_step [env_var_equals ECO_STEP antenna]
+if {$antenna_step} {
+  load_design 7_eco.odb 7_eco.sdc
+} else {
+  load_design 6_final.odb 6_final.sdc
+}
 source [file join [file dirname [info script]] timing_summary.tcl]
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/7_eco.spef
-  read_spef $::env(RESULTS_DIR)/7_eco.spef
+proc electrical_count {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
-extract_routed
-write_timing_summary 7_eco_before
-
-set failing 0
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  foreach side {max min} {
-    if {[sta::worst_slack_scene $scene $side] < 0} {
-      set failing 1
+proc timing_failing {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+        return 1
+      }
     }
   }
+  return 0
 }
 
-if {$failing} {
-  # cells as they stand, to find what the repair moves, resizes or adds
-  set block [ord::get_db_block]
+proc report_state {id stage} {
+  utl::info FLW $id "$stage: [sta::endpoint_violation_count max] setup and\
+    [sta::endpoint_violation_count min] hold endpoints below zero,\
+    [electrical_count] slew or capacitance violations"
+}
+
+# master, origin and orientation of every cell
+proc cell_state {block} {
+  set state [dict create]
   foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
+  return $state
+}
 
-  remove_fillers
-  global_route -start_incremental
-  repair_timing_helper
-  detailed_placement
-  check_placement -verbose
+# instance pins of every signal net
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 
-  # wires of every net on a changed cell are rerouted
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[info exists before($name)] && $before($name) eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# track assignment works on every net that has guides, over the wires that
+# routed nets already have, so the guides of routed nets are set aside while
+# the router runs and put back after it
+proc park_guides {block} {
+  array unset ::parked_guides
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [llength [$net getGuides]] == 0} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    }
+    set ::parked_guides([$net getName]) $guides
+    $net clearGuides
+  }
+  return [array size ::parked_guides]
+}
+
+proc restore_guides {block} {
+  foreach name [array names ::parked_guides] {
+    set net [$block findNet $name]
+    foreach guide $::parked_guides($name) {
+      lassign $guide layer via_layer x0 y0 x1 y1 term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $restored setIsConnectedToTerm $term
+    }
+  }
+  array unset ::parked_guides
+}
+
+proc unrouted_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# routed nets with Metal1 or Metal2 wiring over a new, resized or moved cell,
+# which the router does not move off the cell's pins once it has read it from
+# the database (its markers stay through every iteration), so these nets are
+# routed afresh too
+proc nets_over_cells {block cells} {
+  set margin 300
+  set bucket 10000
+  set layers {Metal1 Metal2}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set x [expr {[lindex $area 0] / $bucket}]} {$x <= [lindex $area 2] / $bucket} {incr x} {
+      for {set y [expr {[lindex $area 1] / $bucket}]} {$y <= [lindex $area 3] / $bucket} {incr y} {
+        lappend areas($x,$y) $area
       }
     }
   }
 
-  # the router reads back the jogs of its own pin access at the banks and
-  # the ports as non-orthogonal wires (DRT-1010), so those nets are routed
-  # afresh too
+  set decoder [odb::dbWireDecoder]
+  set found {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set edge [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    set last {}
+    set hit 0
+    while {!$hit && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+        set last {}
+        continue
+      }
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[[$decoder getLayer] getName] ni $layers} {
+        set last $point
+        continue
+      }
+      if {$last eq ""} {
+        set last $point
+      }
+      lassign $last x0 y0
+      lassign $point x1 y1
+      if {$x0 > $x1} { lassign [list $x1 $x0] x0 x1 }
+      if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
+      for {set x [expr {$x0 / $bucket}]} {!$hit && $x <= $x1 / $bucket} {incr x} {
+        for {set y [expr {$y0 / $bucket}]} {!$hit && $y <= $y1 / $bucket} {incr y} {
+          if {![info exists areas($x,$y)]} continue
+          foreach area $areas($x,$y) {
+            lassign $area left bottom right top
+            if {$x0 <= $right && $x1 >= $left && $y0 <= $top && $y1 >= $bottom} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      set last $point
     }
-    if {$edge} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+    if {$hit} {
+      lappend found $net
     }
   }
-  utl::info FLW 961 "rerouting $touched nets"
-  global_route -end_incremental
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  extract_routed
-} else {
-  utl::info FLW 960 "no slack below zero, no edits"
+  return $found
 }
 
-write_timing_summary 7_eco
+proc route_open_nets {block} {
+  # read back from the database, the clock nets' wider spacing is applied to
+  # their own pin shapes at the tree buffers (thousands of Metal1 spacing
+  # markers), so the rule is lifted from routed nets while the router runs
+  set spaced {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend spaced $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  set report $::env(REPORTS_DIR)/7_eco_drc.rpt
+  set args [list -output_drc $report -verbose 1]
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$args
+
+  foreach {net rule} $spaced {
+    $net setNonDefaultRule $rule
+  }
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 966 "$violations routing violations left"
+  if {$violations > 0} {
+    utl::error FLW 967 "routing violations left, see $report"
+  }
+}
+
+# edits run between the incremental global routes, so that every net they
+# change gets guides, and only new and resized cells are legalized. Wires are
+# then removed from the nets whose pins changed or moved and from the nets
+# over the changed cells, and only those nets are routed.
+proc apply_edits {block edits} {
+  remove_fillers
+  set cells_before [cell_state $block]
+  set pins_before [net_pins $block]
+
+  global_route -start_incremental
+  uplevel #0 $edits
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set unrouted 0
+  set cells_after [cell_state $block]
+  foreach name [dict keys $cells_after] {
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    set inst [$block findInst $name]
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        incr unrouted [destroy_wire $net]
+      }
+    }
+  }
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    incr unrouted [destroy_wire [$block findNet $name]]
+  }
+  set crossing 0
+  foreach net [nets_over_cells $block $changed] {
+    incr crossing [destroy_wire $net]
+  }
+  utl::info FLW 962 "[llength $changed] cells new, resized or moved, wires of $unrouted nets on\
+    them and of $crossing nets over them removed"
+  global_route -end_incremental
+
+  set parked [park_guides $block]
+  utl::info FLW 963 "[unrouted_count $block] nets to route, guides of $parked routed nets set aside"
+  route_open_nets $block
+  restore_guides $block
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+if {$antenna_step} {
+  set antenna_nets [check_antennas]
+  if {$antenna_nets == 0} {
+    utl::info FLW 964 "no antenna violations, 7_eco.odb kept"
+    exit
+  }
+  utl::info FLW 965 "$antenna_nets nets break antenna rules"
+  apply_edits $block repair_antennas
+} else {
+  # the flow's own extraction of the routed database, written by its final report
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $spef
+  write_timing_summary 7_eco_before
+  report_state 960 before
+  if {![timing_failing] && [electrical_count] == 0} {
+    utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
+  } else {
+    # nets that the repair creates or changes get the global router's
+    # parasitics and the others keep the extracted ones, since without an
+    # estimate a new net is timed with no wire at all
+    apply_edits $block {
+      estimate_parasitics -global_routing
+      read_spef $spef
+      repair_design_helper
+      repair_timing_helper
+    }
+  }
+}
+
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log]
+if {$antenna_nets > 0} {
+  if {$antenna_step && $::env(ECO_ROUND) >= $::env(ECO_ROUNDS)} {
+    utl::error FLW 971 "$antenna_nets nets break antenna rules after $::env(ECO_ROUNDS) rounds,\
+      see $::env(REPORTS_DIR)/7_eco_antennas.log"
+  }
+  utl::info FLW 970 "$antenna_nets nets break antenna rules, left to the next antenna round"
+}
+set open [unrouted_count $block]
+if {$open > 0} {
+  utl::error FLW 972 "$open nets without wires"
+}
+
+# written ahead of extraction, which reorders every wire of the block and
+# drops the router's patches (the next router call reads them as hundreds of
+# thousands of violations)
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/7_eco.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+read_spef $::env(RESULTS_DIR)/7_eco.spef
+write_timing_summary 7_eco
+report_state 969 after

@@ -145,8 +145,38 @@ finish: | $(PNR_RESULTS)/5_route.odb
 $(PNR_RESULTS)/6_final.odb: | $(PNR_RESULTS)/5_route.odb
 	$(pnr_finish)
 
-# incremental repair on the routed database, written as 7_eco.odb; after
-# any edit its GDS must be streamed again
-eco: | $(PNR_RESULTS)/6_final.odb
+# incremental repair on the routed database, written as 7_eco.odb, then
+# rounds of antenna repair, each in a session of its own
+.PHONY: eco-gds
+PNR_ECO_ROUNDS = 3
+
+eco:
+	test -f $(PNR_RESULTS)/6_final.odb || { echo "eco: $(PNR_RESULTS)/6_final.odb not found"; exit 1; }
+	rm -f $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_eco.sdc
 	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	cat $(PNR_REPORTS)/7_eco_timing.txt
+	for round in $$(seq $(PNR_ECO_ROUNDS)); do \
+	  ECO_STEP=antenna ECO_ROUND=$$round ECO_ROUNDS=$(PNR_ECO_ROUNDS) $(PNR_ORFS) run \
+	    RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_antenna_$$round || exit 1; \
+	done
+	@echo "before:"; cat $(PNR_REPORTS)/7_eco_before_timing.txt
+	@echo "after:"; cat $(PNR_REPORTS)/7_eco_timing.txt
+
+# the repaired database becomes the filled database of a variant nested in
+# this one, $(PNR_VARIANT)/eco, so that the flow's final report and stream run
+# on it unchanged and the 6_final files of this variant stay as they were. The
+# synthesis netlist goes along for the sign-off (-D variant=$(PNR_VARIANT)/eco).
+PNR_ECO_VARIANT = $(PNR_VARIANT)/eco
+PNR_ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/trac/$(PNR_ECO_VARIANT)
+PNR_ECO_ORFS = $(MAKE) --no-print-directory -C $(PNR_FLOW_HOME) \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) \
+  FLOW_VARIANT=$(PNR_ECO_VARIANT) NUM_CORES=$(PNR_CORES) $(PNR_ARGS)
+
+eco-gds:
+	test -f $(PNR_RESULTS)/7_eco.odb || { echo "eco-gds: $(PNR_RESULTS)/7_eco.odb not found, run make eco first"; exit 1; }
+	mkdir -p $(PNR_ECO_RESULTS)
+	cp $(PNR_RESULTS)/7_eco.odb $(PNR_ECO_RESULTS)/6_1_fill.odb
+	cp $(PNR_RESULTS)/7_eco.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc
+	cp $(PNR_RESULTS)/7_eco.sdc $(PNR_ECO_RESULTS)/6_final.sdc
+	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_ECO_RESULTS)/1_2_yosys.v
+	$(PNR_ECO_ORFS) do-6_report do-gds
+	test -s $(PNR_ECO_RESULTS)/6_final.gds
