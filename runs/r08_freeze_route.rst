@@ -140,4 +140,7 @@ chains at depths 1385, 1384 and 98), four-state simulation PASS, layout report
 PASS, power FAIL (idle 36.1%, half rate 81.0%, gated flops 99.3%).
 
 Not done in this run: the ECO stage on the routed database, which is where
-the hold, capacitance, slew and scheduler misses were to be repaired.
+the hold, capacitance, slew and scheduler misses are to be repaired. It was
+finished on a copy of r07's database while r08 was signed off. The clock
+cells over their limits need explicit swaps in that stage, since repair
+leaves clock nets alone.

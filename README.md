@@ -56,8 +56,9 @@ loads) run on the routed database.
 Open, as listed in `signoff/pending`: setup in the scheduler and hold on two
 scan links, capacitance and clock-pin slew on clock cells, one LVS short,
 and both power ratios. The ECO stage on the routed
-database, meant for the timing and electrical misses, does not yet finish
-cleanly. The design is 1.8 times its planned size, and the supply grid has
+database (`make eco eco-gds`), meant for the timing and electrical misses,
+works on a copy of r07's database (the flow's setup slack from -0.135 to
++0.078 ns, no routing violation) but has not yet been run on r08. The design is 1.8 times its planned size, and the supply grid has
 Metal5 straps only over the banks.
 
 ## Use
