@@ -174,6 +174,7 @@ PNR_ECO_ORFS = $(MAKE) --no-print-directory -C $(PNR_FLOW_HOME) \
 eco-gds:
 	test -f $(PNR_RESULTS)/7_eco.odb || { echo "eco-gds: $(PNR_RESULTS)/7_eco.odb not found, run make eco first"; exit 1; }
 	mkdir -p $(PNR_ECO_RESULTS)
+	rm -f $(PNR_ECO_RESULTS)/6_*
 	cp $(PNR_RESULTS)/7_eco.odb $(PNR_ECO_RESULTS)/6_1_fill.odb
 	cp $(PNR_RESULTS)/7_eco.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc
 	cp $(PNR_RESULTS)/7_eco.sdc $(PNR_ECO_RESULTS)/6_final.sdc
