@@ -70,10 +70,22 @@ export SCAN_PORT_BUFFER = sg13g2_buf_1
 export BANK_OUTPUT_BUFFER = sg13g2_buf_4
 export BANK_OUTPUT_GAP = 12
 
+# bank inputs: a buffer for each pin at the channel's inner mouth
+export BANK_INPUT_BUFFER = sg13g2_buf_4
+export BANK_INPUT_INSET = 20
+
 # repair keeps a margin on Liberty's capacitance and slew limits, since
 # routed nets came out above the estimates of global routing (r07)
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
+
+# bank clocks: the bank clock gates are taken off the tree before it is
+# built and driven from the clock port after it, through buffers at most
+# BANK_CLOCK_SPACING apart, so that the banks run early
+export PRE_CTS_TCL = $(TRAC_ROOT)/flow/bank_clock_detach.tcl
+export BANK_CLOCK_PORT = clk
+export BANK_CLOCK_BUFFER = sg13g2_buf_8
+export BANK_CLOCK_SPACING = 500
 
 # clock tree: Liberty's fanout limit of 8 binds clock nets too. The builder's
 # delay buffers on the root are kept: without them (-no_insertion_delay) the
@@ -104,10 +116,6 @@ export PORT_DELAY_BUFFER = sg13g2_buf_2
 export PORT_SKEW_TARGET = 0.25
 export PORT_DELAY_ROUNDS = 10
 
-# bank capture registers clocked 1 ns late, as useful skew for the read path
-export CAPTURE_DELAY_BUFFER = sg13g2_buf_2
-export CAPTURE_CLOCK_DELAY = 1.0
-
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
 # routing; set here and not in FASTROUTE_TCL, which the placer reads too
 export PRE_GLOBAL_ROUTE_TCL = $(TRAC_ROOT)/flow/pre_global_route.tcl
@@ -122,6 +130,10 @@ export PRE_DETAIL_ROUTE_TCL = $(TRAC_ROOT)/flow/route_gate.tcl
 export ROUTE_SETUP_LIMIT = 0.1
 export ROUTE_HOLD_LIMIT = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO on the routed database: clock buffers whose loads see more than this
+# slew at the slow corner are upsized, for the 150 ps clock-pin slew at typical
+export ECO_CLOCK_SLEW = 0.19
 
 # decap cells break M1.b, so the rows are filled with plain fill cells only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

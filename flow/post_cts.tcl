@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] timing_summary.tcl]
 
+source [file join [file dirname [info script]] bank_clocks.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 global_connect
 
@@ -10,7 +11,6 @@ read_sdc $::env(TRAC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] corner_rc.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
-source [file join [file dirname [info script]] capture_clocks.tcl]
 
 estimate_parasitics -placement
 write_timing_summary 4_cts_before_repair
@@ -24,3 +24,5 @@ estimate_parasitics -placement
 write_timing_summary 4_cts
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end > $::env(REPORTS_DIR)/4_cts_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $::env(REPORTS_DIR)/4_cts_paths.rpt
+report_checks -path_delay min -scenes slow -to [get_pins */A_DIN*] -group_path_count 1 >> $::env(REPORTS_DIR)/4_cts_paths.rpt
+report_checks -path_delay max -scenes slow -from [get_pins */A_CLK] -group_path_count 1 >> $::env(REPORTS_DIR)/4_cts_paths.rpt

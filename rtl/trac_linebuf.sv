@@ -90,7 +90,6 @@ module trac_linebuf
   logic issue_clock;
   logic capture_info_clock;
   logic slab_clock;
-  logic clock_inverted;
 
   // the port register runs ungated, since a gate opened by a registered
   // enable would lose the first beat after a gap
@@ -236,90 +235,45 @@ module trac_linebuf
   assign rd_slot     = ~write_valid;
   assign read_accept = rd_valid & ~write_valid;
 
-  // bank-local registers launch on the falling edge of clk. Their gates sit on
-  // the inverted clock, so a read accepted in a cycle still opens them in time.
-  assign clock_inverted = ~clk;
-
+  // the banks take their address, enables, mask and write data straight from
+  // the rising-edge registers above, in the cycle that the access is decided.
+  // Their clocks come early from the root of the tree, which gives the
+  // macros' large input hold (up to 1.05 ns on A_DIN at the slow corner) its
+  // margin, while the read path gains the same time (Rattlesnake-TRAC
+  // interface, Clock plan).
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic        write_here;
     logic        access_here;
-    logic        control_enable;
-    logic        control_clock;
-    logic        data_clock;
     logic        macro_clock;
     logic        capture_clock;
-    logic        local_men;
-    logic        local_wen;
-    logic        local_ren;
-    logic        local_upper;
-    logic [7:0]  local_addr;
-    logic [47:0] local_din;
-    logic [47:0] local_bm;
+    logic [7:0]  bank_addr;
+    logic [47:0] bank_bm;
     logic [47:0] bank_dout;
     logic [47:0] capture_data;
 
-    assign write_here     = write_valid & (write_seq[2:0] == 3'(bank));
-    assign access_here    = write_here | read_accept;
-    assign control_enable = rst | access_here | local_men;
-
-    trac_clock_gate u_control_gate (
-      .clk     (clock_inverted),
-      .en      (control_enable),
-      .test_en (scan_en),
-      .gclk    (control_clock)
-    );
-
-    trac_clock_gate u_data_gate (
-      .clk     (clock_inverted),
-      .en      (write_here),
-      .test_en (scan_en),
-      .gclk    (data_clock)
-    );
-
-    always_ff @(posedge control_clock) begin
-      if (rst) begin
-        local_men <= 1'b0;
-        local_wen <= 1'b0;
-        local_ren <= 1'b0;
-      end else begin
-        local_men <= access_here;
-        local_wen <= write_here;
-        local_ren <= read_accept;
-      end
-    end
-
-    always_ff @(posedge control_clock) begin
-      local_upper <= write_upper;
-      if (write_valid) begin
-        local_addr <= write_word;
-      end else begin
-        local_addr <= rd_word;
-      end
-    end
-
-    always_ff @(posedge data_clock) begin
-      local_din <= write_data;
-    end
+    assign write_here  = write_valid & (write_seq[2:0] == 3'(bank));
+    assign access_here = write_here | read_accept;
+    assign bank_addr   = write_valid ? write_word : rd_word;
 
     // the lower half is written by every write
-    assign local_bm = {{24{local_upper}}, {24{1'b1}}};
+    assign bank_bm = {{24{write_upper}}, {24{1'b1}}};
 
     // macro clock runs only in cycles with A_MEN set
     trac_clock_gate u_macro_gate (
       .clk     (clk),
-      .en      (local_men),
+      .en      (access_here),
       .test_en (scan_en),
       .gclk    (macro_clock)
     );
 
     trac_sram u_sram (
       .clock (macro_clock),
-      .men   (local_men),
-      .wen   (local_wen),
-      .ren   (local_ren),
-      .addr  (local_addr),
-      .din   (local_din),
-      .bm    (local_bm),
+      .men   (access_here),
+      .wen   (write_here),
+      .ren   (read_accept),
+      .addr  (bank_addr),
+      .din   (write_data),
+      .bm    (bank_bm),
       .dout  (bank_dout)
     );
 

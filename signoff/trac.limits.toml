@@ -55,3 +55,7 @@ max = 24
 [[goal]]
 figure = "bench_max_window_latency_cycles"
 max = 44
+
+[[goal]]
+figure = "die_area_um2"
+max = 3272823
