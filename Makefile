@@ -12,6 +12,7 @@ include scripts/power/power.mk
 include scripts/xcheck/xcheck.mk
 include scripts/scan/scan.mk
 include scripts/layout/layout.mk
+include scripts/views/views.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -28,12 +29,19 @@ model:
 
 ci: test mutants place check-placed early
 
-# the sign-off and then the project's own checks on the same layout. Every
-# one of them runs, and the target fails if any fails.
+# the ECO stage on the routed database, the sign-off of its result with a
+# record, and then the project's own checks on the same layout. Every check
+# runs, and the target fails if any fails.
+SIGNOFF_VARIANT = $(PNR_VARIANT)/eco
+SIGNOFF_FLAGS ?= --record
+
 signoff: finish
+	$(MAKE) --no-print-directory eco eco-gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift four-state layout-report power-final || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift four-state layout-report power-final \
+	  SCAN_VARIANT=$(SIGNOFF_VARIANT) XCHECK_VARIANT=$(SIGNOFF_VARIANT) \
+	  LAYOUT_VARIANT=$(SIGNOFF_VARIANT) POWER_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	exit $$status
 
 clean:

@@ -206,6 +206,43 @@ proc route_open_nets {block} {
   }
 }
 
+# clock buffers whose loads see more than ECO_CLOCK_SLEW at the slow corner,
+# the sign-off's 150 ps clock-pin slew at typical with the corners' ratio.
+# Repair leaves clock nets alone, so these drivers are swapped here.
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc slow_clock_drivers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_buffer_sizes} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $::env(ECO_CLOCK_SLEW)} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc upsize_clock_drivers {block} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [slow_clock_drivers $block] {
+    set size [lsearch $::clock_buffer_sizes [[$inst getMaster] getName]]
+    if {$size + 1 >= [llength $::clock_buffer_sizes]} continue
+    $inst swapMaster [$db findMaster [lindex $::clock_buffer_sizes [expr {$size + 1}]]]
+    incr swapped
+  }
+  utl::info FLW 974 "$swapped clock buffers upsized for slew"
+}
+
 # edits run between the incremental global routes, so that every net they
 # change gets guides, and only new and resized cells are legalized. Wires are
 # then removed from the nets whose pins changed or moved and from the nets
@@ -279,20 +316,34 @@ if {$antenna_step} {
   utl::info FLW 965 "$antenna_nets nets break antenna rules"
   apply_edits $block repair_antennas
 } else {
-  # the flow's own extraction of the routed database, written by its final report
-  set spef $::env(RESULTS_DIR)/6_final.spef
-  read_spef $spef
+  # the sign-off's own extraction of the routed database, one file a corner,
+  # so that repair sees its scaled capacitance (1.12 at the slow corner)
+  source [file join [file dirname [info script]] corner_rc.tcl]
+  set parasitics {}
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    set path [file join $::env(ECO_PARASITICS) $file]
+    if {![file exists $path]} {
+      utl::error FLW 973 "sign-off parasitics $path not found"
+    }
+    lappend parasitics $corner $path
+  }
+  foreach {corner path} $parasitics {
+    read_spef -corner $corner $path
+  }
   write_timing_summary 7_eco_before
   report_state 960 before
-  if {![timing_failing] && [electrical_count] == 0} {
+  if {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
     # nets that the repair creates or changes get the global router's
     # parasitics and the others keep the extracted ones, since without an
     # estimate a new net is timed with no wire at all
     apply_edits $block {
+      upsize_clock_drivers $block
       estimate_parasitics -global_routing
-      read_spef $spef
+      foreach {corner path} $parasitics {
+        read_spef -corner $corner $path
+      }
       repair_design_helper
       repair_timing_helper
     }

@@ -150,10 +150,16 @@ $(PNR_RESULTS)/6_final.odb: | $(PNR_RESULTS)/5_route.odb
 .PHONY: eco-gds
 PNR_ECO_ROUNDS = 3
 
+# the repair reads the sign-off's own parasitics of the routed database
+PNR_ECO_PARASITICS = $(PNR_ROOT)/build/signoff-parasitics-$(PNR_VARIANT)
+
 eco:
 	test -f $(PNR_RESULTS)/6_final.odb || { echo "eco: $(PNR_RESULTS)/6_final.odb not found"; exit 1; }
 	rm -f $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_eco.sdc
-	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cd $(PNR_ROOT) && $(or $(SIGNOFF),signoff) run signoff/trac.toml --only parasitics \
+	  -D variant=$(PNR_VARIANT) --out $(PNR_ECO_PARASITICS) -j $(PNR_CORES)
+	ECO_PARASITICS=$(PNR_ECO_PARASITICS)/parasitics \
+	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	for round in $$(seq $(PNR_ECO_ROUNDS)); do \
 	  ECO_STEP=antenna ECO_ROUND=$$round ECO_ROUNDS=$(PNR_ECO_ROUNDS) $(PNR_ORFS) run \
 	    RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_antenna_$$round || exit 1; \
