@@ -1,0 +1,479 @@
+Rattlesnake-TRAC integration
+============================
+
+Rattlesnake-TRAC is delivered as one hard block, ``trac``, for a chip on IHP
+SG13G2. The top instantiates it from its abstract LEF and its Liberty models,
+connects its two clocks, its two resets, the pixel stream, the centroid record
+link, an AHB-Lite slave port and eight scan chains, and feeds its supply from
+TopMetal2. This manual gives what the top needs to place, connect, time and
+test the block. The behaviour at the ports and the register map are specified
+in the Rattlesnake-TRAC interface document, and the implementation in the
+Rattlesnake-TRAC design plan.
+
+Figures marked r08 come from the routed layout of run r08 (variant ``base``,
+commit c0d480a) and from ``make views`` and ``make views-check`` on it. They
+are to be replaced by those of the released run.
+
+Views
+-----
+
+``make views`` writes every view from the final database of one layout
+variant (``VIEWS_VARIANT``, default ``base``) into ``build/views-VARIANT``,
+and lists each file with its size and SHA-256 in ``manifest.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``trac.gds``
+     - the layout, a copy of the flow's final GDS
+   * - ``trac.lef``
+     - abstract, written by OpenROAD's ``write_abstract_lef
+       -bloat_occupied_layers``
+   * - ``trac_slow_1p08V_125C.lib``
+     - timing model at the slow corner (standard cells at 1.08 V and 125 C,
+       banks at the same)
+   * - ``trac_fast_1p32V_m40C.lib``
+     - timing model at the fast corner (standard cells at 1.32 V and -40 C,
+       banks at -55 C, their nearest view)
+   * - ``trac.v``
+     - gate-level netlist without fill cells and without supply pins
+   * - ``trac_slow_1p08V_125C.spef``, ``trac_fast_1p32V_m40C.spef``
+     - parasitics at each corner
+   * - ``trac_func.sdc``, ``trac_shift.sdc``
+     - constraints of the functional and the shift mode
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+of its own, with only that corner's Liberty and parasitics loaded. With more
+than one corner loaded, a model takes the slow corner's clock-to-output
+times. The models are written from a copy of the functional SDC without
+``set_driving_cell``, since the model would otherwise count the driving
+cell into every arc.
+
+Parasitics are extracted with OpenROAD's ``extract_parasitics`` and the
+platform's rules, which hold one process corner. The slow corner scales all
+capacitance by 1.12 and the fast corner by 0.88, as the flow's corner
+parasitics and the sign-off do. When a sign-off run folder is given
+(``VIEWS_SIGNOFF``), the sign-off's own parasitics are copied instead, after
+its record shows the same database.
+
+Instantiation
+-------------
+
+The block is one instance of the cell ``trac``. Its outline is 2213.76 x
+1478.40 um (3.273 mm2), fixed at RTL freeze, with the origin at the lower-left
+corner. It is placed unmirrored (R0) with its long side south, where all its
+signal pins are. A rotated or mirrored placement changes the pin order that
+the neighbours expect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Connects to
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low
+   * - ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data``
+     - in
+     - 1, 1, 1, 24
+     - sensor interface
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - 1, 64
+     - attitude processor
+   * - ``rec_ready``
+     - in
+     - 1
+     - attitude processor
+   * - ``hclk``
+     - in
+     - 1
+     - fabric clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric reset, active low
+   * - ``ahb_*``
+     - in, out
+     -
+     - AHB-Lite slave port of the fabric (``ahb_hsel`` from the fabric's
+       decoder)
+   * - ``scan_en``
+     - in
+     - 1
+     - chip test controller
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - chip test controller
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     - chip grid on TopMetal2
+
+The pins lie on the south edge in the order of the port table of the
+interface document (section Ports), bus bits from bit 0 in the west. Every
+signal pin is a 0.2 x 1.0 um rectangle on Metal2 at the die edge, with its
+centre on a 0.48 um grid. The ports before ``clk`` in that order spread over
+10% to 46% of the width from the west, ``clk`` sits at the middle
+(x = 1107.12 um), and the ports after it spread over 54% to 95%.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 7.52 ns
+     - 40 ns
+     - everything but the AHB slave
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - 40 ns
+     - the AHB slave
+
+The two clocks are asynchronous to each other. Every register has a
+synchronous reset, so both clocks must run while either reset is asserted.
+Power-up runs as follows:
+
+1. Start ``clk`` and ``hclk``, with ``rst_n`` and ``hresetn`` asserted and
+   ``scan_en`` at 0.
+2. Hold ``rst_n`` asserted for at least 11 cycles of ``clk`` and ``hresetn``
+   for at least 3 cycles of ``hclk``. They may be released in either order.
+3. Wait at least four ``hclk`` cycles after ``rst_n`` is released before the
+   first AHB transfer. Earlier transfers get an ERROR response.
+4. Program the camera geometry, rate, thresholds and star vectors, then set
+   ``CTRL.ENABLE``. The first frame starts at the next ``pix_sof``.
+
+A reset of one domain alone is allowed at any time. ``rst_n`` clears the
+whole core, configuration and star vectors included. ``hresetn`` clears only
+the AHB slave and, through a synchronizer, the core side of the handshake.
+The interface document (section Clocks and resets) gives the responses
+during and after each reset.
+
+Clock insertion (r08, ``make layout-report``), from the clock port to the
+registers' clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+   * - ``core_clk``
+     - slow
+     - 2.320
+     - 3.242
+     - 4.490
+   * - ``core_clk``
+     - fast
+     - 1.006
+     - 1.425
+     - 1.982
+   * - ``hclk``
+     - slow
+     - 1.378
+     - 1.452
+     - 1.636
+   * - ``hclk``
+     - fast
+     - 0.597
+     - 0.631
+     - 0.717
+
+The core figures are those of the flops. From the release on, the eight
+banks are clocked from ``clk`` through a buffer chain of their own, about a
+nanosecond ahead of the registers that feed them, so their insertion is to be
+filled from the released run. The timing models carry the insertion
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
+``hclk``, and the top's clock tree must allow for them when it balances its
+own registers against the block's port registers.
+
+Clock domain crossing
+---------------------
+
+The only crossings are inside the block: the AHB request into the core, its
+acknowledge back, and the two reset-state synchronizers. Each passes a
+two-flop synchronizer. The request and acknowledge form a four-phase level
+handshake, and the address, write data, read data and response are held
+stable while the other side samples them. A transfer therefore costs
+typically six to eight ``hclk`` cycles of wait states.
+
+The block's SDC bounds every crossing path by ``set_max_delay 7.52
+-ignore_clock_latency`` in both directions, with a hold false path, and
+declares no clock groups. A top that times the block flat, from its netlist
+and parasitics, must carry the same exceptions. A top that uses the timing
+models needs none, because the models hold only port paths. The top must not
+replace these bounds by clock groups, which would leave the crossing paths
+unbounded.
+
+Port timing
+-----------
+
+Port delays count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The SDC measures that arrival on the built
+tree through the sign-off's port-budget helper (``source
+/opt/signoff/sdc.tcl``, ``at_mean_arrival``), so a top that reads the
+block's SDC needs the same helper and must set ``::clock_tree_built`` to 1
+before reading it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data``
+     - ``core_clk``
+     - 0, 3.0
+     -
+   * - ``rec_ready``
+     - ``core_clk``
+     - 0, 3.4
+     -
+   * - ``rec_valid``, ``rec_data``
+     - ``core_clk``
+     -
+     - 0, 3.4
+   * - ``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 0, 3.76 (shift: 0, 20.0)
+     - 0, 3.76 (shift: 0, 20.0)
+   * - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``
+     - ``hclk``
+     - 0, 8.0
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``hclk``
+     -
+     - 0, 9.0
+   * - ``hresetn``, ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 0, 10.0 (shift: 0, 20.0)
+     - 0, 10.0 (shift: 0, 20.0)
+   * - ``scan_en``
+     - both
+     - 0, 3.76 on ``core_clk`` and 0, 10.0 on ``hclk`` (shift: 0, 20.0 on
+       both)
+     -
+
+An input delay is the time after the clock edge by which the neighbour must
+have settled the input, and its minimum is the time for which the neighbour
+must hold it. An output delay is the time that the neighbour needs before the
+next edge. The block therefore assumes of its neighbours:
+
+- every input is driven by an ``sg13g2_buf_4`` or a stronger cell, and settles
+  within the input delay after the edge at the block's mean register arrival;
+- every output sees at most 10 fF of load, and the receiver needs no more than
+  the output delay before the next edge;
+- the neighbours are clocked by the same ``clk`` or ``hclk``, balanced to the
+  block's mean register arrival, and no input changes before the edge at the
+  block's registers.
+
+Every port has a buffer of its own inside the block, and the block's port
+registers on ``core_clk`` are brought to within 0.25 ns of the mean arrival
+at the slow corner.
+
+Supply, halo and blockages
+--------------------------
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 2.2 um wide, that
+run north to south over the whole height of the block. VDD straps repeat every
+75.6 um from x = 13.6 um, and a VSS strap lies midway between each pair. The
+block contains no TopMetal2, which is left to the chip. The chip joins the
+straps from its TopMetal2 stripes with a macro grid over the block that adds
+only the connections between TopMetal2 and TopMetal1 (``add_pdn_connect``).
+
+The abstract blocks Metal1 to TopMetal1 as a whole over the block, from x =
+3.935 um to 2207.425 um and over the full height (r08). The top must route
+nothing over the block below TopMetal2. The block's cells stay inside a core
+that is inset 9.6 um at the west and east and 9.66 um at the south and north,
+so the block needs no placement halo of its own. The top's halo, and the
+channel that it keeps along the south edge for the 200 signal pins, are the
+top's to choose.
+
+The abstract has no antenna values. Nets that cross the block's edge can
+therefore break the antenna rule in the chip's GDS while the top's
+``check_antennas`` passes. The top puts an antenna diode
+(``sg13g2_antennanp``) beside each driver and each receiver of a net that
+reaches the block's pins.
+
+Scan and test
+-------------
+
+Every flop of the block is a scan flop with the synchronous reset in its D
+path. There are eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
+by the flow. Chains 0 to 6 run on ``clk`` and chain 7 on ``hclk``, and every
+chain begins and ends on a rising-edge register. No chain ends on a
+synchronizer's first stage. In the RTL, ``scan_out`` is tied low, so only the
+netlist shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (r08)
+   * - 0, 1
+     - ``core_clk``
+     - 1,386 each
+   * - 2 to 6
+     - ``core_clk``
+     - 1,385 each
+   * - 7
+     - ``hclk``
+     - 98
+
+The bank-local registers have been reworked since r08, so the lengths of
+chains 0 to 6 are to be filled from the released run.
+
+The block has two modes and no test-mode pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clock periods
+     - Settings
+   * - ``func``
+     - 0
+     - 7.52 ns and 20 ns
+     - normal operation
+   * - ``shift``
+     - 1
+     - 40 ns on both clocks
+     - every clock gate passes its clock (test enable on ``scan_en``)
+
+During shift, ``rst_n`` and ``hresetn`` are held released (1), as in the
+project's scan shift simulation (``make scan-shift``). Capture runs in
+``func`` with ``scan_en`` at 0. The sign-off's equivalence check compared the
+netlist with the RTL only with ``scan_en`` at 0.
+
+Register map
+------------
+
+The block's registers are 32-bit words at byte offsets 0x000 to 0x044 and, for
+the 16 star vectors, at 0x100 to 0x17C, within the slave's 4 KB window
+(``ahb_haddr`` is 12 bits). Only word transfers are accepted. Firmware can
+identify the block by ``ID`` at 0x000, which reads 0x54524143, and read the
+number of centroid lanes from ``CONFIG`` at 0x044. Every register, the staged
+writes of the star vectors and the rate, and the order in which concurrent
+requests take effect are given in the interface document (section Register
+map).
+
+Checks on the views
+-------------------
+
+``make views-check`` runs four checks on the views and prints a PASS or FAIL
+line for each item. It fails on any FAIL and on any input that it cannot
+read. ``make views-check-broken`` feeds each check a planted fault (a LEF
+that is 0.48 um too wide with ``clk`` moved by 0.96 um, a LEF with
+``pix_sof`` and ``rst_n`` swapped, a model with every arc of ``rec_ready``
+0.2 ns late, a netlist with one cell removed and two inputs swapped) and
+fails unless each of them fails its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Check
+     - What it compares
+     - r08
+   * - abstract
+     - the LEF's SIZE against the database's die, and every LEF pin against
+       the GDS pin shapes (labels and shapes on the pin datatypes) by name,
+       layer and position
+     - PASS (202 pins, 386 shapes)
+   * - order
+     - the signal pins on the south edge, west to east, against the port
+       table of the interface document
+     - PASS (200 pins)
+   * - timing
+     - port slack at each port, setup and hold, at both corners, of a
+       wrapper around the models against the flat netlist with its
+       parasitics, with every port delay at 0 from its clock's edge;
+       tolerance 25 ps
+     - FAIL, worst difference 654.5 ps
+   * - netlist
+     - cells, ports and nets of ``trac.v`` against the database, and against
+       the sign-off's netlist when a sign-off run is given
+     - PASS (81,899 cells, 81,626 nets)
+
+The tolerance of 25 ps is half the flow's hold margin of 50 ps, so that a
+top that keeps that margin still holds with the models' error.
+
+The timing check fails on r08 for two reasons, and the models are not fit
+for sign-off at the top until both are resolved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference, worst (r08)
+     - Slow corner
+     - Fast corner
+     - Cause
+   * - with the SDC's 5% derates in the flat timing
+     - 654.5 ps
+     - 247.0 ps
+     - the models leave out the SDC's derates
+   * - flat timing without derates, inputs
+     - 0.0 ps
+     - 0.0 ps
+     -
+   * - flat timing without derates, output setup
+     - 53.0 ps
+     - 21.6 ps
+     - output pin capacitance of the model
+   * - flat timing without derates, output hold
+     - 465.4 ps
+     - 170.4 ps
+     - the models hold one clock-to-output table, the late one
+
+The models are optimistic in every case: setup slack at the ports reads up
+to 249 ps better at the slow corner than flat, and the outputs' hold at the
+top reads up to 654 ps better. Until the models are corrected, the top times
+the block flat from ``trac.v`` and the SPEF files, with the block's
+crossing exceptions.
+
+What was not checked
+--------------------
+
+- The views of the released run. Every figure above is from r08, and the
+  released variant (``VIEWS_VARIANT``, later its ECO result ``VARIANT/eco``)
+  is still to be written and checked.
+- The shift mode in the timing models. They are written from the functional
+  SDC alone, and the shift SDC is delivered for flat timing.
+- Copying the sign-off's parasitics (``VIEWS_SIGNOFF``) through ``make
+  views``. The netlist was compared with the sign-off's netlist of r08, and
+  its record was matched to the database, but the views of r08 use
+  parasitics extracted by ``make views``.
+- Pin access at a top. The abstract's obstructions cover the pins' layer up
+  to the die edge, and no top has yet routed to the block.
+- The chip's TopMetal2 grid over the block, IR drop through it, and antenna
+  diodes at a top.
+- The block is not signed off: r08 failed setup, hold, clock-pin slew,
+  capacitance and one LVS short (sign-off of r08).
