@@ -197,13 +197,11 @@ Port timing
      - 0, 50% of the period
      - 0, 50% of the period
 
-Every chain begins and ends on a rising-edge register, so every scan port
-is timed from the rising edge of its clock. In chains 0 to 6 the falling-edge
-bank registers follow the first register of the chain. The first of them
-repeats the register ahead of it during shift, so each of these chains shifts
-one stage fewer than it holds registers. Every input is assumed driven by an ``sg13g2_buf_4`` and every
-output loaded with 10 fF. Port delays count from the mean arrival of the clock at the
-block's registers.
+Every register in the block is clocked on the rising edge, so every scan
+port is timed from the rising edge of its clock, and each chain shifts
+exactly as many stages as it holds registers. Every input is assumed driven
+by an ``sg13g2_buf_4`` and every output loaded with 10 fF. Port delays count
+from the mean arrival of the clock at the block's registers (see Clock plan).
 
 Clocks and resets
 -----------------
@@ -260,6 +258,60 @@ domain alone can neither repeat the last transfer nor create a new one.
 The first access after either reset is served normally once the response of
 the previous paragraph allows it. The first frame after ``rst_n`` starts at
 the next ``pix_sof``.
+
+Clock plan
+~~~~~~~~~~
+
+Each clock is distributed as the branches below. Arrivals count from the
+clock port and are taken at the slow corner. The measured column gives run
+r09 after the clock tree was built, and a cell left empty had no figure at
+that stage. Final figures are taken on the routed layout by ``make
+layout-report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 18 18
+
+   * - Branch
+     - Sinks
+     - Balance or offset
+     - Target
+     - Measured (r09)
+   * - ``core_clk`` register tree
+     - every rising-edge register behind the unit and finer clock gates, and
+       the ungated port registers
+     - one balanced group, whose mean arrival is the reference for the port
+       budgets
+     - insertion at most 3.5 ns
+     - mean arrival 3.36 ns
+   * - Port registers
+     - the registers on paths from and to the ``core_clk`` ports
+     - part of the register group, with delay buffers in the clock pin of a
+       register only where it is more than 0.25 ns early
+     - within 0.3 ns of the mean arrival
+     - within 0.169 ns of a mean of 3.364 ns, no delay buffers added
+   * - Bank clocks
+     - ``A_CLK`` of the eight banks
+     - early on purpose, from the port through buffers and the bank clock
+       gate, never through delay chains. The lead covers the macro's Liberty
+       hold (up to 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR``) without
+       hold buffers and gives the read path the same time.
+     - ``A_CLK`` 1.0 to 2.5 ns before the mean register arrival
+     - ``A_CLK`` at 1.63 ns, about 1.7 ns ahead of the mean, worst hold slack
+       into ``A_DIN`` 1.28 ns
+   * - Capture registers
+     - the registers on each bank's ``A_DOUT``
+     - with the register tree and no offset, because the banks' lead already
+       gives the read path its time
+     - as the register tree
+     - read path from ``A_CLK`` to ``A_DOUT`` 5.66 ns
+   * - ``hclk``
+     - every register of the AHB slave
+     - one balanced tree
+     - port budgets count from its mean arrival
+     -
+
+The ungated part of the ``core_clk`` tree holds no delay chains.
 
 Pixel input
 -----------
@@ -625,8 +677,8 @@ Drops and errors
 
    * - Event
      - Effect
-   * - a window cannot be read before the next row overwrites its top row
-       (records held back by ``rec_ready``, or no free lane)
+   * - a window is not read in time (records held back by ``rec_ready``, or
+       no free lane), see below
      - window dropped, ``DROP_COUNT`` + 1
    * - a window's bottom row has not arrived when the next frame starts
      - window dropped, ``DROP_COUNT`` + 1
@@ -638,6 +690,18 @@ Drops and errors
      - ``ERRORS.LINE`` set
    * - unsupported AHB transfer, or any transfer during core reset
      - ERROR response, nothing changes
+
+A window is dropped when a later row writes over one of its pixels before the
+block has read that pixel for it. No other write drops it. The line buffer
+holds eight rows, so the rows after the bottom row are written over the
+window's rows in turn, beginning with the top row, and a window that a short
+row has left in place can still be dropped by the rows that follow. Only the
+columns actually written count. The first half of word ``w`` (columns 4w
+and 4w + 1) can be written alone for a window whose last pixel lies in it
+(see Latency), and columns 4w + 2 and 4w + 3 then still hold the older row.
+A waiting window that needs only those two columns of word ``w`` is
+therefore kept until the second half is written, and gives its record if it
+is read before then.
 
 A dropped window gives no record. A window once started is never cut short
 by the next frame's prediction, as every window carries its own origin,

@@ -18,23 +18,27 @@ Units
      - Module
      - Function
      - Planned cells
-     - Synthesized cells (r05)
+     - Cells, r08
+     - Cells, r09
    * - Host interface
      - ``trac_ahb``
      - AHB-Lite slave on ``hclk``, level request and acknowledge into the core
        domain
      - 1,200
      - 237
+     - 237
    * - Register file
      - ``trac_regs``
      - configuration, star vectors, counters, per-frame copies, core side of
        the handshake
      - 2,500
-     - 6,177
+     - 6,205
+     - 6,170
    * - Star predictor
      - ``trac_predict``
      - rotation, reciprocal and projection through one shared multiplier
      - 5,000
+     - 9,283
      - 8,686
    * - Line buffer
      - ``trac_linebuf``
@@ -42,42 +46,121 @@ Units
        register
      - 3,500
      - 3,712
+     - 3,190
    * - Window scheduler
      - ``trac_sched``
      - 16 window entries, lane assignment, read issue and sharing, deadlines
      - 2,500
-     - 12,026
+     - 12,304
+     - 12,304
    * - Centroid lane (LANES copies)
      - ``trac_lane``
      - border sum, background, threshold, signal and first moments
      - 3,000 each
      - 6,921 each
+     - 6,943 each
    * - Finalizer
      - ``trac_final``
      - a divider pair per lane, residual gate, record FIFO, record link
      - 3,000
+     - 4,466
      - 4,466
    * - Wrappers
      - ``trac_sram``, ``trac_clock_gate``, ``trac_sync``
      - SRAM macro, clock gate cell, two-flop synchronizer
      -
      -
+     -
+   * - Block, LANES = 3
+     -
+     -
+     -
+     - 56,972
+     - 55,884
 
-Cell counts leave out ABC's buffers, tie cells and the banks, and are taken
-before scan replacement (the flow's unit report of run r05). The block comes
-to 56,069 cells at three lanes, 1.8 times the planned 31,000. The register
-file holds 1,344 vector bits in flops (16 stars x 3 x 28 bits), and each lane
-keeps its 36 interior pixels in eight column slots (576 flops) to avoid a
-4:1 select in front of them. The scheduler's 16 entries (1,264 flops) carry
-each window's origin, prediction and frame, and its 16-way ordering and
-sharing logic makes up most of the rest. These are the first places to look
-for area before RTL freeze.
+Measured counts are from the flow's unit report. They leave out ABC's
+buffers, tie cells and the banks, are taken before scan replacement, and
+the block total includes two cells at the top level. Run r08 is the RTL at
+freeze (8484728). Run r09 was synthesized from RTL in which the line buffer
+drives the banks without bank-local registers, so its line buffer has 970
+flops against 1,450. The predictor, register file and lanes have the same
+RTL in both runs, and their counts still differ by up to 597 cells between
+the two syntheses. At three lanes the block is 1.8 times the planned 31,000
+cells. The register file holds 1,344 vector
+bits in flops (16 stars x 3 x 28 bits), and each lane keeps its 36 interior
+pixels in eight column slots (576 flops) to avoid a 4:1 select in front of
+them.
+
+The scheduler is the largest single unit. Its 12,304 cells in r08 are 1,867
+flops, 38 clock gates and about 10,400 cells of logic. To see where the logic
+goes, ``trac_sched`` at 8484728 was synthesized alone with the flow's
+mapping (typical library, ABC area script), which gives 12,424 cells. Its
+netlist was then split by source line into the structures below, and each
+structure was mapped twice: as a module of its own, and as the cells that
+the rest of the scheduler loses when the structure is cut out of it. ABC
+cannot share logic across a cut, so both figures are estimates, and the pair
+gives the range of each structure's share. Cut into these six parts the
+scheduler maps to 15,008 cells, against 12,082 for the same netlist mapped
+whole, and 478 cells (the clock gates and cells without a source line) stay
+outside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Contents
+     - Flops
+     - Logic cells, own module / cut out
+   * - Window table
+     - 16 entries of 79 content bits and 18 state bits, fill, next word and
+       landed flag updates, control registers
+     - 1,578
+     - 1,886 / 1,406
+   * - Order matrix
+     - the new window's row and last word against every entry
+       (``settle_ahead``), the settle registers, the 120 order bits and
+       their update
+     - 144
+     - 3,506 / 1,794
+   * - Rank search
+     - ``first_of`` over waiting windows, ``beats_holding`` over lane-holding
+       candidates, the selected one-hot
+     -
+     - 932 / 457
+   * - Compares
+     - ``wr_seq`` (12 bits), the pick's row and word (20 bits), ``wr_words``
+       and ``wr_half`` for both landing flags (36 bits), ``wr_event_word``
+       (8 bits), ``hold_word`` (8 bits), for every entry
+     -
+     - 3,481 / 3,008
+   * - Pick and read request
+     - word and row of the selected window, sharing, drops and kills,
+       ``pick_*`` and request registers
+     - 82
+     - 1,499 / 1,326
+   * - Lane assignment
+     - free lane, the 16:1 select of ``assign_win`` (63 bits), aborts and
+       drop count, ``assign_win`` register
+     - 63
+     - 1,359 / 652
+
+Most of the logic is comparators that exist once per entry. Every entry
+compares its row, next word and last word with the landing state, the pick,
+the held first half and each newly filled window in every cycle, 116 compared
+bits an entry and 1,856 in all. These compares and the order update take
+4,800 to 7,000 of the logic cells. Inside the compares, the pick's row and
+word (1,107 / 1,162) and the two landing flags (1,622 / 657) are the largest,
+and the new window's compare against every entry takes 2,786 / 1,482 of the
+order matrix. The rank searches themselves are small, because the order is
+stored and each search is 16 x 15 two-input terms. The 1,264 content flops
+(79 bits an entry) take half of the planned 2,500 cells by themselves.
 
 Shared types are in ``trac_pkg``. The top is ``trac``. LANES is the package constant
 ``trac_pkg::LANES``, 3 or 4: the slab bus gives at most one unaligned window
 every 6 cycles, so the 24-cycle lane interval holds only while 6 x LANES <=
-24. It is 3, because the first synthesis gave 63,721 cells at four lanes and
-about 56,800 at three, and three comes nearer the planned 31,000.
+24. It is 3, because the first synthesis (r01) gave 63,721 cells at four
+lanes, and three lanes, estimated there at about 56,800 and measured at
+55,788 in r02, come nearer the planned 31,000.
 
 Data flow
 ---------
@@ -102,8 +185,9 @@ until the second half arrives.
 
 The line buffer reports, for the row being written (``wr_seq``), how many
 whole words have landed and whether the first half of the next one has. A
-word has landed once its write has reached the bank-local registers, because
-a read that is issued later reaches the bank after it.
+word has landed in the cycle in which its write is on the bank's inputs, and
+the bank takes it at the edge that ends that cycle. A read that is issued
+later reaches the bank after it.
 
 The start-of-frame beat travels through the packer behind the last beats of
 the previous frame. The frame starts (``frame_start``) when that marker leaves
@@ -113,14 +197,26 @@ Banks and slab reads
 ~~~~~~~~~~~~~~~~~~~~
 
 A slab read sends one word address to all eight banks and returns 8 rows by 4
-pixels. Bank-local registers beside each macro hold its address, enables,
-mask and write data. They are launched on the falling edge of ``core_clk``,
-which gives every macro input half a period of hold margin against the
-macro's slow-corner hold of up to 1.05 ns, while its setup is still met
-within the other half. Each bank's ``A_DOUT`` goes straight into a capture
-register beside its pins. The slab bus register, in the centre column,
-rotates the eight rows into window order (row 0 at the top) and carries the
-word index and a lane mask.
+pixels. The banks have no registers of their own in front of them. Each bank
+takes ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_BM`` and ``A_DIN``
+from the line buffer's write registers (``write_valid``, ``write_seq``,
+``write_word``, ``write_upper``, ``write_data``) and from the scheduler's
+read request (``rd_valid``, ``rd_word``), through the bank decode and the
+address multiplexer, in the cycle in which the access is decided. The bank
+samples them at the next rising edge. The lower half of ``A_BM`` is always
+enabled and the upper half follows ``write_upper``. Each bank's ``A_DOUT``
+goes through a buffer into a capture register beside its pins. The slab bus
+register, in the centre column, rotates the eight rows into window order
+(row 0 at the top) and carries the word index and a lane mask.
+
+The banks are clocked ahead of the registers that launch their inputs (see
+Clock tree), which covers the macro's input hold without hold buffers and
+gives the read path the same time. The data and mask pins of every bank
+follow the shared write register at each write, so the banks took 0.955 mW
+at full load in r09 against 0.144 mW with the bank-local registers of r08.
+The block as a whole fell from 7.73 to 6.99 mW at full load between the two
+runs (standard cells and banks, clock-tree database, typical corner, bench
+activity).
 
 A write and a read can't share a cycle, as the banks are single-ported. The
 pixel stream never stalls, so writes take precedence, and reads use the
@@ -192,11 +288,11 @@ Counted from the cycle in which the window's last pixel is on the port:
      - Cycles
    * - Pixel input register, word packing
      - 3
-   * - Bank-local write register and SRAM write
+   * - Bank decode and SRAM write
      - 2
    * - Landing flag in the scheduler
      - 1
-   * - Read issue to bank-local address register
+   * - Read issue to SRAM address
      - 1
    * - SRAM read and capture register
      - 1
@@ -250,12 +346,12 @@ Predictor to scheduler: ``ent_valid``, ``ent_ready``, ``ent_win`` (window_t),
 Line buffer to scheduler, predictor and register file: ``frame_start``
 (pulse), ``frame_seq0[11:0]`` (``seq`` of the new frame's row 0), landing
 state ``wr_seq[11:0]``, ``wr_words[8:0]``, ``wr_half``, the write event
-``wr_event``, ``wr_event_seq[11:0]``, ``wr_event_word[7:0]`` (every write that
-reaches the bank-local registers), ``line_error`` (pulse). Scheduler to line
-buffer: ``rd_valid``, ``rd_word[7:0]``, ``rd_rot[2:0]`` (bank of window row
-0), ``rd_lanes[LANES-1:0]``, accepted only in a cycle that the line buffer
-flags with ``rd_slot``; ``early_need`` for the first half held in the packer
-(``hold_seq``, ``hold_word``).
+``wr_event``, ``wr_event_seq[11:0]``, ``wr_event_word[7:0]`` (every write, in
+the cycle in which it is on the bank's inputs), ``line_error`` (pulse).
+Scheduler to line buffer: ``rd_valid``, ``rd_word[7:0]``, ``rd_rot[2:0]``
+(bank of window row 0), ``rd_lanes[LANES-1:0]``, accepted only in a cycle
+that the line buffer flags with ``rd_slot``; ``early_need`` for the first
+half held in the packer (``hold_seq``, ``hold_word``).
 
 Slab bus, line buffer to lanes: ``slab_valid``, ``slab_lanes[LANES-1:0]``,
 ``slab_word[7:0]``, ``slab_data[383:0]``, with the pixel of window row r and
@@ -321,31 +417,49 @@ presented in the first cycle after the reset is not lost.
 All flops are scan flops with synchronous reset in the D path. The modes are
 ``func`` and ``shift``. There are eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``: chains 0 to 6 on ``core_clk`` and chain 7 on ``hclk``. No
-chain ends on a synchronizer's first stage. The falling-edge bank registers
-follow the first flop of their chain, so both ends of every chain are
-rising-edge port registers.
+chain ends on a synchronizer's first stage. Every flop is clocked on the
+rising edge, so each chain shifts as many stages as it holds flops.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built by the flow from ``sg13g2_buf_4`` and ``sg13g2_buf_8``
 with clusters of at most eight sinks, since Liberty's fanout limit of 8 binds
-clock nets too. The builder stops at the inverter ahead of the falling-edge
-bank gates, so every clock net of more than eight sinks that it leaves is
-split into groups behind ``sg13g2_buf_8`` buffers (``flow/clock_fanout.tcl``).
-Two measures follow the tree, ahead of timing repair:
+clock nets too. The builder gives some H-tree roots 16 branches, so every
+clock net of more than eight sinks is then split into groups behind
+``sg13g2_buf_8`` buffers (``flow/clock_fanout.tcl``). The branches and their
+targets are those of the Rattlesnake-TRAC interface, section Clock plan.
 
-- Port registers on ``core_clk`` run on the ungated part of the tree and
-  reach their clock about 0.8 ns before the mean arrival at the slow corner,
-  from which their port delays count. Buffers go into their clock pins until
-  each is within 0.25 ns of the mean (``flow/port_registers.tcl``).
-- Each bank's capture registers are clocked about 1 ns later, by buffers in
-  front of their gate (``flow/capture_clocks.tcl``). The read path is 5.6 ns
-  from ``A_CLK`` to ``A_DOUT`` at the slow corner, and the builder's delay
-  buffers bring the bank clock to the registers' latency.
+The banks are clocked early on purpose. Their clock gates are taken off the
+clock net before the tree is built (``flow/bank_clock_detach.tcl``, the
+pre-CTS hook), because the builder would delay them to the registers'
+latency. After the tree, the four bank clock gates of each wing are driven
+from the ``clk`` port through a chain of ``sg13g2_buf_8`` placed at most
+500 um apart, five a wing in r09 (``flow/bank_clocks.tcl``). In r09 after the
+tree, ``A_CLK`` arrives at 1.63 ns at the slow corner against a mean register
+arrival of 3.36 ns. The lead of about 1.7 ns covers the macro's input hold
+(up to 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR``) with no hold buffers,
+and the worst hold slack into ``A_DIN`` was 1.28 ns. The read path, 5.66 ns
+from ``A_CLK`` to ``A_DOUT`` at the slow corner in r09, gains the same time,
+so the capture registers are clocked with the rest of the tree. Paths into
+the bank pins keep the period less the lead for setup, about 5.5 ns.
 
-A buffer next to each ``A_DOUT`` pin keeps the pin's load within the kit's
-64 fF.
+Port registers on ``core_clk`` run on the ungated part of the tree, and their
+port delays count from the mean arrival. After the tree, buffers go into the
+clock pin of any port register that is more than 0.25 ns ahead of the mean
+(``flow/port_registers.tcl``). In r09 every port register was within
+0.169 ns of the mean of 3.364 ns, and none was added.
+
+The banks' data and control pins have buffers of their own, which are kept
+out of later repair. A buffer next to each ``A_DOUT`` pin keeps the pin's
+load within the kit's 64 fF. Each input that is not tied to a constant is
+driven by an ``sg13g2_buf_4`` at the inner mouth of the bank's channel, 20 um
+inside the bank's edge on the side of the centre column
+(``flow/bank_inputs.tcl``). The four banks of a wing share their input nets,
+which meet at the mouths. Without these buffers the nets to pins at the outer
+end of the east wing climbed the 30 um strip between the wing and the core
+edge, and global routing overflowed in 95 gcells, all of them in the east
+wing (r09).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -366,7 +480,7 @@ The outline is a 1.5:1 rectangle with the long side south. It was sized for
 - The banks form two wings in the north of the core, four banks stacked in
   each: banks 0 to 3 at the west edge (R0), banks 4 to 7 at the east edge
   (MY). Every bank's pins face south onto a channel of about 60 um that holds
-  its capture and bank-local registers.
+  its capture registers and the buffers on its pins.
 - The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so captured
   data leave each channel sideways toward the centre column.
 - The centre column holds the slab bus register at the wings' mid-height and
@@ -376,10 +490,15 @@ The outline is a 1.5:1 rectangle with the long side south. It was sized for
   ``pix_`` pins), the scheduler and finalizer (centre, beside the ``rec_``
   pins) and the predictor, register file and AHB slave (south-east, beside
   the ``ahb_`` pins). ``clk`` is mid-south.
-- Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps
-  east-west (crossing the banks' Metal4 supply pins) and TopMetal1 straps
-  north-south, with the block's supply pins on TopMetal1. TopMetal2 is not
-  used.
+- Signals route on Metal1 to Metal5. The core grid has Metal1 rails, Metal5
+  straps east-west (2.2 um wide at a pitch of 75.6 um) and TopMetal1 straps
+  north-south that carry the block's supply pins. Each Metal5 pair of VDD and
+  VSS lies in the gaps between Metal1 rails, because a strap over a rail takes
+  the Metal5 landing of that rail's via stack to TopMetal1, and pdngen then
+  reported PDN-0179. Extra full-height TopMetal1 straps sit at the west and
+  east edges of the core, where the row strips beside the banks fall between
+  the regular straps. The banks keep their own Metal5 grid over their Metal4
+  supply pins. TopMetal2 is not used.
 
 Sizes
 ~~~~~

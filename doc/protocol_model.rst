@@ -2,14 +2,15 @@ Rattlesnake-TRAC protocol model
 ===============================
 
 The line buffer, the window scheduler, the lanes and the finalizer pass a
-window on by a fixed set of rules: a word lands in the bank-local registers,
-the scheduler reads a slab once that word of the window's bottom row has
-landed, the row after the bottom row ends the window's chance to be read, and
-the lane hands one result to the record FIFO. These rules are checked in two
-Murphi models in ``model/murphi``, written from the Rattlesnake-TRAC design
-plan (sections Pixel input and packing, Banks and slab reads, Window
-scheduling, Internal interfaces) and the Rattlesnake-TRAC interface (sections
-Pixel input, Frame start, Drops and errors), without reference to the RTL.
+window on by a fixed set of rules: a word lands in the bank at the edge that
+ends the cycle of its write, the scheduler reads a slab once that word of the
+window's bottom row has landed, the row after the bottom row ends the
+window's chance to be read, and the lane hands one result to the record
+FIFO. These rules are checked in two Murphi models in ``model/murphi``,
+written from the Rattlesnake-TRAC design plan (sections Pixel input and
+packing, Banks and slab reads, Window scheduling, Internal interfaces) and
+the Rattlesnake-TRAC interface (sections Pixel input, Frame start, Drops and
+errors), without reference to the RTL.
 
 ``make model`` calls ``make -C model/murphi``. Each run translates a model
 with rumur, compiles the verifier with ``cc -O2 -mcx16 -lpthread``, and runs
@@ -35,20 +36,21 @@ Models
      - Writer (pixel port, packer, write stage), scheduler table and landing
        state, predictor offers, slab reads with sharing, the slab bus as an
        ordered queue, lanes, record FIFO and record link. A write reaches the
-       bank-local registers and raises its write event in one step. A
-       message that the receiving state does not expect is an error: a write
-       event out of word or row order, a second half without its first, a
-       frame marker ahead of the last row, an abort to a lane that is not
-       reading, a slab for an idle lane or for another window.
+       bank and raises its write event in one step. A message that the
+       receiving state does not expect is an error: a write event out of word
+       or row order, a second half without its first, a frame marker ahead of
+       the last row, an abort to a lane that is not reading, a slab for an
+       idle lane or for another window.
    * - ``pipeline.m``
      - one ``core_clk`` cycle
-     - Pixel input register, packer, write stage, bank-local registers,
-       capture register, slab bus register, scheduler table with read issue
-       in ``rd_slot`` cycles, lane assignment, lanes with abort and drain,
-       record FIFO and output register with ``rec_ready``. The only stalls and
-       bypasses are those of the plan (writes take precedence, the lone first
-       half, the frame marker behind the last write) and the bypass of
-       finding 3, which the switch ``DROP_BYPASS`` turns off.
+     - Pixel input register, packer, write stage, the access on the bank
+       inputs (taken by the banks at the end of the cycle), capture register,
+       slab bus register, scheduler table with read issue in ``rd_slot``
+       cycles, lane assignment, lanes with abort and drain, record FIFO and
+       output register with ``rec_ready``. The only stalls and bypasses are
+       those of the plan (writes take precedence, the lone first half, the
+       frame marker behind the last write) and the bypass of finding 3, which
+       the switch ``DROP_BYPASS`` turns off.
 
 The model sizes stand in for the block as follows. Three banks keep the
 property that the row after a window's bottom row is written to the bank of
@@ -160,8 +162,9 @@ and the RTL should take the same or report the difference.
 1. An entry is freed when the last slab read of its window is issued. The
    lane keeps the window from then on, so the predictor can fill the entry
    while the lane is still working.
-2. The landing state (``wr_seq``, ``wr_words``, ``wr_half``) changes as a
-   write enters the bank-local registers. ``wr_seq`` moves on with the first
+2. The landing state (``wr_seq``, ``wr_words``, ``wr_half``) changes in the
+   cycle in which a write is on the bank inputs, and the bank holds the write
+   at the edge that ends that cycle. ``wr_seq`` moves on with the first
    write of the next row, and a window's word counts as landed once a later
    row has landed a write, which covers a bottom row that was cut short.
 3. A first half that is still held when its row ends (a short row with an
@@ -217,24 +220,25 @@ Finding 2: a predictor offer that crosses a frame start
   (``FILL_FRAME_CHECK``, the part that the model checks).
 
 Finding 3: a drop seen one cycle after the overwrite
-  The plan times landing by the bank-local registers, because a read issued
-  later reaches the banks after the write. A drop taken from ``wr_event``
-  in the same registers acts one cycle too late. Trace
+  The plan times landing by the write on the bank inputs, which the bank
+  takes at the edge that ends that cycle, because a read issued later
+  reaches the banks after the write. A drop taken from ``wr_event`` at that
+  point acts one cycle too late. Trace
   (``pipeline_drop_timing``, cycles counted from the ``pix_sof`` beat on the
   port): a window of words 0 to 2 on the last row of a three-row frame
   waits for a lane, as both lanes are busy and one of them holds a result
   for the record link. ``rec_ready`` is high in cycle 1, the lane is free in
   cycle 2 and takes the window in cycle 3. In cycle 4 the write of word 0
-  of the new frame's row 0 is in the bank-local registers and the write
-  stage is empty, so the scheduler, not yet seeing the drop, issues the read
-  of word 0. The read reaches the banks in cycle 5, after the write, and
+  of the new frame's row 0 is on the bank inputs and the write stage is
+  empty, so the scheduler, not yet seeing the drop, issues the read of
+  word 0. The read reaches the banks in cycle 5, after the write, and
   returns the new row in place of the window's top row. The abort follows
   in the same cycle.
   Recommended rule: a read presented in a cycle must not serve a window that
   the write event of the same cycle drops, a bypass from ``wr_event`` into
   read selection (``DROP_BYPASS``, checked). Raising the write event from
   the write stage one cycle earlier for drops, while the landing state stays
-  with the bank-local registers, would serve as well.
+  with the write on the bank inputs, would serve as well.
 
 Finding 4: reads are not offered every second cycle
   The plan (Banks and slab reads) leaves reads at least every second cycle.

@@ -325,9 +325,9 @@ files. With ``scan_en`` high, ``clk`` and ``hclk`` both run at the 40 ns shift
 period and every ``scan_in`` receives its own PRBS-31 stream. The depth of
 each chain is counted from the flow's chain order. The edge of each register
 is found by tracing its clock pin back to the port over buffers, inverters and
-clock gates. A falling-edge register adds a stage only behind another
-falling-edge register. Each ``scan_out`` must return its stream at that depth
-and must carry no unknown value once the chain has been flushed. Capture,
+clock gates. No register is clocked on the falling edge, so the depth of each
+chain is its number of flops. Each ``scan_out`` must return its stream at that
+depth and must carry no unknown value once the chain has been flushed. Capture,
 shift timing and every path with delay are not covered, because the
 simulation has none. ``make scan-shift-broken`` swaps two links in chain 2 and
 leaves one scan input of chain 5 open, and passes only when those two chains
@@ -408,9 +408,7 @@ Not covered
   Verilator simulates two states, so the unknown-value checks act only in
   gate-level simulation (four-state simulation above).
 - Capture in test mode and the test value of any register: the scan shift
-  simulation only flushes the chains. In chains 0 to 6 the first falling-edge
-  bank register repeats the register ahead of it during shift, so it cannot be
-  loaded with a value of its own.
+  simulation only flushes the chains.
 - Every LANES value other than the one that ``CONFIG`` reports.
 - The bottom row kept for a window that takes its lane in the cycle its first
   read is chosen. With bit 9 of that row held at 0 (a surviving mutant), no
