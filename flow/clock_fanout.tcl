@@ -1,7 +1,6 @@
-# clock nets over Liberty's fanout limit of 8. The tree builder stops at the
-# inverter ahead of the falling-edge bank gates, so their gated nets get no
-# tree, and it gives some H-tree roots 16 branches. Each such net is split
-# into groups of sinks that lie together, each group behind a buffer.
+# clock nets over Liberty's fanout limit of 8. The tree builder gives some
+# H-tree roots 16 branches. Each such net is split into groups of sinks that
+# lie together, each group behind a buffer.
 proc split_clock_net {net limit master} {
   set block [ord::get_db_block]
   set sinks {}

@@ -46,8 +46,9 @@ proc even_sizes {total count} {
   return $sizes
 }
 
-# domains: the AHB slave on hclk, the rest on core_clk; the bank-local
-# registers launch on the falling edge of core_clk
+# domains: the AHB slave on hclk, the rest on core_clk. Every register of
+# the present RTL is on the rising edge; falling-edge ones would be kept
+# apart, as below
 set hclk_flops [scan_flops -clock hclk]
 set rising_flops [scan_flops -rise_clock core_clk]
 set falling_flops [scan_flops -fall_clock core_clk]
@@ -77,19 +78,17 @@ if {[llength $first_stages] == 0} {
   utl::error FLW 945 "no synchronizer first stages found"
 }
 
-# chain lengths balanced over chains 0 to 6. The falling-edge flops follow
-# the first flop of each chain, so that both ends of a chain are rising-edge
-# port registers. The first falling-edge flop then repeats the flop ahead of
-# it in shift, and the chain shifts one stage fewer than it has flops.
+# chain lengths balanced over chains 0 to 6. Falling-edge flops, if any,
+# follow the first flop of each chain, so that both ends of a chain are
+# rising-edge port registers.
 set rising_count [llength $rising_flops]
 set falling_count [llength $falling_flops]
 set totals [even_sizes [expr {$rising_count + $falling_count}] $core_chains]
 set falling_sizes [lreverse [even_sizes $falling_count $core_chains]]
 
 # core chains take strips of the core from west to east, in step with their
-# ports on the south edge. The falling-edge flops sit in the two bank wings,
-# so they are ordered in each half of the core and then shared out, which
-# leaves one chain with a jump between the wings.
+# ports on the south edge. Falling-edge flops are ordered in each half of
+# the core and then shared out.
 set rising_west_to_east [by_x $rising_flops]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_half {}
@@ -123,8 +122,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [serpentine $hclk_flops $band]
 
 # no chain ends on a synchronizer's first stage, nor on a bank capture
-# register, whose clock is delayed after the tree for the read path and
-# would then miss the port skew: the flop before it moves to the end instead
+# register, which sits by the banks far from the scan ports: the flop
+# before it moves to the end instead
 proc unfit_end {inst first_stages} {
   return [expr {$inst in $first_stages || [string match *capture_data* [$inst getName]]}]
 }
