@@ -70,10 +70,6 @@ export SCAN_PORT_BUFFER = sg13g2_buf_1
 export BANK_OUTPUT_BUFFER = sg13g2_buf_4
 export BANK_OUTPUT_GAP = 12
 
-# bank inputs: a buffer for each pin at the channel's inner mouth
-export BANK_INPUT_BUFFER = sg13g2_buf_4
-export BANK_INPUT_INSET = 20
-
 # repair keeps a margin on Liberty's capacitance and slew limits, since
 # routed nets came out above the estimates of global routing (r07)
 export CAP_MARGIN = 25

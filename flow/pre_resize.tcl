@@ -1,3 +1,2 @@
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] bank_outputs.tcl]
-source [file join [file dirname [info script]] bank_inputs.tcl]
