@@ -22,3 +22,5 @@ if {$checked != 4} {
   utl::error FLW 954 "$summary holds $checked of the 4 slack lines"
 }
 utl::info FLW 950 "global-route slack within the limits of detailed routing"
+
+source [file join [file dirname [info script]] via_spacing.tcl]
