@@ -113,8 +113,11 @@ export PORT_SKEW_TARGET = 0.25
 export PORT_DELAY_ROUNDS = 10
 
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
-# routing; set here and not in FASTROUTE_TCL, which the placer reads too
+# routing; set here and not in FASTROUTE_TCL, which the placer reads too.
+# With 0.65 and 0.5 the mouths of the east wing's channels overflowed in 59
+# gcells on Metal2 and Metal3 (r11).
 export PRE_GLOBAL_ROUTE_TCL = $(TRAC_ROOT)/flow/pre_global_route.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-Metal5 0.15
 export POST_GLOBAL_ROUTE_TCL = $(TRAC_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corner_rc.tcl]
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
