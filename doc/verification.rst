@@ -155,6 +155,46 @@ across the two rows would give a row-11 window the pixels of rows 3 to 10. All
 five records are required. The alternating frame length puts rows 10 and 11
 on both parities of the row count since reset.
 
+Four frames of the same shape (``half_frame`` in ``model/make_cases.py``)
+check the drop rule for half words. Row 11 stops for 400 cycles after the
+first half of word w (w from 60 to 84), and a row-11 window whose last pixel
+lies in that half has the half written alone. ``rec_ready`` rises 100 cycles
+into the gap. A row-10 window at column 4w + 2 needs only the second half of
+the word, which still holds row 3, and its record is required. A second row-10
+window at column 4w or 4w + 1 has been overwritten by the half and may drop,
+but a record from it must carry row 3's pixels. Row 3 holds 4,000 and row 11
+holds 100 in all four columns of the word, so a pixel taken from the wrong row
+changes the record.
+
+A further 44 frames of the same shape (``race_frame``) move the rise of
+``rec_ready`` to between 13 cycles before and 1 cycle after row 11's beat 2w,
+so that the row-10 windows get their lanes and their read of word w is chosen
+or on its way to the banks in the cycles around the write of that word. The
+delay steps by one cycle, so both phases of the alternating write and read
+cycles are met.
+
+- In 24 frames row 11 stops after the first half of word w, as above, and the
+  row-10 window at column 4w + 2 must give its record. In 8 of them it reads
+  alone. In the other 16 a window at column 4w + 1 or 4w (8 frames each)
+  also needs word w, so that one read can serve both, and it may drop. In
+  the backpressure run against the RTL at 7.52 ns the sharer gave its record
+  up to a delay of 10 cycles before the beat at column 4w + 1, and up to 4
+  cycles before at column 4w. Each sweep of eight delays spans that change.
+- In 10 frames row 11 stops after the whole of word w, and a row-10 window
+  that starts in word w and still waits for its read may drop. The delays run
+  from 8 cycles before to 1 cycle after the beat, and in the same run the
+  window gave its record up to 4 cycles before it.
+- In 10 frames row 11 stops for 400 cycles before word w instead, and the
+  same delays count from beat 2w after the gap. Reads have every cycle in the
+  gap, so the write of word w after it meets a read that was chosen without
+  a write in view. The window again gave its record up to 4 cycles before the
+  beat.
+
+With three lanes, a lane freed by a drop goes to a window of row 10 or 11
+whose record is required, so a read that still reached the lane after the drop
+would change a required record. The frames rotate the stars and the alignment
+of the windows in the word.
+
 Windows are matched to records by star and frame number modulo 8 among the
 windows whose frame has started. The frame number of a window is the value of
 ``FRAME`` during its frame, so the first frame after reset is 1.
@@ -289,9 +329,11 @@ the RTL at 7.52 ns.
        windows on one row; 16 frames in which windows of two bottom rows
        wait behind held records and are released in a ``pix_valid`` gap;
        four frames with windows at the same columns on bottom rows 10 and
-       11 held back together
+       11 held back together; four frames with a lone first half of a word
+       written under row-10 windows; 44 frames in which the first read of a
+       word by row-10 windows meets the write of that word by row 11
      - R4
-     - 194,000
+     - 552,000
    * - ``+test=sharing``
      - overlapping windows on one bottom row sharing slab reads, identical
        windows of two stars, a 60-cycle ``pix_valid`` gap after the first
@@ -307,9 +349,9 @@ the RTL at 7.52 ns.
      -
      - 162,000
 
-The eleven runs take 15 to 20 s together with Verilator on this machine,
-depending on its load, and two to three times as long on the netlist. One run
-of the twelve allowed is left free.
+The eleven runs take about 26 s together in the sign-off's bench check with
+two jobs, and two to three times as long on the netlist. One run of the twelve
+allowed is left free.
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints
@@ -385,7 +427,9 @@ Not covered
   this to the FIFO depth and lane count, so the runs check only that records
   and ``DROP_COUNT`` add up to the windows, and that windows which can still
   be read in a ``pix_valid`` gap give their records. A window dropped while
-  it holds a lane is not provoked.
+  it holds a lane is provoked only in the frames whose read of word w meets
+  its write, and the ports do not show whether the window had its lane
+  there.
 - Counter saturation at 65,535 and a firmware write landing in the exact
   cycle in which a counter steps or a row error is found. These meet only by
   chance in the runs.
@@ -415,7 +459,13 @@ Not covered
   record and no group spread changed in about 1,500 trial frames on rows 512
   to 1,023; only crowded random layouts moved a record by a cycle or swapped
   an order.
-- A row-10 window that needs only the second half of a word, after row 11 has
-  written just the first half of that word and paused. Trial cases showed the
-  window dropped although its top-row pixels were intact, which the drop rule
-  of the specification may not allow. No run checks this case.
+- An upper-only window that takes its lane in the very cycle in which a lone
+  first half of its first word is written, and a read request still waiting
+  for its slot when a later row writes the word it reads. The frames whose
+  read of word w meets its write step the delay by one cycle, but the mutant
+  check run with them still passes a mutant that clears the upper-only flag
+  of a window taking its lane and one that never withdraws a waiting read, so
+  neither cycle is shown to be reached.
+- A window whose first word a later row has already overwritten by the time
+  the window settles. The overwrite is noticed only at the next write, so a
+  read before then could give a stale record. No case reaches this.

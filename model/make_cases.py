@@ -956,8 +956,14 @@ def case_backpressure(directory):
     for number in range(PAIR_FRAMES):
         info = pair_frame(case, number)
     case.h_dropchk(first, info["index"])
+    for number in range(HALF_FRAMES):
+        info = half_frame(case, number)
+    case.h_dropchk(first, info["index"])
+    for number, (kind, share, delta) in enumerate(RACE_FRAMES):
+        info = race_frame(case, number, kind, share, delta)
+    case.h_dropchk(first, info["index"])
     case.finish()
-    return case.write(directory, 2000)
+    return case.write(directory, 6000)
 
 
 CONTEST_FRAMES = 16
@@ -1049,6 +1055,170 @@ def pair_frame(case, number):
     case.p_ready(READY_HIGH)
     return info
 
+
+HALF_FRAMES = 4
+
+
+def half_frame(case, number):
+    """A row-10 window behind held records, after row 11 has written a lone first half.
+
+    Row 11 stops after the first half of word w for 400 cycles, and a row-11 window whose
+    last pixel lies in that half has the half written alone. The row-10 window at column
+    4w + 2 needs only the second half of word w, which still holds row 3, so it is read in
+    the gap when rec_ready rises and its record is required. A second row-10 window starts
+    at column 4w or 4w + 1, which the half has overwritten, so it may drop but must not
+    give a record with row 11's pixel. The lanes are held as in the frames above.
+    """
+    rows = 12 + number % 2
+    gap_row = 11
+    w = 60 + 8 * number
+    kept, hit, lone, late_a, late_b = [(number + offset) % 16 for offset in (0, 5, 10, 3, 8)]
+    fillers = [star for star in range(16) if star not in (kept, hit, lone, late_a, late_b)]
+    origins = {kept: (4 * w + 2, 3),
+               hit: (4 * w + (1, 0, 1, 0)[number], 3),
+               lone: (4 * w - 7 + (0, 1, 1, 0)[number], 4),
+               late_a: (600 + number, 3), late_b: (700 + number, 4)}
+    for n, star in enumerate(fillers):
+        origins[star] = (40 + 80 * n + n % 4, n % 2)
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+               for ox, oy in (origins[star] for star in range(16))]
+    program_stars(case, vectors)
+
+    # the top row's old pixels and row 11's new ones differ in both halves of word w
+    pokes = []
+    for col in range(4 * w, 4 * w + 4):
+        pokes.append(tm.Spot.poke(col, 3, 4000))
+        pokes.append(tm.Spot.poke(col, gap_row, 100))
+
+    def spots(case, windows):
+        return list(pokes)
+
+    case.sync_host()
+    case.p_ready(READY_DELAYED, gap_row * 512 + 2 * w + CONTEST_RELEASE)
+    ready_step = len(case.pix)
+    info = case.frame(spots, segments=((rows, 512),), background=0, noise=0xFFF,
+                      gaps=[(gap_row, 2 * w, CONTEST_GAP)], optional=set(fillers) | {hit})
+    assert case.pix[ready_step] >> 224 == P_FRAME
+    windows = {window.star: window for window in info["windows"]}
+    got = {star: (window.ox, window.oy) for star, window in windows.items()}
+    assert got == origins, got
+
+    # the lone half covers the last pixel of the row-11 window, and of the row-10 windows
+    # it reaches only the one that may drop
+    half = (4 * w, 4 * w + 1)
+    assert windows[lone].last_col in half
+    assert not windows[kept].overwritten_by(gap_row, *half)
+    assert windows[hit].overwritten_by(gap_row, *half)
+    assert not windows[late_a].overwritten_by(gap_row, 0, 4 * w + 1)
+    image = info["image"]
+    pixels = image.window(windows[hit].ox, windows[hit].oy)
+    for col in half:
+        if col >= windows[hit].ox:
+            pixels[0][col - windows[hit].ox] = image.pixel(gap_row, col)
+    stale = tm.make_record(hit, windows[hit].frame, windows[hit].ox, windows[hit].oy,
+                           windows[hit].px, windows[hit].py,
+                           tm.centroid_sums(pixels, windows[hit].threshold),
+                           windows[hit].gate_limit)
+    assert stale != windows[hit].record(image)
+    case.check_status(info)
+    case.wait_records(info["index"])
+    case.p_ready(READY_HIGH)
+    return info
+
+
+
+
+# kind, column of the sharer in word w, rec_ready delay after row 11's beat 2w
+RACE_FRAMES = ([("half", 1, delta) for delta in range(-13, -5)]
+               + [("half", 0, delta) for delta in range(-6, 2)]
+               + [("half", None, delta) for delta in range(-10, -2)]
+               + [("word", None, delta) for delta in range(-8, 2)]
+               + [("resume", None, delta) for delta in range(-8, 2)])
+
+
+def race_frame(case, number, kind, share, delta):
+    """Row-10 windows that get their lanes while row 11 writes word w over their top row.
+
+    The lanes are held as in the frames above, and rec_ready rises `delta` cycles after
+    row 11's beat 2w, so that the first read of word w meets the write of that word. In
+    the "half" frames row 11 stops after that beat and the first half of word w is written
+    alone for a row-11 window ending in it. The row-10 window at column 4w + 2 needs only
+    the second half and must give its record. A second row-10 window at 4w + `share`
+    shares its read of word w and may drop, or reads elsewhere when `share` is None. In
+    the "word" frames row 11 stops after the whole of word w, and a row-10 window starting
+    in it may drop. The "resume" frames stop row 11 before word w instead and count `delta`
+    from the end of the gap, so that the write of word w meets reads that had every cycle
+    in the gap. A lane freed by a drop goes to a window that must give its record.
+    """
+    rows = 12 + number % 2
+    gap_row = 11
+    w = 60 + 2 * (number % 16)
+    align = number % 4
+    first, second, third, late_a, late_b = [(number + offset) % 16 for offset in (0, 5, 10, 3, 8)]
+    origins = {late_a: (600 + align, 3), late_b: (700 + align, 4)}
+    if kind == "half":
+        hit = None if share is None else second
+        origins[first] = (4 * w + 2, 3)
+        origins[third] = (4 * w - 7 + align // 2, 4)
+        if share is None:
+            origins[second] = (4 * w + 40 + align, 3)
+        else:
+            origins[second] = (4 * w + share, 3)
+        gap_beat = 2 * w
+        written = 4 * w + 1
+    else:
+        hit = first
+        origins[first] = (4 * w + align, 3)
+        origins[second] = (4 * w + 160 + align, 3)
+        origins[third] = (500 + align, 3)
+        gap_beat = 2 * w + 1 if kind == "word" else 2 * w - 1
+        written = 4 * w + 3
+    fillers = [star for star in range(16) if star not in origins]
+    for n, star in enumerate(fillers):
+        origins[star] = (40 + 80 * n + n % 4, n % 2)
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+               for ox, oy in (origins[star] for star in range(16))]
+    program_stars(case, vectors)
+
+    # the top row's old pixels and row 11's new ones differ in both halves of word w
+    pokes = []
+    for col in range(4 * w, 4 * w + 4):
+        pokes.append(tm.Spot.poke(col, 3, 4000))
+        pokes.append(tm.Spot.poke(col, gap_row, 100))
+
+    def spots(case, windows):
+        return list(pokes)
+
+    case.sync_host()
+    resume = CONTEST_GAP if kind == "resume" else 0
+    case.p_ready(READY_DELAYED, gap_row * 512 + 2 * w + resume + delta)
+    ready_step = len(case.pix)
+    info = case.frame(spots, segments=((rows, 512),), background=0, noise=0xFFF,
+                      gaps=[(gap_row, gap_beat, CONTEST_GAP)],
+                      optional=set(fillers) | {hit} - {None})
+    assert case.pix[ready_step] >> 224 == P_FRAME
+    windows = {window.star: window for window in info["windows"]}
+    got = {star: (window.ox, window.oy) for star, window in windows.items()}
+    assert got == origins, got
+
+    # row 11 before its gap reaches only the window that may drop, and a record read
+    # after that write would differ from the model's
+    for star, window in windows.items():
+        if star not in fillers:
+            assert window.overwritten_by(gap_row, 0, written) == (star == hit), star
+    if hit is not None:
+        image = info["image"]
+        target = windows[hit]
+        pixels = image.window(target.ox, target.oy)
+        for col in range(target.ox, written + 1):
+            pixels[0][col - target.ox] = image.pixel(gap_row, col)
+        stale = tm.make_record(hit, target.frame, target.ox, target.oy, target.px, target.py,
+                               tm.centroid_sums(pixels, target.threshold), target.gate_limit)
+        assert stale != target.record(image)
+    case.check_status(info)
+    case.wait_records(info["index"])
+    case.p_ready(READY_HIGH)
+    return info
 
 def rows_for(total, head=8, tail=0, extra=()):
     """Row layout with full rows under every window and one-beat rows elsewhere.

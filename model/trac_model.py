@@ -1,7 +1,7 @@
 """Bit-exact reference model of Rattlesnake-TRAC.
 
 Follows the Rattlesnake-TRAC interface document (sections Register map,
-Frame start, Prediction, Centroid and Centroid records). The test image used
+Frame start, Prediction, Centroid, Centroid records, and Drops and errors). The test image used
 by the testbench is also defined here, because the bench renders the same
 pixels procedurally.
 """
@@ -242,6 +242,14 @@ class Window:
     @property
     def last_col(self):
         return self.ox + 7
+
+    def overwritten_by(self, row, first_col, last_col):
+        """Whether a write of columns first_col to last_col of `row` lands on the window.
+
+        Every row after the bottom row goes over one of the window's eight rows, and only
+        the columns written count. A window that has not read those columns yet is dropped.
+        """
+        return row > self.last_row and first_col <= self.last_col and last_col >= self.ox
 
 
 class Trac:

@@ -16,6 +16,7 @@ module trac_linebuf
   output logic             wr_event,
   output logic [11:0]      wr_event_seq,
   output logic [7:0]       wr_event_word,
+  output logic             wr_event_lower,
   output logic             line_error,
   output logic [7:0]       hold_word,
   input  logic             early_need,
@@ -220,16 +221,17 @@ module trac_linebuf
     end
   end
 
-  assign frame_start   = frame_pulse;
-  assign frame_seq0    = frame_first_seq;
-  assign wr_seq        = row_seq;
-  assign wr_words      = beat_count[9:1];
-  assign wr_half       = half_landed;
-  assign wr_event      = write_valid;
-  assign wr_event_seq  = write_seq;
-  assign wr_event_word = write_word;
-  assign line_error    = error_pulse;
-  assign hold_word     = beat_count[8:1];
+  assign frame_start    = frame_pulse;
+  assign frame_seq0     = frame_first_seq;
+  assign wr_seq         = row_seq;
+  assign wr_words       = beat_count[9:1];
+  assign wr_half        = half_landed;
+  assign wr_event       = write_valid;
+  assign wr_event_seq   = write_seq;
+  assign wr_event_word  = write_word;
+  assign wr_event_lower = ~write_upper;
+  assign line_error     = error_pulse;
+  assign hold_word      = beat_count[8:1];
 
   // reads take the cycles that no write claims
   assign rd_slot     = ~write_valid;

@@ -14,6 +14,7 @@ module trac_sched
   input  logic             wr_half,
   input  logic             wr_event,
   input  logic [7:0]       wr_event_word,
+  input  logic             wr_event_lower,
   input  logic [7:0]       hold_word,
   output logic             early_need,
   output logic             rd_valid,
@@ -51,6 +52,17 @@ module trac_sched
       end
     end
     return result;
+  endfunction
+
+  // a lone first half of a word leaves columns 4w + 2 and 4w + 3 in place, so
+  // it does not reach a window that needs only those columns of that word.
+  function automatic logic overwrites(
+    input logic       lower,
+    input logic [7:0] word,
+    input logic [7:0] next,
+    input logic       upper
+  );
+    return (word > next) | ((word == next) & ~(lower & upper));
   endfunction
 
   // entry contents, written at fill
@@ -96,6 +108,7 @@ module trac_sched
   logic [ENTRIES-1:0] readable;
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] matches_pick;
+  logic [ENTRIES-1:0] pick_sharers;
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] holding_candidate;
   logic [ENTRIES-1:0] arriving_candidate;
@@ -104,6 +117,8 @@ module trac_sched
   logic               arriving_first;
   logic [7:0]         holding_word;
   logic [7:0]         arriving_word;
+  logic               holding_upper;
+  logic               arriving_upper;
   logic [11:0]        holding_bottom;
   logic [11:0]        arriving_bottom;
   logic [ENTRIES-1:0] share;
@@ -112,16 +127,20 @@ module trac_sched
   logic [ENTRIES-1:0] release_entry;
   logic [ENTRIES-1:0] drop;
   logic [ENTRIES-1:0] need_lower;
+  logic [ENTRIES-1:0] upper_only;
 
   // selection stage
   logic [ENTRIES-1:0] select_one;
   logic [7:0]         select_word;
+  logic               select_upper;
   logic [11:0]        select_bottom;
   logic               select_any;
   logic               select_load;
   logic               pick_valid;
+  logic               pick_fresh;
   logic [ENTRIES-1:0] pick_one;
   logic [7:0]         pick_word;
+  logic               pick_upper;
   logic [11:0]        pick_bottom;
   logic [2:0]         pick_rot;
   logic               pick_alive;
@@ -132,11 +151,14 @@ module trac_sched
   // read request
   logic [ENTRIES-1:0] request_members;
   logic [ENTRIES-1:0] request_last;
+  logic [ENTRIES-1:0] request_upper;
   logic [ENTRIES-1:0] request_members_next;
   logic [ENTRIES-1:0] request_last_next;
+  logic [ENTRIES-1:0] request_upper_next;
   logic [LANES-1:0]   request_lanes_next;
   logic               request_accept;
-  logic               request_kill;
+  logic [ENTRIES-1:0] request_kill;
+  logic               request_trim;
   logic               request_cancel;
   logic               request_vacate;
 
@@ -159,6 +181,7 @@ module trac_sched
   logic settle_clock;
   logic order_clock;
   logic pick_clock;
+  logic match_clock;
   logic request_clock;
   logic assign_clock;
 
@@ -215,6 +238,7 @@ module trac_sched
       row_match[entry]     = (entry_bottom[entry] == wr_seq);
       last_slab[entry]     = (entry_remaining[entry] == 2'd1);
       last_in_lower[entry] = entry_ox[entry][0] ^ entry_ox[entry][1];
+      upper_only[entry]    = entry_ox[entry][1] & (entry_remaining[entry] == 2'd3);
       has_lane[entry]      = |entry_lane[entry];
       reading[entry]       = entry_valid[entry] & entry_settled[entry] & has_lane[entry]
                            & (entry_remaining[entry] != 2'd0);
@@ -230,28 +254,35 @@ module trac_sched
 
   assign early_need = |need_lower;
 
+  // the rank search leaves out the pick's sharers as registered in the last
+  // cycle, to keep the row and word compare out of it. That set is stale in
+  // the cycle after a load, so no second load is made in that cycle.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      holding_candidate[entry]  = reading[entry] & readable[entry] & ~matches_pick[entry];
-      arriving_candidate[entry] = assign_open & assign_one[entry] & readable[entry] & ~matches_pick[entry];
-      share[entry]     = reading[entry] & readable[entry] & matches_pick[entry];
+      logic held_sharer;
+      held_sharer = pick_valid & pick_sharers[entry];
+      holding_candidate[entry]  = reading[entry] & readable[entry] & ~held_sharer;
+      arriving_candidate[entry] = assign_open & assign_one[entry] & readable[entry] & ~held_sharer;
+      share[entry]              = reading[entry] & readable[entry] & matches_pick[entry];
     end
   end
 
-  // deadlines: a write to a later row at or beyond the next word still needed
-  assign request_kill = rd_valid & wr_event & |(request_members & entry_passed) & (wr_event_word >= rd_word);
-  assign pick_kill    = pick_valid & wr_event & |(pick_one & entry_passed) & (wr_event_word >= pick_word);
+  // deadlines: a later row writing over the columns still needed. Members of
+  // one request can differ in need, so a request is killed member by member.
+  assign pick_kill = pick_valid & wr_event & |(pick_one & entry_passed)
+                   & overwrites(wr_event_lower, wr_event_word, pick_word, pick_upper);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       logic overwritten;
       logic unlanded;
       overwritten = wr_event & entry_passed[entry] & (entry_remaining[entry] != 2'd0)
-                  & (wr_event_word >= entry_next[entry]);
+                  & overwrites(wr_event_lower, wr_event_word, entry_next[entry], upper_only[entry]);
       unlanded    = frame_start & ~entry_passed[entry] & ~entry_current[entry];
+      request_kill[entry] = rd_valid & wr_event & request_members[entry] & entry_passed[entry]
+                          & overwrites(wr_event_lower, wr_event_word, rd_word, request_upper[entry]);
       drop[entry] = entry_valid[entry]
-                  & (overwritten | unlanded
-                     | (request_members[entry] & request_kill)
+                  & (overwritten | unlanded | request_kill[entry]
                      | (pick_one[entry] & pick_kill));
     end
   end
@@ -281,16 +312,18 @@ module trac_sched
 
   // second stage: windows on the same row waiting for the same word share it
   assign request_accept = rd_valid & rd_slot;
-  assign request_cancel = rd_valid & |(request_members & drop);
+  assign request_trim   = rd_valid & |(request_members & drop);
+  assign request_cancel = rd_valid & ~|(request_members & ~drop);
   assign request_vacate = ~rd_valid | request_accept | request_cancel;
   assign pick_alive     = pick_valid & |(pick_one & entry_valid & ~drop);
   assign pick_move      = pick_alive & request_vacate;
   assign pick_vacate    = ~pick_alive | pick_move;
-  assign select_load    = select_any & pick_vacate;
+  assign select_load    = select_any & pick_vacate & ~pick_fresh;
   assign share_kept     = share & ~drop;
 
   always_comb begin
     request_members_next = pick_one | share_kept;
+    request_upper_next   = ({ENTRIES{pick_upper}} & pick_one) | (share_kept & upper_only);
     request_lanes_next   = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       request_lanes_next = request_lanes_next | ({LANES{request_members_next[entry]}} & entry_lane[entry]);
@@ -369,9 +402,16 @@ module trac_sched
     .gclk    (pick_clock)
   );
 
+  trac_clock_gate u_match_gate (
+    .clk     (root_clock),
+    .en      (rst | pick_valid),
+    .test_en (scan_en),
+    .gclk    (match_clock)
+  );
+
   trac_clock_gate u_request_gate (
     .clk     (root_clock),
-    .en      (rst | pick_move),
+    .en      (rst | pick_move | request_trim),
     .test_en (scan_en),
     .gclk    (request_clock)
   );
@@ -517,12 +557,14 @@ module trac_sched
     if (rst) begin
       settle_valid <= 1'b0;
       pick_valid   <= 1'b0;
+      pick_fresh   <= 1'b0;
       rd_valid     <= 1'b0;
       lane_assign  <= '0;
       lane_abort   <= '0;
       drop_inc     <= '0;
     end else begin
       settle_valid <= fill_now;
+      pick_fresh   <= select_load;
       if (select_load) begin
         pick_valid <= 1'b1;
       end else if (pick_vacate) begin
@@ -562,26 +604,43 @@ module trac_sched
   always_comb begin
     holding_word    = '0;
     holding_bottom  = '0;
+    holding_upper   = 1'b0;
     arriving_word   = '0;
     arriving_bottom = '0;
+    arriving_upper  = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       holding_word    = holding_word | ({8{holding_first[entry]}} & entry_next[entry]);
       holding_bottom  = holding_bottom | ({12{holding_first[entry]}} & entry_bottom[entry]);
+      holding_upper   = holding_upper | (holding_first[entry] & upper_only[entry]);
       arriving_word   = arriving_word | ({8{arriving_candidate[entry]}} & entry_next[entry]);
       arriving_bottom = arriving_bottom | ({12{arriving_candidate[entry]}} & entry_bottom[entry]);
+      arriving_upper  = arriving_upper | (arriving_candidate[entry] & upper_only[entry]);
     end
   end
 
   assign select_word   = arriving_first ? arriving_word : holding_word;
   assign select_bottom = arriving_first ? arriving_bottom : holding_bottom;
+  assign select_upper  = arriving_first ? arriving_upper : holding_upper;
 
   always_ff @(posedge pick_clock) begin
     pick_one    <= select_one;
     pick_word   <= select_word;
     pick_bottom <= select_bottom;
+    pick_upper  <= select_upper;
   end
 
   assign pick_rot = pick_bottom[2:0] + 3'd1;
+
+  // Sharers held a cycle stay exact while the pick stays, because an entry's
+  // row and next word change only at its fill, before it settles, or at a
+  // commit, which loads or empties the pick.
+  always_ff @(posedge match_clock) begin
+    if (rst) begin
+      pick_sharers <= '0;
+    end else begin
+      pick_sharers <= matches_pick;
+    end
+  end
 
   always_ff @(posedge request_clock) begin
     if (rst) begin
@@ -590,12 +649,19 @@ module trac_sched
       rd_lanes        <= '0;
       request_members <= '0;
       request_last    <= '0;
-    end else begin
+      request_upper   <= '0;
+    end else if (pick_move) begin
       rd_word         <= pick_word;
       rd_rot          <= pick_rot;
       rd_lanes        <= request_lanes_next;
       request_members <= request_members_next;
       request_last    <= request_last_next;
+      request_upper   <= request_upper_next;
+    end else begin
+      // members killed while the request waits leave it, the rest are read
+      rd_lanes        <= rd_lanes & ~abort_next;
+      request_members <= request_members & ~drop;
+      request_last    <= request_last & ~drop;
     end
   end
 

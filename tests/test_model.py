@@ -275,3 +275,21 @@ def test_image_is_deterministic():
     assert image.pixel(4, 3) == 4000
     assert tm.noise_hash(0, 0, 0) == 0
     assert tm.noise_hash(1, 2, 3) == tm.noise_hash(1, 2, 3)
+
+
+# drops
+
+def test_lone_first_half_drops_only_windows_on_its_columns():
+    # row 11 writes the first half of word 60 (columns 240 and 241) alone
+    kept = tm.Window(0, 1, 242, 3, 0, 0, 40, 256)
+    hit = tm.Window(1, 1, 241, 3, 0, 0, 40, 256)
+    assert not kept.overwritten_by(11, 240, 241)
+    assert hit.overwritten_by(11, 240, 241)
+    assert kept.overwritten_by(11, 242, 243)
+    assert kept.overwritten_by(11, 240, 243)
+    # rows up to the bottom row and columns beside the window never drop it
+    assert not kept.overwritten_by(10, 240, 249)
+    assert not kept.overwritten_by(11, 0, 241)
+    assert not kept.overwritten_by(11, 250, 1023)
+    # any later row counts, as after a short row
+    assert kept.overwritten_by(13, 248, 249)
