@@ -73,11 +73,14 @@ module trac_lane
   assign handshake = res_valid & res_ready;
   assign lane_busy = busy;
 
-  // unit gate
+  // unit gate: held while the lane waits for its next slab
   logic unit_enable;
   logic unit_clock;
+  logic selected;
 
-  assign unit_enable = rst | busy | lane_assign | lane_abort;
+  assign unit_enable = rst | lane_assign | lane_abort | selected | (abort_count != 3'd0)
+                     | border_valid | background_valid | level_valid | column_run | weight_run
+                     | sum_run | res_valid;
 
   trac_clock_gate u_unit_gate (
     .clk     (clk),
@@ -104,7 +107,6 @@ module trac_lane
   end
 
   // slab selection
-  logic selected;
   logic take;
   logic take_last;
 
@@ -259,7 +261,7 @@ module trac_lane
 
   trac_clock_gate u_partial_gate (
     .clk     (unit_clock),
-    .en      (collecting),
+    .en      (selected),
     .test_en (scan_en),
     .gclk    (partial_clock)
   );
@@ -304,14 +306,14 @@ module trac_lane
 
     trac_clock_gate u_slot_gate (
       .clk     (unit_clock),
-      .en      (slot_open[g]),
+      .en      (slot_open[g] & selected),
       .test_en (scan_en),
       .gclk    (slot_clock)
     );
 
     logic [5:0][11:0] stored;
 
-    // loads every cycle while open, so the last load is the slab that closes it
+    // loads each selected slab while open, so the last load is the slab that closes it
     always_ff @(posedge slot_clock) begin
       for (int r = 1; r <= 6; r++) begin
         stored[r - 1] <= pixel(slab_data, r, g % 4);

@@ -167,6 +167,7 @@ module trac_sched
   logic [LANES-1:0]   lane_held;
   logic [LANES-1:0]   lane_free;
   logic [LANES-1:0]   lane_choice;
+  logic               lane_open;
   logic               assign_open;
   logic               assign_go;
   logic [LANES-1:0]   abort_next;
@@ -175,9 +176,8 @@ module trac_sched
 
   // clocks
   logic root_clock;
-  logic [11:0] seq_seen;
-  logic row_step;
   logic root_enable;
+  logic [ENTRIES-1:0] entry_active;
   logic settle_clock;
   logic order_clock;
   logic pick_clock;
@@ -344,9 +344,10 @@ module trac_sched
   end
 
   assign lane_free   = ~lane_busy & ~lane_held;
+  assign lane_open   = |lane_free;
   assign lane_choice = lane_free & (~lane_free + LANES'(1));
   assign assign_one  = first_of(waiting, ahead);
-  assign assign_open = (|waiting) & (|lane_free);
+  assign assign_open = (|waiting) & lane_open;
   assign assign_go   = assign_open & ~|(assign_one & drop);
 
   always_comb begin
@@ -370,9 +371,10 @@ module trac_sched
     end
   end
 
-  // root gate: the scheduler stops when it holds no window
-  assign root_enable = rst | ent_valid | settle_valid | (|entry_valid) | pick_valid | rd_valid
-                     | (|lane_assign) | (|lane_abort) | (|drop_inc);
+  // root gate: open only in cycles that can move a register below it. A
+  // read, a lane assignment or a drop of a window shows up as an active entry.
+  assign root_enable = rst | fill_now | settle_valid | pick_valid | rd_valid
+                     | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_active);
 
   trac_clock_gate u_root_gate (
     .clk     (clk),
@@ -423,17 +425,11 @@ module trac_sched
     .gclk    (assign_clock)
   );
 
-  // row changes, for the entries that wait for a later row
-  always_ff @(posedge root_clock) begin
-    seq_seen <= wr_seq;
-  end
-
-  assign row_step = (wr_seq != seq_seen);
-
   // entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic             content_clock;
     logic             state_clock;
+    logic             state_active;
     logic             state_enable;
     logic             valid;
     logic             settled;
@@ -456,10 +452,19 @@ module trac_sched
     logic [11:0]      bottom;
     logic [7:0]       last_word;
 
-    // a window whose bottom row is still ahead only needs a clock when the
-    // row changes or a frame starts
-    assign state_enable = rst | fill_select[entry]
-                        | (valid & (|lane | ~settled | current | passed | row_step | frame_start));
+    // state moves only at a settle, drop, release, commit, lane assignment,
+    // landing or row change. A commit needs a readable slab and either a lane
+    // or a free one. The landed flag is only read while the row is current.
+    // Drops are covered by every write event on a passed window and by frame
+    // starts, to keep the word compare out of the gate enables.
+    assign state_active = valid
+                        & (~settled | release_entry[entry] | frame_start
+                           | (wr_event & passed)
+                           | (reading[entry] & readable[entry])
+                           | (waiting[entry] & lane_open)
+                           | (current & (landed ^ landed_now))
+                           | (current ^ row_match[entry]));
+    assign state_enable = rst | fill_select[entry] | state_active;
 
     trac_clock_gate u_content_gate (
       .clk     (root_clock),
@@ -535,6 +540,7 @@ module trac_sched
       end
     end
 
+    assign entry_active[entry]    = state_active;
     assign entry_valid[entry]     = valid;
     assign entry_settled[entry]   = settled;
     assign entry_current[entry]   = current;
