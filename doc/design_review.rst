@@ -111,13 +111,16 @@ Findings R1 to R11
      - SRAM input hold binds at the slow corner (1.05 ns on ``A_DIN``); a
        delay cell sized at the fast corner leaves about -0.19 ns.
      - high
-     - Bank-local registers launch on the falling edge of ``core_clk``,
-       giving half a period of hold margin.
+     - The banks are clocked early, from the port through a buffer chain
+       and their clock gates, and take their inputs from rising-edge
+       registers about 1.7 ns later (until r08: bank-local registers on the
+       falling edge).
      - placed hold report on ``*/A_DIN*`` and ``*/A_ADDR*`` at both corners;
        sign-off hold check at the first full pass
      - r05: hold +3.06 ns slow, +3.47 ns fast at placement; r08 sign-off on
        the routed database: worst hold at any bank input +1.94 ns slow,
-       +2.96 ns fast
+       +2.96 ns fast; r09 after the tree, early bank clocks: +1.28 ns into
+       ``A_DIN`` at slow
    * - R11
      - With no root gate on the register file and read side, idle power is
        about 37% of full load.
@@ -190,6 +193,105 @@ Second review
      - ``test=frames`` (window on the last pixel, next ``pix_sof`` in the
        following cycle)
      - passes
+
+Closure findings
+----------------
+
+The sign-off of r08, the first layout meant for sign-off, gave the findings
+below. Each row names the run or test that shows its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - The ungated clock root draws 2.92 mW at every load, through delay
+       buffers that bring the bank clocks to the registers' latency and
+       delay the capture and port registers.
+     - high
+     - Banks clocked early from the port, taken off the tree builder; no
+       capture-clock delay; the clock plan in the interface document.
+     - clock-tree power estimate, root buffer count, ``make power-final``
+     - r09 tree: root 1.183 mW against 1.962 mW (r08, same stage), 95
+       root buffers against 230
+   * - C2
+     - Half-rate power 81.0% of full load: the scheduler's root gate is open
+       in 92% of the cycles at every load.
+     - high
+     - Scheduler and lane clock gates that follow work, not occupancy.
+     - ``make power-estimate`` at three loads
+     - open (r09 tree: 81.8%)
+   * - C3
+     - Setup -0.336 ns in the scheduler through the pick's row and word
+       compare.
+     - high
+     - The rank search takes the pick's sharers registered a cycle earlier
+       (4e40e42).
+     - the scheduler synthesized alone at the slow corner; bench
+       ``test=latency`` and ``test=onerow``
+     - RTL only: -0.62 to +1.10 ns on those paths, bench unchanged; not yet
+       in a layout
+   * - C4
+     - Func-mode scan link and hold misses between falling-edge bank
+       registers on hand-split clocks; the first falling-edge register of
+       chains 0 to 6 cannot be loaded with a value of its own.
+     - high
+     - No falling-edge register is left (eaddc58).
+     - ``make scan-shift``, sign-off slack
+     - r11: every chain shifts as deep as it holds flops
+   * - C5
+     - Capacitance 368.6 fF on a bank data gate and two slab multiplexers;
+       clock-pin slew 164.3 ps at typical on port-delay buffers.
+     - medium
+     - The gate and split buffers are gone with C4; the ECO stage repairs at
+       the sign-off's parasitics and upsizes slow clock buffers.
+     - sign-off electrical and clocks
+     - see r11's sign-off
+   * - C6
+     - One LVS short between two lane nets that the router did not report:
+       two Via1 cuts of different nets exactly 0.22 um apart, which the
+       kit's Magic input merges.
+     - high
+     - Different-net cut spacing of 0.23 um on Via1 to Via4 in the router.
+     - sign-off LVS
+     - see r11's sign-off
+   * - C7
+     - No Metal5 straps in the core (PDN-0179), while the specification's
+       grid uses Metal5 and TopMetal1: straps over the rails took the rails'
+       via stacks.
+     - medium
+     - Straps between the rails, and TopMetal1 straps at the core's east and
+       west edges.
+     - pdngen log, sign-off grid and IR
+     - r11: no PDN-0178 or PDN-0179; IR see r11's sign-off
+   * - C8
+     - The ECO stage repaired on the flow's parasitics, outside
+       ``make signoff``.
+     - medium
+     - ``make eco`` reads the sign-off's per-corner SPEF and runs inside
+       ``make signoff``.
+     - the ECO's logs
+     - r08 copy: setup -0.595 to +0.137 ns, hold fast -0.156 to -0.055 ns
+       (flow extraction after the ECO)
+   * - C9
+     - A window needing only the second half of a word was dropped after a
+       lone first half of the word was written.
+     - high
+     - Drops by the columns actually written (4e40e42).
+     - ``half_frame`` and race frames of the backpressure run
+     - passes
+   * - C10
+     - The plan's unit table gave planned sizes only.
+     - low
+     - Measured sizes beside planned ones, and what makes up the scheduler.
+     - plan, Units
+     - done (r08, r09)
 
 Power
 -----

@@ -311,7 +311,15 @@ layout-report``.
      - port budgets count from its mean arrival
      -
 
-The ungated part of the ``core_clk`` tree holds no delay chains.
+The ungated part of the ``core_clk`` tree is to hold no delay chains. On
+the routed layout of r11 (after its ECO stage, ``make layout-report``) the
+rising-edge registers see 2.706 to 3.858 ns at the slow corner (mean 3.367
+ns, skew 1.153 ns), so the 3.5 ns insertion target is met on the mean but
+not on the latest registers, and the banks 1.319 to 2.008 ns (mean 1.528
+ns). The tree builder still balances the 44 ungated flops and the unit
+gates against the gated registers with delay buffers: 71 of them sit on the
+root of r11, up to 27 in series ahead of the ungated flops, and draw 0.842
+mW at every load. That target is not met yet.
 
 Pixel input
 -----------

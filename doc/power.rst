@@ -58,19 +58,26 @@ Final netlist
 -------------
 
 The figures of this section come from ``make power-final`` on the routed
-database of run r08 (``6_final.odb`` of variant ``base``, RTL 8484728, flow
-of commit c0d480a), with the testbench of commit b1d6f0f, before the ECO
-stage. Its netlist holds 9,795 flops, 203 clock gates and 8 SRAM macros. The
-clock tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with 334 delay
-buffers. The r07 column is the same measurement on the first routed
-database, whose tree used ``sg13g2_buf_16`` throughout.
+database of run r11 after its ECO stage (variant ``r11/eco``, RTL and flow
+of commit 301e331), with the testbench of commit b1d6f0f. The RTL is that
+of eaddc58. The banks take their inputs from rising-edge registers in the
+line buffer and the scheduler and have no registers of their own. Their
+clocks are taken early from the port through five buffers a wing and the
+bank clock gates. The scheduler and the lanes are as in r08. The netlist
+holds 9,315 flops, 187 clock gates and 8 SRAM macros.
+
+The r08 column is the same measurement on the routed database of r08
+(``6_final.odb`` of variant ``base``, RTL 8484728, flow of commit c0d480a),
+taken before its ECO stage. That netlist held 9,795 flops and 203 clock
+gates. The RTL of the two runs differs only in the line buffer, where the
+banks' own registers were removed, and r11 has 480 flops fewer.
 
 Power per unit in mW. Cells that the flow added in data paths are counted
 in the unit of the cell that drives them, and clock tree cells in the unit
 of the gate above them. The clock root row holds the tree between the
-clock ports and the first gate or ungated flop. The port row holds the
-input and output buffers and the buffer tree of ``scan_en``, which is
-constant in these runs.
+clock ports and the first gate or ungated flop, and includes the bank clock
+buffers. The port row holds the input and output buffers and the buffer
+tree of ``scan_en``, which is constant in these runs.
 
 .. list-table::
    :header-rows: 1
@@ -79,144 +86,164 @@ constant in these runs.
      - Full load
      - Half rate
      - Idle
+     - Full load, r08
    * - Host interface (``u_ahb``)
      - 0.081
-     - 0.081
+     - 0.080
      - 0.082
+     - 0.081
    * - Register file (``u_regs``)
+     - 0.092
+     - 0.077
+     - 0.062
      - 0.089
-     - 0.075
-     - 0.061
    * - Star predictor (``u_predict``)
+     - 0.217
+     - 0.110
+     - 0.004
      - 0.215
-     - 0.109
-     - 0.004
    * - Line buffer (``u_linebuf``)
+     - 2.991
+     - 1.773
+     - 0.176
      - 3.736
-     - 2.183
-     - 0.235
    * - Window scheduler (``u_sched``)
-     - 1.219
-     - 1.129
+     - 1.339
+     - 1.249
      - 0.006
+     - 1.219
    * - Lane 0 (``g_lane[0].u_lane``)
-     - 0.673
-     - 0.624
+     - 0.661
+     - 0.608
      - 0.004
+     - 0.673
    * - Lane 1 (``g_lane[1].u_lane``)
-     - 0.329
+     - 0.333
      - 0.202
      - 0.004
+     - 0.329
    * - Lane 2 (``g_lane[2].u_lane``)
-     - 0.109
-     - 0.209
+     - 0.105
+     - 0.204
      - 0.004
+     - 0.109
    * - Finalizer (``u_final``)
+     - 0.077
+     - 0.057
+     - 0.040
      - 0.076
-     - 0.056
-     - 0.039
    * - Top level
      - 0.006
      - 0.006
      - 0.006
+     - 0.006
    * - Clock root
-     - 2.924
-     - 2.924
+     - 1.680
+     - 1.680
+     - 1.680
      - 2.924
    * - Port buffers
+     - 0.069
+     - 0.141
+     - 0.106
      - 0.044
-     - 0.099
-     - 0.061
    * - Standard cells
+     - 7.650
+     - 6.188
+     - 2.172
      - 9.500
-     - 7.698
-     - 3.429
    * - of which clock group
+     - 4.189 (54.8%)
+     - 3.845 (62.1%)
+     - 1.720 (79.2%)
      - 5.518 (58.1%)
-     - 5.119 (66.5%)
-     - 3.023 (88.2%)
    * - SRAM macros
-     - 0.144
-     - 0.067
+     - 0.955
+     - 0.475
      - 0.001
+     - 0.144
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - r11
      - r08
-     - r07
      - Target
-     - Result (r08)
+     - Result (r11)
    * - idle / full load
+     - 28.4%
      - 36.1%
-     - 41.4%
      - at most 15%
      - FAIL
    * - half rate / full load
+     - 80.9%
      - 81.0%
-     - 84.5%
      - at most 65%
      - FAIL
    * - flops behind a clock gate
+     - 99.3% (9,251 of 9,315)
      - 99.3% (9,731 of 9,795)
-     - 99.3%
      - at least 90%
      - PASS
 
-Both ratios are missed. The bench passed on the netlist in all three runs,
-and every load annotated all but two pins.
+Both ratios are missed, and ``make power-final`` ended with an error on
+them. The bench passed on the netlist at all three loads, and every load
+annotated all but two pins.
+
+Between r08 and r11 the clock root fell from 2.924 to 1.680 mW at every
+load, and the ungated part of the ``core_clk`` tree from 230 to 96 buffers
+and inverters. The line buffer fell from 3.736 to 2.991 mW at full load
+with the banks' own registers gone. The banks themselves rose from 0.144 to
+0.955 mW at full load, because their data and mask pins now follow the
+shared write register at every write, where each bank had its own register
+before. Standard cells and banks together draw 8.605 mW at full load
+against 9.644 mW on r08. The idle ratio fell with the root. The half-rate
+ratio stayed where it was, because the scheduler and the lanes did not
+change.
 
 Where the power goes
 --------------------
 
-The clock tree is the largest item at every load. In r08 its cells draw
-5.27 mW at full load and the root alone 2.92 mW at every load, against 0.40
-mW for the whole clock group of the placed estimate of r06. The branch
-analysis below was made on r07, whose root drew 4.83 mW; the split of its
-tree is given first (mW).
+The clock root is the largest item at idle. On r11 it draws 1.680 mW at
+every load, which is 77% of the idle and 27% of the half-rate standard-cell
+power. Its cells were traced from ``clk`` and ``hclk`` to the first gates
+and ungated flops of the r11 netlist, and their power was summed from the
+run's per-instance reports (mW, the same at every load).
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree cells
+   * - Root cells
      - Cells
-     - Full load
-     - Half rate
-     - Idle
-   * - Root, tree buffers
-     - 68
-     - 2.175
-     - 2.175
-     - 2.175
-   * - Root, delay buffers
-     - 114
-     - 2.646
-     - 2.646
-     - 2.646
-   * - Below gates, tree buffers
-     - 3,569
-     - 2.498
-     - 2.014
-     - 0.006
-   * - Below gates, delay buffers
-     - 242
-     - 1.369
-     - 1.274
-     - 0.000
+     - Power
+   * - Tree buffers and inverters
+     - 35
+     - 0.499
+   * - Delay buffers inserted by the tree builder
+     - 71
+     - 0.842
+   * - Bank clock buffers
+     - 10
+     - 0.339
+   * - Clock root
+     - 116
+     - 1.680
 
-The root runs in every cycle, so its 4.83 mW is 44% of the half-rate power
-and 90% of the idle power. The 9,705 flops and macros on ``core_clk`` sit
-17 to 29 cells from the port, up to 23 of them delay buffers. The ungated
-port registers are behind 9 delay buffers, and the bank macro gates behind
-22 or 23.
+The delay buffers sit in front of the ungated registers and the first
+clock gates. The 44 ungated flops on ``core_clk`` are behind 27 of them and
+the other gates fed from the root behind 3 to 23. Only the eight bank
+clock gates and the line buffer's read gate are fed without one.
+
+At idle the root and the 64 ungated registers together draw 1.974 of the
+2.172 mW. The registers account for 0.294 mW, of which the pixel register
+(``u_linebuf.in_data``) draws 0.137 mW.
 
 Below the root, a clock branch is a gate with the tree cells, flops and
 macros below it down to the next gate. The branches that draw the most at
-half rate are listed below. The pulse columns give the share of cycles in
-which the gate passed a clock edge, and the useful columns the share of
-cycles in which that edge changed a flop anywhere below the gate (``make
-power-pulses``).
+half rate on r11 are listed below. The open columns give the share of
+cycles in which the gate passed a clock edge. The branch of a bank clock
+gate includes its macro.
 
 .. list-table::
    :header-rows: 1
@@ -224,71 +251,73 @@ power-pulses``).
    * - Branch
      - Full (mW)
      - Half (mW)
-     - Pulses full
-     - Pulses half
-     - Useful full
-     - Useful half
+     - Open full
+     - Open half
    * - ``u_sched.u_root_gate``
-     - 1.505
-     - 1.499
+     - 1.004
+     - 1.000
      - 92.2%
      - 91.9%
-     - 1.6%
-     - 1.0%
    * - ``u_linebuf.u_write_gate``
-     - 0.806
-     - 0.599
-     - 100.0%
-     - 75.0%
+     - 0.544
+     - 0.400
      - 100.0%
      - 75.0%
    * - ``u_linebuf.u_stage_gate``
-     - 0.750
-     - 0.378
-     - 50.0%
-     - 25.0%
+     - 0.531
+     - 0.268
      - 50.0%
      - 25.0%
    * - ``g_lane[0].u_lane.u_unit_gate``
-     - 0.293
-     - 0.329
+     - 0.190
+     - 0.213
      - 18.4%
      - 20.8%
-     - 1.7%
-     - 0.8%
    * - ``g_lane[0].u_lane.g_slot[3].u_slot_gate``
-     - 0.199
-     - 0.184
+     - 0.146
+     - 0.136
      - 14.8%
      - 13.7%
-     - 0.2%
-     - 0.1%
    * - ``g_lane[0].u_lane.g_slot[2].u_slot_gate``
-     - 0.164
-     - 0.127
+     - 0.121
+     - 0.094
      - 12.3%
      - 9.6%
-     - 0.1%
-     - 0.0%
    * - ``g_lane[0].u_lane.u_partial_gate``
-     - 0.107
-     - 0.126
+     - 0.078
+     - 0.093
      - 17.2%
      - 20.2%
-     - 0.5%
-     - 0.2%
+   * - ``g_lane[1].u_lane.u_unit_gate``
+     - 0.103
+     - 0.088
+     - 9.3%
+     - 8.0%
+   * - ``u_linebuf.u_hold_gate``
+     - 0.158
+     - 0.081
+     - 50.0%
+     - 25.0%
+   * - ``u_linebuf.g_bank[*].u_macro_gate``, each
+     - 0.122 to 0.124
+     - 0.062 to 0.063
+     - 6.6%
+     - 3.3%
 
 Three parts of the design keep their power at half rate:
 
 - The scheduler's root gate is open while any entry is valid, and the
-  predictor fills the entries at frame start. Its clock runs in 92% of
-  cycles at either rate, but only in 22.5% (full) and 23.9% (half) of
-  cycles does it open a gate below or change one of its own flops. The entries that hold a lane open their own gates
-  in every cycle until their last slab is read, which takes twice as long
-  at half rate.
+  predictor fills the entries at frame start. It is open in 92.2% of the
+  cycles at full load and 91.9% at half rate, on r11 as on the clock-tree
+  database of r09. The pulse count of r07 (``make power-pulses``) found
+  that only in 22.5% (full) and 23.9% (half) of the cycles does it open a
+  gate below or change one of its own flops. The entries that hold a lane
+  open their own gates in every cycle until their last slab is read, which
+  takes twice as long at half rate. This keeps the half-rate ratio near
+  81%.
 - Each lane's unit, partial-sum and slot clocks run in every cycle while
   the lane holds or collects a window. A window is held twice as long at
-  half rate, so the lanes draw 1.508 mW at full load and 1.415 mW at half
+  half rate, so the lanes draw 1.099 mW at full load and 1.014 mW at half
   rate.
 - The line buffer's write clock runs in 75% of cycles at half rate, where
   beats come in 50%, because the write-event flag (``write_valid``) is
@@ -300,38 +329,96 @@ that draw as much at half rate as at full load include ``u_sched.seq_seen``,
 ``u_sched.g_entry[*].next_word`` and the lanes' partial sums, slot flags and
 expected-word counters.
 
-Measures not yet taken
-~~~~~~~~~~~~~~~~~~~~~~
+Clock gates that follow work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following changes follow from the branch analysis. None is in the RTL
-at freeze, and their savings are estimates scaled from r07's branch power
-and gate activity, not measurements.
+Commit 586a43c, made after r11, changes the enables of the scheduler's and
+the lanes' clock gates. The scheduler's root gate opens only in cycles that
+can move a register below it, and each entry's state gate only on a
+settle, release, frame start, write on a passed window, readable slab,
+lane offer, landing or row change. ``seq_seen`` and ``row_step`` are
+removed. A lane's unit gate follows the slabs selected for it and its
+result stages, and its partial-sum and slot gates load only selected slabs.
+Every enable comes from a register.
 
-- Scheduler root gate: open it from each entry's own activity (valid and
-  holding a lane, unsettled, on the current row or passed) and from a row
-  step or frame start, instead of from any valid entry. The root clock would
-  run in about 23% of cycles instead of 92%. About 1.1 mW at full load and
-  at half rate on r07's tree.
-- Scheduler entries that hold a lane: clock them only on a commit, release,
-  drop, write event or row step. Up to 0.4 mW more.
-- Lanes: gate the partial-sum and slot clocks with the lane's slab select
-  rather than with the whole collection, up to 1.3 mW over three lanes. The
-  select is not registered a cycle ahead, so its enable timing must be
-  checked first.
+The change is in no clock-tree or routed layout yet. It was measured with
+``make power-estimate`` on two placed databases without a clock tree:
+variant ``pw0`` with the RTL of 4e40e42, before the change, and ``pw1`` with
+the RTL of 586a43c (mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pw0
+     - pw1
+   * - Scheduler, full load
+     - 0.505
+     - 0.189
+   * - Lanes, full load
+     - 0.481
+     - 0.083
+   * - Standard cells, full load
+     - 3.180
+     - 2.480
+   * - Standard cells, half rate
+     - 2.274
+     - 1.592
+   * - Standard cells, idle
+     - 0.931
+     - 0.422
+   * - Scheduler root gate open, full load / half rate
+     - 92.2% / 91.9%
+     - 1.5% / 1.0%
+   * - half rate / full load
+     - 71.5%
+     - 64.2%
+   * - idle / full load
+     - 29.3%
+     - 17.0%
+   * - flops behind a clock gate
+     - 99.3%
+     - 99.3%
+
+The report of pw1 marks the half-rate ratio as a pass, but the targets are
+not shown met. Neither database has a clock tree, and the tree will raise
+both ratios again. The root alone drew 1.680 mW at every load on r11, more
+than the whole half-rate standard-cell power of pw1. Added to pw1's
+figures, an ungated root of more than about 0.06 mW takes the half-rate
+ratio past 65%, before the tree below the gates is counted. The idle ratio
+misses its target on pw1 even without a tree. Idle power is set by the
+clock root and the ungated port registers, which 586a43c does not change.
+
+The idle figure of pw0 holds an excess that is not understood. Its pixel
+register (``u_linebuf.in_data``) draws 0.365 mW at idle and the AHB write
+data register (``u_ahb.host_wdata``) 0.139 mW, against 0.140 and 0.033 mW
+on pw1 and on the clock-tree database of r09. These two registers make up
+0.331 of the 0.509 mW by which idle power falls from pw0 to pw1, so most of
+that fall lies in the excess rather than in the changed gates.
+
+Measures still open
+~~~~~~~~~~~~~~~~~~~
+
 - Line buffer: take the write-event flags off the write clock, so that it
-  runs only on beats. About 0.2 mW at half rate.
-- Clock root: the tree builder's delay buffers on the ungated root (334 in
-  r08) balance the gated branches and draw power in every cycle. A tree
-  without them (r08, ``-no_insertion_delay``) missed timing. Even with every
-  change above, the ratios need a root below about 0.9 mW for the half-rate
-  target and about 0.3 mW for the idle target.
+  runs only on beats. On pw1 the write gate is still open in 100% of the
+  cycles at full load and 75% at half rate. The saving has not been
+  estimated on r11.
+- Clock root: the delay buffers draw half of r11's root power at every
+  load. A tree built without insertion delay (r08,
+  ``-no_insertion_delay``) missed timing.
+- Port registers: the pixel input, AHB address phase and record link are
+  captured ungated (Rattlesnake-TRAC design plan, section Clock gating).
+  They are among the 64 ungated registers, which draw 0.294 mW at idle on
+  r11. No measure for them is in the RTL.
 
 Placed estimate
 ---------------
 
+The estimates of ``pw0`` and ``pw1`` are given under Where the power goes.
 The estimate of run r06 (commit c241975, three lanes, 9,795 flops, 203
-clock gates and 8 SRAM macros, bench of commit b1d6f0f) gave the figures below in mW. No clock tree had been
-built, so the clock group holds only the gates and the cells on clock nets.
+clock gates and 8 SRAM macros, bench of commit b1d6f0f) gave the figures
+below in mW. No clock tree had been built, so the clock group holds only
+the gates and the cells on clock nets.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +458,9 @@ routed database of the same variant. Its flops sit on the unbuffered
 ``clk`` net of the placed database, with a clock slew of 0.26 ns, against
 0.04 ns behind the clock tree. The estimate of r06 gave 0.230 mW at idle
 for the whole line buffer, and the reason for the difference between the
-placed databases of r05 and r06 has not been found.
+placed databases of r05 and r06 has not been found. The placed database of
+``pw0`` shows the same 0.365 mW, and that of ``pw1`` does not (see Clock
+gates that follow work).
 
 Method
 ------
@@ -459,6 +548,7 @@ Running
 ::
 
    make power-final                      # POWER_VARIANT=base
+   make power-final POWER_VARIANT=r11/eco
    make power-final POWER_VARIANT=full
    make power-pulses POWER_VARIANT=full  # after power-final
    make power-estimate
