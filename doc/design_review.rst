@@ -218,15 +218,16 @@ below. Each row names the run or test that shows its state.
      - Banks clocked early from the port, taken off the tree builder; no
        capture-clock delay; the clock plan in the interface document.
      - clock-tree power estimate, root buffer count, ``make power-final``
-     - r09 tree: root 1.183 mW against 1.962 mW (r08, same stage), 95
-       root buffers against 230
+     - r11 routed: clock root 1.680 mW against 2.924 mW (r08); 71 delay
+       buffers of the tree builder remain on the root (0.842 mW), so open
    * - C2
      - Half-rate power 81.0% of full load: the scheduler's root gate is open
        in 92% of the cycles at every load.
      - high
      - Scheduler and lane clock gates that follow work, not occupancy.
      - ``make power-estimate`` at three loads
-     - open (r09 tree: 81.8%)
+     - open: r11 routed 80.9%; 586a43c gives 64.2% on a placed estimate
+       without clock tree
    * - C3
      - Setup -0.336 ns in the scheduler through the pick's row and word
        compare.
@@ -244,7 +245,8 @@ below. Each row names the run or test that shows its state.
      - high
      - No falling-edge register is left (eaddc58).
      - ``make scan-shift``, sign-off slack
-     - r11: every chain shifts as deep as it holds flops
+     - r11/eco: every chain shifts as deep as it holds flops; sign-off
+       hold met at every corner
    * - C5
      - Capacitance 368.6 fF on a bank data gate and two slab multiplexers;
        clock-pin slew 164.3 ps at typical on port-delay buffers.
@@ -252,7 +254,9 @@ below. Each row names the run or test that shows its state.
      - The gate and split buffers are gone with C4; the ECO stage repairs at
        the sign-off's parasitics and upsizes slow clock buffers.
      - sign-off electrical and clocks
-     - see r11's sign-off
+     - r11/eco sign-off: capacitance met; clock-pin slew met; slew over at
+       the clock pins of banks 0 and 4 (gates placed in another bank's
+       channel), for which the ECO stage now adds a buffer
    * - C6
      - One LVS short between two lane nets that the router did not report:
        two Via1 cuts of different nets exactly 0.22 um apart, which the
@@ -260,7 +264,7 @@ below. Each row names the run or test that shows its state.
      - high
      - Different-net cut spacing of 0.23 um on Via1 to Via4 in the router.
      - sign-off LVS
-     - see r11's sign-off
+     - r11/eco sign-off: LVS clean
    * - C7
      - No Metal5 straps in the core (PDN-0179), while the specification's
        grid uses Metal5 and TopMetal1: straps over the rails took the rails'
@@ -269,7 +273,8 @@ below. Each row names the run or test that shows its state.
      - Straps between the rails, and TopMetal1 straps at the core's east and
        west edges.
      - pdngen log, sign-off grid and IR
-     - r11: no PDN-0178 or PDN-0179; IR see r11's sign-off
+     - r11: no PDN-0178 or PDN-0179; r11/eco sign-off: IR drop VDD 1.01 mV,
+       VSS 0.94 mV (0.08% each), grid passes
    * - C8
      - The ECO stage repaired on the flow's parasitics, outside
        ``make signoff``.

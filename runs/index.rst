@@ -105,11 +105,44 @@ r07 and r08 reached.
      - 2213.76 x 1478.40
      - 56,972
 
+   * - r09
+     - eaddc58 (grid of r08)
+     - global route, 95 gcells overflow
+     - +0.118 (tree)
+     - 0
+     - +1.28 (tree, slow)
+     - 95
+     - not run
+     - 2213.76 x 1478.40
+     - 55,884
+   * - r10
+     - eaddc58 with bank input buffers
+     - global route, stopped at iteration 27
+     - +0.149 (tree)
+     - 0
+     - not read
+     - 659 at iteration 25
+     - not run
+     - 2213.76 x 1478.40
+     - 55,884
+   * - r11
+     - 301e331 (RTL eaddc58)
+     - GDS, ECO, sign-off
+     - -0.258 (sign-off)
+     - -3.09 (sign-off)
+     - met (sign-off)
+     - 0
+     - 1 (sign-off)
+     - 2213.76 x 1478.40
+     - 55,884
+
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
-gave setup -0.530 ns and hold +0.004 ns (see its record). r08's figures are
-the sign-off's own, on extracted parasitics in every mode and corner.
+gave setup -0.530 ns and hold +0.004 ns (see its record). The figures of
+r08 and r11 are the sign-off's own, on extracted parasitics in every mode
+and corner; r09 and r10 give the flow's figures after the clock tree.
 
 Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 (predictor frame test), r03_predictor_frame_test.rst (scheduler landing
-compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst, r08_freeze_route.rst.
+compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst, r08_freeze_route.rst,
+r09_early_bank_clocks.rst, r10_bank_input_buffers.rst, r11_metal5_grid_route.rst.
