@@ -396,6 +396,14 @@ on pw1 and on the clock-tree database of r09. These two registers make up
 0.331 of the 0.509 mW by which idle power falls from pw0 to pw1, so most of
 that fall lies in the excess rather than in the changed gates.
 
+The clock-tree database of run r12 (RTL of 586a43c, ``make power-estimate``
+on ``4_cts.odb``) confirms this. Its standard cells draw 4.403, 3.261 and
+1.669 mW at full load, half rate and idle, with the scheduler at 0.224 mW
+and the three lanes at 0.111 mW at full load, but the clock root stays at
+1.181 mW at every load. Half rate comes to 74.1% and idle to 37.9% of full
+load, both failing. The gates of r12 also miss setup on their enables after
+the tree (run record r12).
+
 Measures still open
 ~~~~~~~~~~~~~~~~~~~
 
