@@ -227,7 +227,8 @@ below. Each row names the run or test that shows its state.
      - Scheduler and lane clock gates that follow work, not occupancy.
      - ``make power-estimate`` at three loads
      - open: r11 routed 80.9%; 586a43c gives 64.2% on a placed estimate
-       without clock tree
+       without clock tree and 74.1% on r12's tree, whose gate enables miss
+       setup by 0.884 ns
    * - C3
      - Setup -0.336 ns in the scheduler through the pick's row and word
        compare.
@@ -236,8 +237,8 @@ below. Each row names the run or test that shows its state.
        (4e40e42).
      - the scheduler synthesized alone at the slow corner; bench
        ``test=latency`` and ``test=onerow``
-     - RTL only: -0.62 to +1.10 ns on those paths, bench unchanged; not yet
-       in a layout
+     - synthesized alone: -0.62 to +1.10 ns on those paths, bench
+       unchanged; r12 tree: no longer among the worst paths; not yet routed
    * - C4
      - Func-mode scan link and hold misses between falling-edge bank
        registers on hand-split clocks; the first falling-edge register of
