@@ -243,6 +243,39 @@ proc upsize_clock_drivers {block} {
   utl::info FLW 974 "$swapped clock buffers upsized for slew"
 }
 
+# a buffer beside each bank clock pin whose slew at the slow corner is over
+# ECO_BANK_CLOCK_SLEW. Global placement can put a bank's clock gate in the
+# channel of another bank, and the gate's net then runs round a bank to the
+# pin (1.24 ns at A_CLK of banks 0 and 4 in r11's sign-off, against the
+# macro's 0.595 ns).
+proc buffer_bank_clocks {block} {
+  set master [[ord::get_db] findMaster $::env(ECO_BANK_CLOCK_BUFFER)]
+  set gap [ord::microns_to_dbu $::env(BANK_OUTPUT_GAP)]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} continue
+    set iterm [$inst findITerm A_CLK]
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/A_CLK]
+    if {[get_property $pin slew_max] <= $::env(ECO_BANK_CLOCK_SLEW)} continue
+
+    set net [$iterm getNet]
+    set name [string map {\\ {} [ _ ] {} . _} "[$inst getName]_A_CLK"]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set pin_net [odb::dbNet_create $block ${name}_pin]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$inst getBBox] yMin] - $gap}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  utl::info FLW 975 "$added buffers added at bank clock pins"
+}
+
 # edits run between the incremental global routes, so that every net they
 # change gets guides, and only new and resized cells are legalized. Wires are
 # then removed from the nets whose pins changed or moved and from the nets
@@ -335,12 +368,15 @@ if {$antenna_step} {
   if {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
-    # nets that the repair creates or changes get the global router's
-    # parasitics and the others keep the extracted ones, since without an
-    # estimate a new net is timed with no wire at all
+    # nets that the edits create or change get estimated parasitics and the
+    # others keep the extracted ones, since without an estimate a new net is
+    # timed with no wire at all. The estimate comes from placement, because
+    # nets made inside the incremental route have no global route yet
+    # (EST-0005).
     apply_edits $block {
+      buffer_bank_clocks $block
       upsize_clock_drivers $block
-      estimate_parasitics -global_routing
+      estimate_parasitics -placement
       foreach {corner path} $parasitics {
         read_spef -corner $corner $path
       }
