@@ -251,13 +251,19 @@ proc upsize_clock_drivers {block} {
 proc buffer_bank_clocks {block} {
   set master [[ord::get_db] findMaster $::env(ECO_BANK_CLOCK_BUFFER)]
   set gap [ord::microns_to_dbu $::env(BANK_OUTPUT_GAP)]
-  set added 0
+  set slow {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} continue
-    set iterm [$inst findITerm A_CLK]
     set pin [get_pins [string map {\\ {}} [$inst getName]]/A_CLK]
-    if {[get_property $pin slew_max] <= $::env(ECO_BANK_CLOCK_SLEW)} continue
+    if {[get_property $pin slew_max] > $::env(ECO_BANK_CLOCK_SLEW)} {
+      lappend slow $inst
+    }
+  }
 
+  # every slew is read before the first new net exists
+  set added 0
+  foreach inst $slow {
+    set iterm [$inst findITerm A_CLK]
     set net [$iterm getNet]
     set name [string map {\\ {} [ _ ] {} . _} "[$inst getName]_A_CLK"]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -368,20 +374,22 @@ if {$antenna_step} {
   if {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
-    # nets that the edits create or change get estimated parasitics and the
-    # others keep the extracted ones, since without an estimate a new net is
-    # timed with no wire at all. The estimate comes from placement, because
-    # nets made inside the incremental route have no global route yet
-    # (EST-0005).
+    # nets that the repair creates or changes get the global router's
+    # parasitics and the others keep the extracted ones, since without an
+    # estimate a new net is timed with no wire at all. Estimates from
+    # placement left long bank input nets over their slew limit (r11g). The
+    # bank clock buffers come last, as no estimate can be taken once a net
+    # exists that the incremental route has not yet routed (EST-0005), and
+    # a master swapped after the estimate stops repair (EST-0104).
     apply_edits $block {
-      buffer_bank_clocks $block
       upsize_clock_drivers $block
-      estimate_parasitics -placement
+      estimate_parasitics -global_routing
       foreach {corner path} $parasitics {
         read_spef -corner $corner $path
       }
       repair_design_helper
       repair_timing_helper
+      buffer_bank_clocks $block
     }
   }
 }

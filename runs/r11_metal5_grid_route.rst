@@ -158,3 +158,73 @@ both ratios: idle 28.4%, half rate 80.9%, gated flops 99.3%, clock root
 writes every view; the abstract, pin order and netlist checks pass and the
 timing comparison of the Liberty models fails (up to 524.9 ps at
 ``rec_valid``, hold at slow), as on r08.
+
+ECO variants after the sign-off
+-------------------------------
+
+Two more ECO runs on copies of r11's routed database (``6_final.odb``
+before its ECO) tried the buffer beside a slow bank clock pin
+(``buffer_bank_clocks`` in ``flow/eco.tcl``), each checked by
+``signoff run signoff/trac.toml --only slack,electrical,clocks``.
+
+r11g placed the two buffers first and took the repair's estimate for new
+nets from placement, since the global router's estimate stops on a net made
+inside the incremental route (EST-0005, and EST-0104 when the estimate came
+first). Repair then inserted 21 buffers for the 28 slew misses where r11's
+ECO had inserted 45, and 94 hold buffers against 1. Sign-off on r11g/eco:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r11/eco
+     - r11g/eco
+   * - setup, slow (ns)
+     - -0.258, 44 endpoints
+     - +0.008
+   * - hold (ns)
+     - +0.031
+     - +0.031
+   * - clocks
+     - pass
+     - pass
+   * - slew, slow
+     - 2 pins (bank clock pins of banks 0 and 4, 1.238 ns)
+     - 8 pins (``A_DIN[40]`` of banks 0 and 1 worst, 1.014 ns)
+
+The bank clock pins are mended, and setup closes. But the estimate from
+placement underrates the long nets that reach the same input of several
+banks, so repair left a net that r11's ECO had buffered (``A_DIN[40]`` of
+banks 0 to 2 behind one ``sg13g2_buf_4``). ``flow/eco.tcl`` therefore keeps
+the global router's estimate and adds the bank clock buffers after repair.
+
+r11h does that: the global router's estimate for the repair, the slow clock
+buffers upsized before it (a master swapped after the estimate stopped
+repair with EST-0104), and the bank clock buffers added after repair, with
+every slew read before the first new net exists. Repair inserted 45 buffers
+for the slew misses and 1 hold buffer, as in r11's ECO, and the flow's own
+extraction after the stage showed no slew, capacitance, setup or hold miss.
+Sign-off on r11h/eco (slack, electrical and clocks only, 01:25 to 01:28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r11/eco
+     - r11h/eco
+   * - setup, slow (ns)
+     - -0.258, 44 endpoints
+     - -0.215, 44 endpoints
+   * - hold (ns)
+     - +0.031
+     - +0.031
+   * - clocks
+     - pass
+     - pass
+   * - electrical (slew, capacitance, fanout)
+     - 2 slew pins over
+     - pass
+
+The remaining setup misses are the same scheduler paths, which the RTL of
+4e40e42 takes out of the rank search. DRC, LVS and the rest of the sign-off
+were not run on r11g or r11h.
