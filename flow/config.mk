@@ -82,6 +82,7 @@ export PRE_CTS_TCL = $(TRAC_ROOT)/flow/bank_clock_detach.tcl
 export BANK_CLOCK_PORT = clk
 export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export BANK_CLOCK_SPACING = 500
+export BANK_CLOCK_GATE_GAP = 8
 
 # clock tree: Liberty's fanout limit of 8 binds clock nets too. The builder's
 # delay buffers on the root are kept: without them (-no_insertion_delay) the
@@ -92,12 +93,26 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
+# CTS_INSERTION_DELAY = 0 builds the tree without the builder's latency
+# balancing between the clock-gate branches and the 44 ungated registers
+# (-no_insertion_delay); CTS_ARGS then repeats every flag above
+CTS_INSERTION_DELAY ?= 1
+ifeq ($(CTS_INSERTION_DELAY),0)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
+endif
 
 # repair margins. The sign-off read 0.4 ns less setup slack than the flow on
 # the same routed path (r07), about half of it from the 12% more capacitance
 # that it extracts at the slow corner, which flow/corner_rc.tcl now applies
 # from the tree on.
 export HOLD_SLACK_MARGIN = 0.05
+# repair_timing's buffering move strung 31 rebuffer cells on one scheduler
+# path (r12): chains of REBUFFER_CHAIN_LIMIT or more are removed after the
+# tree's repair, and later repairs run without that move
+export REBUFFER_CHAIN_LIMIT = 4
+export SETUP_MOVE_SEQUENCE_NO_BUFFER = unbuffer,sizeup,swap,clone,split
 export SETUP_SLACK_MARGIN = 0.15
 
 # port delays count from the built tree, so the SDC is read again after CTS

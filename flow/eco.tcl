@@ -388,6 +388,9 @@ if {$antenna_step} {
         read_spef -corner $corner $path
       }
       repair_design_helper
+      # without the buffering move, which strings rebuffer chains
+      # (flow/unchain.tcl)
+      set ::env(SETUP_MOVE_SEQUENCE) $::env(SETUP_MOVE_SEQUENCE_NO_BUFFER)
       repair_timing_helper
       buffer_bank_clocks $block
     }

@@ -47,3 +47,22 @@ foreach index {0 1 2 3 4 5 6 7} {
   $inst setPlacementStatus FIRM
   puts "bank $index [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
 }
+
+# soft blockages over the channels between stacked banks. The global placer
+# filled the channels with logic, and global routing then overflowed at the
+# channels' mouths on the core side (r09: 95 gcells, r12: 100, east wing).
+# A soft blockage keeps the global placer out and still lets the scripts and
+# repair place the bank-side buffers and clock gates there.
+set soft 0
+foreach {upper lower} {0 1 1 2 2 3 4 5 5 6 6 7} {
+  set upper_box [[$block findInst [dict get $banks $upper]] getBBox]
+  set lower_box [[$block findInst [dict get $banks $lower]] getBBox]
+  if {[$lower_box yMax] >= [$upper_box yMin]} {
+    utl::error FLW 904 "bank $lower does not sit below bank $upper"
+  }
+  set blockage [odb::dbBlockage_create $block \
+    [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]]
+  $blockage setSoft
+  incr soft
+}
+utl::info FLW 905 "$soft soft placement blockages over the bank channels"

@@ -16,6 +16,16 @@ estimate_parasitics -placement
 write_timing_summary 4_cts_before_repair
 
 repair_timing_helper
+
+# chains of rebuffer cells go, and setup is repaired again without
+# buffering, which is what strings them (flow/unchain.tcl)
+source [file join [file dirname [info script]] unchain.tcl]
+if {[trac_remove_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -sequence $::env(SETUP_MOVE_SEQUENCE_NO_BUFFER) -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+}
 detailed_placement
 check_placement -verbose
 global_connect
