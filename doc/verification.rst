@@ -166,7 +166,7 @@ but a record from it must carry row 3's pixels. Row 3 holds 4,000 and row 11
 holds 100 in all four columns of the word, so a pixel taken from the wrong row
 changes the record.
 
-A further 44 frames of the same shape (``race_frame``) move the rise of
+A further 54 frames of the same shape (``race_frame``) move the rise of
 ``rec_ready`` to between 13 cycles before and 1 cycle after row 11's beat 2w,
 so that the row-10 windows get their lanes and their read of word w is chosen
 or on its way to the banks in the cycles around the write of that word. The
@@ -189,6 +189,17 @@ cycles are met.
   gap, so the write of word w after it meets a read that was chosen without
   a write in view. The window again gave its record up to 4 cycles before the
   beat.
+- In 5 frames row 11 stops after the first half of word w as in the first
+  group, with no second row-10 window in word w, and the delays run from 4
+  cycles before to the beat itself. At 2 cycles before, the window at column
+  4w + 2 takes its lane in the cycle in which its first read is chosen, and
+  the lone first half of word w is written in the next cycle, while that read
+  is chosen but not yet requested. Its record is required.
+- In 5 frames of the same kind a row-10 window at column 4w - 12 is added,
+  and the delays run from 11 to 7 cycles before the beat. At 9 cycles before,
+  the first read of that window is requested in the cycle in which row 11
+  writes the whole of its first word, and the request is not taken in that
+  cycle. The window may drop.
 
 With three lanes, a lane freed by a drop goes to a window of row 10 or 11
 whose record is required, so a read that still reached the lane after the drop
@@ -330,10 +341,10 @@ the RTL at 7.52 ns.
        wait behind held records and are released in a ``pix_valid`` gap;
        four frames with windows at the same columns on bottom rows 10 and
        11 held back together; four frames with a lone first half of a word
-       written under row-10 windows; 44 frames in which the first read of a
+       written under row-10 windows; 54 frames in which the first read of a
        word by row-10 windows meets the write of that word by row 11
      - R4
-     - 552,000
+     - 627,000
    * - ``+test=sharing``
      - overlapping windows on one bottom row sharing slab reads, identical
        windows of two stars, a 60-cycle ``pix_valid`` gap after the first
@@ -349,9 +360,9 @@ the RTL at 7.52 ns.
      -
      - 162,000
 
-The eleven runs take about 26 s together in the sign-off's bench check with
-two jobs, and two to three times as long on the netlist. One run of the twelve
-allowed is left free.
+The eleven runs take about 32 s together in the sign-off's bench check with
+two jobs (run mutbench2-bench), and two to three times as long on the
+netlist. One run of the twelve allowed is left free.
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints
@@ -459,13 +470,17 @@ Not covered
   record and no group spread changed in about 1,500 trial frames on rows 512
   to 1,023; only crowded random layouts moved a record by a cycle or swapped
   an order.
-- An upper-only window that takes its lane in the very cycle in which a lone
-  first half of its first word is written, and a read request still waiting
-  for its slot when a later row writes the word it reads. The frames whose
-  read of word w meets its write step the delay by one cycle, but the mutant
-  check run with them still passes a mutant that clears the upper-only flag
-  of a window taking its lane and one that never withdraws a waiting read, so
-  neither cycle is shown to be reached.
+- A read request that waits for its slot over more than one cycle when a
+  later row writes the word it reads. A temporary monitor on the scheduler in
+  a copy of the testbench saw requests wait only through the single write
+  cycle in which they were made, in the backpressure, sharing, idle and
+  one-row runs and in 562 probe frames with ``rec_ready`` held, pulsed,
+  random or released late, so a chosen read never waited behind a held
+  request when a lone first half was written either. The "early", "word"
+  and "resume" race frames reach that one-cycle case (once in each sweep),
+  but the mutant check with them (run mutbench2-mutants, 26 of 30 caught)
+  still passes the mutant that never withdraws a waiting read. The upper-only window
+  of the "lone" frames is no longer passed by that check.
 - A window whose first word a later row has already overwritten by the time
   the window settles. The overwrite is noticed only at the next write, so a
   read before then could give a stale record. No case reaches this.

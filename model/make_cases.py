@@ -1133,7 +1133,9 @@ RACE_FRAMES = ([("half", 1, delta) for delta in range(-13, -5)]
                + [("half", 0, delta) for delta in range(-6, 2)]
                + [("half", None, delta) for delta in range(-10, -2)]
                + [("word", None, delta) for delta in range(-8, 2)]
-               + [("resume", None, delta) for delta in range(-8, 2)])
+               + [("resume", None, delta) for delta in range(-8, 2)]
+               + [("lone", None, delta) for delta in range(-4, 1)]
+               + [("early", None, delta) for delta in range(-11, -6)])
 
 
 def race_frame(case, number, kind, share, delta):
@@ -1149,6 +1151,11 @@ def race_frame(case, number, kind, share, delta):
     in it may drop. The "resume" frames stop row 11 before word w instead and count `delta`
     from the end of the gap, so that the write of word w meets reads that had every cycle
     in the gap. A lane freed by a drop goes to a window that must give its record.
+
+    The "lone" frames are "half" frames whose delays put the selection of the window at
+    4w + 2 one cycle before the lone first half of word w is written, while its first read
+    is chosen but not yet requested. The "early" frames add a row-10 window at 4w - 12 whose first read is
+    requested in the cycle in which row 11 writes that word over it, so it may drop.
     """
     rows = 12 + number % 2
     gap_row = 11
@@ -1156,11 +1163,13 @@ def race_frame(case, number, kind, share, delta):
     align = number % 4
     first, second, third, late_a, late_b = [(number + offset) % 16 for offset in (0, 5, 10, 3, 8)]
     origins = {late_a: (600 + align, 3), late_b: (700 + align, 4)}
-    if kind == "half":
-        hit = None if share is None else second
+    if kind in ("half", "lone", "early"):
+        hit = second if share is not None or kind == "early" else None
         origins[first] = (4 * w + 2, 3)
         origins[third] = (4 * w - 7 + align // 2, 4)
-        if share is None:
+        if kind == "early":
+            origins[second] = (4 * w - 12, 3)
+        elif share is None:
             origins[second] = (4 * w + 40 + align, 3)
         else:
             origins[second] = (4 * w + share, 3)
@@ -1210,7 +1219,7 @@ def race_frame(case, number, kind, share, delta):
         image = info["image"]
         target = windows[hit]
         pixels = image.window(target.ox, target.oy)
-        for col in range(target.ox, written + 1):
+        for col in range(target.ox, min(written, target.ox + 7) + 1):
             pixels[0][col - target.ox] = image.pixel(gap_row, col)
         stale = tm.make_record(hit, target.frame, target.ox, target.oy, target.px, target.py,
                                tm.centroid_sums(pixels, target.threshold), target.gate_limit)
