@@ -33,11 +33,15 @@ and lists each file with its size and SHA-256 in ``manifest.txt``.
      - abstract, written by OpenROAD's ``write_abstract_lef
        -bloat_occupied_layers``
    * - ``trac_slow_1p08V_125C.lib``
-     - timing model at the slow corner (standard cells at 1.08 V and 125 C,
-       banks at the same)
+     - late timing model at the slow corner (standard cells at 1.08 V and
+       125 C, banks at the same)
+   * - ``trac_slow_1p08V_125C_early.lib``
+     - early timing model at the slow corner
    * - ``trac_fast_1p32V_m40C.lib``
-     - timing model at the fast corner (standard cells at 1.32 V and -40 C,
-       banks at -55 C, their nearest view)
+     - late timing model at the fast corner (standard cells at 1.32 V and
+       -40 C, banks at -55 C, their nearest view)
+   * - ``trac_fast_1p32V_m40C_early.lib``
+     - early timing model at the fast corner
    * - ``trac.v``
      - gate-level netlist without fill cells and without supply pins
    * - ``trac_slow_1p08V_125C.spef``, ``trac_fast_1p32V_m40C.spef``
@@ -45,12 +49,37 @@ and lists each file with its size and SHA-256 in ``manifest.txt``.
    * - ``trac_func.sdc``, ``trac_shift.sdc``
      - constraints of the functional and the shift mode
 
-Each timing model is written by ``write_timing_model`` in an OpenROAD session
-of its own, with only that corner's Liberty and parasitics loaded. With more
-than one corner loaded, a model takes the slow corner's clock-to-output
-times. The models are written from a copy of the functional SDC without
+The timing models of a corner are written in an OpenROAD session of its
+own, with only that corner's Liberty and parasitics loaded. With more than
+one corner loaded, a model takes the slow corner's clock-to-output times.
+The session reads a copy of the functional SDC without
 ``set_driving_cell``, since the model would otherwise count the driving
-cell into every arc.
+cell into every arc, and with every port delay at 0 from its clock's edge.
+
+``write_timing_model`` gives the arcs' form (pins, related clocks, table
+indices and transitions), but it sets the SDC's derates aside while it
+works and keeps only the late clock-to-output of each output. The same
+session therefore times every port once more, with the derates and without
+them, and ``check_views.py derate-model`` writes the two models from that
+timing:
+
+- setup and hold of each input, rise and fall, are the derated margins. The
+  values without derates must equal those of ``write_timing_model`` within
+  2 ps, or no model is written.
+- the clock-to-output tables of the late model pass through the derated
+  late arrival, and those of the early model through the derated early
+  arrival, at the pin's capacitance plus the SDC's load. The slope over the
+  load is scaled by the same derate. The transition tables are the late
+  ones in both models.
+
+The models therefore carry the block's 5% derates. The top must read the
+late model with ``read_liberty -max`` and the early one with
+``read_liberty -min`` for the same corner, and set the derates on the
+block's instance to 1.0 (``set_timing_derate -early`` and ``-late``, for
+``-cell_delay`` and ``-cell_check``), so that its own derates are not
+applied to the block's arcs a second time. A top that reads the late model
+alone sees the outputs' hold too late, up to 524.9 ps on r11/eco at the
+slow corner, which is optimistic.
 
 Parasitics are extracted with OpenROAD's ``extract_parasitics`` and the
 platform's rules, which hold one process corner. The slow corner scales all

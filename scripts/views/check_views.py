@@ -92,6 +92,8 @@ def port_sdc(args):
         if command == "set_driving_cell":
             dropped[command] += 1
             continue
+        if command == "set_timing_derate" and "[" in line:
+            raise Unreadable(f"{args.sdc}: derates on single objects are not carried into the models: {line}")
         if not args.keep_budgets:
             if command == "set_timing_derate" and args.no_derates:
                 dropped[command] += 1
@@ -110,9 +112,169 @@ def port_sdc(args):
         lines.append(line)
     if not dropped["set_driving_cell"]:
         raise Unreadable(f"{args.sdc}: no set_driving_cell found to remove")
+    if args.model_instance:
+        # the models carry the block's derates, so the chip leaves them out on the block's arcs
+        lines += ["", "# the block's models", f"set_timing_derate -early -cell_delay 1.0 [get_cells {args.model_instance}]",
+                  f"set_timing_derate -late -cell_delay 1.0 [get_cells {args.model_instance}]",
+                  f"set_timing_derate -early -cell_check 1.0 [get_cells {args.model_instance}]",
+                  f"set_timing_derate -late -cell_check 1.0 [get_cells {args.model_instance}]"]
     header = f"# written by scripts/views/check_views.py port-sdc from {os.path.basename(args.sdc)}"
     with open(args.out, "w") as stream:
         stream.write(header + "\n" + "\n".join(lines) + "\n")
+    return 0
+
+
+# early and late timing models
+
+def read_port_timing(path):
+    """{(label, port, kind, related pin, rf): (value, load)}, the worst of each."""
+    rows = {}
+    others = Counter()
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 8:
+            raise Unreadable(f"{path}:{number}: cannot read {line[:60]}")
+        label, port, direction, kind, clock, rf, value, load = fields
+        if clock == "-":
+            others[(label, value)] += 1
+            continue
+        key = (label, plain(port), kind, clock, rf)
+        value = float(value)
+        if key in rows:
+            # setup, hold and the late arrival keep the largest, the early one the smallest
+            value = min(value, rows[key][0]) if kind == "early" else max(value, rows[key][0])
+        rows[key] = (value, float(load))
+    if not rows:
+        raise Unreadable(f"{path}: empty")
+    if others:
+        raise Unreadable(f"{path}: path ends that are neither a check nor an output delay: {dict(others)}")
+    return rows
+
+
+LIB_PIN = re.compile(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}\n', re.S | re.M)
+LIB_TIMING = re.compile(r'^      timing\(\) \{\n(.*?)^      \}\n', re.S | re.M)
+LIB_TABLE = re.compile(r'^(        (\w+)\((\w+)\) \{\n)(.*?)(^        \}\n)', re.S | re.M)
+LIB_VALUES = re.compile(r'values\("([^"]*)"\)')
+LIB_INDEX = re.compile(r'index_1\("([^"]*)"\)')
+
+
+def numbers(text):
+    return [float(value) for value in text.split(",")]
+
+
+def interpolate(points, values, x):
+    for index in range(len(points) - 1):
+        if x <= points[index + 1] or index == len(points) - 2:
+            low, high = points[index], points[index + 1]
+            return values[index] + (values[index + 1] - values[index]) * (x - low) / (high - low)
+
+
+def derate_model(args):
+    timing = read_port_timing(args.timing)
+    text = read_text(args.lib)
+    used = set()
+    faults = []
+    worst = {"plain": (0.0, "-"), "table": (0.0, "-"), "setup": 0.0, "hold": 0.0, "late": 0.0, "early": 0.0}
+
+    def measured(label, port, kind, related, rf):
+        key = (label, port, kind, related, rf)
+        if key not in timing:
+            faults.append(f"{port} {kind} {rf} to {related}: not timed ({label})")
+            return None, None
+        used.add(key[1:])
+        return timing[key]
+
+    def agree(port, kind, rf, model, plain_value):
+        error = abs(model - plain_value)
+        if error > worst["plain"][0]:
+            worst["plain"] = (error, f"{port} {kind} {rf}")
+        if error > args.agreement:
+            faults.append(f"{port} {kind} {rf}: write_timing_model has {model:.5f} ns, timed here {plain_value:.5f} ns without derates")
+
+    def rewrite(port, arc, early, capacitance):
+        related = re.search(r'related_pin : "([^"]+)";', arc).group(1)
+        kind = re.search(r"timing_type : (\w+);", arc).group(1)
+
+        def table(match):
+            head, name, template, body, tail = match.groups()
+            rf = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}.get(name)
+            if rf is None:
+                return match.group(0)
+            values = numbers(LIB_VALUES.search(body).group(1))
+            if kind in ("setup_rising", "hold_rising"):
+                check = kind.split("_")[0]
+                if len(values) != 1:
+                    raise Unreadable(f"{args.lib}: {port} {kind} is not a scalar")
+                plain_value, _ = measured("plain", port, check, related, rf)
+                value, _ = measured("derated", port, check, related, rf)
+                if value is None or plain_value is None:
+                    return match.group(0)
+                agree(port, check, rf, values[0], plain_value)
+                worst[check] = max(worst[check], abs(value - values[0]))
+                new = [value]
+            elif kind == "rising_edge":
+                late_plain, load = measured("plain", port, "late", related, rf)
+                if late_plain is None:
+                    return match.group(0)
+                index = numbers(LIB_INDEX.search(body).group(1))
+                # the top looks the table up at the pin's own capacitance and its load
+                at_load = interpolate(index, values, load + capacitance)
+                drift = abs(at_load - late_plain)
+                if drift > worst["table"][0]:
+                    worst["table"] = (drift, f"{port} {rf}")
+                side = "early" if early else "late"
+                plain_value, _ = measured("plain", port, side, related, rf)
+                value, _ = measured("derated", port, side, related, rf)
+                if value is None or plain_value is None:
+                    return match.group(0)
+                # the derate scales the whole arc, the load's share included
+                scale = value / plain_value
+                new = [value + scale * (entry - at_load) for entry in values]
+                worst[side] = max(worst[side], abs(value - at_load))
+            else:
+                raise Unreadable(f"{args.lib}: {port} has a {kind} arc, which this script does not model")
+            body = LIB_VALUES.sub(f'values("{",".join(f"{entry:.5f}" for entry in new)}")', body, count=1)
+            return head + body + tail
+
+        return LIB_TABLE.sub(table, arc)
+
+    outputs = {}
+    for early in (False, True):
+        def pin(match):
+            port = plain(match.group(1))
+            capacitance = float(re.search(r"capacitance : ([0-9.]+);", match.group(2)).group(1))
+            return match.group(0).replace(match.group(2), LIB_TIMING.sub(
+                lambda arc: arc.group(0) if "_clock_tree_path" in arc.group(1) else rewrite(port, arc.group(0), early, capacitance),
+                match.group(2)))
+        body = LIB_PIN.sub(pin, text)
+        name = re.search(r"^library \((\w+)\)", body, flags=re.M)
+        if not name:
+            raise Unreadable(f"{args.lib}: no library name")
+        library = name.group(1) + ("_early" if early else "")
+        side = "early (min)" if early else "late (max)"
+        comment = (f"written by write_timing_model and scripts/views/check_views.py derate-model: the {side} "
+                   f"clock-to-output tables, and setup and hold, timed with the SDC's derates")
+        body = body.replace(name.group(0), f"library ({library})", 1)
+        body, count = re.subn(r'^  comment\s*: "[^"]*";', f'  comment                        : "{comment}";', body, count=1, flags=re.M)
+        if not count:
+            raise Unreadable(f"{args.lib}: no library comment to replace")
+        outputs[early] = body
+    missing = sorted({key[1:] for key in timing if key[0] == "derated"} - used)
+    for key in missing[:5]:
+        faults.append(f"{key[0]} {key[1]} {key[3]} to {key[2]}: timed here, but no arc in the model")
+    if faults:
+        for fault in faults[:10]:
+            print(f"views: {fault}", file=sys.stderr)
+        raise Unreadable(f"{args.lib}: {len(faults)} arcs could not be carried over (the first are above)")
+    with open(args.late, "w") as stream:
+        stream.write(outputs[False])
+    with open(args.early, "w") as stream:
+        stream.write(outputs[True])
+    print(f"derate-model {args.lib}: {len(used)} port timings; write_timing_model and the timing here without derates "
+          f"agree to {worst['plain'][0] * 1000:.2f} ps on setup and hold (worst at {worst['plain'][1]}), and its clock-to-output "
+          f"tables to {worst['table'][0] * 1000:.1f} ps (worst at {worst['table'][1]}), which are moved onto the timing here; the derates moved setup by up to "
+          f"{worst['setup'] * 1000:.1f} ps and hold by up to {worst['hold'] * 1000:.1f} ps; the late clock-to-output moved by "
+          f"up to {worst['late'] * 1000:.1f} ps, and the early one lies up to {worst['early'] * 1000:.1f} ps from the late")
     return 0
 
 
@@ -716,44 +878,53 @@ def main():
     command.add_argument("--input", required=True)
     command.add_argument("--database", required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(run=manifest, check=None)
+    command.set_defaults(handler=manifest, check=None)
 
     command = commands.add_parser("scale-spef")
     command.add_argument("--spef", required=True)
     command.add_argument("--capacitance", type=float, required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(run=scale_spef, check=None)
+    command.set_defaults(handler=scale_spef, check=None)
 
     command = commands.add_parser("signoff-run")
     command.add_argument("--run", required=True)
     command.add_argument("--database", required=True)
-    command.set_defaults(run=signoff_run, check=None)
+    command.set_defaults(handler=signoff_run, check=None)
 
     command = commands.add_parser("port-sdc")
     command.add_argument("--sdc", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--keep-budgets", action="store_true")
     command.add_argument("--no-derates", action="store_true")
-    command.set_defaults(run=port_sdc, check=None)
+    command.add_argument("--model-instance")
+    command.set_defaults(handler=port_sdc, check=None)
+
+    command = commands.add_parser("derate-model")
+    command.add_argument("--lib", required=True)
+    command.add_argument("--timing", required=True)
+    command.add_argument("--late", required=True)
+    command.add_argument("--early", required=True)
+    command.add_argument("--agreement", type=float, default=0.002)
+    command.set_defaults(handler=derate_model, check=None)
 
     command = commands.add_parser("netlist")
     command.add_argument("--netlist", required=True)
     command.add_argument("--database", required=True)
     command.add_argument("--signoff")
     command.add_argument("--odb")
-    command.set_defaults(run=netlist_check, check="netlist")
+    command.set_defaults(handler=netlist_check, check="netlist")
 
     command = commands.add_parser("abstract")
     command.add_argument("--lef", required=True)
     command.add_argument("--database", required=True)
     command.add_argument("--gds", required=True)
     command.add_argument("--layer-map", required=True)
-    command.set_defaults(run=abstract_check, check="abstract")
+    command.set_defaults(handler=abstract_check, check="abstract")
 
     command = commands.add_parser("order")
     command.add_argument("--lef", required=True)
     command.add_argument("--spec", required=True)
-    command.set_defaults(run=order_check, check="order")
+    command.set_defaults(handler=order_check, check="order")
 
     command = commands.add_parser("timing")
     command.add_argument("--corners", nargs="+", required=True)
@@ -761,12 +932,12 @@ def main():
     command.add_argument("--model-dir", required=True)
     command.add_argument("--tolerance", type=float, required=True)
     command.add_argument("--plain-dir")
-    command.set_defaults(run=timing_check, check="timing")
+    command.set_defaults(handler=timing_check, check="timing")
 
     command = commands.add_parser("wrapper")
     command.add_argument("--netlist", required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(run=wrapper, check=None)
+    command.set_defaults(handler=wrapper, check=None)
 
     command = commands.add_parser("plant-lef")
     command.add_argument("--lef", required=True)
@@ -774,23 +945,23 @@ def main():
     command.add_argument("--grow", type=float, default=0.0)
     command.add_argument("--move")
     command.add_argument("--swap", nargs=2)
-    command.set_defaults(run=plant_lef, check=None)
+    command.set_defaults(handler=plant_lef, check=None)
 
     command = commands.add_parser("plant-lib")
     command.add_argument("--lib", required=True)
     command.add_argument("--pin", required=True)
     command.add_argument("--add", type=float, required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(run=plant_lib, check=None)
+    command.set_defaults(handler=plant_lib, check=None)
 
     command = commands.add_parser("plant-netlist")
     command.add_argument("--netlist", required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(run=plant_netlist, check=None)
+    command.set_defaults(handler=plant_netlist, check=None)
 
     args = parser.parse_args()
     try:
-        return args.run(args)
+        return args.handler(args)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         if args.check:
             print(f"FAIL {args.check}: {error}")

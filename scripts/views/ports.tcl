@@ -1,5 +1,14 @@
+# a block's early models serve the min paths only, its late ones the max paths
+set early [expr {[info exists ::env(VIEWS_EARLY_LIBS)] ? $::env(VIEWS_EARLY_LIBS) : ""}]
 foreach lib $::env(VIEWS_LIBS) {
-  read_liberty $lib
+  if {$early eq ""} {
+    read_liberty $lib
+  } else {
+    read_liberty -max $lib
+  }
+}
+foreach lib $early {
+  read_liberty -min $lib
 }
 read_verilog $::env(VIEWS_NETLIST)
 link_design $::env(VIEWS_TOP)

@@ -38,7 +38,7 @@ VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -no_init -exit
 VIEWS_STA = timeout $(VIEWS_TIMEOUT) sta -no_init -no_splash -exit
 
 VIEWS_FILES = trac.gds trac.lef trac.v \
-  $(foreach corner,$(VIEWS_CORNERS),trac_$(corner).lib trac_$(corner).spef) \
+  $(foreach corner,$(VIEWS_CORNERS),trac_$(corner).lib trac_$(corner)_early.lib trac_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),trac_$(mode).sdc)
 
 # inputs of the checks, replaced by planted copies in views-check-broken
@@ -50,7 +50,7 @@ VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 
 .PHONY: views views-files views-check views-check-run views-check-broken \
   views-check-abstract views-check-order views-check-timing views-check-netlist
-.PRECIOUS: $(VIEWS_WORK)/%.spef
+.PRECIOUS: $(VIEWS_WORK)/%.spef $(VIEWS_WORK)/model_%.lib
 
 # the database is copied first, because the flow may rewrite it
 views:
@@ -115,17 +115,33 @@ $(VIEWS_OUT)/trac_%.sdc:
 	cp $(VIEWS_ROOT)/constraints/trac_$*.sdc $@
 
 # write_timing_model counts a driving cell into every arc, so the models
-# are written from a copy of the SDC without one
+# are written from a copy of the SDC without one. Its port delays are at 0
+# from each clock's edge, as the models' own timing of the ports needs
 $(VIEWS_WORK)/model.sdc: $(VIEWS_ROOT)/constraints/trac_func.sdc
-	$(VIEWS_CHECK) port-sdc --sdc $< --keep-budgets --out $@
+	$(VIEWS_CHECK) port-sdc --sdc $< --out $@
 
 # one session for each corner, with only that corner's Liberty loaded
-$(VIEWS_OUT)/trac_%.lib: $(VIEWS_OUT)/trac_%.spef $(VIEWS_WORK)/model.sdc
+$(VIEWS_WORK)/model_%.lib: $(VIEWS_OUT)/trac_%.spef $(VIEWS_WORK)/model.sdc
 	VIEWS_ODB=$(VIEWS_WORK)/6_final.odb VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< \
 	VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBRARY=trac_$* VIEWS_MODEL=$@.tmp \
+	VIEWS_TIMING=$(VIEWS_WORK)/timing_$*.tsv \
 	  $(VIEWS_OPENROAD) -threads 1 $(VIEWS_SCRIPTS)/model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1
 	grep -q "^VIEWS model done" $(VIEWS_WORK)/model_$*.log
 	mv $@.tmp $@
+
+# write_timing_model leaves out the derates and writes the late
+# clock-to-output only: the late and early models take their tables from
+# the ports' own timing in the same session
+VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/trac_$(corner).lib)
+$(VIEWS_MODELS): $(VIEWS_OUT)/trac_%.lib: $(VIEWS_WORK)/model_%.lib
+	$(VIEWS_CHECK) derate-model --lib $< --timing $(VIEWS_WORK)/timing_$*.tsv \
+	  --late $@.tmp --early $(VIEWS_OUT)/trac_$*_early.lib.tmp > $(VIEWS_WORK)/derate_$*.log
+	cat $(VIEWS_WORK)/derate_$*.log
+	mv $(VIEWS_OUT)/trac_$*_early.lib.tmp $(VIEWS_OUT)/trac_$*_early.lib
+	mv $@.tmp $@
+
+$(VIEWS_OUT)/trac_%_early.lib: $(VIEWS_OUT)/trac_%.lib
+	test -f $@
 
 # checks. Every check writes its own report and runs even when another
 # fails; the target fails on any FAIL line or on any check that did not run
@@ -161,9 +177,10 @@ views-check-netlist:
 	  exit $$status
 
 # port slack of the flat layout against a wrapper around the models, both
-# with the same port delays: zero against each port's clock edge. The flat
-# layout is timed once more without the SDC's derates, to show how much of
-# a difference they make
+# with the same port delays: zero against each port's clock edge. The
+# wrapper keeps the SDC's derates but sets them to 1 on the block, whose
+# models carry them, as the chip must. The flat layout is timed once more
+# without the SDC's derates, to show how much of a difference they make
 views-check-timing: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_WORK)/flat_$(corner).tsv \
   $(VIEWS_WORK)/plain_$(corner).tsv $(VIEWS_CHECK_OUT)/model_$(corner).tsv)
 	$(VIEWS_CHECK) timing --corners $(VIEWS_CHECK_CORNERS) --flat-dir $(VIEWS_WORK) --model-dir $(VIEWS_CHECK_OUT) \
@@ -173,8 +190,11 @@ views-check-timing: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_WORK)/flat_$
 $(VIEWS_WORK)/flat.sdc: $(VIEWS_ROOT)/constraints/trac_func.sdc
 	$(VIEWS_CHECK) port-sdc --sdc $< --out $@
 
-$(VIEWS_WORK)/wrapper.sdc: $(VIEWS_ROOT)/constraints/trac_func.sdc
+$(VIEWS_WORK)/plain.sdc: $(VIEWS_ROOT)/constraints/trac_func.sdc
 	$(VIEWS_CHECK) port-sdc --sdc $< --no-derates --out $@
+
+$(VIEWS_WORK)/wrapper.sdc: $(VIEWS_ROOT)/constraints/trac_func.sdc
+	$(VIEWS_CHECK) port-sdc --sdc $< --model-instance u_trac --out $@
 
 $(VIEWS_WORK)/wrapper.v: $(VIEWS_OUT)/trac.v
 	$(VIEWS_CHECK) wrapper --netlist $< --out $@
@@ -186,15 +206,17 @@ $(VIEWS_WORK)/flat_%.tsv: $(VIEWS_OUT)/trac.v $(VIEWS_OUT)/trac_%.spef $(VIEWS_W
 	grep -q "^VIEWS ports done" $(VIEWS_WORK)/flat_$*.log
 	mv $@.tmp $@
 
-$(VIEWS_WORK)/plain_%.tsv: $(VIEWS_OUT)/trac.v $(VIEWS_OUT)/trac_%.spef $(VIEWS_WORK)/wrapper.sdc
+$(VIEWS_WORK)/plain_%.tsv: $(VIEWS_OUT)/trac.v $(VIEWS_OUT)/trac_%.spef $(VIEWS_WORK)/plain.sdc
 	VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_NETLIST=$< VIEWS_TOP=trac VIEWS_SPEF=$(VIEWS_OUT)/trac_$*.spef \
-	VIEWS_SDC=$(VIEWS_WORK)/wrapper.sdc VIEWS_PORTS=$@.tmp \
+	VIEWS_SDC=$(VIEWS_WORK)/plain.sdc VIEWS_PORTS=$@.tmp \
 	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/ports.tcl > $(VIEWS_WORK)/plain_$*.log 2>&1
 	grep -q "^VIEWS ports done" $(VIEWS_WORK)/plain_$*.log
 	mv $@.tmp $@
 
-$(VIEWS_CHECK_OUT)/model_%.tsv: $(VIEWS_CHECK_MODEL_DIR)/trac_%.lib $(VIEWS_WORK)/wrapper.v $(VIEWS_WORK)/wrapper.sdc
-	VIEWS_LIBS=$< VIEWS_NETLIST=$(VIEWS_WORK)/wrapper.v VIEWS_TOP=trac_wrapper VIEWS_SPEF= \
+$(VIEWS_CHECK_OUT)/model_%.tsv: $(VIEWS_CHECK_MODEL_DIR)/trac_%.lib $(VIEWS_CHECK_MODEL_DIR)/trac_%_early.lib \
+  $(VIEWS_WORK)/wrapper.v $(VIEWS_WORK)/wrapper.sdc
+	VIEWS_LIBS=$< VIEWS_EARLY_LIBS=$(VIEWS_CHECK_MODEL_DIR)/trac_$*_early.lib \
+	VIEWS_NETLIST=$(VIEWS_WORK)/wrapper.v VIEWS_TOP=trac_wrapper VIEWS_SPEF= \
 	VIEWS_SDC=$(VIEWS_WORK)/wrapper.sdc VIEWS_PORTS=$@.tmp \
 	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/ports.tcl > $(VIEWS_CHECK_OUT)/model_$*.log 2>&1
 	grep -q "^VIEWS ports done" $(VIEWS_CHECK_OUT)/model_$*.log
@@ -213,6 +235,8 @@ views-check-broken: $(VIEWS_CHECK_OUT)/model_$(VIEWS_BROKEN_CORNER).tsv
 	$(VIEWS_CHECK) plant-lef --lef $(VIEWS_OUT)/trac.lef --swap pix_sof rst_n --out $(VIEWS_BROKEN)/order/trac.lef
 	$(VIEWS_CHECK) plant-lib --lib $(VIEWS_OUT)/trac_$(VIEWS_BROKEN_CORNER).lib --pin rec_ready --add 0.2 \
 	  --out $(VIEWS_BROKEN)/timing/trac_$(VIEWS_BROKEN_CORNER).lib
+	$(VIEWS_CHECK) plant-lib --lib $(VIEWS_OUT)/trac_$(VIEWS_BROKEN_CORNER)_early.lib --pin rec_ready --add 0.2 \
+	  --out $(VIEWS_BROKEN)/timing/trac_$(VIEWS_BROKEN_CORNER)_early.lib
 	$(VIEWS_CHECK) plant-netlist --netlist $(VIEWS_OUT)/trac.v --out $(VIEWS_BROKEN)/netlist/trac.v
 	$(VIEWS_SUBMAKE) $(VIEWS_BROKEN)/timing/model_$(VIEWS_BROKEN_CORNER).tsv VIEWS_VARIANT=$(VIEWS_VARIANT) \
 	  VIEWS_OUT=$(VIEWS_OUT) VIEWS_CHECK_OUT=$(VIEWS_BROKEN)/timing VIEWS_CHECK_MODEL_DIR=$(VIEWS_BROKEN)/timing
