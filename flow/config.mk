@@ -84,19 +84,20 @@ export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export BANK_CLOCK_SPACING = 500
 export BANK_CLOCK_GATE_GAP = 8
 
-# clock tree: Liberty's fanout limit of 8 binds clock nets too. The builder's
-# delay buffers on the root are kept: without them (-no_insertion_delay) the
-# clock gates ran 1 ns ahead of the registers that enable them, and repair
-# added 1,218 hold buffers and still missed setup by 0.15 ns (r08).
+# clock tree: Liberty's fanout limit of 8 binds clock nets too. The tree is
+# built without the builder's latency balancing (-no_insertion_delay), which
+# put 304 delay buffers into the tree and 728 hold buffers after it (r13).
+# Without it, r14 had no delay buffers, 110 hold buffers after the tree and
+# +0.095 ns of setup at global routing, against -0.357 ns. r08, built
+# without it before rebuffer chains were removed (flow/unchain.tcl), had
+# needed 1,218 hold buffers and missed setup by 0.15 ns.
+# CTS_ARGS replaces the flow's flags, so each is repeated here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
-# CTS_INSERTION_DELAY = 0 builds the tree without the builder's latency
-# balancing between the clock-gate branches and the 44 ungated registers
-# (-no_insertion_delay); CTS_ARGS then repeats every flag above
-CTS_INSERTION_DELAY ?= 1
+CTS_INSERTION_DELAY ?= 0
 ifeq ($(CTS_INSERTION_DELAY),0)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
