@@ -127,6 +127,11 @@ export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
 export PORT_DELAY_BUFFER = sg13g2_buf_2
 export PORT_SKEW_TARGET = 0.25
 export PORT_DELAY_ROUNDS = 10
+# delays of one stage at the slow corner (ns), the delay cell's taken on the
+# high side so that a chain falls short rather than overshoots
+export PORT_DELAY_STEP = 0.1
+export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
+export PORT_DELAY_CELL_STEP = 0.7
 
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
 # routing; set here and not in FASTROUTE_TCL, which the placer reads too.

@@ -66,51 +66,158 @@ proc slow_latency {inst} {
   return [dict get $latencies core_clk slow]
 }
 
+# registers and clock gates below a clock net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match *_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks $output]
+        continue
+      }
+    }
+    lappend sinks $inst
+  }
+  return $sinks
+}
+
+# how far a flop's clock runs ahead of the mean, empty for clock gates,
+# macros and registers on hclk
+proc register_early {inst} {
+  set name [$inst getName]
+  if {![info exists ::register_early($name)]} {
+    set value ""
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"
+        && [$inst findITerm CLK] ne "NULL"} {
+      set latency [slow_latency $inst]
+      if {$latency ne ""} {
+        set value [expr {$::port_mean - $latency}]
+      }
+    }
+    set ::register_early($name) $value
+  }
+  return $::register_early($name)
+}
+
+# the highest net above a register's clock pin under which every sink is a
+# flop more than PORT_SKEW_TARGET ahead of the mean, and the least that any
+# of them is ahead. Where the register's own clock net also feeds other
+# sinks, only its pin is returned.
+proc delay_point {inst} {
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  set least [register_early $inst]
+  foreach sink [clock_sinks $net] {
+    set early [register_early $sink]
+    if {$early eq "" || $early <= $::port_target} {
+      return [list $net $least $pin]
+    }
+    set least [expr {min($least, $early)}]
+  }
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match *_buf_* [[$buffer getMaster] getName]]} break
+    set parent [[$buffer findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} break
+    set lowest $least
+    set all_early 1
+    foreach sink [clock_sinks $parent] {
+      set early [register_early $sink]
+      if {$early eq "" || $early <= $::port_target} {
+        set all_early 0
+        break
+      }
+      set lowest [expr {min($lowest, $early)}]
+    }
+    if {!$all_early} break
+    set net $parent
+    set least $lowest
+  }
+  return [list $net $least all]
+}
+
+# Delays go in as high in the tree as a branch holds only early flops, so
+# that the registers on the ungated branch share one chain. Buffers in front
+# of each group of eight pins took 233 sg13g2_buf_2 and left the registers
+# 0.88 ns early after ten rounds (r14). A chain starts with delay cells and
+# ends in buffers, the last of which drives the clock pins.
+set ::port_target $target
+set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
 set added 0
 for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure core_clk] name pins means
-  set mean [dict get $means slow]
+  set ::port_mean [dict get $means slow]
+  array unset ::register_early
 
-  # early registers, grouped by the clock net that feeds them
-  set groups {}
+  set points {}
   set worst 0.0
   foreach inst $registers {
-    set latency [slow_latency $inst]
-    if {$latency eq ""} continue
-    set early [expr {$mean - $latency}]
+    set early [register_early $inst]
+    if {$early eq ""} continue
     set worst [expr {max($worst, $early)}]
-    if {$early > $target} {
-      set pin [$inst findITerm CLK]
-      dict lappend groups [[$pin getNet] getId] $pin
+    if {$early <= $target} continue
+    lassign [delay_point $inst] net least pin
+    set id [$net getId]
+    if {$pin ne "all"} {
+      set id $id/pins
     }
+    if {[dict exists $points $id]} {
+      lassign [dict get $points $id] known pins
+      set least [expr {min($least, $known)}]
+      if {$pin ne "all"} {
+        set pin [concat $pins [list $pin]]
+      }
+    }
+    dict set points $id [list $least $pin]
   }
-  utl::info FLW 990 [format "round %d: %d port registers, latest %.3f ns ahead of the mean %.3f ns" \
-    $round [llength $registers] [expr {$worst * 1e9}] [expr {$mean * 1e9}]]
-  if {[dict size $groups] == 0} break
+  utl::info FLW 990 [format "round %d: %d port registers, latest %.3f ns ahead of the mean %.3f ns, %d delay points" \
+    $round [llength $registers] [expr {$worst * 1e9}] [expr {$::port_mean * 1e9}] [dict size $points]]
+  if {[dict size $points] == 0} break
 
-  # one buffer for every eight pins of a group, placed at their centre
-  dict for {net_id pins} $groups {
-    set net [odb::dbNet_getNet $block $net_id]
-    for {set start 0} {$start < [llength $pins]} {incr start 8} {
-      set members [lrange $pins $start [expr {$start + 7}]]
+  # enough buffers in series to bring the least early sink to half the target
+  dict for {id point} $points {
+    lassign $point least loads
+    set net [odb::dbNet_getNet $block [lindex [split $id /] 0]]
+    set need [expr {($least - $target / 2) * 1e9}]
+    set cells [expr {max(0, int(($need - $::env(PORT_DELAY_STEP)) / $::env(PORT_DELAY_CELL_STEP)))}]
+    set need [expr {$need - $cells * $::env(PORT_DELAY_CELL_STEP)}]
+    set count [expr {$cells + max(1, int($need / $::env(PORT_DELAY_STEP)))}]
+    if {$loads eq "all"} {
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { set iterm } else { continue }
+      }]
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set driver_net $net
+    for {set stage 0} {$stage < $count} {incr stage} {
       set name port_delay_[incr added]
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block [expr {$stage < $cells ? $delay_master : $master}] $name]
       set delayed [odb::dbNet_create $block ${name}_net]
       $delayed setSigType CLOCK
-      set x 0
-      set y 0
-      foreach pin $members {
-        lassign [[$pin getInst] getLocation] member_x member_y
-        incr x $member_x
-        incr y $member_y
-        $pin disconnect
-        $pin connect $delayed
-      }
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $driver_net
       [$buffer findITerm X] connect $delayed
-      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      set driver_net $delayed
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driver_net
     }
   }
   global_connect
