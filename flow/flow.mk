@@ -66,9 +66,16 @@ floorplan: | $(PNR_RESULTS)/1_synth.odb $(PNR_BANK_VIEWS)
 $(PNR_RESULTS)/2_floorplan.odb: | $(PNR_RESULTS)/1_synth.odb $(PNR_BANK_VIEWS)
 	$(pnr_floorplan)
 
+define pnr_place
+$(PNR_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(pnr_check_flow)
+endef
+
 place: | $(PNR_RESULTS)/2_floorplan.odb $(PNR_BANK_VIEWS)
-	$(PNR_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(pnr_check_flow)
+	$(pnr_place)
+
+$(PNR_PLACED): | $(PNR_RESULTS)/2_floorplan.odb $(PNR_BANK_VIEWS)
+	$(pnr_place)
 
 check-flow:
 	$(pnr_check_flow)
