@@ -78,7 +78,8 @@ export SLEW_MARGIN = 20
 # bank clocks: the bank clock gates are taken off the tree before it is
 # built and driven from the clock port after it, through buffers at most
 # BANK_CLOCK_SPACING apart, so that the banks run early
-export PRE_CTS_TCL = $(TRAC_ROOT)/flow/bank_clock_detach.tcl
+export PRE_CTS_TCL = $(TRAC_ROOT)/flow/pre_cts.tcl
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export BANK_CLOCK_PORT = clk
 export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export BANK_CLOCK_SPACING = 500

@@ -334,7 +334,10 @@ proc apply_edits {block edits} {
   }
   utl::info FLW 962 "[llength $changed] cells new, resized or moved, wires of $unrouted nets on\
     them and of $crossing nets over them removed"
-  global_route -end_incremental
+  # overflow left by the incremental route is reported and left to the
+  # detailed router (r15: GRT-0116 on 340 rerouted nets)
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
   set parked [park_guides $block]
   utl::info FLW 963 "[unrouted_count $block] nets to route, guides of $parked routed nets set aside"
@@ -388,10 +391,12 @@ if {$antenna_step} {
         read_spef -corner $corner $path
       }
       repair_design_helper
-      # without the buffering move, which strings rebuffer chains
-      # (flow/unchain.tcl)
-      set ::env(SETUP_MOVE_SEQUENCE) $::env(SETUP_MOVE_SEQUENCE_NO_BUFFER)
+      # with buffering, since r15's root gate enable needed a buffer on its
+      # long wire (-0.726 ns at the sign-off's parasitics); any chain of
+      # rebuffer cells that it strings is counted (flow/unchain.tcl)
       repair_timing_helper
+      source [file join [file dirname [info script]] unchain.tcl]
+      trac_count_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)
       buffer_bank_clocks $block
     }
   }

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] timing_summary.tcl]
 
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 source [file join [file dirname [info script]] bank_clocks.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 global_connect
