@@ -112,7 +112,9 @@ endif
 export HOLD_SLACK_MARGIN = 0.05
 # repair_timing's buffering move strung 31 rebuffer cells on one scheduler
 # path (r12): chains of REBUFFER_CHAIN_LIMIT or more are removed after the
-# tree's repair, and later repairs run without that move
+# tree's repair, which is then repeated without that move. Later repairs
+# keep it, since without it global routing left -0.114 ns on the scheduler's
+# drop count (r17), and count the chains.
 export REBUFFER_CHAIN_LIMIT = 4
 export SETUP_MOVE_SEQUENCE_NO_BUFFER = unbuffer,sizeup,swap,clone,split
 export SETUP_SLACK_MARGIN = 0.15
