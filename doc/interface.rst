@@ -286,8 +286,9 @@ layout-report``.
      - mean arrival 3.36 ns
    * - Port registers
      - the registers on paths from and to the ``core_clk`` ports
-     - part of the register group, with delay buffers in the clock pin of a
-       register only where it is more than 0.25 ns early
+     - part of the register group. Where a port register is more than 0.25
+       ns early, a delay chain goes in at the highest point of its branch
+       that feeds only early flops.
      - within 0.3 ns of the mean arrival
      - within 0.169 ns of a mean of 3.364 ns, no delay buffers added
    * - Bank clocks
@@ -311,15 +312,18 @@ layout-report``.
      - port budgets count from its mean arrival
      -
 
-The ungated part of the ``core_clk`` tree is to hold no delay chains. On
-the routed layout of r11 (after its ECO stage, ``make layout-report``) the
-rising-edge registers see 2.706 to 3.858 ns at the slow corner (mean 3.367
-ns, skew 1.153 ns), so the 3.5 ns insertion target is met on the mean but
-not on the latest registers, and the banks 1.319 to 2.008 ns (mean 1.528
-ns). The tree builder still balances the 44 ungated flops and the unit
-gates against the gated registers with delay buffers: 71 of them sit on the
-root of r11, up to 27 in series ahead of the ungated flops, and draw 0.842
-mW at every load. That target is not met yet.
+The ungated part of the ``core_clk`` tree is to hold no delay chains. The
+tree builder's own latency balancing is switched off (``-no_insertion_delay``),
+since it put 304 delay buffers into r13's tree to balance the clock gates
+against the ungated registers. Without it the clock gates and the 44 ungated
+flops are clocked early, and the gated registers keep a mean arrival of
+about 3.1 ns (r15 and r17 after the tree). The port registers among the
+early flops are then up to 2.0 ns ahead of the mean and need delay to meet
+the port skew window. That delay is the one exception to the rule above: in
+r17 it took 108 cells, chains of ``sg13g2_dlygate4sd3_1`` that end in a
+``sg13g2_buf_2``, which left the latest port register 0.212 ns ahead of a
+mean of 3.108 ns. Hanging the port registers on a clock gate of the same
+depth as the gated registers would remove them, and is not done.
 
 Pixel input
 -----------

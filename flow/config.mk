@@ -157,10 +157,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO on the routed database: clock buffers whose loads see more than this
 # slew at the slow corner are upsized, for the 150 ps clock-pin slew at typical
 export ECO_CLOCK_SLEW = 0.19
-# and bank clock pins over this slew at the slow corner get a buffer beside
+# and bank input pins over this slew at the slow corner get a buffer beside
 # them (the macro's limit is 0.595 ns)
-export ECO_BANK_CLOCK_SLEW = 0.45
+export ECO_BANK_PIN_SLEW = 0.45
 export ECO_BANK_CLOCK_BUFFER = sg13g2_buf_8
+export ECO_BANK_PIN_BUFFER = sg13g2_buf_4
 
 # decap cells break M1.b, so the rows are filled with plain fill cells only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

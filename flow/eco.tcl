@@ -243,32 +243,41 @@ proc upsize_clock_drivers {block} {
   utl::info FLW 974 "$swapped clock buffers upsized for slew"
 }
 
-# a buffer beside each bank clock pin whose slew at the slow corner is over
-# ECO_BANK_CLOCK_SLEW. Global placement can put a bank's clock gate in the
+# a buffer beside each bank input pin whose slew at the slow corner is over
+# ECO_BANK_PIN_SLEW. Global placement can put a bank's clock gate in the
 # channel of another bank, and the gate's net then runs round a bank to the
 # pin (1.24 ns at A_CLK of banks 0 and 4 in r11's sign-off, against the
-# macro's 0.595 ns).
-proc buffer_bank_clocks {block} {
-  set master [[ord::get_db] findMaster $::env(ECO_BANK_CLOCK_BUFFER)]
-  set gap [ord::microns_to_dbu $::env(BANK_OUTPUT_GAP)]
+# macro's 0.595 ns). Data and address nets shared by a wing's four banks run
+# along the wing's edge, and a weak driver left 1.73 ns at A_DIN on r15.
+proc buffer_bank_inputs {block} {
   set slow {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} continue
-    set pin [get_pins [string map {\\ {}} [$inst getName]]/A_CLK]
-    if {[get_property $pin slew_max] > $::env(ECO_BANK_CLOCK_SLEW)} {
-      lappend slow $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      if {[get_property $pin slew_max] > $::env(ECO_BANK_PIN_SLEW)} {
+        lappend slow $iterm
+      }
     }
   }
 
   # every slew is read before the first new net exists
+  set gap [ord::microns_to_dbu $::env(BANK_OUTPUT_GAP)]
   set added 0
-  foreach inst $slow {
-    set iterm [$inst findITerm A_CLK]
+  foreach iterm $slow {
+    set inst [$iterm getInst]
     set net [$iterm getNet]
-    set name [string map {\\ {} [ _ ] {} . _} "[$inst getName]_A_CLK"]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set master [[ord::get_db] findMaster [expr {$clock ? $::env(ECO_BANK_CLOCK_BUFFER) : $::env(ECO_BANK_PIN_BUFFER)}]]
+    set name [string map {\\ {} [ _ ] {} . _} "[$inst getName]_[[$iterm getMTerm] getName]"]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set pin_net [odb::dbNet_create $block ${name}_pin]
-    $pin_net setSigType CLOCK
+    if {$clock} {
+      $pin_net setSigType CLOCK
+    }
     $iterm disconnect
     $iterm connect $pin_net
     [$buffer findITerm A] connect $net
@@ -279,7 +288,7 @@ proc buffer_bank_clocks {block} {
     incr added
   }
   global_connect
-  utl::info FLW 975 "$added buffers added at bank clock pins"
+  utl::info FLW 975 "$added buffers added at bank input pins"
 }
 
 # edits run between the incremental global routes, so that every net they
@@ -374,6 +383,20 @@ if {$antenna_step} {
   }
   write_timing_summary 7_eco_before
   report_state 960 before
+
+  # port registers more than PORT_SKEW_TARGET ahead of their clock's mean
+  # get delay chains as after the tree (flow/port_registers.tcl). r15's tree
+  # left 16 registers of hclk 0.715 ns ahead, against the sign-off's 0.6 ns.
+  # The chains are placed and routed on their own, ahead of the repair.
+  source /opt/signoff/sdc.tcl
+  set ::port_legalize 0
+  set ::port_estimate {estimate_parasitics -placement}
+  apply_edits $block {
+    source [file join [file dirname [info script]] port_registers.tcl]
+  }
+  foreach {corner path} $parasitics {
+    read_spef -corner $corner $path
+  }
   if {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
@@ -397,7 +420,7 @@ if {$antenna_step} {
       repair_timing_helper
       source [file join [file dirname [info script]] unchain.tcl]
       trac_count_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)
-      buffer_bank_clocks $block
+      buffer_bank_inputs $block
     }
   }
 }

@@ -1,7 +1,14 @@
-# port registers on core_clk sit on the ungated part of the tree, about
-# 0.8 ns ahead of the mean arrival at the slow corner (r07), while their port
-# delays count from that mean. Each early register gets buffers in its clock
-# pin until it is within PORT_SKEW_TARGET of the mean.
+# port registers sit on the ungated part of their clock's tree, ahead of the
+# mean arrival at the slow corner, while their port delays count from that
+# mean. Each early register is delayed until it is within PORT_SKEW_TARGET
+# of the mean of its clock, core_clk or hclk. The ECO stage sources this file
+# too, with its own estimate and legalization.
+if {![info exists ::port_estimate]} {
+  set ::port_estimate {estimate_parasitics -placement}
+}
+if {![info exists ::port_legalize]} {
+  set ::port_legalize 1
+}
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(PORT_DELAY_BUFFER)]
 set target [expr {$::env(PORT_SKEW_TARGET) * 1e-9}]
@@ -45,7 +52,7 @@ proc port_registers {port} {
 
 set registers {}
 foreach port [$block getBTerms] {
-  if {![regexp {^(pix_|rec_|scan_in|scan_out|rst_n)} [$port getName]]} continue
+  if {![regexp {^(pix_|rec_|scan_in|scan_out|rst_n|ahb_|hresetn)} [$port getName]]} continue
   foreach inst [port_registers $port] {
     if {[[$inst getMaster] isBlock]} continue
     dict set registers [$inst getId] $inst
@@ -53,17 +60,18 @@ foreach port [$block getBTerms] {
 }
 set registers [dict values $registers]
 
-# latency of a register's clock pin at the slow corner, empty for the
-# registers of chain 7 on hclk
+# clock and latency of a register's clock pin at the slow corner
 proc slow_latency {inst} {
   set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
   set vertex [lindex [$pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
   set latencies [::clock_arrival::at_vertex $vertex $edge]
-  if {![dict exists $latencies core_clk slow]} {
-    return ""
+  foreach clock {core_clk hclk} {
+    if {[dict exists $latencies $clock slow]} {
+      return [list $clock [dict get $latencies $clock slow]]
+    }
   }
-  return [dict get $latencies core_clk slow]
+  return ""
 }
 
 # registers and clock gates below a clock net, through the tree's buffers
@@ -95,7 +103,8 @@ proc register_early {inst} {
         && [$inst findITerm CLK] ne "NULL"} {
       set latency [slow_latency $inst]
       if {$latency ne ""} {
-        set value [expr {$::port_mean - $latency}]
+        lassign $latency clock seconds
+        set value [expr {$::port_mean($clock) - $seconds}]
       }
     }
     set ::register_early($name) $value
@@ -151,9 +160,11 @@ set ::port_target $target
 set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
 set added 0
 for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set ::port_mean [dict get $means slow]
+  uplevel #0 $::port_estimate
+  foreach clock {core_clk hclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set ::port_mean($clock) [dict get $means slow]
+  }
   array unset ::register_early
 
   set points {}
@@ -177,8 +188,9 @@ for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
     }
     dict set points $id [list $least $pin]
   }
-  utl::info FLW 990 [format "round %d: %d port registers, latest %.3f ns ahead of the mean %.3f ns, %d delay points" \
-    $round [llength $registers] [expr {$worst * 1e9}] [expr {$::port_mean * 1e9}] [dict size $points]]
+  utl::info FLW 990 [format "round %d: %d port registers, latest %.3f ns ahead of the mean of its clock (core_clk %.3f ns, hclk %.3f ns), %d delay points" \
+    $round [llength $registers] [expr {$worst * 1e9}] [expr {$::port_mean(core_clk) * 1e9}] \
+    [expr {$::port_mean(hclk) * 1e9}] [dict size $points]]
   if {[dict size $points] == 0} break
 
   # enough buffers in series to bring the least early sink to half the target
@@ -222,5 +234,7 @@ for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
   }
   global_connect
 }
-detailed_placement
+if {$::port_legalize} {
+  detailed_placement
+}
 utl::info FLW 991 "added $added buffers in the clock pins of port registers"

@@ -135,14 +135,57 @@ r07 and r08 reached.
      - 1 (sign-off)
      - 2213.76 x 1478.40
      - 55,884
+   * - r12
+     - 05e44dd (RTL 586a43c)
+     - global route, 100 gcells overflow
+     - -0.884 (tree)
+     - -2.782 (tree)
+     - not read
+     - 100
+     - not run
+     - 2213.76 x 1478.40
+     - 58,075
+   * - r13
+     - b229708 (RTL 586a43c)
+     - global route
+     - -0.357 (global route)
+     - -0.357 (global route)
+     - not read
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 58,075
+   * - r14
+     - b229708, tree without latency balancing
+     - detailed route, stopped
+     - +0.095 (global route)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 58,075
+   * - r15
+     - 5f885fd (RTL 586a43c)
+     - GDS and ECO
+     - -0.726 (sign-off parasitics, before the ECO)
+     - -0.726
+     - not read
+     - 0
+     - see its record
+     - 2213.76 x 1478.40
+     - 58,075
 
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
 gave setup -0.530 ns and hold +0.004 ns (see its record). The figures of
 r08 and r11 are the sign-off's own, on extracted parasitics in every mode
-and corner; r09 and r10 give the flow's figures after the clock tree.
+and corner; r09 and r10 give the flow's figures after the clock tree, and
+r12 to r14 the flow's figures at the stage named.
 
 Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 (predictor frame test), r03_predictor_frame_test.rst (scheduler landing
 compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst, r08_freeze_route.rst,
-r09_early_bank_clocks.rst, r10_bank_input_buffers.rst, r11_metal5_grid_route.rst.
+r09_early_bank_clocks.rst, r10_bank_input_buffers.rst, r11_metal5_grid_route.rst,
+r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
+r15_port_delay_chains.rst.
