@@ -216,29 +216,38 @@ below. Each row names the run or test that shows its state.
        delay the capture and port registers.
      - high
      - Banks clocked early from the port, taken off the tree builder; no
-       capture-clock delay; the clock plan in the interface document.
+       capture-clock delay; the tree built without the builder's latency
+       balancing (``-no_insertion_delay``); port registers delayed by chains
+       high in their branch; the clock plan in the interface document.
      - clock-tree power estimate, root buffer count, ``make power-final``
-     - r11 routed: clock root 1.680 mW against 2.924 mW (r08); 71 delay
-       buffers of the tree builder remain on the root (0.842 mW), so open
+     - r11 routed: clock root 1.680 mW with 71 delay buffers; r15 tree: no
+       builder delay buffers, 78 port delay cells, clock root 0.685 mW
+       (estimate). Open: the port delay chains are delay chains in the
+       ungated part, which the plan rules out
    * - C2
      - Half-rate power 81.0% of full load: the scheduler's root gate is open
        in 92% of the cycles at every load.
      - high
-     - Scheduler and lane clock gates that follow work, not occupancy.
+     - Scheduler and lane clock gates that follow work, not occupancy
+       (586a43c), and the clock root of C1.
      - ``make power-estimate`` at three loads
-     - open: r11 routed 80.9%; 586a43c gives 64.2% on a placed estimate
-       without clock tree and 74.1% on r12's tree, whose gate enables miss
-       setup by 0.884 ns
+     - open after three attempts: r11 routed 80.9%, r12 tree 74.1%, r15 tree
+       70.3% (idle 30.5%); the line buffer keeps 61% of its full-load power
+       at half rate and the clock root is most of idle
    * - C3
      - Setup -0.336 ns in the scheduler through the pick's row and word
        compare.
      - high
      - The rank search takes the pick's sharers registered a cycle earlier
-       (4e40e42).
+       (4e40e42). Repair's chains of rebuffer cells removed after the tree
+       (r12: 31 in series on one entry gate enable), and the clock gates
+       fixed in place while the tree is built (r15: the builder moved the
+       scheduler's root gate 250 um from its enable logic).
      - the scheduler synthesized alone at the slow corner; bench
-       ``test=latency`` and ``test=onerow``
-     - synthesized alone: -0.62 to +1.10 ns on those paths, bench
-       unchanged; r12 tree: no longer among the worst paths; not yet routed
+       ``test=latency`` and ``test=onerow``; sign-off slack
+     - those compare paths no longer among the worst from r12 on; r15
+       sign-off setup -0.772 ns on the root gate enable alone, fixed in the
+       flow from r17
    * - C4
      - Func-mode scan link and hold misses between falling-edge bank
        registers on hand-split clocks; the first falling-edge register of
@@ -253,11 +262,14 @@ below. Each row names the run or test that shows its state.
        clock-pin slew 164.3 ps at typical on port-delay buffers.
      - medium
      - The gate and split buffers are gone with C4; the ECO stage repairs at
-       the sign-off's parasitics and upsizes slow clock buffers.
+       the sign-off's parasitics, upsizes slow clock buffers and puts a
+       buffer beside every bank input pin over 0.45 ns at slow.
      - sign-off electrical and clocks
-     - r11/eco sign-off: capacitance met; clock-pin slew met; slew over at
-       the clock pins of banks 0 and 4 (gates placed in another bank's
-       channel), for which the ECO stage now adds a buffer
+     - r11/eco: capacitance and clock-pin slew met, two ``A_CLK`` pins over;
+       r15/eco: bank clock gates beside their pins, 19 ``A_DIN`` pins over
+       (up to 1.727 ns) on nets shared by a wing, for which the ECO stage
+       now adds buffers; hclk port skew 0.715 ns against 0.6, for which
+       the port delays now cover hclk
    * - C6
      - One LVS short between two lane nets that the router did not report:
        two Via1 cuts of different nets exactly 0.22 um apart, which the

@@ -157,6 +157,7 @@ proc delay_point {inst} {
 # 0.88 ns early after ten rounds (r14). A chain starts with delay cells and
 # ends in buffers, the last of which drives the clock pins.
 set ::port_target $target
+set ::port_delay_index 1
 set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
 set added 0
 for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
@@ -217,7 +218,12 @@ for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
     set y [expr {$y / [llength $loads]}]
     set driver_net $net
     for {set stage 0} {$stage < $count} {incr stage} {
-      set name port_delay_[incr added]
+      incr added
+      while {[$block findInst port_delay_$::port_delay_index] ne "NULL"
+             || [$block findNet port_delay_${::port_delay_index}_net] ne "NULL"} {
+        incr ::port_delay_index
+      }
+      set name port_delay_$::port_delay_index
       set buffer [odb::dbInst_create $block [expr {$stage < $cells ? $delay_master : $master}] $name]
       set delayed [odb::dbNet_create $block ${name}_net]
       $delayed setSigType CLOCK
