@@ -404,6 +404,59 @@ and the three lanes at 0.111 mW at full load, but the clock root stays at
 load, both failing. The gates of r12 also miss setup on their enables after
 the tree (run record r12).
 
+Clock tree without latency balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From r14 the tree is built without the tree builder's latency balancing,
+and from r15 the port registers' delay goes in as chains high in their
+branch (run records r13 to r15). ``make power-estimate`` on each run's
+``4_cts.odb`` (RTL of 586a43c) gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13
+     - r14
+     - r15
+   * - tree delay buffers / port delay cells
+     - 304 / 0
+     - 0 / 233
+     - 0 / 78
+   * - clock root, every load
+     - 1.234
+     - 0.768
+     - 0.685
+   * - line buffer, full / half / idle
+     - 2.328 / 1.422 / 0.180
+     - 2.237 / 1.361 / 0.180
+     - 2.236 / 1.361 / 0.180
+   * - standard cells, full / half / idle
+     - 4.420 / 3.290 / 1.722
+     - 3.799 / 2.695 / 1.213
+     - 3.717 / 2.615 / 1.133
+   * - half rate / full load
+     - 74.4%
+     - 70.9%
+     - 70.3%
+   * - idle / full load
+     - 39.0%
+     - 31.9%
+     - 30.5%
+   * - flops behind a clock gate
+     - 99.3%
+     - 99.3%
+     - 99.3%
+
+This is the third measure aimed at the two ratios, after the early bank
+clocks of r11 and the work-following gates of 586a43c, and neither target
+is met. On r15 the clock root is 60% of the idle power, and the idle target
+of 15% would need the whole idle power below 0.56 mW, which the root alone
+exceeds. The line buffer keeps 61% of its full-load power at half rate and
+is 60% of the full-load standard-cell power. With the clock root it draws
+2.046 mW at half rate, 55% of full load, which leaves 0.37 mW for every
+other unit against the 0.569 mW they draw at half rate on r15.
+
 Measures still open
 ~~~~~~~~~~~~~~~~~~~
 
@@ -411,9 +464,9 @@ Measures still open
   runs only on beats. On pw1 the write gate is still open in 100% of the
   cycles at full load and 75% at half rate. The saving has not been
   estimated on r11.
-- Clock root: the delay buffers draw half of r11's root power at every
-  load. A tree built without insertion delay (r08,
-  ``-no_insertion_delay``) missed timing.
+- Clock root: a clock gate for the whole core tree, opened only while a
+  frame or a bus transfer is in progress, would take most of the root off
+  idle power. It is not in the RTL.
 - Port registers: the pixel input, AHB address phase and record link are
   captured ungated (Rattlesnake-TRAC design plan, section Clock gating).
   They are among the 64 ungated registers, which draw 0.294 mW at idle on

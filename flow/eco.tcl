@@ -384,19 +384,6 @@ if {$antenna_step} {
   write_timing_summary 7_eco_before
   report_state 960 before
 
-  # port registers more than PORT_SKEW_TARGET ahead of their clock's mean
-  # get delay chains as after the tree (flow/port_registers.tcl). r15's tree
-  # left 16 registers of hclk 0.715 ns ahead, against the sign-off's 0.6 ns.
-  # The chains are placed and routed on their own, ahead of the repair.
-  source /opt/signoff/sdc.tcl
-  set ::port_legalize 0
-  set ::port_estimate {estimate_parasitics -placement}
-  apply_edits $block {
-    source [file join [file dirname [info script]] port_registers.tcl]
-  }
-  foreach {corner path} $parasitics {
-    read_spef -corner $corner $path
-  }
   if {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
@@ -422,6 +409,18 @@ if {$antenna_step} {
       trac_count_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)
       buffer_bank_inputs $block
     }
+  }
+
+  # port registers more than PORT_SKEW_TARGET ahead of their clock's mean
+  # get delay chains as after the tree (flow/port_registers.tcl). r15's tree
+  # left 16 registers of hclk 0.715 ns ahead, against the sign-off's 0.6 ns.
+  # The chains come last and are measured on the parasitics already read:
+  # parasitics read after they exist stop repair (EST-0104).
+  source /opt/signoff/sdc.tcl
+  set ::port_legalize 0
+  set ::port_estimate {}
+  apply_edits $block {
+    source [file join [file dirname [info script]] port_registers.tcl]
   }
 }
 

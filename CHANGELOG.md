@@ -11,8 +11,10 @@ SG13G2, written by `make views` from the final layout of the released run.
 |---|---|---|
 | Layout | `trac.gds` | copy of the flow's final GDS |
 | Abstract | `trac.lef` | `write_abstract_lef -bloat_occupied_layers` |
-| Timing, slow corner | `trac_slow_1p08V_125C.lib` | `write_timing_model`, one session for the corner |
-| Timing, fast corner | `trac_fast_1p32V_m40C.lib` | `write_timing_model`, one session for the corner |
+| Timing, slow corner, late | `trac_slow_1p08V_125C.lib` | `write_timing_model` in a session for the corner, arcs set to the derated late timing by `check_views.py derate-model` |
+| Timing, slow corner, early | `trac_slow_1p08V_125C_early.lib` | as above, with the derated early timing |
+| Timing, fast corner, late | `trac_fast_1p32V_m40C.lib` | as for the slow corner |
+| Timing, fast corner, early | `trac_fast_1p32V_m40C_early.lib` | as for the slow corner |
 | Netlist | `trac.v` | `write_verilog`, without fill cells and supply pins |
 | Parasitics | `trac_slow_1p08V_125C.spef`, `trac_fast_1p32V_m40C.spef` | `extract_parasitics`, or the sign-off's own |
 | Constraints | `trac_func.sdc`, `trac_shift.sdc` | copies of the mode SDCs |
@@ -38,7 +40,13 @@ Each entry is to be filled from the released run, with the run's name:
 
 ### Known limits
 
-- The timing models are optimistic against the flat timing (r08: up to 654.5
-  ps at the slow corner). They leave out the SDC's derates and hold only the
-  late clock-to-output. Until this is resolved the block is timed flat at the top.
-- The block is not signed off (r08 sign-off: SIGNOFF FAIL).
+- The timing models carry the block's 5% derates. The chip reads the late
+  model with `read_liberty -max` and the early one with `-min`, and sets
+  the derates of the block's instance to 1.0 (Rattlesnake-TRAC integration,
+  section Views). On r11/eco the wrapper check matched the flat timing at
+  every port at both corners, at one operating point (zero port delays,
+  0.01 pF, ideal input slew); other slews and loads are not checked. The
+  shift mode has no model.
+- No release has been cut. The layout that is to be released must pass
+  `make signoff` and `signoff run signoff/trac.toml --release` from one
+  commit; the open items are listed in the README.
