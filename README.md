@@ -9,46 +9,45 @@ over AHB-Lite. The block is SystemVerilog, built flat as the level `trac` on
 IHP SG13G2 at 133 MHz with eight `RM_IHPSG13_1P_256x48_c2_bm_bist` banks,
 through OpenROAD-flow-scripts with Tcl hooks and Python.
 
-![routed layout](runs/r11_routed.png)
+![routed layout](runs/r15_routed.png)
 
-The block is **not signed off**. Its latest layout (run r11, RTL eaddc58 and
-flow 301e331, variant `r11/eco` after the ECO stage) is routed to GDS on the
-frozen outline of 2213.76 x 1478.40 um, and its sign-off (`signoff run
-signoff/trac.toml -D variant=r11/eco --record`) passes LVS, IR drop,
-equivalence, gate-level simulation, crossings, grid, routing and antennas,
-with one DRC marker left (Metal2 spacing): SIGNOFF FAIL with 23 checks
-passed. It misses setup in the scheduler by 0.258 ns and the slew limit at
-two bank clock pins, and both power ratios are missed. The RTL has moved on
-since r11 (commits 4e40e42 and 586a43c, for the scheduler's setup path, the
-drop rule and the scheduler's and lanes' clock gating), and has been taken
-only to global routing (run r12). Open items are in `signoff/pending` and
-below.
+The block is **not signed off**. Its latest routed layout with a sign-off
+reading is run r15 (RTL 586a43c, flow 5f885fd), routed to GDS on the frozen
+outline of 2213.76 x 1478.40 um with no global-route overflow and no
+router violation. The sign-off's slack, electrical, clocks, LVS and DRC
+checks were run on r15 after its ECO stage (`signoff run signoff/trac.toml
+--only drc,lvs,electrical,clocks,slack -D variant=r15/eco`). LVS passes.
+One setup path misses, slew is over at 19 bank data pins, and the port skew
+of hclk is over; the flow was changed for each of these after r15 (see
+`runs/r15_port_delay_chains.rst` and the status below). Run r17 is the same
+RTL through those changes, and its sign-off is recorded in
+`runs/signoff.csv` once it has run. Both power ratios are missed after
+three measures. Open items are in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 7.52 ns at slow corner, hold at fast | sign-off setup -0.258 ns (44 of 19,481 endpoints, the scheduler's commit through the pick compare), hold met at every corner | r11/eco, 301e331 |
-| Cells | about 31,000 planned | 55,884 synthesized (without ABC buffers) | r11 (netlist of r09) |
+| Clock | 7.52 ns at slow corner, hold at fast | sign-off setup -0.772 ns (1 of 19,526 endpoints, the scheduler's root gate enable, which the tree builder had moved 250 um from its logic); hold met | r15/eco, 5f885fd |
+| Cells | about 31,000 planned | 58,075 synthesized (without ABC buffers) | r12 to r17, RTL 586a43c |
 | LANES | 3 to 6 | 3 | r01, r02 |
-| Window latency | at most 44 cycles | 36 cycles | bench `test=latency`, 586a43c |
-| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, 586a43c |
-| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; routed 57.9% (cells and banks over core), 48.9% cells over free core | r11/eco, `make layout-report` |
-| Clock insertion, core_clk, slow | clock plan: at most 3.5 ns, banks 1.0 to 2.5 ns early | registers 2.706 to 3.858 ns (mean 3.367, skew 1.153); banks mean 1.528 ns | r11/eco, `make layout-report` |
-| Port skew | within the sign-off's window | met at every corner | r11/eco sign-off |
-| Electrical | Liberty limits | 2 bank clock pins over slew (1.238 ns against 0.595 at slow); capacitance met | r11/eco sign-off |
-| Idle power | at most 15% of full load | 28.4% (routed netlist, typical corner) | r11/eco, `make power-final` |
-| Half-rate power | at most 65% of full load | 80.9% (routed netlist); with 586a43c's gates 64.2% placed without a tree, 74.1% on r12's tree | r11/eco; pw1; r12 |
-| Gated flops | at least 90% | 99.3% | r11/eco, `make power-final` |
-| Full-load power | (reported) | 7.650 mW standard cells, clock root 1.680 mW, 0.955 mW banks | r11/eco, `make power-final` |
-| Routing | no violation, no overflow | 0 router violations, 0 antenna violations, no overflow | r11 |
-| DRC, LVS | clean | DRC one M2.b spacing marker at (1713.26, 406.07) um; LVS clean | r11/eco sign-off |
+| Window latency | at most 44 cycles | 36 cycles | bench `test=latency`, run mutbench2-bench |
+| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, run mutbench2-bench |
+| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um | frozen at r08 |
+| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers; 78 port delay cells (chains of `sg13g2_dlygate4sd3_1`), the plan's one exception | r15 |
+| Port skew | within the sign-off's window | core_clk met; hclk 0.715 ns against 0.6 ns (16 of 80 registers) | r15/eco sign-off |
+| Electrical | Liberty limits | 19 bank `A_DIN`/`A_ADDR` pins over slew, up to 1.727 ns against 0.595 at slow | r15/eco sign-off |
+| Idle power | at most 15% of full load | 30.5% on the tree (placement parasitics); 28.4% on r11's routed netlist | r15 `make power-estimate`; r11/eco `make power-final` |
+| Half-rate power | at most 65% of full load | 70.3% on the tree; 80.9% on r11's routed netlist | r15; r11/eco |
+| Gated flops | at least 90% | 99.3% | r15, r11/eco |
+| Full-load power | (reported) | 3.717 mW standard cells on the tree, clock root 0.685 mW; banks 0.955 mW | r15 `make power-estimate` |
+| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r15 |
+| LVS | clean | clean | r15/eco sign-off |
+| DRC | clean | see the r17 record | |
 | Static IR drop | 3% a rail | VDD 1.01 mV, VSS 0.94 mV (0.08% each) | r11/eco sign-off |
-| TopMetal2 | not used | no shape | r11/eco, `make layout-report` |
-| Scan | eight chains, full scan | every chain shifts as deep as it holds flops (1317, 1316, 98) | r11/eco, `make scan-shift` |
-| Four-state reset | no unknown control output | passed | r11/eco, `make four-state` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 on the RTL of r11; 25 of 30 on 586a43c's draw (pending) | r11/eco sign-off; 586a43c |
-| Coverage | sign-off's bars | passed | r11/eco sign-off, in CI |
+| Scan | eight chains, full scan | every chain shifts as deep as it holds flops | r11/eco, `make scan-shift` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | run mutbench2-mutants, 5c40b6d; CI on 2670a6c |
+| Coverage | sign-off's bars | passed | CI on 2670a6c |
 
 ## Status
 
@@ -56,28 +55,36 @@ Closed: the specification (`doc/interface.rst` with the clock plan,
 `doc/plan.rst`) with the pin order and outline, the review table
 (`doc/design_review.rst`), the Murphi models of the ordering rules
 (`doc/protocol_model.rst`), the RTL of every unit at full size, the
-reference model and the testbench, the constraints by mode, and the flow
-from synthesis to GDS with scan stitching, early bank clocks, the Metal5
-grid, routing, fill and an ECO stage at the sign-off's parasitics inside
-`make signoff`. The project's own checks (scan shift, four-state
-simulation, layout report, power at three loads) run on the routed
-database, and `make views` writes the hand-off views (`doc/integration.rst`).
+reference model and the testbench (mutants 26 of 30), the constraints by
+mode, and the flow from synthesis to GDS with scan stitching, early bank
+clocks, the Metal5 grid, routing, fill and an ECO stage at the sign-off's
+parasitics inside `make signoff`. The project's own checks (scan shift,
+four-state simulation, layout report, power at three loads) run on the
+routed database, and `make views` writes the hand-off views
+(`doc/integration.rst`), whose checks pass on r11/eco with early and late
+Liberty models that carry the derates.
 
-Open, as listed in `signoff/pending`: the scheduler's setup path on r11
-(its RTL fix, 4e40e42, is in r12's tree without those paths among the worst),
-slew at the two upper banks' clock pins (the ECO stage now adds a buffer
-beside such a pin, and slack, electrical and clocks pass on that ECO's
-result r11h/eco, with setup -0.215 ns), one Metal2 spacing marker, both power ratios
-(the clock root keeps 71 delay buffers, 0.842 mW; the work-following gates
-of 586a43c give 64.2% half rate on a placed estimate without clock tree),
-and the mutant floor on the latest draw (25 of 30). Run r12, the RTL of
-586a43c to global routing, found two more: the scheduler's entry state-gate
-enables miss setup by 0.884 ns once the tree clocks the gates early, and
-global routing overflows at the east wing's channel mouths (100 gcells),
-which r11 escaped only with eased adjustments. The Liberty views leave out
-the derates and the early clock-to-output, so `make views-check` fails its
-timing comparison (up to 524.9 ps on r11/eco). The design is 1.8 times its
-planned size.
+Changed in the flow since r11, each for a cause seen in a run: repair's
+chains of rebuffer cells are removed after the tree (r12); soft blockages
+keep the global placer out of the bank channels, which ended the
+global-route overflow (r13); the tree is built without the builder's
+latency balancing (r14: no delay buffers, a third of the hold buffers);
+port registers get delay chains high in their branch, for both clocks
+(r14, r15); clock gates stay where placement put them while the tree is
+built (r15); the ECO stage buffers every bank input pin over its slew and
+adds port delays last (r15).
+
+Open, as listed in `signoff/pending`: the sign-off of a layout with every
+change above (r17), and both power ratios, which three measures (early
+bank clocks r11, work-following gates 586a43c, a tree without latency
+balancing r14 and r15) left at 30.5% idle and 70.3% half rate on the tree.
+The clock root (0.685 mW) is most of the idle power, and the line buffer
+keeps 61% of its full-load power at half rate (`doc/power.rst`). The
+port delay chains are delay chains in the ungated part of the tree, which
+the clock plan rules out. Survivor 16 of the mutant draw (a read request
+withdrawn when a later row writes its word) is not reached by the bench,
+since requests never wait more than one cycle. No release has been cut.
+The design is 1.9 times its planned size.
 
 ## Use
 
