@@ -422,6 +422,13 @@ if {$antenna_step} {
   apply_edits $block {
     source [file join [file dirname [info script]] port_registers.tcl]
   }
+
+  # hold on the global router's estimates once the chains are routed, since
+  # they left one endpoint at -0.112 ns at slow on r15
+  apply_edits $block {
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+  }
 }
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log]
