@@ -431,69 +431,44 @@ fails unless each of them fails its check.
 
    * - Check
      - What it compares
-     - r08
+     - r11/eco
    * - abstract
      - the LEF's SIZE against the database's die, and every LEF pin against
        the GDS pin shapes (labels and shapes on the pin datatypes) by name,
        layer and position
-     - PASS (202 pins, 386 shapes)
+     - PASS (202 pins)
    * - order
      - the signal pins on the south edge, west to east, against the port
        table of the interface document
      - PASS (200 pins)
    * - timing
      - port slack at each port, setup and hold, at both corners, of a
-       wrapper around the models against the flat netlist with its
-       parasitics, with every port delay at 0 from its clock's edge;
-       tolerance 25 ps
-     - FAIL, worst difference 654.5 ps
+       wrapper that reads the late and early models as the chip will,
+       against the flat netlist with the sign-off's parasitics and the SDC's
+       derates, with every port delay at 0 from its clock's edge; tolerance
+       25 ps
+     - PASS, worst difference 0.0 ps
    * - netlist
      - cells, ports and nets of ``trac.v`` against the database, and against
        the sign-off's netlist when a sign-off run is given
-     - PASS (81,899 cells, 81,626 nets)
+     - PASS
 
 The tolerance of 25 ps is half the flow's hold margin of 50 ps, so that a
 top that keeps that margin still holds with the models' error.
 
-The timing check fails on r08 for two reasons, and the models are not fit
-for sign-off at the top until both are resolved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Difference, worst (r08)
-     - Slow corner
-     - Fast corner
-     - Cause
-   * - with the SDC's 5% derates in the flat timing
-     - 654.5 ps
-     - 247.0 ps
-     - the models leave out the SDC's derates
-   * - flat timing without derates, inputs
-     - 0.0 ps
-     - 0.0 ps
-     -
-   * - flat timing without derates, output setup
-     - 53.0 ps
-     - 21.6 ps
-     - output pin capacitance of the model
-   * - flat timing without derates, output hold
-     - 465.4 ps
-     - 170.4 ps
-     - the models hold one clock-to-output table, the late one
-
-The models are optimistic in every case: setup slack at the ports reads up
-to 249 ps better at the slow corner than flat, and the outputs' hold at the
-top reads up to 654 ps better. Until the models are corrected, the top times
-the block flat from ``trac.v`` and the SPEF files, with the block's
-crossing exceptions.
+Before the early and late models, the check failed on r11/eco by up to
+524.9 ps, because ``write_timing_model`` sets the SDC's derates aside and
+keeps only the late clock-to-output of each output. The difference of 0.0
+ps now shows that the models, the ``-min`` and ``-max`` reading and the
+instance derates of 1.0 give the flat timing back at the operating point
+of the check (zero port delays, 0.01 pF, ideal input slew). Both sides come
+from the same timer, so other slews and loads are not covered.
 
 What was not checked
 --------------------
 
-- The views of the released run. Every figure above is from r08, and the
-  released variant (``VIEWS_VARIANT``, later its ECO result ``VARIANT/eco``)
-  is still to be written and checked.
+- The views of a released run. Every figure above is from r11/eco, and no
+  run has been released.
 - The shift mode in the timing models. They are written from the functional
   SDC alone, and the shift SDC is delivered for flat timing.
 - Copying the sign-off's parasitics (``VIEWS_SIGNOFF``) through ``make
@@ -504,5 +479,4 @@ What was not checked
   to the die edge, and no top has yet routed to the block.
 - The chip's TopMetal2 grid over the block, IR drop through it, and antenna
   diodes at a top.
-- The block is not signed off: r08 failed setup, hold, clock-pin slew,
-  capacitance and one LVS short (sign-off of r08).
+- The block is not signed off (README, status).
