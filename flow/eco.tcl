@@ -231,16 +231,24 @@ proc slow_clock_drivers {block} {
   return $found
 }
 
+# one size up a round, until every slew is under ECO_CLOCK_SLEW or the
+# largest size is reached: one step left a port delay buffer of r17 at 0.254
+# ns at slow and 152.8 ps at typical
 proc upsize_clock_drivers {block} {
   set db [ord::get_db]
   set swapped 0
-  foreach inst [slow_clock_drivers $block] {
-    set size [lsearch $::clock_buffer_sizes [[$inst getMaster] getName]]
-    if {$size + 1 >= [llength $::clock_buffer_sizes]} continue
-    $inst swapMaster [$db findMaster [lindex $::clock_buffer_sizes [expr {$size + 1}]]]
-    incr swapped
+  for {set round 0} {$round < [llength $::clock_buffer_sizes]} {incr round} {
+    set grown 0
+    foreach inst [slow_clock_drivers $block] {
+      set size [lsearch $::clock_buffer_sizes [[$inst getMaster] getName]]
+      if {$size + 1 >= [llength $::clock_buffer_sizes]} continue
+      $inst swapMaster [$db findMaster [lindex $::clock_buffer_sizes [expr {$size + 1}]]]
+      incr grown
+    }
+    if {$grown == 0} break
+    incr swapped $grown
   }
-  utl::info FLW 974 "$swapped clock buffers upsized for slew"
+  utl::info FLW 974 "$swapped clock buffer size steps for slew"
 }
 
 # a buffer beside each bank input pin whose slew at the slow corner is over
