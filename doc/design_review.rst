@@ -220,10 +220,11 @@ below. Each row names the run or test that shows its state.
        balancing (``-no_insertion_delay``); port registers delayed by chains
        high in their branch; the clock plan in the interface document.
      - clock-tree power estimate, root buffer count, ``make power-final``
-     - r11 routed: clock root 1.680 mW with 71 delay buffers; r15 tree: no
-       builder delay buffers, 78 port delay cells, clock root 0.685 mW
-       (estimate). Open: the port delay chains are delay chains in the
-       ungated part, which the plan rules out
+     - r11 routed: clock root 1.680 mW with 71 delay buffers; r17/eco
+       routed: no builder delay buffers, 133 port delay cells, clock root
+       1.173 mW (``make power-final``), flops at 1.080 to 3.484 ns at slow.
+       Open: the port delay chains are delay chains in the ungated part,
+       which the plan rules out
    * - C2
      - Half-rate power 81.0% of full load: the scheduler's root gate is open
        in 92% of the cycles at every load.
@@ -231,9 +232,9 @@ below. Each row names the run or test that shows its state.
      - Scheduler and lane clock gates that follow work, not occupancy
        (586a43c), and the clock root of C1.
      - ``make power-estimate`` at three loads
-     - open after three attempts: r11 routed 80.9%, r12 tree 74.1%, r15 tree
-       70.3% (idle 30.5%); the line buffer keeps 61% of its full-load power
-       at half rate and the clock root is most of idle
+     - open after three attempts: r11 routed 80.9%, r12 tree 74.1%, r17/eco
+       routed 71.1% (idle 33.9%); the line buffer keeps 59% of its
+       full-load power at half rate and the clock root is 71% of idle
    * - C3
      - Setup -0.336 ns in the scheduler through the pick's row and word
        compare.
@@ -245,9 +246,8 @@ below. Each row names the run or test that shows its state.
        scheduler's root gate 250 um from its enable logic).
      - the scheduler synthesized alone at the slow corner; bench
        ``test=latency`` and ``test=onerow``; sign-off slack
-     - those compare paths no longer among the worst from r12 on; r15
-       sign-off setup -0.772 ns on the root gate enable alone, fixed in the
-       flow from r17
+     - r15 sign-off setup -0.772 ns on the root gate enable alone; r17/eco
+       sign-off: slack passes at every mode and corner
    * - C4
      - Func-mode scan link and hold misses between falling-edge bank
        registers on hand-split clocks; the first falling-edge register of
@@ -265,11 +265,10 @@ below. Each row names the run or test that shows its state.
        the sign-off's parasitics, upsizes slow clock buffers and puts a
        buffer beside every bank input pin over 0.45 ns at slow.
      - sign-off electrical and clocks
-     - r11/eco: capacitance and clock-pin slew met, two ``A_CLK`` pins over;
-       r15/eco: bank clock gates beside their pins, 19 ``A_DIN`` pins over
-       (up to 1.727 ns) on nets shared by a wing, for which the ECO stage
-       now adds buffers; hclk port skew 0.715 ns against 0.6, for which
-       the port delays now cover hclk
+     - r15/eco: 19 ``A_DIN`` pins over (up to 1.727 ns) and hclk port skew
+       0.715 ns against 0.6; r17/eco sign-off: electrical and port skew
+       pass, clock-pin slew 152.81 ps at typical on 6 pins behind one port
+       delay buffer, open (the ECO of 2477e4c upsizes it further)
    * - C6
      - One LVS short between two lane nets that the router did not report:
        two Via1 cuts of different nets exactly 0.22 um apart, which the

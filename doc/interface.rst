@@ -322,8 +322,16 @@ early flops are then up to 2.0 ns ahead of the mean and need delay to meet
 the port skew window. That delay is the one exception to the rule above: in
 r17 it took 108 cells, chains of ``sg13g2_dlygate4sd3_1`` that end in a
 ``sg13g2_buf_2``, which left the latest port register 0.212 ns ahead of a
-mean of 3.108 ns. Hanging the port registers on a clock gate of the same
-depth as the gated registers would remove them, and is not done.
+mean of 3.108 ns, and the ECO stage added 25 cells for the hclk port
+registers. Hanging the port registers on a clock gate of the same depth as
+the gated registers would remove them, and is not done.
+
+On the routed layout of r17 after its ECO stage (``make layout-report``),
+``core_clk`` reaches the rising-edge flops at 1.080 to 3.484 ns at the slow
+corner (mean 2.937 ns) and the banks at 1.251 to 1.503 ns, so the banks
+lead the mean by 1.4 to 1.7 ns. The earliest flops are ungated registers
+off the port paths (reset and synchronizer stages, drop counters), which
+no delay is added to. ``hclk`` reaches its 98 flops at 0.327 to 1.385 ns.
 
 Pixel input
 -----------

@@ -57,6 +57,66 @@ reported on their own.
 Final netlist
 -------------
 
+The latest measurement is ``make power-final`` on the routed database of run
+r17 after its ECO stage (variant ``r17/eco``, RTL of 586a43c, ECO of
+2dd0b63). The report step read the sign-off's typical extraction of that
+database and a copy of each VCD without the window markers (run record
+r17). Power in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Half rate
+     - Idle
+   * - ``u_linebuf``
+     - 2.866
+     - 1.679
+     - 0.176
+   * - ``u_sched``
+     - 0.226
+     - 0.117
+     - 0.006
+   * - ``u_predict``
+     - 0.187
+     - 0.095
+     - 0.004
+   * - lanes 0 to 2
+     - 0.106
+     - 0.061
+     - 0.012
+   * - ``u_regs``, ``u_ahb``, ``u_final``, top
+     - 0.235
+     - 0.209
+     - 0.186
+   * - clock root
+     - 1.173
+     - 1.173
+     - 1.173
+   * - ports
+     - 0.061
+     - 0.121
+     - 0.091
+   * - standard cells
+     - 4.854
+     - 3.453
+     - 1.646
+   * - banks
+     - 0.955
+     - 0.475
+     - 0.001
+
+Idle is 33.9% and half rate 71.1% of full load, against at most 15% and
+65%, and 99.3% of the flops (9,273 of 9,337) are behind a clock gate. The
+clock root draws 1.173 mW on the routed netlist against 0.685 mW on r15's
+tree with placement parasitics. It holds the ungated tree, the bank clock
+buffers and the port delay chains. Full-load power fell from 7.650 mW on
+r11 to 4.854 mW, mostly in the scheduler, the lanes and the root.
+
+The rest of this section describes r11, the last layout before the
+work-following gates.
+
 The figures of this section come from ``make power-final`` on the routed
 database of run r11 after its ECO stage (variant ``r11/eco``, RTL and flow
 of commit 301e331), with the testbench of commit b1d6f0f. The RTL is that

@@ -114,3 +114,51 @@ before and after the stage read (ns):
    * - slew and capacitance violations
      - 11
      - 0
+
+.. image:: r17_routed.png
+
+Sign-off
+--------
+
+``signoff run signoff/trac.toml -D variant=r17/eco -j 12 --record``
+(commit 2dd0b63 in the checkout, 06:39 to 07:22): SIGNOFF FAIL, 28 checks
+passed, among them DRC (862 rules, 41 min), LVS, slack at every mode and
+corner (setup +0.144 ns, hold +0.034 ns), electrical, port skew of both
+clocks (core_clk 0.375 ns against 0.5, hclk 0.211 ns against 0.6), IR
+drop (VDD 0.985 mV, VSS 0.988 mV), equivalence, gate-level simulation,
+crossings, mutants (26 of 30) and coverage. The clocks check failed on
+clock-pin slew at the typical corner::
+
+    fail slew/func/typ_1p20V_25C: 152.81 ps (at most 150), u_linebuf.in_data[23]$_DFFE_PP_/CLK; 6 of 9337 pins over
+
+The six pins hang on one leaf net of the tree, which also feeds five
+registers of ``u_final`` 500 um away. The port delay chain put in front of
+that net ends in a buffer that the ECO stage upsized once, to
+``sg13g2_buf_4``, which left 0.254 ns at slow. The ECO stage now upsizes
+clock buffers step by step until they are under ``ECO_CLOCK_SLEW``
+(2477e4c); that ECO has not been run through a sign-off.
+
+Project checks on the same layout
+---------------------------------
+
+Run in the same checkout beside the sign-off:
+
+- ``make scan-shift``: 8 chains pass, 1,320 flops in chains 0 to 5, 1,319
+  in chain 6 and 98 in chain 7.
+- ``make four-state``: XCHECK PASS.
+- ``make layout-report``: LAYOUT PASS. Utilization 58.01% (cells and
+  banks over core), 48.95% (cells over the free core). ``core_clk`` at
+  slow reaches the rising-edge flops at 1.080 to 3.484 ns (mean 2.937 ns,
+  skew 2.404 ns) and the banks at 1.251 to 1.503 ns; ``hclk`` 0.327 to
+  1.385 ns. The earliest flops are ungated registers that sit on no port
+  path (reset and synchronizer stages, drop counters), which the port delays
+  leave alone.
+- ``make power-final``: the gate-level bench passed at all three loads.
+  OpenSTA's ``read_vcd`` stopped (stoll) on the window markers of the VCD,
+  real variables whose identifiers begin with '#', so the report step now
+  reads a copy without them. The parasitics were the sign-off's typical
+  extraction of the same database, given as ``POWER_SPEF`` in place of the
+  report step's own. Standard cells draw 4.854, 3.453 and 1.646 mW at full load,
+  half rate and idle, the clock root 1.173 mW at every load and the banks
+  0.955 mW at full load: idle 33.9% and half rate 71.1% of full load (both
+  missed), 99.3% of flops behind a gate.

@@ -100,13 +100,19 @@ $(POWER_RUN)/%/activity.vcd: $(POWER_RUN)/%/rtl.log $(POWER_RUN)/gate/sim
 	  +dump=$@ +start_ns=$$start +end_ns=$$end > $(@D)/dump.log
 	grep -q "^POWER dump" $(@D)/dump.log
 
+# The window markers are real variables, and read_vcd stops (stoll) on a
+# real whose identifier begins with '#', as on r17's netlist, so they are
+# taken out of the copy that the timer reads.
 $(POWER_RUN)/%/power.log: $(POWER_RUN)/%/activity.vcd $(POWER_SPEF)
+	awk '/^ *\$$var real /{real[$$4] = 1; next} /^r/{split($$0, field, " "); if (field[2] in real) next} {print}' \
+	  $< > $(@D)/activity_sta.vcd
 	POWER_LIB=$(POWER_LIB) POWER_SRAM_LIB=$(POWER_SRAM_LIB) POWER_ODB=$(POWER_RUN)/$(POWER_STAGE).odb \
 	POWER_SDC=$(POWER_ROOT)/constraints/trac_func.sdc \
 	POWER_RC=$(POWER_FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl POWER_SPEF=$(POWER_SPEF) \
-	POWER_SCOPE=$(POWER_SCOPE) POWER_VCD=$< POWER_INSTANCES=$(@D)/instances.txt \
+	POWER_SCOPE=$(POWER_SCOPE) POWER_VCD=$(@D)/activity_sta.vcd POWER_INSTANCES=$(@D)/instances.txt \
 	POWER_GATES=$(@D)/gates.txt \
 	  openroad -no_init -exit -threads 1 $(POWER_SCRIPTS)/power.tcl > $@.tmp 2>&1
+	rm -f $(@D)/activity_sta.vcd
 	mv $@.tmp $@
 
 power-report: $(foreach load,$(POWER_LOADS),$(POWER_RUN)/$(load)/power.log $(POWER_RUN)/$(load)/gate.log)

@@ -9,45 +9,48 @@ over AHB-Lite. The block is SystemVerilog, built flat as the level `trac` on
 IHP SG13G2 at 133 MHz with eight `RM_IHPSG13_1P_256x48_c2_bm_bist` banks,
 through OpenROAD-flow-scripts with Tcl hooks and Python.
 
-![routed layout](runs/r15_routed.png)
+![routed layout](runs/r17_routed.png)
 
-The block is **not signed off**. Its latest routed layout with a sign-off
-reading is run r15 (RTL 586a43c, flow 5f885fd), routed to GDS on the frozen
-outline of 2213.76 x 1478.40 um with no global-route overflow and no
-router violation. The sign-off's slack, electrical, clocks, LVS and DRC
-checks were run on r15 after its ECO stage (`signoff run signoff/trac.toml
---only drc,lvs,electrical,clocks,slack -D variant=r15/eco`). LVS passes.
-One setup path misses, slew is over at 19 bank data pins, and the port skew
-of hclk is over; the flow was changed for each of these after r15 (see
-`runs/r15_port_delay_chains.rst` and the status below). Run r17 is the same
-RTL through those changes, and its sign-off is recorded in
-`runs/signoff.csv` once it has run. Both power ratios are missed after
-three measures. Open items are in `signoff/pending` and below.
+The block is **not signed off**. Its latest layout, run r17 (RTL 586a43c,
+variant `r17/eco` after the ECO stage), is routed to GDS on the frozen
+outline of 2213.76 x 1478.40 um with no overflow and no router violation.
+Its sign-off (`signoff run signoff/trac.toml -D variant=r17/eco --record`,
+figures in `runs/signoff.csv`) gives SIGNOFF FAIL with 28 checks passed,
+DRC, LVS, slack at every mode and corner, electrical, port skew and IR drop
+among them. The one failure is clock-pin slew at typical, 152.81 ps
+against 150 ps on 6 of 9,337 pins.
+The run spans four commits of the flow (see its record,
+`runs/r17_fixed_gates.rst`), so it is not a release run. Both power ratios
+are missed after three measures. Open items are in `signoff/pending` and
+below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 7.52 ns at slow corner, hold at fast | sign-off setup -0.772 ns (1 of 19,526 endpoints, the scheduler's root gate enable, which the tree builder had moved 250 um from its logic); hold met | r15/eco, 5f885fd |
-| Cells | about 31,000 planned | 58,075 synthesized (without ABC buffers) | r12 to r17, RTL 586a43c |
+| Clock | 7.52 ns at slow corner, hold at fast | sign-off setup +0.144 ns, hold +0.034 ns, every mode and corner | r17/eco sign-off, 2dd0b63 |
+| Cells | about 31,000 planned | 58,075 synthesized (without ABC buffers) | r17, RTL 586a43c |
 | LANES | 3 to 6 | 3 | r01, r02 |
 | Window latency | at most 44 cycles | 36 cycles | bench `test=latency`, run mutbench2-bench |
 | Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, run mutbench2-bench |
-| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um | frozen at r08 |
-| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers; 78 port delay cells (chains of `sg13g2_dlygate4sd3_1`), the plan's one exception | r15 |
-| Port skew | within the sign-off's window | core_clk met; hclk 0.715 ns against 0.6 ns (16 of 80 registers) | r15/eco sign-off |
-| Electrical | Liberty limits | 19 bank `A_DIN`/`A_ADDR` pins over slew, up to 1.727 ns against 0.595 at slow | r15/eco sign-off |
-| Idle power | at most 15% of full load | 30.5% on the tree (placement parasitics); 28.4% on r11's routed netlist | r15 `make power-estimate`; r11/eco `make power-final` |
-| Half-rate power | at most 65% of full load | 70.3% on the tree; 80.9% on r11's routed netlist | r15; r11/eco |
-| Gated flops | at least 90% | 99.3% | r15, r11/eco |
-| Full-load power | (reported) | 3.717 mW standard cells on the tree, clock root 0.685 mW; banks 0.955 mW | r15 `make power-estimate` |
-| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r15 |
-| LVS | clean | clean | r15/eco sign-off |
-| DRC | clean | see the r17 record | |
-| Static IR drop | 3% a rail | VDD 1.01 mV, VSS 0.94 mV (0.08% each) | r11/eco sign-off |
-| Scan | eight chains, full scan | every chain shifts as deep as it holds flops | r11/eco, `make scan-shift` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | run mutbench2-mutants, 5c40b6d; CI on 2670a6c |
-| Coverage | sign-off's bars | passed | CI on 2670a6c |
+| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; 58.01% cells and banks over core, 48.95% cells over free core | r17/eco, `make layout-report` |
+| Clock insertion, core_clk, slow | clock plan | flops 1.080 to 3.484 ns (mean 2.937, skew 2.404); banks 1.251 to 1.503 ns | r17/eco, `make layout-report` |
+| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers; port delay chains of `sg13g2_dlygate4sd3_1` (108 after the tree, 25 in the ECO), the plan's one exception | r17 |
+| Port skew | within the sign-off's window | met for both clocks | r17/eco sign-off |
+| Clock-pin slew | at most 150 ps at typical | 152.81 ps on 6 of 9,337 pins behind one port delay buffer | r17/eco sign-off |
+| Electrical | Liberty limits | met | r17/eco sign-off |
+| Idle power | at most 15% of full load | 33.9% (routed netlist, typical corner) | r17/eco, `make power-final` |
+| Half-rate power | at most 65% of full load | 71.1% (routed netlist) | r17/eco, `make power-final` |
+| Gated flops | at least 90% | 99.3% | r17/eco, `make power-final` |
+| Full-load power | (reported) | 4.854 mW standard cells, clock root 1.173 mW; banks 0.955 mW | r17/eco, `make power-final` |
+| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r17 |
+| LVS | clean | clean | r17/eco sign-off |
+| DRC | clean | clean (862 rules; density not checked by the sign-off) | r17/eco sign-off |
+| Static IR drop | 3% a rail | VDD 0.985 mV, VSS 0.988 mV (0.08% each) | r17/eco sign-off |
+| Scan | eight chains, full scan | every chain shifts as deep as it holds flops (1,320, 1,319, 98) | r17/eco, `make scan-shift` |
+| Four-state reset | no unknown control output | passed | r17/eco, `make four-state` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | r17/eco sign-off |
+| Coverage | sign-off's bars | passed | r17/eco sign-off |
 
 ## Status
 
@@ -74,17 +77,20 @@ port registers get delay chains high in their branch, for both clocks
 built (r15); the ECO stage buffers every bank input pin over its slew and
 adds port delays last (r15).
 
-Open, as listed in `signoff/pending`: the sign-off of a layout with every
-change above (r17), and both power ratios, which three measures (early
-bank clocks r11, work-following gates 586a43c, a tree without latency
-balancing r14 and r15) left at 30.5% idle and 70.3% half rate on the tree.
-The clock root (0.685 mW) is most of the idle power, and the line buffer
-keeps 61% of its full-load power at half rate (`doc/power.rst`). The
-port delay chains are delay chains in the ungated part of the tree, which
-the clock plan rules out. Survivor 16 of the mutant draw (a read request
-withdrawn when a later row writes its word) is not reached by the bench,
-since requests never wait more than one cycle. No release has been cut.
-The design is 1.9 times its planned size.
+Open, as listed in `signoff/pending`: the clock-pin slew of six registers
+behind one port delay buffer (the ECO stage of 2477e4c upsizes it further,
+not yet run through a sign-off), and both power ratios, which three
+measures (early bank clocks r11, work-following gates 586a43c, a tree
+without latency balancing r14 to r17) left at 33.9% idle and 71.1% half
+rate on r17's routed netlist. The clock root (1.173 mW) is most of the idle
+power, and the line buffer keeps 59% of its full-load power at half rate
+(`doc/power.rst`). The port delay chains are delay chains in the ungated
+part of the tree, which the clock plan rules out. Survivor 16 of the mutant
+draw (a read request withdrawn when a later row writes its word) is not
+reached by the bench, since requests never wait more than one cycle. No
+release has been cut: r17 spans four commits of the flow, and a release
+needs `make signoff` and `signoff run --release` from one commit. The
+design is 1.9 times its planned size.
 
 ## Use
 
