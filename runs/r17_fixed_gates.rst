@@ -3,7 +3,7 @@ r17: clock gates fixed for the tree, sign-off run
 
 RTL of 586a43c, variant ``r17``, ``make signoff PNR_VARIANT=r17
 PNR_CORES=12 SIGNOFF_CORES=12`` in a clean checkout, with the build folder
-empty at the start. The run spans four commits of the flow, because each
+empty at the start. The run spans three commits of the flow, because each
 stage that failed was fixed and the make resumed from the last database:
 
 .. list-table::

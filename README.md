@@ -19,7 +19,7 @@ figures in `runs/signoff.csv`) gives SIGNOFF FAIL with 28 checks passed,
 DRC, LVS, slack at every mode and corner, electrical, port skew and IR drop
 among them. The one failure is clock-pin slew at typical, 152.81 ps
 against 150 ps on 6 of 9,337 pins.
-The run spans four commits of the flow (see its record,
+The run spans three commits of the flow (see its record,
 `runs/r17_fixed_gates.rst`), so it is not a release run. Both power ratios
 are missed after three measures. Open items are in `signoff/pending` and
 below.
@@ -74,8 +74,11 @@ global-route overflow (r13); the tree is built without the builder's
 latency balancing (r14: no delay buffers, a third of the hold buffers);
 port registers get delay chains high in their branch, for both clocks
 (r14, r15); clock gates stay where placement put them while the tree is
-built (r15); the ECO stage buffers every bank input pin over its slew and
-adds port delays last (r15).
+built (r15); the ECO stage buffers every bank input pin over its slew,
+adds port delays last and repairs hold after them (r15), and upsizes clock
+buffers until their slew is under its limit (r17); the power report reads
+each VCD without its window markers, on which OpenSTA's `read_vcd` stopped
+(r17).
 
 Open, as listed in `signoff/pending`: the clock-pin slew of six registers
 behind one port delay buffer (the ECO stage of 2477e4c upsizes it further,
@@ -88,7 +91,7 @@ power, and the line buffer keeps 59% of its full-load power at half rate
 part of the tree, which the clock plan rules out. Survivor 16 of the mutant
 draw (a read request withdrawn when a later row writes its word) is not
 reached by the bench, since requests never wait more than one cycle. No
-release has been cut: r17 spans four commits of the flow, and a release
+release has been cut: r17 spans three commits of the flow, and a release
 needs `make signoff` and `signoff run --release` from one commit. The
 design is 1.9 times its planned size.
 
