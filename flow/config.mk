@@ -128,6 +128,9 @@ export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
 # port registers brought to within 0.25 ns of the mean clock arrival at the
 # slow corner, half of the sign-off's port skew window with banks
 export PORT_DELAY_BUFFER = sg13g2_buf_2
+# a chain's last buffer is the size of the branch driver whose loads it takes
+# over, when that driver is the larger of these
+export PORT_DELAY_LAST_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PORT_SKEW_TARGET = 0.25
 export PORT_DELAY_ROUNDS = 10
 # delays of one stage at the slow corner (ns), the delay cell's taken on the

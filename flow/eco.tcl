@@ -432,14 +432,13 @@ if {$antenna_step} {
   }
 
   # hold on the global router's estimates once the chains are routed, since
-  # they left one endpoint at -0.112 ns at slow on r15. A chain ends in a
-  # small buffer that takes over its branch's leaf net, so clock buffers are
-  # upsized again first: on r17b a chain's sg13g2_buf_2 drove a 500 um leaf
-  # net at 278 ps at typical, and its late clock left rec_ready's hold at
-  # -0.006 ns at fast. The swap is estimated again before the repair.
+  # they left one endpoint at -0.112 ns at slow on r15. Clock buffers cannot
+  # be upsized here: a master swapped after any estimate of the session
+  # stops the repair with EST-0104, by odb, replace_cell or a new instance,
+  # and with the incremental route ended and started again between them
+  # (tried on r17b/eco). Chains therefore end in a buffer of their branch
+  # driver's size (flow/port_registers.tcl).
   apply_edits $block {
-    estimate_parasitics -global_routing
-    upsize_clock_drivers $block
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
   }

@@ -216,6 +216,19 @@ for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
+    # the last buffer takes over the branch's loads, so it is at least the
+    # size of the buffer that drove them: on r17b a chain's sg13g2_buf_2 was
+    # left driving a 500 um leaf net at 278 ps at typical, and a master
+    # swapped after an estimate stops every later repair (EST-0104)
+    set last_master $master
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_master [[$driver getInst] getMaster]
+      set sizes $::env(PORT_DELAY_LAST_SIZES)
+      if {[lsearch $sizes [$driver_master getName]] > [lsearch $sizes [$master getName]]} {
+        set last_master $driver_master
+      }
+    }
     set driver_net $net
     for {set stage 0} {$stage < $count} {incr stage} {
       incr added
@@ -224,7 +237,11 @@ for {set round 1} {$round <= $::env(PORT_DELAY_ROUNDS)} {incr round} {
         incr ::port_delay_index
       }
       set name port_delay_$::port_delay_index
-      set buffer [odb::dbInst_create $block [expr {$stage < $cells ? $delay_master : $master}] $name]
+      set stage_master [expr {$stage < $cells ? $delay_master : $master}]
+      if {$stage == $count - 1} {
+        set stage_master $last_master
+      }
+      set buffer [odb::dbInst_create $block $stage_master $name]
       set delayed [odb::dbNet_create $block ${name}_net]
       $delayed setSigType CLOCK
       [$buffer findITerm A] connect $driver_net
