@@ -356,10 +356,17 @@ proc apply_edits {block edits} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
-  set parked [park_guides $block]
-  utl::info FLW 963 "[unrouted_count $block] nets to route, guides of $parked routed nets set aside"
-  route_open_nets $block
-  restore_guides $block
+  # with no net to route the router has no guide to read and stops
+  # (DRT-0626 on r18, whose port registers needed no delay in the ECO)
+  set open [unrouted_count $block]
+  if {$open > 0} {
+    set parked [park_guides $block]
+    utl::info FLW 963 "$open nets to route, guides of $parked routed nets set aside"
+    route_open_nets $block
+    restore_guides $block
+  } else {
+    utl::info FLW 968 "no nets to route"
+  }
 
   filler_placement $::env(FILL_CELLS)
   check_placement
