@@ -247,7 +247,8 @@ below. Each row names the run or test that shows its state.
      - the scheduler synthesized alone at the slow corner; bench
        ``test=latency`` and ``test=onerow``; sign-off slack
      - r15 sign-off setup -0.772 ns on the root gate enable alone; r17/eco
-       sign-off: slack passes at every mode and corner
+       sign-off: slack passes at every mode and corner; r18/eco sign-off
+       (release 1.0): setup +0.090 ns, hold +0.043 ns
    * - C4
      - Func-mode scan link and hold misses between falling-edge bank
        registers on hand-split clocks; the first falling-edge register of
@@ -268,7 +269,10 @@ below. Each row names the run or test that shows its state.
      - r15/eco: 19 ``A_DIN`` pins over (up to 1.727 ns) and hclk port skew
        0.715 ns against 0.6; r17/eco sign-off: electrical and port skew
        pass, clock-pin slew 152.81 ps at typical on 6 pins behind one port
-       delay buffer, open (the ECO of 2477e4c upsizes it further)
+       delay buffer. Port delay chains end in a buffer of their branch
+       driver's size (6a78219). r18/eco sign-off: electrical passes, port
+       skew 0.377 ns (core_clk) and 0.159 ns (hclk), clock-pin slew 110.86
+       ps; closed
    * - C6
      - One LVS short between two lane nets that the router did not report:
        two Via1 cuts of different nets exactly 0.22 um apart, which the

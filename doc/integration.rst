@@ -10,9 +10,10 @@ test the block. The behaviour at the ports and the register map are specified
 in the Rattlesnake-TRAC interface document, and the implementation in the
 Rattlesnake-TRAC design plan.
 
-Figures marked r08 come from the routed layout of run r08 (variant ``base``,
-commit c0d480a) and from ``make views`` and ``make views-check`` on it. They
-are to be replaced by those of the released run.
+Figures marked r18 come from the released layout, run r18 (variant
+``r18/eco``, release 1.0 at commit 0787a27), and from ``make views`` and
+``make views-check`` on it. Figures marked r08 or r11 come from earlier
+runs and say so.
 
 Views
 -----
@@ -423,7 +424,8 @@ read. ``make views-check-broken`` feeds each check a planted fault (a LEF
 that is 0.48 um too wide with ``clk`` moved by 0.96 um, a LEF with
 ``pix_sof`` and ``rst_n`` swapped, a model with every arc of ``rec_ready``
 0.2 ns late, a netlist with one cell removed and two inputs swapped) and
-fails unless each of them fails its check.
+fails unless each of them fails its check. On r18/eco's views each planted
+input failed its own check.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +433,7 @@ fails unless each of them fails its check.
 
    * - Check
      - What it compares
-     - r11/eco
+     - r18/eco
    * - abstract
      - the LEF's SIZE against the database's die, and every LEF pin against
        the GDS pin shapes (labels and shapes on the pin datatypes) by name,
@@ -447,11 +449,13 @@ fails unless each of them fails its check.
        against the flat netlist with the sign-off's parasitics and the SDC's
        derates, with every port delay at 0 from its clock's edge; tolerance
        25 ps
-     - PASS, worst difference 0.0 ps
+     - PASS, worst difference 0.0 ps at both corners (780 port timings a
+       corner)
    * - netlist
      - cells, ports and nets of ``trac.v`` against the database, and against
        the sign-off's netlist when a sign-off run is given
-     - PASS
+     - PASS (82,418 instances, 200 ports, 82,247 nets, against the release
+       sign-off's netlist)
 
 The tolerance of 25 ps is half the flow's hold margin of 50 ps, so that a
 top that keeps that margin still holds with the models' error.
@@ -467,16 +471,10 @@ from the same timer, so other slews and loads are not covered.
 What was not checked
 --------------------
 
-- The views of a released run. Every figure above is from r11/eco, and no
-  run has been released.
 - The shift mode in the timing models. They are written from the functional
   SDC alone, and the shift SDC is delivered for flat timing.
-- Copying the sign-off's parasitics (``VIEWS_SIGNOFF``) through ``make
-  views``. The netlist was compared with the sign-off's netlist of r08, and
-  its record was matched to the database, but the views of r08 use
-  parasitics extracted by ``make views``.
 - Pin access at a top. The abstract's obstructions cover the pins' layer up
   to the die edge, and no top has yet routed to the block.
 - The chip's TopMetal2 grid over the block, IR drop through it, and antenna
   diodes at a top.
-- The block is not signed off (README, status).
+

@@ -1,0 +1,32 @@
+# Hand-off views of release 1.0
+
+Generated files: `make views VIEWS_VARIANT=r18/eco
+VIEWS_SIGNOFF=build/signoff-release` wrote them from the database of run r18
+after its ECO stage (`6_final.odb`, SHA-256 71c5a1c7...), at commit 0787a27.
+They are committed byte for byte as written. `manifest.txt` holds the
+size and SHA-256 of every view, the large ones too, so that a rebuild can be
+compared with them.
+
+| File | Generator |
+|---|---|
+| `trac.lef` | `write_abstract_lef -bloat_occupied_layers` in `scripts/views/abstract.tcl` |
+| `trac_slow_1p08V_125C.lib` | `write_timing_model` in `scripts/views/model.tcl`, in a session with only the slow corner loaded; arcs set to the derated late timing by `scripts/views/check_views.py derate-model` |
+| `trac_slow_1p08V_125C_early.lib` | as above, with the derated early timing |
+| `trac_fast_1p32V_m40C.lib` | as for the slow corner, in a session with only the fast corner loaded |
+| `trac_fast_1p32V_m40C_early.lib` | as above, with the derated early timing |
+| `manifest.txt` | `scripts/views/check_views.py manifest` |
+
+Not committed, for their size, and listed in `manifest.txt`: the GDS
+(`trac.gds`, a copy of the flow's final GDS), the netlist (`trac.v`, by
+`write_verilog` without fill cells and supply pins) and the parasitics at
+both corners (`trac_*.spef`, the sign-off's own extraction). The SDC of
+each mode is a copy of `constraints/trac_func.sdc` and
+`constraints/trac_shift.sdc`, with the checksums of those files.
+
+`make views-check` on these views passed (abstract against the die and the
+GDS pins, the specification's pin order, port timing of a wrapper around
+the models against the flat layout at both corners, worst difference 0.0 ps
+against a 25 ps
+tolerance, and the netlist against the sign-off's LVS netlist). The
+integration notes (Rattlesnake-TRAC integration, section Views) describe
+their use.
