@@ -12,8 +12,8 @@ Rattlesnake-TRAC design plan.
 
 Figures marked r18 come from the released layout, run r18 (variant
 ``r18/eco``, release 1.0 at commit 0787a27), and from ``make views`` and
-``make views-check`` on it. Figures marked r08 or r11 come from earlier
-runs and say so.
+``make views-check`` on it. Figures marked r11 come from an earlier run and
+say so.
 
 Views
 -----
@@ -200,42 +200,59 @@ the AHB slave and, through a synchronizer, the core side of the handshake.
 The interface document (section Clocks and resets) gives the responses
 during and after each reset.
 
-Clock insertion (r08, ``make layout-report``), from the clock port to the
-registers' clock pins:
+Clock insertion (r18, ``make layout-report`` on r18/eco), from the clock
+port to the registers' clock pins:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Sinks
      - Corner
      - Min (ns)
      - Mean (ns)
      - Max (ns)
    * - ``core_clk``
+     - 9,239 flops
      - slow
-     - 2.320
-     - 3.242
-     - 4.490
+     - 1.077
+     - 2.932
+     - 3.480
    * - ``core_clk``
-     - fast
-     - 1.006
-     - 1.425
-     - 1.982
-   * - ``hclk``
+     - 8 banks
      - slow
-     - 1.378
-     - 1.452
-     - 1.636
-   * - ``hclk``
+     - 1.249
+     - 1.360
+     - 1.455
+   * - ``core_clk``
+     - 9,239 flops
      - fast
-     - 0.597
-     - 0.631
-     - 0.717
+     - 0.474
+     - 1.266
+     - 1.500
+   * - ``core_clk``
+     - 8 banks
+     - fast
+     - 0.534
+     - 0.645
+     - 0.730
+   * - ``hclk``
+     - 98 flops
+     - slow
+     - 0.319
+     - 1.209
+     - 1.368
+   * - ``hclk``
+     - 98 flops
+     - fast
+     - 0.137
+     - 0.520
+     - 0.587
 
-The core figures are those of the flops. From the release on, the eight
-banks are clocked from ``clk`` through a buffer chain of their own, about a
-nanosecond ahead of the registers that feed them, so their insertion is to be
-filled from the released run. The timing models carry the insertion
+The earliest flops are ungated registers off the port paths (reset and
+synchronizer stages, drop counters). The eight banks are clocked early, about
+1.6 ns ahead of the mean flop at slow, by the clock plan of the interface
+document. The timing models carry the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
 ``hclk``, and the top's clock tree must allow for them when it balances its
 own registers against the block's port registers.
@@ -338,7 +355,7 @@ straps from its TopMetal2 stripes with a macro grid over the block that adds
 only the connections between TopMetal2 and TopMetal1 (``add_pdn_connect``).
 
 The abstract blocks Metal1 to TopMetal1 as a whole over the block, from x =
-3.935 um to 2207.425 um and over the full height (r08). The top must route
+9.6 um to 2208.385 um and over the full height (r18). The top must route
 nothing over the block below TopMetal2. The block's cells stay inside a core
 that is inset 9.6 um at the west and east and 9.66 um at the south and north,
 so the block needs no placement halo of its own. The top's halo, and the
@@ -366,19 +383,19 @@ netlist shifts.
 
    * - Chain
      - Clock
-     - Flops (r08)
-   * - 0, 1
+     - Flops (r18)
+   * - 0 to 5
      - ``core_clk``
-     - 1,386 each
-   * - 2 to 6
+     - 1,320 each
+   * - 6
      - ``core_clk``
-     - 1,385 each
+     - 1,319
    * - 7
      - ``hclk``
      - 98
 
-The bank-local registers have been reworked since r08, so the lengths of
-chains 0 to 6 are to be filled from the released run.
+On r18/eco, ``make scan-shift`` shifted every chain as deep as it holds
+flops.
 
 The block has two modes and no test-mode pin:
 

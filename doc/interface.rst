@@ -317,21 +317,24 @@ tree builder's own latency balancing is switched off (``-no_insertion_delay``),
 since it put 304 delay buffers into r13's tree to balance the clock gates
 against the ungated registers. Without it the clock gates and the 44 ungated
 flops are clocked early, and the gated registers keep a mean arrival of
-about 3.1 ns (r15 and r17 after the tree). The port registers among the
+about 3.1 ns (r15, r17 and r18 after the tree). The port registers among the
 early flops are then up to 2.0 ns ahead of the mean and need delay to meet
 the port skew window. That delay is the one exception to the rule above: in
-r17 it took 108 cells, chains of ``sg13g2_dlygate4sd3_1`` that end in a
-``sg13g2_buf_2``, which left the latest port register 0.212 ns ahead of a
-mean of 3.108 ns, and the ECO stage added 25 cells for the hclk port
-registers. Hanging the port registers on a clock gate of the same depth as
-the gated registers would remove them, and is not done.
+r18, the released run, it took 143 cells for both clocks, chains of
+``sg13g2_dlygate4sd3_1`` that end in a buffer of the size of the branch
+driver whose loads they take over. They left the latest port register
+0.211 ns ahead of a mean of 3.108 ns at the tree, and the ECO stage needed
+none. Hanging the port registers on a clock gate of the same depth as the
+gated registers would remove them, and is not done.
 
-On the routed layout of r17 after its ECO stage (``make layout-report``),
-``core_clk`` reaches the rising-edge flops at 1.080 to 3.484 ns at the slow
-corner (mean 2.937 ns) and the banks at 1.251 to 1.503 ns, so the banks
-lead the mean by 1.4 to 1.7 ns. The earliest flops are ungated registers
+On the routed layout of r18 after its ECO stage (``make layout-report``),
+``core_clk`` reaches the rising-edge flops at 1.077 to 3.480 ns at the slow
+corner (mean 2.932 ns) and the banks at 1.249 to 1.455 ns, so the banks
+lead the mean by 1.5 to 1.7 ns. The earliest flops are ungated registers
 off the port paths (reset and synchronizer stages, drop counters), which
-no delay is added to. ``hclk`` reaches its 98 flops at 0.327 to 1.385 ns.
+no delay is added to. ``hclk`` reaches its 98 flops at 0.319 to 1.368 ns.
+The sign-off's port skew at slow is 0.377 ns for ``core_clk`` and 0.159 ns
+for ``hclk``, against 0.5 and 0.6 ns.
 
 Pixel input
 -----------
