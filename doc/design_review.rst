@@ -222,9 +222,10 @@ below. Each row names the run or test that shows its state.
      - clock-tree power estimate, root buffer count, ``make power-final``
      - r11 routed: clock root 1.680 mW with 71 delay buffers; r17/eco
        routed: no builder delay buffers, 133 port delay cells, clock root
-       1.173 mW (``make power-final``), flops at 1.080 to 3.484 ns at slow.
-       Open: the port delay chains are delay chains in the ungated part,
-       which the plan rules out
+       1.173 mW (``make power-final``), flops at 1.080 to 3.484 ns at slow;
+       r18/eco (release 1.0): 143 port delay cells, clock root 1.275 mW,
+       flops at 1.077 to 3.480 ns at slow. Open: the port delay chains are
+       delay chains in the ungated part, which the plan rules out
    * - C2
      - Half-rate power 81.0% of full load: the scheduler's root gate is open
        in 92% of the cycles at every load.
@@ -233,8 +234,9 @@ below. Each row names the run or test that shows its state.
        (586a43c), and the clock root of C1.
      - ``make power-estimate`` at three loads
      - open after three attempts: r11 routed 80.9%, r12 tree 74.1%, r17/eco
-       routed 71.1% (idle 33.9%); the line buffer keeps 59% of its
-       full-load power at half rate and the clock root is 71% of idle
+       routed 71.1% (idle 33.9%), r18/eco routed 71.7% (idle 35.3%); the
+       line buffer keeps 59% of its full-load power at half rate and the
+       clock root is 73% of idle
    * - C3
      - Setup -0.336 ns in the scheduler through the pick's row and word
        compare.

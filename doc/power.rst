@@ -57,11 +57,73 @@ reported on their own.
 Final netlist
 -------------
 
-The latest measurement is ``make power-final`` on the routed database of run
-r17 after its ECO stage (variant ``r17/eco``, RTL of 586a43c, ECO of
-2dd0b63). The report step read the sign-off's typical extraction of that
-database and a copy of each VCD without the window markers (run record
-r17). Power in mW:
+The released measurement is ``make power-final`` on the routed database of
+run r18 after its ECO stage (variant ``r18/eco``, release 1.0 at commit
+0787a27, RTL of 586a43c), run by ``make signoff`` on the same database that
+passed sign-off. The report step extracted the database itself and read a
+copy of each VCD without the window markers. Power in mW at the typical
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Half rate
+     - Idle
+   * - ``u_linebuf``
+     - 2.868
+     - 1.680
+     - 0.176
+   * - ``u_sched``
+     - 0.227
+     - 0.117
+     - 0.006
+   * - ``u_predict``
+     - 0.187
+     - 0.095
+     - 0.004
+   * - lanes 0 to 2
+     - 0.107
+     - 0.061
+     - 0.012
+   * - ``u_regs``, ``u_ahb``, ``u_final``, top
+     - 0.237
+     - 0.210
+     - 0.188
+   * - clock root
+     - 1.275
+     - 1.275
+     - 1.275
+   * - ports
+     - 0.061
+     - 0.122
+     - 0.092
+   * - standard cells
+     - 4.962
+     - 3.559
+     - 1.752
+   * - banks
+     - 0.955
+     - 0.475
+     - 0.001
+
+Idle is 35.3% and half rate 71.7% of full load, against at most 15% and
+65%, and 99.3% of the flops (9,273 of 9,337) are behind a clock gate. By
+cell group, the clock tree draws 1.889, 1.642 and 1.278 mW at the three
+loads, and the clock root is 73% of the idle power. The line buffer keeps
+59% of its full-load power at half rate and is 58% of the full-load
+standard-cell power.
+
+Against r17/eco (4.854, 3.453 and 1.646 mW, idle 33.9%, half rate 71.1%),
+the clock root rose from 1.173 to 1.275 mW. In r18 each port delay chain
+ends in a buffer the size of the branch driver (most often
+``sg13g2_buf_8``) where r17 used ``sg13g2_buf_2``, since a small last
+buffer left 278 ps of clock-pin slew on r17b; the tree also took 143 chain
+cells against r17's 108 and 25. The units below the root are within 0.002
+mW of r17.
+
+r17/eco, the last measure before the release, gave:
 
 .. list-table::
    :header-rows: 1
@@ -106,13 +168,6 @@ r17). Power in mW:
      - 0.955
      - 0.475
      - 0.001
-
-Idle is 33.9% and half rate 71.1% of full load, against at most 15% and
-65%, and 99.3% of the flops (9,273 of 9,337) are behind a clock gate. The
-clock root draws 1.173 mW on the routed netlist against 0.685 mW on r15's
-tree with placement parasitics. It holds the ungated tree, the bank clock
-buffers and the port delay chains. Full-load power fell from 7.650 mW on
-r11 to 4.854 mW, mostly in the scheduler, the lanes and the root.
 
 The rest of this section describes r11, the last layout before the
 work-following gates.

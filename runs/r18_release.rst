@@ -119,6 +119,50 @@ applied the release bars, under which no open item may remain: the pending
 list then held only the project's own power rows, which the sign-off does
 not judge.
 
+Project checks
+--------------
+
+``make signoff`` ran them after the recorded sign-off, on ``r18/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``
+     - 8 passed: chains 0 to 5 hold 1,320 flops, chain 6 1,319, chain 7
+       (hclk) 98; each shifts as deep as it holds flops
+   * - ``make four-state``
+     - XCHECK PASS
+   * - ``make layout-report``
+     - LAYOUT PASS; utilization 58.04% (cells and banks over the core),
+       48.98% (cells over the free core); core_clk flops 1.077 to 3.480 ns
+       at slow (mean 2.932), banks 1.249 to 1.455 ns; hclk 0.319 to 1.368
+       ns
+   * - ``make power-final``
+     - standard cells 4.962 / 3.559 / 1.752 mW at full load, half rate and
+       idle; idle 35.3% and half rate 71.7% of full load (FAIL against 15%
+       and 65%), gated flops 99.3% (PASS); clock root 1.275 mW; banks 0.955
+       mW at full load
+
+The make ended with status 2, since ``power-final`` fails on the two
+ratios; every other check passed.
+
+Views
+-----
+
+``make views views-check VIEWS_VARIANT=r18/eco
+VIEWS_SIGNOFF=build/signoff-release`` at 0787a27 wrote the views and
+passed every check: the abstract's size equals the die (2213.76 x 1478.4
+um), its 202 pins match the GDS by name, layer and place, the 200 signal
+pins follow the specification's table along the south edge, the wrapper
+around the early and late models gives the flat port timing back at both
+corners with a worst difference of 0.0 ps (780 port timings a corner),
+and the netlist equals the release sign-off's LVS netlist (82,418
+instances, 82,247 nets). ``make views-check-broken`` made each planted
+input fail its own check. The LEF, the four Liberty models and the
+manifest are committed in ``views/``.
+
 Hold cells
 ----------
 
