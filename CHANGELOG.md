@@ -1,52 +1,83 @@
 # Changelog
 
-## 1.0 (not yet released)
+## 1.0 (released at commit 0787a27)
 
 The first delivery of the `trac` block as a hard block for a chip on IHP
-SG13G2, written by `make views` from the final layout of the released run.
+SG13G2, written by `make views` from the final layout of run r18 (variant
+`r18/eco`, RTL 586a43c).
+
+### Verdict
+
+- `signoff run signoff/trac.toml -D variant=r18/eco --record` (inside
+  `make signoff`): SIGNOFF PASS, 29 checks passed; figures in
+  `runs/signoff.csv`.
+- `signoff run signoff/trac.toml -D variant=r18/eco --release`: SIGNOFF
+  PASS, 30 checks passed; frozen, rebuilt, levels and faults not
+  applicable.
+- The make was started on 6a78219 in a clean clone and stopped in the ECO
+  stage (DRT-0626 in a round with no net to route). It was resumed at
+  0787a27 from the routed database; the two commits differ only in
+  `flow/eco.tcl` and `signoff/pending` (run record `runs/r18_release.rst`).
+
+### Figures of the released run
+
+| Figure | Value | From |
+|---|---|---|
+| Die | 2213.76 x 1478.40 um (3,272,823 um2) | sign-off |
+| Cells | 58,075 synthesized (without ABC buffers), 82,410 placed instances, 9,337 registers | flow, sign-off |
+| Utilization | 58.04% | sign-off |
+| Setup, worst | +0.090 ns (func, slow) | sign-off |
+| Hold, worst | +0.043 ns (fast) | sign-off |
+| Clock-pin slew | 110.86 ps at typical (at most 150) | sign-off |
+| Port skew, slow | core_clk 0.377 ns, hclk 0.159 ns | sign-off |
+| Clock insertion | core_clk flops 1.077 to 3.480 ns at slow (mean 2.932), 0.474 to 1.500 ns at fast; banks 1.249 to 1.455 ns at slow; hclk 0.319 to 1.368 ns at slow, 0.137 to 0.587 ns at fast | `make layout-report` |
+| Scan chains | eight chains: 1,320 flops in chains 0 to 5, 1,319 in chain 6, 98 in chain 7 (hclk); each shifts as deep as it holds flops | `make scan-shift` |
+| Power, typical | standard cells 4.962 mW at full load, 3.559 mW at half rate, 1.752 mW idle (35.3% and 71.7% of full load); clock root 1.275 mW; banks 0.955, 0.475 and 0.001 mW; 99.3% of flops gated | `make power-final` |
+| Static IR drop | VDD 0.928 mV, VSS 0.983 mV (0.08%) | sign-off |
+| DRC, LVS, antennas | clean, clean, 0 violations | sign-off, flow |
+| Views check | PASS; worst model-to-flat port slack difference 0.0 ps at both corners (tolerance 25 ps) | `make views-check` |
 
 ### Views
 
-| View | File | Written by |
-|---|---|---|
-| Layout | `trac.gds` | copy of the flow's final GDS |
-| Abstract | `trac.lef` | `write_abstract_lef -bloat_occupied_layers` |
-| Timing, slow corner, late | `trac_slow_1p08V_125C.lib` | `write_timing_model` in a session for the corner, arcs set to the derated late timing by `check_views.py derate-model` |
-| Timing, slow corner, early | `trac_slow_1p08V_125C_early.lib` | as above, with the derated early timing |
-| Timing, fast corner, late | `trac_fast_1p32V_m40C.lib` | as for the slow corner |
-| Timing, fast corner, early | `trac_fast_1p32V_m40C_early.lib` | as for the slow corner |
-| Netlist | `trac.v` | `write_verilog`, without fill cells and supply pins |
-| Parasitics | `trac_slow_1p08V_125C.spef`, `trac_fast_1p32V_m40C.spef` | `extract_parasitics`, or the sign-off's own |
-| Constraints | `trac_func.sdc`, `trac_shift.sdc` | copies of the mode SDCs |
+| View | File | Bytes | SHA-256 | Written by |
+|---|---|---|---|---|
+| Layout | `trac.gds` | 101,956,082 | 05ec02bc6821194178222bb8ec65ba02f2719efab67c3e48ea465c3e1dbcfcea | copy of the flow's final GDS |
+| Abstract | `trac.lef` | 37,839 | b63e6e802d9aa9a4a2023bfb1fb30ecd5e7a5707d4ef5d4c2ad59623aaef2ed4 | `write_abstract_lef -bloat_occupied_layers` |
+| Netlist | `trac.v` | 10,892,903 | 85f4b01b28dc67c222393094e911fe1594a3a0ff33d510f72f51309af94b333f | `write_verilog`, without fill cells and supply pins |
+| Timing | `trac_slow_1p08V_125C.lib` | 163,172 | 3031406681f8293a4e85829982c014b15fcaf51791ba8a4f50405e549b43dc09 | `write_timing_model`, slow corner alone, derated late arcs |
+| Timing | `trac_slow_1p08V_125C_early.lib` | 163,179 | ccffe33e88288dee24f056718794acd46982ae341ffc18e5dc1de1dbbb6b0b20 | as above, derated early arcs |
+| Parasitics | `trac_slow_1p08V_125C.spef` | 88,021,258 | ff6e3b1304129c3506d8f0fe988eb38caf3e14b31faacc036ae82c5dfa7e5437 | the sign-off's extraction, slow corner |
+| Timing | `trac_fast_1p32V_m40C.lib` | 163,202 | 4b310717e3941625b951e276ab5c6ce255ebf16e54b0b52cf8e7c677217b0ffb | `write_timing_model`, fast corner alone, derated late arcs |
+| Timing | `trac_fast_1p32V_m40C_early.lib` | 163,209 | ff10b1ea39ead002dbdcbd30d912cceb05472f48d7d76bd5cf858841f4ca4662 | as above, derated early arcs |
+| Parasitics | `trac_fast_1p32V_m40C.spef` | 88,021,258 | 4e698120dfad283d266e31b2eb24e42675c00932b4d47e74dc72557db7e4c056 | the sign-off's extraction, fast corner |
+| Constraints | `trac_func.sdc` | 3,701 | 6cd3456af6cfe071aaf7d84c6141c38852075c7ba35380291fe3d47fd6422f89 | copy of `constraints/trac_func.sdc` |
+| Constraints | `trac_shift.sdc` | 3,653 | 1f5414802ed477eac3d91fe8cf647e77c30fe304d714a37c1b533b6867b0be89 | copy of `constraints/trac_shift.sdc` |
 
-Sizes and SHA-256 sums are in `manifest.txt` beside the views. The
-integration manual (Rattlesnake-TRAC integration) describes their use.
+`views/` holds the LEF, the four Liberty models and `manifest.txt`, byte
+for byte as written. The GDS, netlist and parasitics are rebuilt by `make
+signoff PNR_VARIANT=r18` and `make views VIEWS_VARIANT=r18/eco`, and can
+be compared with the sums above, except the GDS and the SPEF files, which
+carry the time they were written: compare a rebuilt GDS with KLayout's
+`LayoutDiff` and a SPEF below its `*DATE` line. The integration manual (Rattlesnake-TRAC
+integration) describes their use.
 
-### Figures still to be measured on the released run
+### Open items
 
-Each entry is to be filled from the released run, with the run's name:
-
-- released run, layout variant and commit
-- die size (fixed at RTL freeze: 2213.76 x 1478.40 um)
-- cell count, utilization and area
-- setup and hold slack at sign-off, each mode and corner
-- clock insertion and skew of `core_clk` and `hclk` at each corner, banks included
-- scan chain lengths of chains 0 to 7
-- power at full load, half rate and idle, and the share of gated flops
-- static IR drop on VDD and VSS
-- DRC, LVS and antenna results
-- `make views-check` results, with the worst model-to-flat difference at each corner
-- size and SHA-256 of every view, from `manifest.txt`
+- Idle power 35.3% and half-rate power 71.7% of full load, against
+  at most 15% and 65%, after three measures (`signoff/pending`, project
+  rows; `doc/power.rst`).
+- Port delay chains in the ungated part of the tree (143 cells), an
+  exception to the clock plan.
+- 1,578 hold delay cells, most on scan links between clock-gated groups
+  (1,002 of the 1,606 pins they drive are scan data pins).
+- Mutant survivor 16 is not reached by the bench.
 
 ### Known limits
 
 - The timing models carry the block's 5% derates. The chip reads the late
   model with `read_liberty -max` and the early one with `-min`, and sets
   the derates of the block's instance to 1.0 (Rattlesnake-TRAC integration,
-  section Views). On r11/eco the wrapper check matched the flat timing at
+  section Views). On r18/eco the wrapper check matched the flat timing at
   every port at both corners, at one operating point (zero port delays,
   0.01 pF, ideal input slew); other slews and loads are not checked. The
   shift mode has no model.
-- No release has been cut. The layout that is to be released must pass
-  `make signoff` and `signoff run signoff/trac.toml --release` from one
-  commit; the open items are listed in the README.

@@ -5,7 +5,9 @@ VIEWS_SIGNOFF=build/signoff-release` wrote them from the database of run r18
 after its ECO stage (`6_final.odb`, SHA-256 71c5a1c7...), at commit 0787a27.
 They are committed byte for byte as written. `manifest.txt` holds the
 size and SHA-256 of every view, the large ones too, so that a rebuild can be
-compared with them.
+compared with them. The GDS and the SPEF files carry the time they were
+written, so a rebuild's sums differ there: compare a GDS with KLayout's
+`LayoutDiff` and a SPEF below its `*DATE` line.
 
 | File | Generator |
 |---|---|
