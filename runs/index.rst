@@ -185,6 +185,26 @@ r07 and r08 reached.
      - 0 (sign-off)
      - 2213.76 x 1478.40
      - 58,075
+   * - r18
+     - 6a78219 to GDS, 0787a27 from the ECO (RTL 586a43c); release 1.0
+     - GDS, ECO, sign-off PASS, release PASS
+     - +0.090 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2213.76 x 1478.40
+     - 58,075
+   * - r19
+     - 0787a27 (RTL 586a43c), clean clone
+     - GDS, ECO, sign-off PASS; layout equal to r18
+     - +0.090 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2213.76 x 1478.40
+     - 58,075
 
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
@@ -198,4 +218,5 @@ Records: r01_first_synthesis.rst (cell count, LANES), r02_three_lanes.rst
 compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rst, r07_first_route.rst, r08_freeze_route.rst,
 r09_early_bank_clocks.rst, r10_bank_input_buffers.rst, r11_metal5_grid_route.rst,
 r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
-r15_port_delay_chains.rst, r17_fixed_gates.rst.
+r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
+r17b, r17c and r19).

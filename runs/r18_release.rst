@@ -232,3 +232,26 @@ run signoff/trac.toml -D variant=r17c/eco -j 3 --record`` in its own
 checkout at c2dcfe1, gave SIGNOFF PASS with 29 checks passed (setup +0.144
 ns, hold +0.035 ns, clock-pin slew 101.7 ps). Its figures were not
 committed: ``runs/signoff.csv`` holds r18's.
+
+r19: the release repeated from one commit
+-----------------------------------------
+
+``make signoff PNR_VARIANT=r19 PNR_CORES=12 SIGNOFF_CORES=12`` in a clean
+clone of 0787a27 with an empty build folder, in one go, started while
+r18's sign-off ran. Every figure that the flow logs equals r18's at each
+stage: the tree's port delay rounds (143 cells), global-route slack
+(-0.054 ns at slow), the detailed router's violation count at every
+iteration and antenna round, and the ECO's edits (4 size steps, 29 bank
+input buffers, 205 cells, 791 nets) and timing after it (setup +0.438 ns
+at slow, hold +0.036 ns at fast on the flow's extraction). The final DEF of
+``r19/eco`` equals r18's line for line apart from its header, the netlists
+are equal, and KLayout's ``LayoutDiff`` finds the two GDS files identical
+(their bytes differ only in the GDS time stamps). Synthesis netlists differ
+only in the source paths of their attributes.
+
+Its recorded sign-off (``--record``, in the r19 clone) gave SIGNOFF PASS
+with 29 checks passed, and its 105 figures equal r18's except the RTL
+simulation's wall time (22.3 s against 23.8 s). The make's project checks
+that follow the sign-off were stopped unfinished when the work was handed
+over; they would read a layout equal to r18's. r19's figures were not
+committed to ``runs/signoff.csv``, which holds r18's identical ones.

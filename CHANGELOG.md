@@ -18,6 +18,9 @@ SG13G2, written by `make views` from the final layout of run r18 (variant
   stage (DRT-0626 in a round with no net to route). It was resumed at
   0787a27 from the routed database; the two commits differ only in
   `flow/eco.tcl` and `signoff/pending` (run record `runs/r18_release.rst`).
+- Run r19, `make signoff` in one go from a clean clone of 0787a27, gave a
+  layout equal to r18's (DEF and netlist equal, GDS identical by KLayout's
+  `LayoutDiff`) and SIGNOFF PASS with 29 passed and the same figures.
 
 ### Figures of the released run
 

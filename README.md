@@ -9,48 +9,53 @@ over AHB-Lite. The block is SystemVerilog, built flat as the level `trac` on
 IHP SG13G2 at 133 MHz with eight `RM_IHPSG13_1P_256x48_c2_bm_bist` banks,
 through OpenROAD-flow-scripts with Tcl hooks and Python.
 
-![routed layout](runs/r17_routed.png)
+![routed layout](runs/r18_routed.png)
 
-The block is **not signed off**. Its latest layout, run r17 (RTL 586a43c,
-variant `r17/eco` after the ECO stage), is routed to GDS on the frozen
-outline of 2213.76 x 1478.40 um with no overflow and no router violation.
-Its sign-off (`signoff run signoff/trac.toml -D variant=r17/eco --record`,
-figures in `runs/signoff.csv`) gives SIGNOFF FAIL with 28 checks passed,
-DRC, LVS, slack at every mode and corner, electrical, port skew and IR drop
-among them. The one failure is clock-pin slew at typical, 152.81 ps
-against 150 ps on 6 of 9,337 pins.
-The run spans three commits of the flow (see its record,
-`runs/r17_fixed_gates.rst`), so it is not a release run. Both power ratios
-are missed after three measures. Open items are in `signoff/pending` and
-below.
+The block is **signed off**. Release 1.0 is commit 0787a27 with run r18
+(RTL 586a43c, variant `r18/eco` after the ECO stage), routed to GDS on the
+frozen outline of 2213.76 x 1478.40 um. Its sign-off, `signoff run
+signoff/trac.toml -D variant=r18/eco --record` inside `make signoff`, gives
+**SIGNOFF PASS** with 29 checks passed (figures in `runs/signoff.csv`), and
+`signoff run signoff/trac.toml -D variant=r18/eco --release` on the same
+database gives **SIGNOFF PASS** with 30 passed. The make was started on
+6a78219 in a clean clone, stopped in the ECO stage, and resumed at 0787a27
+from the routed database; the two commits differ only in the ECO script
+and `signoff/pending` (run record `runs/r18_release.rst`). Run r19, the
+same make in one go from a clean clone of 0787a27, gave an equal layout
+and SIGNOFF PASS with the same figures. Both power
+ratios are missed after three measures and stay open in `signoff/pending`
+and below; `make signoff` therefore ends with status 2, since its
+`power-final` step fails on them while every other check passes.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 7.52 ns at slow corner, hold at fast | sign-off setup +0.144 ns, hold +0.034 ns, every mode and corner | r17/eco sign-off, 2dd0b63 |
-| Cells | about 31,000 planned | 58,075 synthesized (without ABC buffers) | r17, RTL 586a43c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`, 30 passed | r18/eco, 0787a27 |
+| Clock | 7.52 ns at slow corner, hold at fast | setup +0.090 ns, hold +0.043 ns, worst of every mode and corner | r18/eco sign-off, 0787a27 |
+| Cells | about 31,000 planned | 58,075 synthesized (without ABC buffers); 82,410 placed instances after the tree and repair (sign-off count) | r18, RTL 586a43c |
 | LANES | 3 to 6 | 3 | r01, r02 |
-| Window latency | at most 44 cycles | 36 cycles | bench `test=latency`, run mutbench2-bench |
-| Lane interval | at most 24 cycles | 22 cycles | bench `test=onerow`, run mutbench2-bench |
-| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; 58.01% cells and banks over core, 48.95% cells over free core | r17/eco, `make layout-report` |
-| Clock insertion, core_clk, slow | clock plan | flops 1.080 to 3.484 ns (mean 2.937, skew 2.404); banks 1.251 to 1.503 ns | r17/eco, `make layout-report` |
-| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers; port delay chains of `sg13g2_dlygate4sd3_1` (108 after the tree, 25 in the ECO), the plan's one exception | r17 |
-| Port skew | within the sign-off's window | met for both clocks | r17/eco sign-off |
-| Clock-pin slew | at most 150 ps at typical | 152.81 ps on 6 of 9,337 pins behind one port delay buffer | r17/eco sign-off |
-| Electrical | Liberty limits | met | r17/eco sign-off |
-| Idle power | at most 15% of full load | 33.9% (routed netlist, typical corner) | r17/eco, `make power-final` |
-| Half-rate power | at most 65% of full load | 71.1% (routed netlist) | r17/eco, `make power-final` |
-| Gated flops | at least 90% | 99.3% | r17/eco, `make power-final` |
-| Full-load power | (reported) | 4.854 mW standard cells, clock root 1.173 mW; banks 0.955 mW | r17/eco, `make power-final` |
-| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r17 |
-| LVS | clean | clean | r17/eco sign-off |
-| DRC | clean | clean (862 rules; density not checked by the sign-off) | r17/eco sign-off |
-| Static IR drop | 3% a rail | VDD 0.985 mV, VSS 0.988 mV (0.08% each) | r17/eco sign-off |
-| Scan | eight chains, full scan | every chain shifts as deep as it holds flops (1,320, 1,319, 98) | r17/eco, `make scan-shift` |
-| Four-state reset | no unknown control output | passed | r17/eco, `make four-state` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | r17/eco sign-off |
-| Coverage | sign-off's bars | passed | r17/eco sign-off |
+| Window latency | at most 44 cycles | 36 cycles | r18/eco sign-off (bench) |
+| Lane interval | at most 24 cycles | 22 cycles | r18/eco sign-off (bench) |
+| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; 58.04% utilization | r18/eco sign-off |
+| Clock insertion, core_clk, slow | clock plan | flops 1.077 to 3.480 ns (mean 2.932, skew 2.404); banks 1.249 to 1.455 ns; hclk 0.319 to 1.368 ns | r18/eco, `make layout-report` |
+| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers; port delay chains of `sg13g2_dlygate4sd3_1` (143 cells after the tree, none in the ECO), the plan's one exception | r18 |
+| Port skew | within the sign-off's window | core_clk 0.377 ns (at most 0.5), hclk 0.159 ns (at most 0.6), slow | r18/eco sign-off |
+| Clock-pin slew | at most 150 ps at typical | 110.86 ps | r18/eco sign-off |
+| Electrical | Liberty limits | met | r18/eco sign-off |
+| Idle power | at most 15% of full load | 35.3% (routed netlist, typical corner) | r18/eco, `make power-final` |
+| Half-rate power | at most 65% of full load | 71.7% (routed netlist) | r18/eco, `make power-final` |
+| Gated flops | at least 90% | 99.3% (9,273 of 9,337 flops) | r18/eco, `make power-final` |
+| Full-load power | (reported) | 4.962 mW standard cells, clock root 1.275 mW; banks 0.955 mW | r18/eco, `make power-final` |
+| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r18 |
+| LVS | clean | clean | r18/eco sign-off |
+| DRC | clean | clean (density not checked by the sign-off) | r18/eco sign-off |
+| Static IR drop | 3% a rail | VDD 0.928 mV, VSS 0.983 mV (0.08% each) | r18/eco sign-off |
+| Scan | eight chains, full scan | every chain shifts as deep as it holds flops (1,320 in chains 0 to 5, 1,319, 98) | r18/eco, `make scan-shift` |
+| Four-state reset | no unknown control output | passed | r18/eco, `make four-state` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | r18/eco sign-off |
+| Coverage | sign-off's bars | passed | r18/eco sign-off |
+| Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | written and checked: `make views-check` passes, worst model-to-flat difference 0.0 ps | r18/eco, `make views` at 0787a27 |
 
 ## Status
 
@@ -59,13 +64,13 @@ Closed: the specification (`doc/interface.rst` with the clock plan,
 (`doc/design_review.rst`), the Murphi models of the ordering rules
 (`doc/protocol_model.rst`), the RTL of every unit at full size, the
 reference model and the testbench (mutants 26 of 30), the constraints by
-mode, and the flow from synthesis to GDS with scan stitching, early bank
+mode, the flow from synthesis to GDS with scan stitching, early bank
 clocks, the Metal5 grid, routing, fill and an ECO stage at the sign-off's
-parasitics inside `make signoff`. The project's own checks (scan shift,
-four-state simulation, layout report, power at three loads) run on the
-routed database, and `make views` writes the hand-off views
-(`doc/integration.rst`), whose checks pass on r11/eco with early and late
-Liberty models that carry the derates.
+parasitics inside `make signoff`, the sign-off (SIGNOFF PASS on r18/eco,
+with and without the release bars), and the hand-off views of release 1.0
+with their checks (`views/`, `doc/integration.rst`). The project's own
+checks (scan shift, four-state simulation, layout report, power at three
+loads) ran on the same routed database.
 
 Changed in the flow since r11, each for a cause seen in a run: repair's
 chains of rebuffer cells are removed after the tree (r12); soft blockages
@@ -76,24 +81,57 @@ port registers get delay chains high in their branch, for both clocks
 (r14, r15); clock gates stay where placement put them while the tree is
 built (r15); the ECO stage buffers every bank input pin over its slew,
 adds port delays last and repairs hold after them (r15), and upsizes clock
-buffers until their slew is under its limit (r17); the power report reads
-each VCD without its window markers, on which OpenSTA's `read_vcd` stopped
-(r17).
+buffers until their slew is under its limit (r17); a port delay chain ends
+in a buffer of its branch driver's size, since a chain's small last buffer
+drove a 500 um leaf net at 278 ps (r17b); an ECO round with no net to
+route skips the router (r18); the power report reads each VCD without its
+window markers, on which OpenSTA's `read_vcd` stopped (r17).
 
-Open, as listed in `signoff/pending`: the clock-pin slew of six registers
-behind one port delay buffer (the ECO stage of 2477e4c upsizes it further,
-not yet run through a sign-off), and both power ratios, which three
+Open, as listed in `signoff/pending`: both power ratios, which three
 measures (early bank clocks r11, work-following gates 586a43c, a tree
-without latency balancing r14 to r17) left at 33.9% idle and 71.1% half
-rate on r17's routed netlist. The clock root (1.173 mW) is most of the idle
-power, and the line buffer keeps 59% of its full-load power at half rate
-(`doc/power.rst`). The port delay chains are delay chains in the ungated
-part of the tree, which the clock plan rules out. Survivor 16 of the mutant
-draw (a read request withdrawn when a later row writes its word) is not
-reached by the bench, since requests never wait more than one cycle. No
-release has been cut: r17 spans three commits of the flow, and a release
-needs `make signoff` and `signoff run --release` from one commit. The
-design is 1.9 times its planned size.
+without latency balancing r14 to r18) left at 35.3% idle and
+71.7% half rate on r18's routed netlist. The clock root is most of the
+idle power, and the line buffer keeps most of its full-load power at half
+rate (`doc/power.rst`). Further open points:
+
+- The port delay chains are delay chains in the ungated part of the tree,
+  which the clock plan rules out (143 cells in r18). Hanging the port
+  registers on a clock gate of the same depth as the gated registers would
+  remove them, and is not done.
+- Hold cells: r18/eco's netlist holds 1,578 `sg13g2_dlygate4sd3_1` that
+  hold repair inserted (its messages count 743 after the tree, 83 after
+  global routing and 1 in the ECO). 1,002 of the 1,606 pins that the last
+  cell of each chain drives are scan data pins (`SCD`): the chains are
+  stitched by place and cross clock-gated groups whose arrivals differ by
+  up to 2.4 ns at slow. Stitching the chains by clock gate would remove
+  most of them, and is not done.
+- Survivor 16 of the mutant draw (a read request withdrawn when a later row
+  writes its word) is not reached by the bench, since requests never wait
+  more than one cycle.
+- The design is 1.9 times its planned size.
+- Run r19, the same `make signoff` from a clean clone of 0787a27 in one
+  go, repeats r18 from one commit. Its layout after the ECO equals r18's
+  (DEF and netlist equal, GDS identical by KLayout's `LayoutDiff`), and its
+  recorded sign-off gave SIGNOFF PASS with 29 passed and all 105 figures
+  equal to r18's but the RTL simulation's run time. Its project checks were
+  stopped unfinished, as they would read the same layout.
+
+## Release 1.0
+
+- Commit: **0787a27**. Run: r18, variant `r18/eco` (RTL 586a43c), `make
+  signoff PNR_VARIANT=r18 PNR_CORES=12 SIGNOFF_CORES=12` in a clean clone,
+  resumed once as its record describes.
+- Verdict: SIGNOFF PASS (recorded run, 29 passed) and SIGNOFF PASS with
+  `--release` (30 passed; frozen, rebuilt, levels and faults not
+  applicable).
+- Database: `6_final.odb` SHA-256 71c5a1c7..., GDS 05ec02bc...
+- Views: written by `make views VIEWS_VARIANT=r18/eco
+  VIEWS_SIGNOFF=build/signoff-release` at 0787a27; the LEF and the four
+  Liberty models are in `views/`, and `views/manifest.txt` lists every view
+  with its size and SHA-256. `make views-check` passed.
+- Open items: the idle and half-rate power ratios (`signoff/pending`, the
+  project's own rows), and the points listed under Status.
+- Release notes: `CHANGELOG.md`.
 
 ## Use
 
@@ -111,6 +149,15 @@ design is 1.9 times its planned size.
 
 `make test` is the test command; `.ci/run` installs what it needs and runs
 `make ci`.
+
+Release 1.0 is rebuilt, outside CI and in about three hours on 12 threads,
+with:
+
+    make signoff PNR_VARIANT=r18 PNR_CORES=12 SIGNOFF_CORES=12
+    signoff run signoff/trac.toml -D variant=r18/eco --release --out build/signoff-release
+    make views views-check VIEWS_VARIANT=r18/eco VIEWS_SIGNOFF=$PWD/build/signoff-release
+
+and the views compared with `views/manifest.txt`.
 
 ## Tools
 
