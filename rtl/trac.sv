@@ -32,10 +32,27 @@ module trac
   // chains are stitched by the flow
   assign scan_out = 8'b0;
 
-  // core reset
+  // core reset, on an always-open branch of the same gate depth as every
+  // other register
   logic rst;
+  logic free_clock;
+  logic reset_clock;
 
-  always_ff @(posedge clk) begin
+  trac_clock_gate u_free_gate (
+    .clk     (clk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (free_clock)
+  );
+
+  trac_clock_gate u_reset_gate (
+    .clk     (free_clock),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (reset_clock)
+  );
+
+  always_ff @(posedge reset_clock) begin
     rst <= ~rst_n;
   end
 

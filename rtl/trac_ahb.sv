@@ -53,14 +53,33 @@ module trac_ahb (
   logic       answer_okay;
   logic       take_response;
 
+  logic       free_gclk;
+  logic       port_gclk;
   logic       unit_enable;
   logic       unit_gclk;
+  logic       control_gclk;
   logic       request_gclk;
   logic       response_enable;
   logic       response_gclk;
 
+  // port registers, synchronizers and the fabric reset on an always-open
+  // branch, so that a transfer after an idle cycle is not lost
+  trac_clock_gate u_free_gate (
+    .clk     (hclk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (free_gclk)
+  );
+
+  trac_clock_gate u_port_gate (
+    .clk     (free_gclk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (port_gclk)
+  );
+
   // fabric reset, registered once
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge port_gclk) begin
     hrst <= ~hresetn;
   end
 
@@ -84,9 +103,9 @@ module trac_ahb (
   assign read_only   = (word == 10'd0) | (word == 10'd2) | (word == 10'd13) | (word == 10'd17);
   assign unsupported = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | ~in_map | (ahb_hwrite & read_only);
 
-  // Address phase capture, ungated so that a transfer after an idle cycle is not lost. The port
-  // registers reset on hresetn itself, so an address phase in the first cycle after reset is taken.
-  always_ff @(posedge hclk) begin
+  // The port registers reset on hresetn itself, so an address phase in the first cycle after reset
+  // is taken.
+  always_ff @(posedge port_gclk) begin
     if (~hresetn) begin
       phase_access <= 1'b0;
       phase_error  <= 1'b0;
@@ -106,7 +125,7 @@ module trac_ahb (
   trac_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
-    .clk (hclk),
+    .clk (port_gclk),
     .rst (hrst),
     .d   (core_ack),
     .q   (ack_seen)
@@ -115,7 +134,7 @@ module trac_ahb (
   trac_sync #(
     .RESET_VALUE (1'b1)
   ) u_running_sync (
-    .clk (hclk),
+    .clk (port_gclk),
     .rst (hrst),
     .d   (core_running),
     .q   (core_seen_running)
@@ -136,7 +155,14 @@ module trac_ahb (
     .gclk    (unit_gclk)
   );
 
-  always_ff @(posedge unit_gclk) begin
+  trac_clock_gate u_control_gate (
+    .clk     (unit_gclk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (control_gclk)
+  );
+
+  always_ff @(posedge control_gclk) begin
     if (hrst) begin
       state    <= IDLE;
       host_req <= 1'b0;
@@ -202,8 +228,8 @@ module trac_ahb (
     end
   end
 
-  // response, ungated
-  always_ff @(posedge hclk) begin
+  // response
+  always_ff @(posedge port_gclk) begin
     if (~hresetn) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;

@@ -29,15 +29,26 @@ module trac_final
 
   // unit gate
   logic unit_enable;
+  logic work_enable;
   logic unit_clock;
 
-  assign unit_enable = rst | (|res_valid) | (|dividing) | (|holding) | stage_valid;
+  assign work_enable = rst | (|res_valid) | (|dividing) | (|holding) | stage_valid;
+  assign unit_enable = work_enable | (count != 3'd0) | rec_valid_held;
 
   trac_clock_gate u_unit_gate (
     .clk     (clk),
     .en      (unit_enable),
     .test_en (scan_en),
     .gclk    (unit_clock)
+  );
+
+  logic control_clock;
+
+  trac_clock_gate u_control_gate (
+    .clk     (unit_clock),
+    .en      (work_enable),
+    .test_en (scan_en),
+    .gclk    (control_clock)
   );
 
   // divider pair per lane
@@ -118,7 +129,7 @@ module trac_final
     logic busy;
     logic done;
 
-    always_ff @(posedge unit_clock) begin
+    always_ff @(posedge control_clock) begin
       if (rst) begin
         busy <= 1'b0;
         done <= 1'b0;
@@ -166,7 +177,7 @@ module trac_final
     end
   end
 
-  always_ff @(posedge unit_clock) begin
+  always_ff @(posedge control_clock) begin
     if (rst) begin
       turn <= LANES'(1);
       stage_valid <= 1'b0;
@@ -237,7 +248,7 @@ module trac_final
   // record fifo
   logic [3:0][63:0] entry;
 
-  always_ff @(posedge unit_clock) begin
+  always_ff @(posedge control_clock) begin
     if (rst) begin
       write_pointer <= 2'd0;
     end else if (stage_valid) begin
@@ -263,15 +274,24 @@ module trac_final
     assign entry[e] = stored;
   end
 
-  // record link, clocked every cycle because rec_ready is a port
+  // record link, clocked while a record is held or queued, so that rec_ready
+  // is seen in every cycle in which it can matter
   logic pop;
   logic push;
   logic link_clock;
+  logic record_clock;
 
   assign push = stage_valid;
   assign pop = count != 3'd0 && (!rec_valid_held || rec_ready);
 
-  always_ff @(posedge clk) begin
+  trac_clock_gate u_link_gate (
+    .clk     (unit_clock),
+    .en      (rst | push | (count != 3'd0) | rec_valid_held),
+    .test_en (scan_en),
+    .gclk    (link_clock)
+  );
+
+  always_ff @(posedge link_clock) begin
     if (rst) begin
       rec_valid_held <= 1'b0;
       read_pointer <= 2'd0;
@@ -289,18 +309,19 @@ module trac_final
     end
   end
 
-  // the data register loads only from a filled fifo, so its gate follows the count
-  trac_clock_gate u_link_gate (
-    .clk     (clk),
-    .en      (rst || count != 3'd0),
+  // the output register loads only on a pop. Its gate takes rec_ready
+  // through pop straight from the port (input delay 3.4 ns).
+  trac_clock_gate u_record_gate (
+    .clk     (unit_clock),
+    .en      (rst | pop),
     .test_en (scan_en),
-    .gclk    (link_clock)
+    .gclk    (record_clock)
   );
 
-  always_ff @(posedge link_clock) begin
+  always_ff @(posedge record_clock) begin
     if (rst) begin
       rec_data <= 64'd0;
-    end else if (pop) begin
+    end else begin
       rec_data <= entry[read_pointer];
     end
   end

@@ -150,7 +150,16 @@ module trac_lane
   end
 
   // lane control
-  always_ff @(posedge unit_clock) begin
+  logic control_clock;
+
+  trac_clock_gate u_control_gate (
+    .clk     (unit_clock),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (rst) begin
       busy <= 1'b0;
       collecting <= 1'b0;

@@ -81,37 +81,73 @@ module trac_linebuf
   logic row_long;
 
   // clocks
+  logic free_clock;
+  logic port_clock;
+  logic data_clock;
   logic write_clock;
   logic write_enable;
+  logic count_clock;
+  logic count_enable;
   logic hold_clock;
   logic stage_clock;
   logic frame_clock;
   logic read_clock;
   logic read_enable;
+  logic pipe_clock;
+  logic bank_clock;
+  logic bank_enable;
   logic issue_clock;
   logic capture_info_clock;
   logic slab_clock;
 
-  // the port register runs ungated, since a gate opened by a registered
-  // enable would lose the first beat after a gap
-  always_ff @(posedge clk) begin
+  // port registers on an always-open branch, since a gate opened by a
+  // registered enable would lose the first beat after a gap. The write
+  // events are pulses that must clear in the cycle after a write, so they
+  // stay here too, off the write path's gate.
+  trac_clock_gate u_free_gate (
+    .clk     (clk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (free_clock)
+  );
+
+  trac_clock_gate u_port_gate (
+    .clk     (free_clock),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
     if (rst) begin
-      in_valid <= 1'b0;
-      in_sof   <= 1'b0;
-      in_sol   <= 1'b0;
+      in_valid    <= 1'b0;
+      in_sof      <= 1'b0;
+      in_sol      <= 1'b0;
+      write_valid <= 1'b0;
+      frame_pulse <= 1'b0;
+      error_pulse <= 1'b0;
     end else begin
-      in_valid <= pix_valid;
-      in_sof   <= pix_valid & pix_sof;
-      in_sol   <= pix_valid & pix_sol;
+      in_valid    <= pix_valid;
+      in_sof      <= pix_valid & pix_sof;
+      in_sol      <= pix_valid & pix_sol;
+      write_valid <= write_next;
+      frame_pulse <= frame_begin;
+      error_pulse <= row_short | row_long;
     end
   end
 
-  // hold the last beat between beats, so that an idle port does not toggle
-  // the write path's inputs
-  always_ff @(posedge clk) begin
-    if (pix_valid) begin
-      in_data <= pix_data;
-    end
+  // the pixel register loads only on a beat. Its gate takes pix_valid
+  // straight from the port, which is what lets it catch the first beat
+  // after a gap (input delay 3.0 ns, gate clock at the second level).
+  trac_clock_gate u_data_gate (
+    .clk     (free_clock),
+    .en      (pix_valid),
+    .test_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    in_data <= pix_data;
   end
 
   // beat classification
@@ -130,14 +166,24 @@ module trac_linebuf
   assign hold_early   = ~in_valid & hold_pending & early_need;
   assign write_next   = beat_upper | hold_flush | hold_early;
 
-  // write path root gate
-  assign write_enable = rst | in_valid | write_valid | frame_pulse | error_pulse | hold_early;
+  // write path trunk gate. Its enable leaves out early_need, which comes
+  // from deep in the scheduler and is too late for a gate at the clock
+  // root, and takes the held half that it qualifies instead.
+  assign write_enable = rst | in_valid | hold_pending;
+  assign count_enable = rst | in_valid | hold_early;
 
   trac_clock_gate u_write_gate (
     .clk     (clk),
     .en      (write_enable),
     .test_en (scan_en),
     .gclk    (write_clock)
+  );
+
+  trac_clock_gate u_count_gate (
+    .clk     (write_clock),
+    .en      (count_enable),
+    .test_en (scan_en),
+    .gclk    (count_clock)
   );
 
   trac_clock_gate u_hold_gate (
@@ -162,16 +208,13 @@ module trac_linebuf
   );
 
   // row and beat counters
-  always_ff @(posedge write_clock) begin
+  always_ff @(posedge count_clock) begin
     if (rst) begin
       started      <= 1'b0;
       row_seq      <= 12'hfff;
       beat_count   <= 10'd0;
       half_landed  <= 1'b0;
       row_overflow <= 1'b0;
-      write_valid  <= 1'b0;
-      frame_pulse  <= 1'b0;
-      error_pulse  <= 1'b0;
     end else begin
       if (frame_begin) begin
         started <= 1'b1;
@@ -194,9 +237,6 @@ module trac_linebuf
       end else if (row_long) begin
         row_overflow <= 1'b1;
       end
-      write_valid <= write_next;
-      frame_pulse <= frame_begin;
-      error_pulse <= row_short | row_long;
     end
   end
 
@@ -262,7 +302,7 @@ module trac_linebuf
 
     // macro clock runs only in cycles with A_MEN set
     trac_clock_gate u_macro_gate (
-      .clk     (clk),
+      .clk     (bank_clock),
       .en      (access_here),
       .test_en (scan_en),
       .gclk    (macro_clock)
@@ -294,14 +334,31 @@ module trac_linebuf
     assign captured[bank] = capture_data;
   end
 
-  // read side root gate
-  assign read_enable = rst | read_accept | issue_valid | capture_valid | slab_valid;
+  // bank trunk gate, open for any write or offered read
+  assign bank_enable = write_valid | rd_valid;
+
+  trac_clock_gate u_bank_gate (
+    .clk     (clk),
+    .en      (bank_enable),
+    .test_en (scan_en),
+    .gclk    (bank_clock)
+  );
+
+  // read side trunk gate, on the offered read rather than the accepted one
+  assign read_enable = rst | rd_valid | issue_valid | capture_valid | slab_valid;
 
   trac_clock_gate u_read_gate (
     .clk     (clk),
     .en      (read_enable),
     .test_en (scan_en),
     .gclk    (read_clock)
+  );
+
+  trac_clock_gate u_pipe_gate (
+    .clk     (read_clock),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (pipe_clock)
   );
 
   trac_clock_gate u_issue_gate (
@@ -325,7 +382,7 @@ module trac_linebuf
     .gclk    (slab_clock)
   );
 
-  always_ff @(posedge read_clock) begin
+  always_ff @(posedge pipe_clock) begin
     if (rst) begin
       issue_valid   <= 1'b0;
       capture_valid <= 1'b0;

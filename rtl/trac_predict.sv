@@ -180,6 +180,15 @@ module trac_predict (
     .gclk    (unit_gclk)
   );
 
+  logic control_gclk;
+
+  trac_clock_gate u_control_gate (
+    .clk     (unit_gclk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (control_gclk)
+  );
+
   // sequence
   assign last_star   = (star == 4'd15);
   assign star_done   = ((state == OFFER) & ent_ready) | star_missed;
@@ -190,7 +199,7 @@ module trac_predict (
   assign vec_star = star;
   assign wb_star  = star;
 
-  always_ff @(posedge unit_gclk) begin
+  always_ff @(posedge control_gclk) begin
     if (rst | frame_start) begin
       state            <= rst ? IDLE : RATE;
       step             <= '0;
@@ -565,7 +574,7 @@ module trac_predict (
     end
   end
 
-  always_ff @(posedge unit_gclk) begin
+  always_ff @(posedge control_gclk) begin
     if (rst | frame_start) begin
       mul_valid <= 1'b0;
       s1_valid  <= 1'b0;
@@ -667,7 +676,7 @@ module trac_predict (
   assign wb_z = vector_z;
 
   // reciprocal, one quotient bit a cycle
-  always_ff @(posedge unit_gclk) begin
+  always_ff @(posedge control_gclk) begin
     if (rst | frame_start) begin
       divide_start <= 1'b0;
     end else begin

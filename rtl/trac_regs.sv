@@ -187,11 +187,28 @@ module trac_regs (
   logic        moved_gclk;
   logic [15:0] vector_gclk;
 
-  // core side of the handshake
+  // core side of the handshake, on an always-open branch
+  logic free_gclk;
+  logic port_gclk;
+
+  trac_clock_gate u_free_gate (
+    .clk     (clk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (free_gclk)
+  );
+
+  trac_clock_gate u_port_gate (
+    .clk     (free_gclk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (port_gclk)
+  );
+
   trac_sync #(
     .RESET_VALUE (1'b1)
   ) u_req_sync (
-    .clk (clk),
+    .clk (port_gclk),
     .rst (rst),
     .d   (host_req),
     .q   (req_seen)
@@ -200,14 +217,14 @@ module trac_regs (
   trac_sync #(
     .RESET_VALUE (1'b1)
   ) u_host_reset_sync (
-    .clk (clk),
+    .clk (port_gclk),
     .rst (rst),
     .d   (host_reset),
     .q   (host_in_reset)
   );
 
-  // counter and error inputs, ungated so that no pulse is lost
-  always_ff @(posedge clk) begin
+  // counter and error inputs, never gated off, so that no pulse is lost
+  always_ff @(posedge port_gclk) begin
     if (rst) begin
       drop_pending <= '0;
       line_pending <= 1'b0;
@@ -227,7 +244,16 @@ module trac_regs (
     .gclk    (unit_gclk)
   );
 
-  always_ff @(posedge unit_gclk) begin
+  logic control_gclk;
+
+  trac_clock_gate u_control_gate (
+    .clk     (unit_gclk),
+    .en      (1'b1),
+    .test_en (scan_en),
+    .gclk    (control_gclk)
+  );
+
+  always_ff @(posedge control_gclk) begin
     if (rst) begin
       state        <= WAIT_LOW;
       core_ack     <= 1'b0;

@@ -177,6 +177,8 @@ module trac_sched
   // clocks
   logic root_clock;
   logic root_enable;
+  logic trunk_enable;
+  logic control_clock;
   logic [ENTRIES-1:0] entry_active;
   logic settle_clock;
   logic order_clock;
@@ -376,11 +378,26 @@ module trac_sched
   assign root_enable = rst | fill_now | settle_valid | pick_valid | rd_valid
                      | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_active);
 
+  // the root gate sits at the clock root, where root_enable, with its row
+  // and word compares, arrives too late. It opens for every cycle with a
+  // valid entry instead, and root_enable moves to the gate of the control
+  // registers. Every other gate below it has an enable that implies
+  // root_enable.
+  assign trunk_enable = rst | ent_valid | settle_valid | pick_valid | rd_valid
+                      | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_valid);
+
   trac_clock_gate u_root_gate (
     .clk     (clk),
-    .en      (root_enable),
+    .en      (trunk_enable),
     .test_en (scan_en),
     .gclk    (root_clock)
+  );
+
+  trac_clock_gate u_control_gate (
+    .clk     (root_clock),
+    .en      (root_enable),
+    .test_en (scan_en),
+    .gclk    (control_clock)
   );
 
   trac_clock_gate u_settle_gate (
@@ -559,7 +576,7 @@ module trac_sched
   end
 
   // control registers
-  always_ff @(posedge root_clock) begin
+  always_ff @(posedge control_clock) begin
     if (rst) begin
       settle_valid <= 1'b0;
       pick_valid   <= 1'b0;
