@@ -1,16 +1,26 @@
 # early bank clocks. The bank clock gates, taken off the tree before it was
-# built, are driven from the clock port through a short chain of buffers a
-# wing, from beside the port to amid the wing's four gates. The banks then see the
-# clock about a nanosecond before the registers that launch their inputs,
-# which covers the macros' input hold (up to 1.05 ns at the slow corner)
-# without hold buffers and gives the read path the same time.
+# built, are driven from the bank trunk gate beside the clock port through a
+# short chain of buffers a wing, to amid the wing's four gates. The banks
+# then see the clock about a nanosecond before the registers that launch
+# their inputs, which covers the macros' input hold (up to 1.05 ns at the
+# slow corner) without hold buffers and gives the read path the same time.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
-set port [$block findBTerm $::env(BANK_CLOCK_PORT)]
-set root_net [$port getNet]
-set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMax] + [ord::microns_to_dbu 20]}]
+set trunk_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(BANK_TRUNK_GATE) [$inst getName]]} {
+    lappend trunk_gates $inst
+  }
+}
+if {[llength $trunk_gates] != 1} {
+  utl::error FLW 1011 "found [llength $trunk_gates] bank trunk gates matching $::env(BANK_TRUNK_GATE), expected 1"
+}
+set trunk_gate [lindex $trunk_gates 0]
+set root_net [[$trunk_gate findITerm GCLK] getNet]
+if {$root_net eq "NULL"} {
+  utl::error FLW 1012 "bank trunk gate [$trunk_gate getName] drives no net"
+}
+lassign [$trunk_gate getLocation] port_x port_y
 
 set gates {}
 foreach inst [$block getInsts] {

@@ -60,7 +60,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TRAC_ROOT)/flow/post_place.tcl
 
-# scan: chains stitched by location on the globally placed cells, ahead of
+# trunk gates: the first gate level sits in a row beside each clock port
+export TRUNK_CLOCK_PORTS = clk hclk
+export TRUNK_GATE_OFFSET = 15
+export TRUNK_GATE_PITCH = 12
+
+# scan: chains stitched by clock gate on the globally placed cells, ahead of
 # repair_design, with a buffer at each scan port
 export PRE_RESIZE_TCL = $(TRAC_ROOT)/flow/pre_resize.tcl
 export SCAN_BAND = 40
@@ -76,11 +81,11 @@ export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
 # bank clocks: the bank clock gates are taken off the tree before it is
-# built and driven from the clock port after it, through buffers at most
-# BANK_CLOCK_SPACING apart, so that the banks run early
+# built and driven from the bank trunk gate after it, through buffers at
+# most BANK_CLOCK_SPACING apart, so that the banks run early
 export PRE_CTS_TCL = $(TRAC_ROOT)/flow/pre_cts.tcl
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
-export BANK_CLOCK_PORT = clk
+export BANK_TRUNK_GATE = u_linebuf.u_bank_gate*
 export BANK_CLOCK_BUFFER = sg13g2_buf_8
 export BANK_CLOCK_SPACING = 500
 export BANK_CLOCK_GATE_GAP = 8
@@ -124,20 +129,6 @@ export SETUP_SLACK_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRAC_SDC_FILE = $(TRAC_ROOT)/constraints/trac_flow.sdc
 export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
-
-# port registers brought to within 0.25 ns of the mean clock arrival at the
-# slow corner, half of the sign-off's port skew window with banks
-export PORT_DELAY_BUFFER = sg13g2_buf_2
-# a chain's last buffer is the size of the branch driver whose loads it takes
-# over, when that driver is the larger of these
-export PORT_DELAY_LAST_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export PORT_SKEW_TARGET = 0.25
-export PORT_DELAY_ROUNDS = 10
-# delays of one stage at the slow corner (ns), the delay cell's taken on the
-# high side so that a chain falls short rather than overshoots
-export PORT_DELAY_STEP = 0.1
-export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
-export PORT_DELAY_CELL_STEP = 0.7
 
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
 # routing; set here and not in FASTROUTE_TCL, which the placer reads too.

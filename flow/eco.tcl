@@ -425,30 +425,6 @@ if {$antenna_step} {
       buffer_bank_inputs $block
     }
   }
-
-  # port registers more than PORT_SKEW_TARGET ahead of their clock's mean
-  # get delay chains as after the tree (flow/port_registers.tcl). r15's tree
-  # left 16 registers of hclk 0.715 ns ahead, against the sign-off's 0.6 ns.
-  # The chains come last and are measured on the parasitics already read:
-  # parasitics read after they exist stop repair (EST-0104).
-  source /opt/signoff/sdc.tcl
-  set ::port_legalize 0
-  set ::port_estimate {}
-  apply_edits $block {
-    source [file join [file dirname [info script]] port_registers.tcl]
-  }
-
-  # hold on the global router's estimates once the chains are routed, since
-  # they left one endpoint at -0.112 ns at slow on r15. Clock buffers cannot
-  # be upsized here: a master swapped after any estimate of the session
-  # stops the repair with EST-0104, by odb, replace_cell or a new instance,
-  # and with the incremental route ended and started again between them
-  # (tried on r17b/eco). Chains therefore end in a buffer of their branch
-  # driver's size (flow/port_registers.tcl).
-  apply_edits $block {
-    estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-  }
 }
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log]

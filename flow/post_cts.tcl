@@ -10,13 +10,12 @@ source [file join [file dirname [info script]] bank_clocks.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 global_connect
 
-# port delays count from the mean clock arrival, which the SDC measures only
+# port budgets count from the mean clock arrival, which the SDC measures only
 # once the tree exists, so it is read again here before any repair
 set ::clock_tree_built 1
 read_sdc $::env(TRAC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] corner_rc.tcl]
-source [file join [file dirname [info script]] port_registers.tcl]
 
 estimate_parasitics -placement
 write_timing_summary 4_cts_before_repair

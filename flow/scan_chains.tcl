@@ -1,6 +1,9 @@
-# scan chains: chains 0 to 6 on core_clk, chain 7 on hclk, stitched by
-# location after global placement. Synthesis left every flop shifting its
-# own Q (SCD tied to Q), so each SCD is moved to the Q of the flop before it.
+# scan chains: chains 0 to 6 on core_clk, chain 7 on hclk, stitched after
+# global placement. Synthesis left every flop shifting its own Q (SCD tied to
+# Q), so each SCD is moved to the Q of the flop before it. Flops behind the
+# same clock gate are kept together along a chain. After the tree the gates'
+# arrivals differ by up to 2.4 ns, and on chains stitched by location only
+# hold repair put about 1,000 delay cells on the scan inputs (r18).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,16 +24,56 @@ proc scan_flops {args} {
   return $flops
 }
 
-# bands of fixed height from south to north, x alternating in each band
-proc serpentine {flops band} {
+# the gate that drives a flop's clock pin, through buffers and inverters, or
+# the clock port for a flop behind no gate
+proc clock_source {inst} {
+  set pin [$inst findITerm CLK]
+  set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$source getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  utl::error FLW 938 "clock pin of [$inst getName] cannot be traced to a driver"
+}
+
+# items given as {x y item}, in bands of fixed height from south to north,
+# x alternating in each band
+proc serpentine {points band} {
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point x y item
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
   }
   set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   return [lmap entry $keyed {lindex $entry 2}]
+}
+
+proc centroid {flops} {
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
 }
 
 proc by_x {flops} {
@@ -44,6 +87,161 @@ proc even_sizes {total count} {
     lappend sizes [expr {$total / $count + ($index < $total % $count)}]
   }
   return $sizes
+}
+
+# gate groups from west to east by centroid, cut into chains of the given
+# sizes. A group is split only where a chain ends, its western flops going
+# to the western chain. Each chain comes back as runs of one group each,
+# the runs in a serpentine of their centroids.
+proc cut_chains {flops sizes band} {
+  upvar #0 scan_gate gate
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups $gate($inst) $inst
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    lappend keyed [list [lindex [centroid $members] 0] $key $members]
+  }
+  set west_to_east {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend west_to_east {*}[by_x [lindex $entry 2]]
+  }
+
+  set chains {}
+  set start 0
+  foreach size $sizes {
+    set runs {}
+    set previous ""
+    foreach inst [lrange $west_to_east $start [expr {$start + $size - 1}]] {
+      if {$gate($inst) ne $previous} {
+        lappend runs {}
+        set previous $gate($inst)
+      }
+      lset runs end end+1 $inst
+    }
+    incr start $size
+    set points [lmap run $runs {concat [centroid $run] [list $run]}]
+    lappend chains [serpentine $points $band]
+  }
+  return $chains
+}
+
+# a run's flops from the one nearest to the point given, each followed by
+# the nearest one left
+proc nearest_first {flops x y} {
+  set left {}
+  foreach inst $flops {
+    lappend left {*}[$inst getLocation] $inst
+  }
+  set ordered {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach {flop_x flop_y inst} $left {
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index 3
+    }
+    lassign [lrange $left $best [expr {$best + 2}]] x y inst
+    lappend ordered $inst
+    set left [lreplace $left $best [expr {$best + 2}]]
+  }
+  return $ordered
+}
+
+# segments of a run reversed while that shortens it (2-opt), the first flop
+# kept in place
+proc untangle {flops} {
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set count [llength $flops]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      set ax [lindex $xs $i]
+      set ay [lindex $ys $i]
+      set bx [lindex $xs $i+1]
+      set by [lindex $ys $i+1]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        set gain [expr {$ab - abs($ax - $cx) - abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          set dx [lindex $xs $j+1]
+          set dy [lindex $ys $j+1]
+          set gain [expr {$gain + abs($cx - $dx) + abs($cy - $dy) - abs($bx - $dx) - abs($by - $dy)}]
+        }
+        if {$gain > 0} {
+          set first [expr {$i + 1}]
+          set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
+          set ys [lreplace $ys $first $j {*}[lreverse [lrange $ys $first $j]]]
+          set flops [lreplace $flops $first $j {*}[lreverse [lrange $flops $first $j]]]
+          set bx [lindex $xs $i+1]
+          set by [lindex $ys $i+1]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# no chain starts on a bank capture register, which sits by the banks far
+# from the scan ports, and none ends on one or on a synchronizer's first stage
+proc starts_fit {inst} {
+  return [expr {![string match *capture_data* [$inst getName]]}]
+}
+
+proc ends_fit {first_stages inst} {
+  return [expr {[starts_fit $inst] && $inst ni $first_stages}]
+}
+
+proc runs_with {runs test} {
+  set found {}
+  set index 0
+  foreach run $runs {
+    foreach inst $run {
+      if {[{*}$test $inst]} {
+        lappend found $index
+        break
+      }
+    }
+    incr index
+  }
+  return $found
+}
+
+# links between flops of different groups. Runs are cut from whole groups,
+# so a chain that comes back to a group it has left was stitched wrongly.
+proc gate_crossings {chain index} {
+  upvar #0 scan_gate gate
+  set crossings 0
+  set left {}
+  set previous [lindex $chain 0]
+  foreach inst [lrange $chain 1 end] {
+    if {$gate($inst) ne $gate($previous)} {
+      dict set left $gate($previous) 1
+      if {[dict exists $left $gate($inst)]} {
+        utl::error FLW 939 "chain $index returns to the flops behind $gate($inst)"
+      }
+      incr crossings
+    }
+    set previous $inst
+  }
+  return $crossings
 }
 
 # domains: the AHB slave on hclk, the rest on core_clk. Every register of
@@ -69,6 +267,16 @@ foreach inst [concat $rising_flops $falling_flops] {
   }
 }
 
+# gate groups. Falling-edge flops form groups of their own. The hook is
+# sourced inside a proc, so the map is kept at global level for the procs.
+array unset ::scan_gate
+foreach inst [concat $hclk_flops $rising_flops] {
+  set ::scan_gate($inst) [clock_source $inst]
+}
+foreach inst $falling_flops {
+  set ::scan_gate($inst) "[clock_source $inst] falling"
+}
+
 # first stages of the two-flop synchronizers
 set first_stages {}
 foreach cell [get_cells *_sync.meta*] {
@@ -79,67 +287,76 @@ if {[llength $first_stages] == 0} {
 }
 
 # chain lengths balanced over chains 0 to 6. Falling-edge flops, if any,
-# follow the first flop of each chain, so that both ends of a chain are
-# rising-edge port registers.
+# follow the first run of each chain, so that both ends of a chain are
+# rising-edge registers.
 set rising_count [llength $rising_flops]
 set falling_count [llength $falling_flops]
 set totals [even_sizes [expr {$rising_count + $falling_count}] $core_chains]
 set falling_sizes [lreverse [even_sizes $falling_count $core_chains]]
+set rising_sizes [lmap total $totals falling $falling_sizes {expr {$total - $falling}}]
 
-# core chains take strips of the core from west to east, in step with their
-# ports on the south edge. Falling-edge flops are ordered in each half of
-# the core and then shared out.
-set rising_west_to_east [by_x $rising_flops]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_half {}
-set east_half {}
-foreach inst $falling_flops {
-  if {[lindex [$inst getLocation] 0] < $middle} {
-    lappend west_half $inst
-  } else {
-    lappend east_half $inst
-  }
-}
-set falling_west_to_east [concat [serpentine $west_half $band] [serpentine $east_half $band]]
+# core chains take the groups from west to east, in step with their ports
+# on the south edge
+set chain_runs [cut_chains $rising_flops $rising_sizes $band]
+lappend chain_runs [lindex [cut_chains $hclk_flops [list [llength $hclk_flops]] $band] 0]
+set falling_runs [cut_chains $falling_flops $falling_sizes $band]
+
+# end runs, each holding a register that may start or end the chain. Flops
+# are then ordered run by run from the scan input port.
 set chains {}
-set rising_start 0
-set falling_start 0
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set falling_size [lindex $falling_sizes $chain]
-  set rising_size [expr {[lindex $totals $chain] - $falling_size}]
-  set rising_part [lrange $rising_west_to_east $rising_start [expr {$rising_start + $rising_size - 1}]]
-  set falling_part [lrange $falling_west_to_east $falling_start [expr {$falling_start + $falling_size - 1}]]
-  incr rising_start $rising_size
-  incr falling_start $falling_size
-  set rising_part [serpentine $rising_part $band]
-  set head 0
-  while {[string match *capture_data* [[lindex $rising_part $head] getName]]} {
-    incr head
-  }
-  set rising_part [concat [lrange $rising_part $head $head] [lreplace $rising_part $head $head]]
-  lappend chains [concat [lrange $rising_part 0 0] $falling_part [lrange $rising_part 1 end]]
-}
-lappend chains [serpentine $hclk_flops $band]
-
-# no chain ends on a synchronizer's first stage, nor on a bank capture
-# register, which sits by the banks far from the scan ports: the flop
-# before it moves to the end instead
-proc unfit_end {inst first_stages} {
-  return [expr {$inst in $first_stages || [string match *capture_data* [$inst getName]]}]
-}
-
 set index 0
-foreach chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  while {$last >= 0 && [unfit_end [lindex $chain $last] $first_stages]} {
-    incr last -1
+foreach runs $chain_runs {
+  set starts [runs_with $runs starts_fit]
+  if {[llength $starts] == 0} {
+    utl::error FLW 946 "chain $index holds only capture registers"
   }
-  if {$last < 0} {
+  set head [lindex $starts 0]
+  set runs [linsert [lreplace $runs $head $head] 0 [lindex $runs $head]]
+  if {$index < $core_chains} {
+    set runs [concat [lrange $runs 0 0] [lindex $falling_runs $index] [lrange $runs 1 end]]
+  }
+  set ends [runs_with $runs [list ends_fit $first_stages]]
+  if {[llength $ends] == 0} {
     utl::error FLW 946 "chain $index holds only synchronizer first stages and capture registers"
   }
-  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
-  lset chains $index $chain
+  set tail [lindex $ends end]
+  if {$tail > 0} {
+    set runs [concat [lreplace $runs $tail $tail] [list [lindex $runs $tail]]]
+  }
+
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  if {$in_port eq "NULL"} {
+    utl::error FLW 947 "scan ports of chain $index not found"
+  }
+  set x [[$in_port getBBox] xMin]
+  set y [$core yMin]
+  set chain {}
+  foreach run $runs {
+    set run [untangle [nearest_first $run $x $y]]
+    lassign [[lindex $run end] getLocation] x y
+    lappend chain {*}$run
+  }
+
+  # end registers, taken from within the end runs
+  set head 0
+  while {![starts_fit [lindex $chain $head]]} {
+    incr head
+  }
+  set chain [linsert [lreplace $chain $head $head] 0 [lindex $chain $head]]
+  set last [expr {[llength $chain] - 1}]
+  while {$last > 0 && ![ends_fit $first_stages [lindex $chain $last]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    utl::error FLW 946 "chain $index has no register after its first that may end it"
+  }
+  lappend chains [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
   incr index
+}
+
+set stitched [concat {*}$chains]
+if {[llength $stitched] != $register_count || [llength [lsort -unique $stitched]] != $register_count} {
+  utl::error FLW 942 "$register_count registers, but [llength $stitched] places in the chains"
 }
 
 # port buffers, placed on the core edge above their pins
@@ -202,7 +419,8 @@ foreach inst $falling_flops {
   set falling_edge([$inst getName]) 1
 }
 set stream [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $stream [format "%-5s %-8s %6s %7s %9s  %-50s %s" chain clock flops falling length_um first last]
+puts $stream [format "%-5s %-8s %6s %7s %9s %9s  %-50s %s" chain clock flops falling length_um crossings first last]
+set total_crossings 0
 set index 0
 foreach chain $chains {
   set clock [expr {$index < $core_chains ? "core_clk" : "hclk"}]
@@ -216,10 +434,12 @@ foreach chain $chains {
     incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set previous $inst
   }
+  set crossings [gate_crossings $chain $index]
+  incr total_crossings $crossings
   set first [string map {\\ {}} [[lindex $chain 0] getName]]
   set last [string map {\\ {}} [[lindex $chain end] getName]]
-  puts $stream [format "%-5d %-8s %6d %7d %9.0f  %-50s %s" $index $clock [llength $chain] $falling \
-    [expr {double($length) / $dbu}] $first $last]
+  puts $stream [format "%-5d %-8s %6d %7d %9.0f %9d  %-50s %s" $index $clock [llength $chain] $falling \
+    [expr {double($length) / $dbu}] $crossings $first $last]
   incr index
 }
 close $stream
@@ -233,4 +453,4 @@ foreach chain $chains {
   incr index
 }
 close $stream
-utl::info FLW 940 "stitched [llength $chains] scan chains, [llength [concat {*}$chains]] flops"
+utl::info FLW 940 "stitched [llength $chains] scan chains, [llength $stitched] flops, $total_crossings gate crossings"
