@@ -10,6 +10,9 @@ UNITS = ("u_ahb", "u_regs", "u_predict", "u_linebuf", "u_sched",
 GROUPS = ("flops", "clock gates", "clock tree", "buffers", "logic")
 CLOCK_PORTS = {"clk": "core_clk", "hclk": "hclk"}
 MIN_ANNOTATED = 0.90
+ROOT_GROUPS = (("tree buffers", "clkbuf_"), ("bank clock buffers", "bank_clock_"),
+               ("port delay chain", "port_delay_"), ("split buffers", "clock_split_"))
+NOT_SCALING = 0.75
 
 
 class Failure(Exception):
@@ -189,6 +192,66 @@ def group_of(name, master, tree):
     return "logic"
 
 
+def root_group(name):
+    for group, prefix in ROOT_GROUPS:
+        if name.startswith(prefix):
+            return group
+    match = re.match(r'[A-Za-z]+', name)
+    return f"other {match.group(0) if match else name}*"
+
+
+def clock_root(instances, branch_of, tree):
+    # cells on each clock's root by group, with the gates and flops that
+    # hang on it kept apart from the tree
+    rows = defaultdict(list)
+    for name, branch in branch_of.items():
+        if not branch.endswith(" root"):
+            continue
+        master = instances[name][0]
+        if is_gate(master):
+            group = "first-level gates"
+        elif name in tree:
+            group = root_group(name)
+        elif is_flop(master):
+            group = "ungated flops"
+        else:
+            group = "ungated macros"
+        rows[branch[:-len(" root")], group].append(name)
+    for clock in CLOCK_PORTS.values():
+        if not any(key[0] == clock for key in rows):
+            raise Failure(f"nothing found on the {clock} root")
+    return rows
+
+
+def trunks(instances, branch_of):
+    # every clock network cell below a gate, filed under the first gate on
+    # its path from the port
+    members = defaultdict(list)
+    for name, branch in branch_of.items():
+        top = name if is_gate(instances[name][0]) else branch
+        for _ in range(64):
+            if top.endswith(" root") or branch_of[top].endswith(" root"):
+                break
+            top = branch_of[top]
+        if not top.endswith(" root"):
+            members[top].append(name)
+    if not members:
+        raise Failure("no first-level clock gates found")
+    return members
+
+
+def summed(power, names, load, what):
+    missing = [name for name in names if name not in power]
+    if missing:
+        raise Failure(f"{load}: {len(missing)} cells of {what} have no power line ({missing[0]} among them)")
+    return sum(power[name] for name in names)
+
+
+def masters(instances, names):
+    counts = Counter(instances[name][0] for name in names)
+    return ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
+
+
 def register_of(name):
     # u_sched.g_entry[3].row[5]$_DFFE_PP_ becomes u_sched.g_entry[*].row
     name = re.sub(r'\$.*$', '', name)
@@ -324,6 +387,28 @@ def main():
             results[load] = dict(annotated=annotated, tool=tool_groups, power=power, unit=per_unit,
                                  group=per_group, unit_group=per_unit_group, cells=cells, gates=gates)
             runs[load] = read_run(f"{args.dir}/{load}", args.period)
+
+        # clock root, trunks and registers, with no default for a missing power or gate line
+        flop_names = [name for name, (master, _) in instances.items() if is_flop(master)]
+        for load, result in results.items():
+            summed(result["power"], flop_names, load, "the registers")
+        root_rows = clock_root(instances, branch_of, tree)
+        root_power = {load: {key: summed(results[load]["power"], names, load, f"the {key[0]} root")
+                             for key, names in root_rows.items()} for load in results}
+        trunk_members = trunks(instances, branch_of)
+        trunk_power = defaultdict(dict)
+        for load, result in results.items():
+            for gate, names in trunk_members.items():
+                if gate not in result["gates"]:
+                    raise Failure(f"{args.dir}/{load}/gates.txt: no activity for {gate}")
+                cells = [name for name in names if not is_sram(instances[name][0])]
+                macros = [name for name in names if is_sram(instances[name][0])]
+                trunk_power[load][gate] = dict(
+                    cells=summed(result["power"], cells, load, f"the trunk of {gate}"),
+                    macros=summed(result["power"], macros, load, f"the trunk of {gate}"),
+                    open=result["gates"][gate] * args.period * 1e-9 / 2)
+        clock = dict(root_rows=root_rows, root_power=root_power, trunk_members=trunk_members,
+                     trunk_power=trunk_power)
     except (Failure, OSError, KeyError, ValueError, IndexError) as error:
         print(f"POWER ERROR: {error}")
         return 2
@@ -351,9 +436,11 @@ def main():
     print("\n".join(lines))
     print(f"flops {flops}: behind a clock gate {kinds['gated']}, ungated {kinds['ungated']}, "
           f"clocked through other logic {kinds['other logic']}")
+    print("\n".join(root_table(clock, instances, list(results), wide=False)))
+    print("\n".join(trunk_table(clock, instances, list(results), wide=False)))
 
     if args.detail:
-        write_detail(args.detail, results, instances, branch_of, units, groups, args.period)
+        write_detail(args.detail, results, instances, branch_of, units, groups, args.period, clock)
         print(f"tables by cell group, clock branch and register in {args.detail}")
 
     failed = False
@@ -376,7 +463,83 @@ def main():
     return 1 if failed else 0
 
 
-def write_detail(path, results, instances, branch_of, units, groups, period):
+def root_table(clock, instances, loads, wide):
+    rows = clock["root_rows"]
+    power = clock["root_power"]
+    column, number = (10, "10.4f") if wide else (11, "11.3f")
+    lines = [f"{'clock root by cell group (mW)':34}{'cells':>7}" + "".join(f"{load:>{column}}" for load in loads)
+             + ("  cells used" if wide else "")]
+
+    def add(label, keys):
+        names = [name for key in keys for name in rows.get(key, ())]
+        lines.append(f"{label:34}{len(names):7d}"
+                     + "".join(format(sum(power[load].get(key, 0.0) for key in keys), number) for load in loads)
+                     + (f"  {masters(instances, names)}" if wide else ""))
+
+    named = [group for group, _ in ROOT_GROUPS]
+    tree_groups = named + sorted({group for _, group in rows if group.startswith("other ")})
+    clocks = list(CLOCK_PORTS.values())
+    for name in clocks:
+        for group in tree_groups:
+            if (name, group) in rows:
+                add(f"{name} {group}", [(name, group)])
+        add(f"{name} root tree", [(name, group) for group in tree_groups])
+        ungated = [group for group in ("ungated flops", "ungated macros") if (name, group) in rows]
+        for group in ungated:
+            add(f"{name} {group}", [(name, group)])
+        add(f"{name} root branch", [(name, group) for group in tree_groups + ungated])
+        add(f"{name} first-level gates", [(name, "first-level gates")])
+
+    for group in tree_groups:
+        add(f"both {group}", [(name, group) for name in clocks])
+    add("clock root", [(name, group) for name in clocks for group in tree_groups])
+    add("both ungated flops", [(name, "ungated flops") for name in clocks])
+    add("both first-level gates", [(name, "first-level gates") for name in clocks])
+    return lines
+
+
+def trunk_table(clock, instances, loads, wide):
+    members = clock["trunk_members"]
+    power = clock["trunk_power"]
+    full = "workload" if "workload" in loads else None
+    half = "halfrate" if "halfrate" in loads else None
+    open_loads = loads if wide else [half or loads[0]]
+    width, column, number = (58, 10, "10.4f") if wide else (44, 11, "11.3f")
+
+    entries = []
+    for gate in sorted(members, key=lambda gate: -power[half or loads[0]][gate]["cells"]):
+        entries.append((gate, members[gate], {load: power[load][gate] for load in loads}))
+    everything = [name for names in members.values() for name in names]
+    entries.append(("all trunk gates", everything,
+                    {load: dict(cells=sum(entry["cells"] for entry in power[load].values()),
+                                macros=sum(entry["macros"] for entry in power[load].values()))
+                     for load in loads}))
+
+    lines = []
+    if wide:
+        lines.append("trunk gates by power at half rate: standard cells below each first-level gate (the gate, "
+                     "lower gates, tree cells and flops) in mW at each load, half/full, macros below it in mW, "
+                     "share of cycles with the gate open, gates and flops below it")
+    lines.append(f"{'trunk gate' if wide else 'trunk gate, cells below (mW)':{width}}"
+                 + "".join(f"{load:>{column}}" for load in loads) + f"{'half/full':>10}"
+                 + ("".join(f"{'sram ' + load[:4]:>11}" for load in loads) if wide else "")
+                 + "".join(f"{'open ' + load[:4]:>11}" for load in open_loads)
+                 + (f"{'gates':>7}" if wide else "") + f"{'flops':>7}")
+    for label, names, figures in entries:
+        half_full = (f"{ratio(figures[half]['cells'], figures[full]['cells']):10.2f}" if full and half
+                     else f"{'-':>10}")
+        line = f"{label:{width}}" + "".join(format(figures[load]["cells"], number) for load in loads) + half_full
+        if wide:
+            line += "".join(f"{figures[load]['macros']:11.4f}" for load in loads)
+        line += "".join(f"{figures[load]['open']:11.1%}" if "open" in figures[load] else f"{'-':>11}"
+                        for load in open_loads)
+        if wide:
+            line += f"{sum(1 for name in names if is_gate(instances[name][0])):7d}"
+        lines.append(line + f"{sum(1 for name in names if is_flop(instances[name][0])):7d}")
+    return lines
+
+
+def write_detail(path, results, instances, branch_of, units, groups, period, clock):
     loads = list(results)
     lines = []
 
@@ -384,6 +547,10 @@ def write_detail(path, results, instances, branch_of, units, groups, period):
                        key=lambda key: (units_order(key[0]), GROUPS.index(key[1]) if key[1] in GROUPS else 9))
     lines += table("unit, cell group (mW)", [f"{unit} {group}" for unit, group in unit_rows], loads,
                    lambda load, row: results[load]["unit_group"].get(split_row(row), 0.0))
+    lines.append("")
+    lines += root_table(clock, instances, loads, wide=True)
+    lines.append("")
+    lines += trunk_table(clock, instances, loads, wide=True)
     lines.append("")
 
     # a branch is a gate (or a clock root) with the tree cells, flops and
@@ -420,6 +587,18 @@ def write_detail(path, results, instances, branch_of, units, groups, period):
     register_power = {load: {register: sum(results[load]["power"].get(name, 0.0) for name in names)
                              for register, names in registers.items()} for load in loads}
     order = sorted(registers, key=lambda register: -register_power[half][register])
+    flat = [register for register in order
+            if ratio(register_power[half][register], register_power[full][register]) > NOT_SCALING]
+    lines.append(f"registers that do not scale, half/full above {NOT_SCALING:.2f}, the 25 first by power at "
+                 f"half rate ({len(flat)} registers, {sum(register_power[half][register] for register in flat):.4f} "
+                 f"mW at half rate)")
+    lines.append(f"{'register':58}" + "".join(f"{load:>10}" for load in loads) + f"{'half/full':>10}{'flops':>7}")
+    for register in flat[:25]:
+        lines.append(f"{register:58}" + "".join(f"{register_power[load][register]:10.4f}" for load in loads)
+                     + f"{ratio(register_power[half][register], register_power[full][register]):10.2f}"
+                     + f"{len(registers[register]):7d}")
+    lines.append("")
+
     lines.append("registers (flops only, generate indices merged) by power at half rate: mW at each load, "
                  "half/full, flops")
     lines.append(f"{'register':58}" + "".join(f"{load:>10}" for load in loads) + f"{'half/full':>10}{'flops':>7}")
