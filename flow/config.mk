@@ -104,10 +104,11 @@ export CTS_BUF_DISTANCE = 100
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 CTS_INSERTION_DELAY ?= 0
+CTS_BALANCE_LEVELS ?= 0
 ifeq ($(CTS_INSERTION_DELAY),0)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
+  -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay $(if $(filter 1,$(CTS_BALANCE_LEVELS)),-balance_levels)
 endif
 
 # repair margins. The sign-off read 0.4 ns less setup slack than the flow on

@@ -101,6 +101,7 @@ module trac
   logic             frame_start;
   logic [11:0]      frame_seq0;
   logic [11:0]      wr_seq;
+  logic             wr_row_event;
   logic [8:0]       wr_words;
   logic             wr_half;
   logic             wr_event;
@@ -253,6 +254,7 @@ module trac
     .frame_start    (frame_start),
     .frame_seq0     (frame_seq0),
     .wr_seq         (wr_seq),
+    .wr_row_event   (wr_row_event),
     .wr_words       (wr_words),
     .wr_half        (wr_half),
     .wr_event       (wr_event),
@@ -283,6 +285,7 @@ module trac
     .ent_bottom     (ent_bottom),
     .frame_start    (frame_start),
     .wr_seq         (wr_seq),
+    .wr_row_event   (wr_row_event),
     .wr_words       (wr_words),
     .wr_half        (wr_half),
     .wr_event       (wr_event),

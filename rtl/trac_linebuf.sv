@@ -11,6 +11,7 @@ module trac_linebuf
   output logic             frame_start,
   output logic [11:0]      frame_seq0,
   output logic [11:0]      wr_seq,
+  output logic             wr_row_event,
   output logic [8:0]       wr_words,
   output logic             wr_half,
   output logic             wr_event,
@@ -47,6 +48,7 @@ module trac_linebuf
   logic [11:0] frame_first_seq;
   logic        frame_pulse;
   logic        error_pulse;
+  logic        row_pulse;
 
   // write stage
   logic        write_valid;
@@ -84,6 +86,8 @@ module trac_linebuf
   logic free_clock;
   logic port_clock;
   logic data_clock;
+  logic event_clock;
+  logic event_enable;
   logic write_clock;
   logic write_enable;
   logic count_clock;
@@ -100,10 +104,11 @@ module trac_linebuf
   logic capture_info_clock;
   logic slab_clock;
 
-  // port registers on an always-open branch, since a gate opened by a
-  // registered enable would lose the first beat after a gap. The write
-  // events are pulses that must clear in the cycle after a write, so they
-  // stay here too, off the write path's gate.
+  // Port registers. A gate opened by a registered enable would lose the
+  // first beat after a gap, so these gates take pix_valid straight from the
+  // port (input delay 3.0 ns, gate clock at the second level) under an
+  // always-open trunk gate. The data are masked by pix_valid as well, so
+  // that an idle port does not toggle the register's inputs.
   trac_clock_gate u_free_gate (
     .clk     (clk),
     .en      (1'b1),
@@ -113,32 +118,19 @@ module trac_linebuf
 
   trac_clock_gate u_port_gate (
     .clk     (free_clock),
-    .en      (1'b1),
+    .en      (rst | pix_valid | in_valid),
     .test_en (scan_en),
     .gclk    (port_clock)
   );
 
   always_ff @(posedge port_clock) begin
     if (rst) begin
-      in_valid    <= 1'b0;
-      in_sof      <= 1'b0;
-      in_sol      <= 1'b0;
-      write_valid <= 1'b0;
-      frame_pulse <= 1'b0;
-      error_pulse <= 1'b0;
+      in_valid <= 1'b0;
     end else begin
-      in_valid    <= pix_valid;
-      in_sof      <= pix_valid & pix_sof;
-      in_sol      <= pix_valid & pix_sol;
-      write_valid <= write_next;
-      frame_pulse <= frame_begin;
-      error_pulse <= row_short | row_long;
+      in_valid <= pix_valid;
     end
   end
 
-  // the pixel register loads only on a beat. Its gate takes pix_valid
-  // straight from the port, which is what lets it catch the first beat
-  // after a gap (input delay 3.0 ns, gate clock at the second level).
   trac_clock_gate u_data_gate (
     .clk     (free_clock),
     .en      (pix_valid),
@@ -147,7 +139,34 @@ module trac_linebuf
   );
 
   always_ff @(posedge data_clock) begin
-    in_data <= pix_data;
+    in_data <= pix_data & {24{pix_valid}};
+    in_sof  <= pix_sof & pix_valid;
+    in_sol  <= pix_sol & pix_valid;
+  end
+
+  // write events, pulses that must clear in the cycle after they are set,
+  // which the write path's gate may not clock
+  assign event_enable = rst | in_valid | hold_pending | write_valid | frame_pulse | error_pulse | row_pulse;
+
+  trac_clock_gate u_event_gate (
+    .clk     (free_clock),
+    .en      (event_enable),
+    .test_en (scan_en),
+    .gclk    (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      frame_pulse <= 1'b0;
+      error_pulse <= 1'b0;
+      row_pulse   <= 1'b0;
+    end else begin
+      write_valid <= write_next;
+      frame_pulse <= frame_begin;
+      error_pulse <= row_short | row_long;
+      row_pulse   <= row_begin;
+    end
   end
 
   // beat classification
@@ -264,6 +283,7 @@ module trac_linebuf
   assign frame_start    = frame_pulse;
   assign frame_seq0     = frame_first_seq;
   assign wr_seq         = row_seq;
+  assign wr_row_event   = row_pulse;
   assign wr_words       = beat_count[9:1];
   assign wr_half        = half_landed;
   assign wr_event       = write_valid;

@@ -223,8 +223,18 @@ module trac_regs (
     .q   (host_in_reset)
   );
 
-  // counter and error inputs, never gated off, so that no pulse is lost
-  always_ff @(posedge port_gclk) begin
+  // counter and error inputs, clocked in every cycle with a pulse to take
+  // or to clear, so that no pulse is lost
+  logic pending_gclk;
+
+  trac_clock_gate u_pending_gate (
+    .clk     (free_gclk),
+    .en      (rst | (drop_inc != 5'd0) | (drop_pending != 5'd0) | line_error | line_pending),
+    .test_en (scan_en),
+    .gclk    (pending_gclk)
+  );
+
+  always_ff @(posedge pending_gclk) begin
     if (rst) begin
       drop_pending <= '0;
       line_pending <= 1'b0;

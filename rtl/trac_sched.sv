@@ -10,6 +10,7 @@ module trac_sched
   input  logic [11:0]      ent_bottom,
   input  logic             frame_start,
   input  logic [11:0]      wr_seq,
+  input  logic             wr_row_event,
   input  logic [8:0]       wr_words,
   input  logic             wr_half,
   input  logic             wr_event,
@@ -178,6 +179,7 @@ module trac_sched
   logic root_clock;
   logic root_enable;
   logic trunk_enable;
+  logic [ENTRIES-1:0] entry_busy;
   logic control_clock;
   logic [ENTRIES-1:0] entry_active;
   logic settle_clock;
@@ -378,13 +380,22 @@ module trac_sched
   assign root_enable = rst | fill_now | settle_valid | pick_valid | rd_valid
                      | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_active);
 
-  // the root gate sits at the clock root, where root_enable, with its row
-  // and word compares, arrives too late. It opens for every cycle with a
-  // valid entry instead, and root_enable moves to the gate of the control
-  // registers. Every other gate below it has an enable that implies
-  // root_enable.
-  assign trunk_enable = rst | ent_valid | settle_valid | pick_valid | rd_valid
-                      | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_valid);
+  // The root gate sits at the clock root, where root_enable, with its row
+  // and word compares, arrives too late. It opens instead on registers
+  // alone: an entry that is settling, current, passed or holding a lane,
+  // or a row step, which is the only time that a waiting entry can become
+  // current. root_enable moves to the gate of the control registers, and
+  // every other gate below has an enable that implies root_enable.
+  always_comb begin
+    entry_busy = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_busy[entry] = entry_valid[entry]
+                        & (~entry_settled[entry] | entry_current[entry] | entry_passed[entry] | has_lane[entry]);
+    end
+  end
+
+  assign trunk_enable = rst | ent_valid | settle_valid | pick_valid | rd_valid | frame_start | wr_row_event
+                      | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_busy);
 
   trac_clock_gate u_root_gate (
     .clk     (clk),
