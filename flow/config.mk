@@ -69,6 +69,7 @@ export TRUNK_GATE_PITCH = 12
 # repair_design, with a buffer at each scan port
 export PRE_RESIZE_TCL = $(TRAC_ROOT)/flow/pre_resize.tcl
 export SCAN_BAND = 40
+export SCAN_LAST_REGISTER = rst$$_*
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # bank outputs: a buffer 12 um outside each A_DOUT pin

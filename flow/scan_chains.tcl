@@ -354,6 +354,25 @@ foreach runs $chain_runs {
   incr index
 }
 
+# the core reset register drives the reset net of the whole core, whose
+# slew left a scan link behind it 1.19 ns short of hold at slow with no
+# repair possible (r20), so it ends its chain and drives only the port
+set moved 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  foreach inst $chain {
+    if {![string match $::env(SCAN_LAST_REGISTER) [$inst getName]]} continue
+    set position [lsearch -exact $chain $inst]
+    set chain [concat [lreplace $chain $position $position] [list $inst]]
+    lset chains $index $chain
+    incr moved
+    break
+  }
+}
+if {$moved != 1} {
+  utl::error FLW 937 "$moved registers match $::env(SCAN_LAST_REGISTER), expected 1"
+}
+
 set stitched [concat {*}$chains]
 if {[llength $stitched] != $register_count || [llength [lsort -unique $stitched]] != $register_count} {
   utl::error FLW 942 "$register_count registers, but [llength $stitched] places in the chains"

@@ -104,20 +104,34 @@ module trac_ahb (
   assign unsupported = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | ~in_map | (ahb_hwrite & read_only);
 
   // The port registers reset on hresetn itself, so an address phase in the first cycle after reset
-  // is taken.
+  // is taken. The address and direction load only on a transfer, through a gate whose enable comes
+  // from the ports (input delay 8.0 ns of 20).
+  logic address_gclk;
+
   always_ff @(posedge port_gclk) begin
     if (~hresetn) begin
       phase_access <= 1'b0;
       phase_error  <= 1'b0;
-      phase_write  <= 1'b0;
-      phase_addr   <= '0;
     end else begin
       phase_access <= boundary & start & ~unsupported;
       phase_error  <= boundary & start & unsupported;
-      if (boundary & start) begin
-        phase_write <= ahb_hwrite;
-        phase_addr  <= word;
-      end
+    end
+  end
+
+  trac_clock_gate u_address_gate (
+    .clk     (free_gclk),
+    .en      (~hresetn | (boundary & start)),
+    .test_en (scan_en),
+    .gclk    (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk) begin
+    if (~hresetn) begin
+      phase_write <= 1'b0;
+      phase_addr  <= '0;
+    end else begin
+      phase_write <= ahb_hwrite;
+      phase_addr  <= word;
     end
   end
 

@@ -84,7 +84,6 @@ module trac_linebuf
 
   // clocks
   logic free_clock;
-  logic port_clock;
   logic data_clock;
   logic event_clock;
   logic event_enable;
@@ -116,27 +115,23 @@ module trac_linebuf
     .gclk    (free_clock)
   );
 
-  trac_clock_gate u_port_gate (
+  // in_valid shares the data's gate, which also opens once after the last
+  // beat to clear it. A gate of its own, with one flop and no tree below,
+  // clocked it 1.08 ns ahead of the mean register arrival (r21).
+  trac_clock_gate u_data_gate (
     .clk     (free_clock),
     .en      (rst | pix_valid | in_valid),
     .test_en (scan_en),
-    .gclk    (port_clock)
+    .gclk    (data_clock)
   );
 
-  always_ff @(posedge port_clock) begin
+  always_ff @(posedge data_clock) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= pix_valid;
     end
   end
-
-  trac_clock_gate u_data_gate (
-    .clk     (free_clock),
-    .en      (pix_valid),
-    .test_en (scan_en),
-    .gclk    (data_clock)
-  );
 
   always_ff @(posedge data_clock) begin
     in_data <= pix_data & {24{pix_valid}};
@@ -146,7 +141,8 @@ module trac_linebuf
 
   // write events, pulses that must clear in the cycle after they are set,
   // which the write path's gate may not clock
-  assign event_enable = rst | in_valid | hold_pending | write_valid | frame_pulse | error_pulse | row_pulse;
+  assign event_enable = rst | write_next | frame_begin | row_begin | row_short | row_long
+                      | write_valid | frame_pulse | error_pulse | row_pulse;
 
   trac_clock_gate u_event_gate (
     .clk     (free_clock),
