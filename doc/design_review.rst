@@ -316,6 +316,95 @@ below. Each row names the run or test that shows its state.
      - plan, Units
      - done (r08, r09)
 
+Gated trunk findings
+--------------------
+
+The gated trunk of release 1.1 (every register behind two gate levels, the
+first beside the clock ports) changes the architecture, so its plan was
+worked through the same way before it was run. The rows give the failing
+case, the fix, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - Unit enables moved to a gate beside the port arrive too late. On
+       r18 the scheduler's ``root_enable`` reaches its gate at 8.10 ns at
+       slow after its row and word compares, and ``early_need`` reaches the
+       write gate at 7.92 ns; a gate beside the port is clocked at about
+       0.3 ns, so both would miss by more than 0.5 ns.
+     - high
+     - Trunk gates take enables made of registers alone, wider than the
+       unit's exact enable; the exact enables move to the second-level
+       gates of the registers that they served.
+     - clock-tree database of each run (setup at the trunk gates)
+     - r20 after the tree: the scheduler's trunk gate is the worst
+       endpoint at +0.14 ns at slow
+   * - T2
+     - A wider trunk enable clocks registers that sat on the unit clock in
+       cycles that the old gate left closed. In the finalizer, the unit
+       gate now also opens for a queued or held record, and its lane turn
+       pointer would rotate in those cycles and change the grant order.
+     - high
+     - Registers that sat on a unit clock get a control gate with the
+       unit's old exact enable wherever the trunk enable was widened
+       (finalizer, scheduler); elsewhere the control gate is always open
+       and the trunk enable is unchanged.
+     - every bench run against the model
+     - passes
+   * - T3
+     - The write-event flags cleared on the write clock keep the write
+       gate open in 75% of the cycles at half rate, where beats come in
+       50%.
+     - medium
+     - The flags move to a gate of their own under the always-open trunk
+       gate; the write trunk gate opens on beats and held halves only.
+     - ``make power-estimate``, open share of the write branch
+     - r20 tree: counters' gate open in 100% and 50% of the cycles
+   * - T4
+     - Gating the pixel register with a registered enable loses the first
+       beat after a gap (R1).
+     - high
+     - The pixel register's gate takes ``pix_valid`` from the port, and the
+       record register's gate the pop, which contains ``rec_ready``.
+     - ``test=idle``, ``test=halfrate``, ``test=backpressure``
+     - passes
+   * - T5
+     - Equal gate depth is not equal arrival. A second-level gate with few
+       flops has no leaf tree, and a trunk gate with a short distribution
+       reaches its second level early: on r20 ``in_valid`` is clocked at
+       1.72 ns and the reset register at 0.57 ns at slow, against a mean of
+       2.81 ns, and the port skew window is 0.5 ns.
+     - high
+     - Open: runs r21 and r21i compare the tree without and with the
+       builder's latency balancing.
+     - clock-tree database, port skew
+     - open
+   * - T6
+     - The banks behind two gate levels lead the registers by less: 1.77
+       ns against a mean of 2.81 ns on r20, under the 1.05 ns hold of
+       ``A_DIN`` at slow with the data path included.
+     - medium
+     - Hold repair on the bank data pins at both corners.
+     - hold into ``A_DIN`` after the tree
+     - r20: worst ``A_DIN`` hold +0.03 ns at slow after repair
+   * - T7
+     - A scheduler trunk enable on any valid entry is open in 92% of the
+       cycles at both rates (0.185 mW at half rate on r20's tree).
+     - medium
+     - The trunk gate opens for entries that are settling, current, passed
+       or holding a lane, and for a row step from the line buffer, the only
+       event that makes a waiting entry current.
+     - ``make power-estimate``
+     - r21
+
 Power
 -----
 

@@ -262,11 +262,12 @@ the next ``pix_sof``.
 Clock plan
 ~~~~~~~~~~
 
-Each clock is distributed as the branches below. Arrivals count from the
-clock port and are taken at the slow corner. The measured column gives run
-r09 after the clock tree was built, and a cell left empty had no figure at
-that stage. Final figures are taken on the routed layout by ``make
-layout-report``.
+Each clock runs from its port through a short ungated trunk to a row of
+trunk gates beside the port, and from each trunk gate to the second-level
+gates in its unit. Every register and every bank clock sits behind exactly
+two gates (Rattlesnake-TRAC design plan, section Clock gating). Arrivals
+count from the clock port and are taken at the slow corner. Final figures
+are taken on the routed layout by ``make layout-report``.
 
 .. list-table::
    :header-rows: 1
@@ -276,65 +277,67 @@ layout-report``.
      - Sinks
      - Balance or offset
      - Target
-     - Measured (r09)
+     - Measured
+   * - ``core_clk`` trunk
+     - the 13 trunk gates of ``core_clk``
+     - ungated, from ``clk`` to the row of gates 15 um inside the core
+     - as short as the fanout limit allows
+     - see the run record of the release
    * - ``core_clk`` register tree
-     - every rising-edge register behind the unit and finer clock gates, and
-       the ungated port registers
-     - one balanced group, whose mean arrival is the reference for the port
-       budgets
+     - every rising-edge register, behind a trunk gate and a second-level
+       gate
+     - one group, whose mean arrival is the reference for the port budgets
      - insertion at most 3.5 ns
-     - mean arrival 3.36 ns
+     - see below
    * - Port registers
      - the registers on paths from and to the ``core_clk`` ports
-     - part of the register group. Where a port register is more than 0.25
-       ns early, a delay chain goes in at the highest point of its branch
-       that feeds only early flops.
-     - within 0.3 ns of the mean arrival
-     - within 0.169 ns of a mean of 3.364 ns, no delay buffers added
+     - part of the register group, with no delay of their own
+     - within 0.5 ns of the mean arrival
+     - see below
    * - Bank clocks
      - ``A_CLK`` of the eight banks
-     - early on purpose, from the port through buffers and the bank clock
-       gate, never through delay chains. The lead covers the macro's Liberty
-       hold (up to 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR``) without
-       hold buffers and gives the read path the same time.
-     - ``A_CLK`` 1.0 to 2.5 ns before the mean register arrival
-     - ``A_CLK`` at 1.63 ns, about 1.7 ns ahead of the mean, worst hold slack
-       into ``A_DIN`` 1.28 ns
-   * - Capture registers
-     - the registers on each bank's ``A_DOUT``
-     - with the register tree and no offset, because the banks' lead already
-       gives the read path its time
-     - as the register tree
-     - read path from ``A_CLK`` to ``A_DOUT`` 5.66 ns
+     - early on purpose, from the bank trunk gate through buffers and the
+       bank clock gate, never through delay chains. The lead covers the
+       macro's Liberty hold (up to 1.05 ns on ``A_DIN`` and 0.85 ns on
+       ``A_ADDR``) and gives the read path the same time.
+     - ``A_CLK`` ahead of the mean register arrival
+     - see below
    * - ``hclk``
-     - every register of the AHB slave
-     - one balanced tree
+     - every register of the AHB slave, behind its two trunk gates
+     - one group
      - port budgets count from its mean arrival
-     -
+     - see below
 
-The ungated part of the ``core_clk`` tree is to hold no delay chains. The
-tree builder's own latency balancing is switched off (``-no_insertion_delay``),
-since it put 304 delay buffers into r13's tree to balance the clock gates
-against the ungated registers. Without it the clock gates and the 44 ungated
-flops are clocked early, and the gated registers keep a mean arrival of
-about 3.1 ns (r15, r17 and r18 after the tree). The port registers among the
-early flops are then up to 2.0 ns ahead of the mean and need delay to meet
-the port skew window. That delay is the one exception to the rule above: in
-r18, the released run, it took 143 cells for both clocks, chains of
-``sg13g2_dlygate4sd3_1`` that end in a buffer of the size of the branch
-driver whose loads they take over. They left the latest port register
-0.211 ns ahead of a mean of 3.108 ns at the tree, and the ECO stage needed
-none. Hanging the port registers on a clock gate of the same depth as the
-gated registers would remove them, and is not done.
+The tree builder's latency balancing stays off (``-no_insertion_delay``)
+unless a run record says otherwise, since it put 304 delay buffers into
+r13's tree. The port delay chains of release 1.0 are gone from the flow.
 
-On the routed layout of r18 after its ECO stage (``make layout-report``),
-``core_clk`` reaches the rising-edge flops at 1.077 to 3.480 ns at the slow
-corner (mean 2.932 ns) and the banks at 1.249 to 1.455 ns, so the banks
-lead the mean by 1.5 to 1.7 ns. The earliest flops are ungated registers
-off the port paths (reset and synchronizer stages, drop counters), which
-no delay is added to. ``hclk`` reaches its 98 flops at 0.319 to 1.368 ns.
-The sign-off's port skew at slow is 0.377 ns for ``core_clk`` and 0.159 ns
-for ``hclk``, against 0.5 and 0.6 ns.
+Trunk gate enables
+^^^^^^^^^^^^^^^^^^
+
+A trunk gate is clocked early, so its enable has little time. Each enable
+is an OR of registers. Two unit enables were too slow for the trunk and
+were replaced there by wider ones made of registers, while the exact ones
+moved to second-level gates beside their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk gate
+     - Enable at the trunk
+     - Exact enable, now at
+   * - ``u_sched.u_root_gate``
+     - fill, settle, pick, read, lane and drop registers, ``frame_start``,
+       the line buffer's row step, and each entry that is valid and not
+       settled, current, passed or holding a lane
+     - ``root_enable`` at ``u_sched.u_control_gate``
+   * - ``u_linebuf.u_write_gate``
+     - reset, ``in_valid``, a held first half not yet landed
+     - ``in_valid`` or ``hold_early`` (with ``early_need``) at
+       ``u_linebuf.u_count_gate``
+
+The slack of each trunk enable at the slow corner is given in the run
+record of the release.
 
 Pixel input
 -----------

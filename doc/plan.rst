@@ -168,8 +168,9 @@ Data flow
 Pixel input and packing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pixel port is captured by an ungated register every cycle, because a
-gated one would open a cycle too late and lose the first beat after a gap. A
+The pixel port is captured by a register whose clock gate takes
+``pix_valid`` straight from the port, because a gate with a registered
+enable would open a cycle too late and lose the first beat after a gap. A
 row sequence counter ``seq`` (12 bits) steps at every row start and runs
 across frames, and row ``seq`` goes to bank ``seq`` mod 8. The row written
 after a window's bottom row therefore always overwrites the window's top row.
@@ -434,21 +435,17 @@ The banks are clocked early on purpose. Their clock gates are taken off the
 clock net before the tree is built (``flow/bank_clock_detach.tcl``, the
 pre-CTS hook), because the builder would delay them to the registers'
 latency. After the tree, the four bank clock gates of each wing are driven
-from the ``clk`` port through a chain of ``sg13g2_buf_8`` placed at most
-500 um apart, five a wing in r09 (``flow/bank_clocks.tcl``). In r09 after the
-tree, ``A_CLK`` arrives at 1.63 ns at the slow corner against a mean register
-arrival of 3.36 ns. The lead of about 1.7 ns covers the macro's input hold
-(up to 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR``) with no hold buffers,
-and the worst hold slack into ``A_DIN`` was 1.28 ns. The read path, 5.66 ns
-from ``A_CLK`` to ``A_DOUT`` at the slow corner in r09, gains the same time,
-so the capture registers are clocked with the rest of the tree. Paths into
-the bank pins keep the period less the lead for setup, about 5.5 ns.
+from the bank trunk gate beside ``clk`` through a chain of ``sg13g2_buf_8``
+placed at most 500 um apart, five a wing (``flow/bank_clocks.tcl``). The
+lead over the registers covers the macro's input hold (up to 1.05 ns on
+``A_DIN`` and 0.85 ns on ``A_ADDR``) and gives the read path, 5.66 ns from
+``A_CLK`` to ``A_DOUT`` at the slow corner, the same time, so the capture
+registers are clocked with the rest of the tree. The measured lead of each
+run is in the interface document, section Clock plan.
 
-Port registers on ``core_clk`` run on the ungated part of the tree, and their
-port delays count from the mean arrival. After the tree, buffers go into the
-clock pin of any port register that is more than 0.25 ns ahead of the mean
-(``flow/port_registers.tcl``). In r09 every port register was within
-0.169 ns of the mean of 3.364 ns, and none was added.
+Every register sits behind the same two levels of clock gates, so no
+register is clocked from the ungated trunk and the port registers need no
+delay of their own.
 
 The banks' data and control pins have buffers of their own, which are kept
 out of later repair. A buffer next to each ``A_DOUT`` pin keeps the pin's
@@ -464,11 +461,93 @@ wing (r09).
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group sits behind a ``trac_clock_gate`` (``sg13g2_slgcp_1``,
-test enable on ``scan_en``). Unit gates near the root stop each unit when it
-is idle, with finer gates below them. Enables are registered a cycle ahead and
-never come straight from a port, so the port capture registers (pixel input,
-AHB address phase, record link) run ungated.
+Every register sits behind exactly two ``trac_clock_gate`` instances
+(``sg13g2_slgcp_1``, test enable on ``scan_en``), and so does every bank
+clock. The first level is a row of trunk gates beside the clock port, one
+for each unit or part of a unit, so that the ungated part of each clock is a
+short trunk from its port to that row (``flow/trunk_gates.tcl``). The second
+level sits in the unit, beside its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk gate
+     - Opens for
+     - Second-level gates below it
+   * - ``u_linebuf.u_write_gate``
+     - a registered beat, a held first half, reset
+     - counters (exact enable with ``early_need``), hold, stage, frame start
+   * - ``u_linebuf.u_bank_gate``
+     - a write event or an offered read
+     - the eight bank clock gates
+   * - ``u_linebuf.u_read_gate``
+     - an offered read and the read pipeline
+     - read pipeline, issue, capture, slab bus
+   * - ``u_sched.u_root_gate``
+     - fill, settle, pick, read, lane and drop registers, frame start, a row
+       step, and any entry that is settling, current, passed or holding a
+       lane
+     - control (exact ``root_enable``), per-entry content and state, order,
+       pick, match, request, assignment
+   * - ``u_predict.u_unit_gate``, ``u_regs.u_unit_gate``,
+       ``g_lane[*].u_lane.u_unit_gate``, ``u_ahb.u_unit_gate``
+     - the unit's own work, as before
+     - the unit's gates, and a control gate for the registers that sat on the
+       unit clock
+   * - ``u_final.u_unit_gate``
+     - the divider work, a queued record, or a held record
+     - control (exact divider-work enable), dividers, record FIFO, link
+       handshake, output register
+   * - ``u_free_gate`` (top, ``u_linebuf``, ``u_regs``, ``u_ahb``)
+     - always
+     - port registers, write events, synchronizers and reset
+
+A trunk gate is clocked about 0.3 ns after its port at the slow corner, far
+earlier than any register, so its enable is built from registers with little
+logic. Where a unit's exact enable is too slow for that, the trunk gate
+takes a wider one made of registers alone, and the exact enable moves to the
+second-level gate of the registers that it served. Every enable below a
+trunk gate implies the trunk gate's enable, so no clock edge is lost. The
+scheduler's ``root_enable``, with its row and word compares, and the write
+path's ``early_need``, which comes from the scheduler, are the two enables
+moved this way. Their paths and slacks are in the interface document,
+section Clock plan.
+
+The port capture registers must see the first beat after a gap, which a
+registered enable would lose. Their second-level gates take the port itself
+as enable: ``pix_valid`` for the pixel register and its flags (input delay
+3.0 ns), and ``rec_ready`` through the FIFO's pop for the record output
+register (3.4 ns). The pixel and AHB write data are also masked by their
+valid signals ahead of the register, so that an idle bus does not toggle the
+register inputs. Only the synchronizers, the AHB address phase and response
+registers and the reset register are clocked in every cycle.
+
+RTL changes after freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen with the outline. The changes below were made after
+freeze for release 1.1, each for the power report of release 1.0 (the
+Rattlesnake-TRAC power document, section Release 1.0 by clock branch), which
+showed the ungated clock root and the always-clocked registers above the
+idle and half-rate budgets. None changes a port, a register's function or a
+pipeline stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+   * - c8d073a
+     - Every register behind two gate levels, the unit gates at the trunk;
+       write-event flags off the write clock; a bank trunk gate; the pixel
+       register gated by ``pix_valid``, the record register by the pop.
+   * - 48c7fa1
+     - Scheduler trunk gate on entries at work and row steps (a row-step
+       output of the line buffer); pixel and AHB write data masked; write
+       events and register file pending pulses on gates of their own.
+   * - bcd2d2c
+     - ``in_valid`` on the pixel data gate; write events gated by their own
+       inputs; AHB address and direction loaded only on a transfer.
 
 Floorplan
 ---------

@@ -54,6 +54,75 @@ reported on their own.
    * - flops behind a clock gate
      - at least 90%
 
+Release 1.0 by clock branch
+---------------------------
+
+Release 1.0 (run r18 after its ECO stage) misses both ratios. Its routed
+netlist was measured again with ``make power-final``, with the released
+RTL for the window stamps, and gave the release's totals exactly (4.962,
+3.559 and 1.752 mW). The clock root, the ungated tree from the ports to the
+first gates and ungated flops, breaks down as follows (mW, the same at
+every load).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root cells
+     - Cells
+     - Power
+   * - Tree buffers (``sg13g2_buf_8``), both clocks
+     - 32
+     - 0.548
+   * - Bank clock buffers of the two wings
+     - 10
+     - 0.394
+   * - Port delay-chain cells on the roots (143 in the netlist)
+     - 70
+     - 0.334
+   * - Clock root
+     - 115
+     - 1.275
+
+With its 44 ungated flops the ``core_clk`` root branch draws 1.552, 1.494
+and 1.443 mW at full load, half rate and idle, and the ``hclk`` root 0.125
+mW at each. The idle budget at 4.962 mW full load is 0.744 mW, so the
+ungated tree alone is over it. Below the root, the line buffer's write gate
+was open in 100% of the cycles at full load and 75% at half rate, where
+beats come in 50%, because the write-event flags were cleared on its
+clock. The pixel register drew 0.248, 0.183 and 0.138 mW at the three loads
+although it loaded only on beats, since its clock ran in every cycle.
+
+Measures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each measure was given its expected effect on the standard-cell power of
+r18/eco before it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Removes (full / half / idle, mW)
+     - Reason
+   * - Gated trunk: first gate level beside the ports
+     - 0.8 / 1.0 / 1.2
+     - the root's 1.275 mW goes, the distribution to each unit runs at its
+       unit's open share (the write path and banks about 0.4 mW at full
+       load)
+   * - One gate depth, no port delay chains
+     - 0.3 / 0.3 / 0.25
+     - the 64 ungated flops (0.402, 0.344 and 0.295 mW) sit behind gates
+       that close when their unit is idle; the chains are part of the root
+       above
+   * - Write gate on beats, pixel register on ``pix_valid``
+     - 0.0 / 0.15 / 0.14
+     - the write branch falls from 75% to 50% open at half rate; the pixel
+       register's clock follows its beats
+   * - Scan chains by clock gate
+     - small
+     - fewer hold delay cells on scan links, whose inputs follow their
+       driving flop
+
 Final netlist
 -------------
 
