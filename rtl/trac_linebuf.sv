@@ -84,6 +84,7 @@ module trac_linebuf
 
   // clocks
   logic free_clock;
+  logic port_clock;
   logic data_clock;
   logic event_clock;
   logic event_enable;
@@ -115,23 +116,31 @@ module trac_linebuf
     .gclk    (free_clock)
   );
 
-  // in_valid shares the data's gate, which also opens once after the last
-  // beat to clear it. A gate of its own, with one flop and no tree below,
-  // clocked it 1.08 ns ahead of the mean register arrival (r21).
-  trac_clock_gate u_data_gate (
+  // in_valid keeps a gate of its own. On the data's gate, which must then
+  // also open in the cycle after each beat, it made the data register load
+  // zeros between beats and kept that gate open in every cycle at half rate
+  // (r22).
+  trac_clock_gate u_port_gate (
     .clk     (free_clock),
     .en      (rst | pix_valid | in_valid),
     .test_en (scan_en),
-    .gclk    (data_clock)
+    .gclk    (port_clock)
   );
 
-  always_ff @(posedge data_clock) begin
+  always_ff @(posedge port_clock) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= pix_valid;
     end
   end
+
+  trac_clock_gate u_data_gate (
+    .clk     (free_clock),
+    .en      (pix_valid),
+    .test_en (scan_en),
+    .gclk    (data_clock)
+  );
 
   always_ff @(posedge data_clock) begin
     in_data <= pix_data & {24{pix_valid}};
