@@ -64,6 +64,7 @@ export POST_GLOBAL_PLACE_TCL = $(TRAC_ROOT)/flow/post_place.tcl
 export TRUNK_CLOCK_PORTS = clk hclk
 export TRUNK_GATE_OFFSET = 15
 export TRUNK_GATE_PITCH = 12
+export TRUNK_GATE_BUFFER = sg13g2_buf_16
 
 # scan: chains stitched by clock gate on the globally placed cells, ahead of
 # repair_design, with a buffer at each scan port

@@ -5,6 +5,34 @@
 # port, and detailed placement legalizes them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+
+# A gate drives a long net to its unit, which its single drive strength
+# took 0.62 ns and a 0.73 ns slew to start on r20, so each trunk gate gets
+# a buffer beside it that drives the net instead.
+set buffer_master [[ord::get_db] findMaster $::env(TRUNK_GATE_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 1024 "trunk gate buffer $::env(TRUNK_GATE_BUFFER) not found"
+}
+proc trunk_buffer {gate master x y} {
+  set block [ord::get_db_block]
+  set net [[$gate findITerm GCLK] getNet]
+  set name [$gate getName]
+  regsub {\.u_cell$} $name {} name
+  set buffer [odb::dbInst_create $block $master ${name}_drive]
+  set driven [odb::dbNet_create $block ${name}_drive_net]
+  $driven setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 set pitch [ord::microns_to_dbu $::env(TRUNK_GATE_PITCH)]
 set offset [ord::microns_to_dbu $::env(TRUNK_GATE_OFFSET)]
 
@@ -33,6 +61,10 @@ foreach port_name $::env(TRUNK_CLOCK_PORTS) {
   foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    # the bank trunk gate drives its own buffer chains (bank_clocks.tcl)
+    if {![string match $::env(BANK_TRUNK_GATE) [$gate getName]]} {
+      trunk_buffer $gate $buffer_master $x [expr {$y + $row_height}]
+    }
     incr x $pitch
   }
   utl::info FLW 1023 "[llength $gates] trunk gates of $port_name placed beside the port"

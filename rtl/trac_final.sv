@@ -274,12 +274,14 @@ module trac_final
     assign entry[e] = stored;
   end
 
-  // record link, clocked while a record is held or queued, so that rec_ready
-  // is seen in every cycle in which it can matter
+  // Record link and output register, clocked while a record is held or
+  // queued, so that rec_ready is seen in every cycle in which it can
+  // matter. The output register shares the gate, since the handshake
+  // registers alone formed a branch with no leaf tree, clocked 0.49 ns
+  // ahead of the mean register arrival (r22).
   logic pop;
   logic push;
   logic link_clock;
-  logic record_clock;
 
   assign push = stage_valid;
   assign pop = count != 3'd0 && (!rec_valid_held || rec_ready);
@@ -309,19 +311,10 @@ module trac_final
     end
   end
 
-  // the output register loads only on a pop. Its gate takes rec_ready
-  // through pop straight from the port (input delay 3.4 ns).
-  trac_clock_gate u_record_gate (
-    .clk     (unit_clock),
-    .en      (rst | pop),
-    .test_en (scan_en),
-    .gclk    (record_clock)
-  );
-
-  always_ff @(posedge record_clock) begin
+  always_ff @(posedge link_clock) begin
     if (rst) begin
       rec_data <= 64'd0;
-    end else begin
+    end else if (pop) begin
       rec_data <= entry[read_pointer];
     end
   end
