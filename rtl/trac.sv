@@ -102,6 +102,7 @@ module trac
   logic [11:0]      frame_seq0;
   logic [11:0]      wr_seq;
   logic             wr_row_event;
+  logic             wr_word_event;
   logic [8:0]       wr_words;
   logic             wr_half;
   logic             wr_event;
@@ -255,6 +256,7 @@ module trac
     .frame_seq0     (frame_seq0),
     .wr_seq         (wr_seq),
     .wr_row_event   (wr_row_event),
+    .wr_word_event  (wr_word_event),
     .wr_words       (wr_words),
     .wr_half        (wr_half),
     .wr_event       (wr_event),
@@ -286,6 +288,7 @@ module trac
     .frame_start    (frame_start),
     .wr_seq         (wr_seq),
     .wr_row_event   (wr_row_event),
+    .wr_word_event  (wr_word_event),
     .wr_words       (wr_words),
     .wr_half        (wr_half),
     .wr_event       (wr_event),

@@ -12,6 +12,7 @@ module trac_linebuf
   output logic [11:0]      frame_seq0,
   output logic [11:0]      wr_seq,
   output logic             wr_row_event,
+  output logic             wr_word_event,
   output logic [8:0]       wr_words,
   output logic             wr_half,
   output logic             wr_event,
@@ -49,6 +50,7 @@ module trac_linebuf
   logic        frame_pulse;
   logic        error_pulse;
   logic        row_pulse;
+  logic        word_pulse;
 
   // write stage
   logic        write_valid;
@@ -150,8 +152,8 @@ module trac_linebuf
 
   // write events, pulses that must clear in the cycle after they are set,
   // which the write path's gate may not clock
-  assign event_enable = rst | write_next | frame_begin | row_begin | row_short | row_long
-                      | write_valid | frame_pulse | error_pulse | row_pulse;
+  assign event_enable = rst | in_valid | hold_early
+                      | write_valid | frame_pulse | error_pulse | row_pulse | word_pulse;
 
   trac_clock_gate u_event_gate (
     .clk     (free_clock),
@@ -166,11 +168,13 @@ module trac_linebuf
       frame_pulse <= 1'b0;
       error_pulse <= 1'b0;
       row_pulse   <= 1'b0;
+      word_pulse  <= 1'b0;
     end else begin
       write_valid <= write_next;
       frame_pulse <= frame_begin;
       error_pulse <= row_short | row_long;
       row_pulse   <= row_begin;
+      word_pulse  <= in_valid | hold_early;
     end
   end
 
@@ -289,6 +293,7 @@ module trac_linebuf
   assign frame_seq0     = frame_first_seq;
   assign wr_seq         = row_seq;
   assign wr_row_event   = row_pulse;
+  assign wr_word_event  = word_pulse;
   assign wr_words       = beat_count[9:1];
   assign wr_half        = half_landed;
   assign wr_event       = write_valid;

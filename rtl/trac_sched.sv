@@ -11,6 +11,7 @@ module trac_sched
   input  logic             frame_start,
   input  logic [11:0]      wr_seq,
   input  logic             wr_row_event,
+  input  logic             wr_word_event,
   input  logic [8:0]       wr_words,
   input  logic             wr_half,
   input  logic             wr_event,
@@ -381,16 +382,19 @@ module trac_sched
                      | (|lane_assign) | (|lane_abort) | (|drop_inc) | (|entry_active);
 
   // The root gate sits at the clock root, where root_enable, with its row
-  // and word compares, arrives too late. It opens instead on registers
-  // alone: an entry that is settling, current, passed or holding a lane,
-  // or a row step, which is the only time that a waiting entry can become
-  // current. root_enable moves to the gate of the control registers, and
-  // every other gate below has an enable that implies root_enable.
+  // and word compares, arrives too late. It opens instead on registers and
+  // little logic: an entry that is settling, passed or holding a lane, a
+  // current entry after a write-path step or with a lane free, or a row
+  // step. A current entry's landing changes only after a step of the write
+  // counters, and a waiting entry becomes current only at a row step.
+  // root_enable moves to the gate of the control registers, and every other
+  // gate below has an enable that implies root_enable.
   always_comb begin
     entry_busy = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_busy[entry] = entry_valid[entry]
-                        & (~entry_settled[entry] | entry_current[entry] | entry_passed[entry] | has_lane[entry]);
+                        & (~entry_settled[entry] | entry_passed[entry] | has_lane[entry]
+                           | (entry_current[entry] & (wr_word_event | lane_open)));
     end
   end
 
