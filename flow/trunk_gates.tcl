@@ -33,6 +33,35 @@ proc trunk_buffer {gate master x y} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+# a gate whose enable is a tie-high cell
+proc tied_high {gate} {
+  set net [[$gate findITerm GATE] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# the cells that a gate clocks, through the buffer beside it
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $gate || [$iterm getIoType] ne "INPUT"} continue
+    if {[string match *_drive [$inst getName]]} {
+      foreach next [[[$inst findITerm X] getNet] getITerms] {
+        if {[$next getIoType] eq "INPUT"} {
+          lappend loads [$next getInst]
+        }
+      }
+    } else {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
 set pitch [ord::microns_to_dbu $::env(TRUNK_GATE_PITCH)]
 set offset [ord::microns_to_dbu $::env(TRUNK_GATE_OFFSET)]
 
@@ -68,4 +97,26 @@ foreach port_name $::env(TRUNK_CLOCK_PORTS) {
     incr x $pitch
   }
   utl::info FLW 1023 "[llength $gates] trunk gates of $port_name placed beside the port"
+
+  # Below an always-open trunk gate the net stays live in idle cycles, so
+  # its second-level gates join the row too, and an always-open second-level
+  # gate brings its flops (synchronizers, reset). The regs synchronizers
+  # 300 um away kept six clock buffers running in every cycle on r23.
+  set y [expr {$y + 2 * $row_height}]
+  set x [expr {$port_x - ([llength $gates] - 1) * $pitch / 2}]
+  foreach gate $gates {
+    if {![tied_high $gate]} continue
+    foreach load [gate_loads $gate] {
+      if {[[$load getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+      $load setLocation $x $y
+      $load setPlacementStatus PLACED
+      incr x $pitch
+      if {![tied_high $load]} continue
+      foreach flop [gate_loads $load] {
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        incr x [ord::microns_to_dbu 6]
+      }
+    }
+  }
 }
