@@ -336,8 +336,52 @@ moved to second-level gates beside their registers.
      - ``in_valid`` or ``hold_early`` (with ``early_need``) at
        ``u_linebuf.u_count_gate``
 
-The slack of each trunk enable at the slow corner is given in the run
-record of the release.
+Every trunk enable meets setup at the slow corner on the clock-tree
+database of r22 (placement parasitics, ``scan_en`` at 0). The enables start
+at registers clocked at 0.9 to 3.4 ns and end at gates clocked at about
+0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk gate
+     - Worst enable path starts at
+     - Slack (ns)
+   * - ``g_lane[*].u_lane.u_unit_gate``
+     - lane control registers
+     - +0.66 to +0.89
+   * - ``u_linebuf.u_write_gate``
+     - packer state
+     - +0.80
+   * - ``u_predict.u_unit_gate``
+     - predictor state
+     - +0.80
+   * - ``u_linebuf.u_read_gate``
+     - read pipeline
+     - +0.87
+   * - ``u_final.u_unit_gate``
+     - divider and FIFO state
+     - +0.95
+   * - ``u_sched.u_root_gate``
+     - ``u_linebuf.frame_start``
+     - +1.20
+   * - ``u_regs.u_unit_gate``
+     - register file state
+     - +1.87
+   * - ``u_linebuf.u_bank_gate``
+     - write event, read request
+     - +2.74
+   * - ``u_ahb.u_unit_gate``
+     - slave state (``hclk``)
+     - +17.44
+
+Without the builder's latency balancing the arrivals are not equal, since a
+second-level gate with few flops has no leaf tree and a trunk gate with a
+short distribution reaches its second level early. On the clock-tree
+database of r23, at the slow corner with placement parasitics, ``core_clk``
+reaches its flops at the figures of the run record (r20 to r23), and the
+banks about 0.9 ns ahead of the mean. The routed figures of ``make
+layout-report`` follow once a layout of the gated trunk is routed.
 
 Pixel input
 -----------

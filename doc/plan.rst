@@ -548,6 +548,15 @@ pipeline stage.
    * - bcd2d2c
      - ``in_valid`` on the pixel data gate; write events gated by their own
        inputs; AHB address and direction loaded only on a transfer.
+   * - 6d5b6a8
+     - ``in_valid`` back on a gate of its own.
+   * - 4e953f5
+     - Record output register on the link gate, with a load enable on the
+       pop.
+   * - 0e05518
+     - Scheduler trunk gate opens for a current entry only after a
+       write-path step (a word-step output of the line buffer) or with a
+       lane free.
 
 Floorplan
 ---------

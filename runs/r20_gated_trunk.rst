@@ -1,7 +1,7 @@
-r20 and r21: gated trunk, clock-tree estimates
-==============================================
+r20 to r23: gated trunk, clock-tree estimates
+=============================================
 
-Runs r20, r21 and r21i take the RTL from synthesis to the clock tree on 8
+Runs r20 to r23 take the RTL from synthesis to the clock tree on 8
 and 7 threads and are judged there with ``make power-estimate`` on
 ``4_cts.odb`` (typical corner, placement parasitics, the bench's own
 activity). Arrivals are read at the slow corner on the same database with
@@ -26,6 +26,14 @@ placement parasitics.
      - 48c7fa1
      - 48c7fa1, ``CTS_INSERTION_DELAY=1``
      - builder latency balancing
+   * - r22
+     - bcd2d2c
+     - bcd2d2c
+     - no builder balancing
+   * - r23
+     - 6d5b6a8
+     - 6d5b6a8
+     - no builder balancing
 
 r20
 ---
@@ -141,6 +149,57 @@ it put its delay buffers ahead of the trunk gates, in the ungated trunk,
 where they drew 0.568 mW at every load and took both ratios past their
 targets.
 
-Next: r22 (RTL of bcd2d2c) puts ``in_valid`` on the pixel data gate, gates
-the write events by their own inputs and loads the AHB address only on a
-transfer.
+r22 and r23
+-----------
+
+r22 put ``in_valid`` on the pixel data gate, gated the write events by
+their own inputs and loaded the AHB address only on a transfer. It met
+setup and hold at global routing with no overflow::
+
+    setup slow wns    0.079 ns  tns      0.000 ns
+    hold  slow wns    0.139 ns  tns      0.000 ns
+    hold  fast wns    0.038 ns  tns      0.000 ns
+    Total          2106377        639138           30.34%             0 /  0 /  0
+
+but its data gate now had to open in the cycle after every beat, where the
+masked data register loaded zeros. The gate was open in every cycle at half
+rate and the write path toggled twice as often, so the half-rate ratio rose
+to 70.9%. r23 took ``in_valid`` back onto a gate of its own and kept the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22
+     - r23
+   * - setup / hold after the tree, slow (ns)
+     - +0.077 / -0.005
+     - +0.143 / -0.500
+   * - core_clk flops, min / mean / max (ns)
+     - 0.914 / 2.683 / 3.441
+     - 0.906 / 2.673 / 3.478
+   * - ``in_valid``, ``in_data``, ``rec_valid_held`` (ns)
+     - 2.30, 2.23, 2.20
+     - 1.60, 2.20, 2.17
+   * - standard cells, full / half / idle (mW)
+     - 3.344 / 2.372 / 0.376
+     - 3.344 / 2.144 / 0.383
+   * - half rate / full load
+     - 70.9%
+     - 64.1%
+   * - idle / full load
+     - 11.2%
+     - 11.5%
+
+r23's hold miss (-0.500 ns at slow on ``u_sched.assign_win[50]``) is one
+endpoint that repair left (RSZ-0064), on a path whose launch and capture
+gates are clocked far apart. r23 still misses the port skew window with
+``in_valid`` 1.07 ns ahead of the mean. Its estimate shows where the
+half-rate power that does not halve sits: the scheduler's trunk branch
+(0.055 mW of tree and 0.021 mW of gates at both rates, as an entry is
+current for a fixed share of the frame), the register file's always-open
+branch (0.074 mW of tree at every load, six buffers to synchronizers 300
+um from the trunk), the port buffers (0.027 mW at full load and 0.077 mW at
+half rate, from the bench's random data between beats) and the
+isolation gates on the pixel data.
