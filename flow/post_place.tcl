@@ -1,7 +1,8 @@
-# cells added by port buffering and timing-driven repair join the supplies
-global_connect
-
 source [file join [file dirname [info script]] trunk_gates.tcl]
+
+# cells added by port buffering, timing-driven repair and the trunk buffers
+# join the supplies
+global_connect
 
 # slow-corner setup after global placement, with the flow's SDC (scan_en
 # free) and with scan_en held at 0 as in the functional mode; hold into the
