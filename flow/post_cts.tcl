@@ -6,6 +6,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] free_branches.tcl]
 source [file join [file dirname [info script]] bank_clocks.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 global_connect

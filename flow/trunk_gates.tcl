@@ -90,8 +90,9 @@ foreach port_name $::env(TRUNK_CLOCK_PORTS) {
   foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    # the bank trunk gate drives its own buffer chains (bank_clocks.tcl)
-    if {![string match $::env(BANK_TRUNK_GATE) [$gate getName]]} {
+    # The bank trunk gate drives its own buffer chains (bank_clocks.tcl),
+    # and an always-open gate drives only the row beside it.
+    if {![string match $::env(BANK_TRUNK_GATE) [$gate getName]] && ![tied_high $gate]} {
       trunk_buffer $gate $buffer_master $x [expr {$y + $row_height}]
     }
     incr x $pitch

@@ -85,8 +85,6 @@ module trac_linebuf
   logic row_long;
 
   // clocks
-  logic free_clock;
-  logic port_clock;
   logic data_clock;
   logic event_clock;
   logic event_enable;
@@ -108,37 +106,11 @@ module trac_linebuf
 
   // Port registers. A gate opened by a registered enable would lose the
   // first beat after a gap, so these gates take pix_valid straight from the
-  // port (input delay 3.0 ns, gate clock at the second level) under an
-  // always-open trunk gate. The data are masked by pix_valid as well, so
-  // that an idle port does not toggle the register's inputs.
-  trac_clock_gate u_free_gate (
-    .clk     (clk),
-    .en      (1'b1),
-    .test_en (scan_en),
-    .gclk    (free_clock)
-  );
-
-  // in_valid keeps a gate of its own. On the data's gate, which must then
-  // also open in the cycle after each beat, it made the data register load
-  // zeros between beats and kept that gate open in every cycle at half rate
-  // (r22).
-  trac_clock_gate u_port_gate (
-    .clk     (free_clock),
-    .en      (rst | pix_valid | in_valid),
-    .test_en (scan_en),
-    .gclk    (port_clock)
-  );
-
-  always_ff @(posedge port_clock) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= pix_valid;
-    end
-  end
-
+  // port (input delay 3.0 ns), and so does the write path's trunk gate above
+  // them. The data are masked by pix_valid as well, so that an idle port
+  // does not toggle the register's inputs.
   trac_clock_gate u_data_gate (
-    .clk     (free_clock),
+    .clk     (write_clock),
     .en      (pix_valid),
     .test_en (scan_en),
     .gclk    (data_clock)
@@ -150,13 +122,14 @@ module trac_linebuf
     in_sol  <= pix_sol & pix_valid;
   end
 
-  // write events, pulses that must clear in the cycle after they are set,
-  // which the write path's gate may not clock
-  assign event_enable = rst | in_valid | hold_early
+  // in_valid and the write events, pulses that must clear in the cycle
+  // after they are set. in_valid is kept off the data's gate, where it
+  // would make the data register load zeros after every beat (r22).
+  assign event_enable = rst | pix_valid | in_valid | hold_early
                       | write_valid | frame_pulse | error_pulse | row_pulse | word_pulse;
 
   trac_clock_gate u_event_gate (
-    .clk     (free_clock),
+    .clk     (write_clock),
     .en      (event_enable),
     .test_en (scan_en),
     .gclk    (event_clock)
@@ -164,12 +137,14 @@ module trac_linebuf
 
   always_ff @(posedge event_clock) begin
     if (rst) begin
+      in_valid    <= 1'b0;
       write_valid <= 1'b0;
       frame_pulse <= 1'b0;
       error_pulse <= 1'b0;
       row_pulse   <= 1'b0;
       word_pulse  <= 1'b0;
     end else begin
+      in_valid    <= pix_valid;
       write_valid <= write_next;
       frame_pulse <= frame_begin;
       error_pulse <= row_short | row_long;
@@ -194,10 +169,12 @@ module trac_linebuf
   assign hold_early   = ~in_valid & hold_pending & early_need;
   assign write_next   = beat_upper | hold_flush | hold_early;
 
-  // write path trunk gate. Its enable leaves out early_need, which comes
-  // from deep in the scheduler and is too late for a gate at the clock
-  // root, and takes the held half that it qualifies instead.
-  assign write_enable = rst | in_valid | hold_pending;
+  // write path trunk gate, which also clocks the port registers. Its enable
+  // leaves out early_need, which comes from deep in the scheduler and is
+  // too late for a gate at the clock root, and takes the held half that it
+  // qualifies instead.
+  assign write_enable = rst | pix_valid | in_valid | hold_pending
+                      | write_valid | frame_pulse | error_pulse | row_pulse | word_pulse;
   assign count_enable = rst | in_valid | hold_early;
 
   trac_clock_gate u_write_gate (
