@@ -123,6 +123,82 @@ r18/eco before it was run.
      - fewer hold delay cells on scan links, whose inputs follow their
        driving flop
 
+Clock-tree estimates of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measures were judged on each run's clock-tree database with ``make
+power-estimate`` (placement parasitics), before routing. The runs and their
+changes are in the run records r20 to r26. Power in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Full load
+     - Half rate
+     - Idle
+     - Half / full
+     - Idle / full
+     - Clock root
+   * - r20
+     - 3.570
+     - 2.308
+     - 0.585
+     - 64.7%
+     - 16.4%
+     - 0.063
+   * - r21
+     - 3.373
+     - 2.184
+     - 0.396
+     - 64.7%
+     - 11.7%
+     - 0.063
+   * - r21i (builder balancing)
+     - 4.347
+     - 3.135
+     - 1.051
+     - 72.1%
+     - 24.2%
+     - 0.568
+   * - r22
+     - 3.344
+     - 2.372
+     - 0.376
+     - 70.9%
+     - 11.2%
+     - 0.063
+   * - r23
+     - 3.344
+     - 2.144
+     - 0.383
+     - 64.1%
+     - 11.5%
+     - 0.063
+   * - r25
+     - 3.430
+     - 2.269
+     - 0.458
+     - 66.1%
+     - 13.4%
+     - 0.063
+
+The gated trunk took the clock root from 1.275 mW to 0.063 mW, the three
+buffers that drive the 13 ``core_clk`` and 2 ``hclk`` trunk gates. Estimates
+on the clock-tree database read lower than the routed netlist (r15: 3.717
+mW at the tree against 4.854 mW routed in r17), so their ratios, not their
+absolute figures, are compared with the targets.
+
+What stays at half rate on r23 and r25 is the always-open part (the
+synchronizers, the reset register, the AHB address phase and response, and
+the trunk with its gates' clock pins, about 0.3 mW), the port buffers, which
+follow the bench's random data between beats (0.027 mW at full load, 0.077
+mW at half rate), the isolation gates on the pixel data, and the scheduler's
+trunk branch. The bank write data and the write path's tree already halve
+with the pixel rate. Their power is the largest part of the full load (the
+line buffer's buffers 0.787 mW and its tree 0.577 mW on r23) and is not
+reduced by this release.
+
 Final netlist
 -------------
 
@@ -641,20 +717,13 @@ is 60% of the full-load standard-cell power. With the clock root it draws
 2.046 mW at half rate, 55% of full load, which leaves 0.37 mW for every
 other unit against the 0.569 mW they draw at half rate on r15.
 
-Measures still open
-~~~~~~~~~~~~~~~~~~~
+Measures taken up by release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Line buffer: take the write-event flags off the write clock, so that it
-  runs only on beats. On pw1 the write gate is still open in 100% of the
-  cycles at full load and 75% at half rate. The saving has not been
-  estimated on r11.
-- Clock root: a clock gate for the whole core tree, opened only while a
-  frame or a bus transfer is in progress, would take most of the root off
-  idle power. It is not in the RTL.
-- Port registers: the pixel input, AHB address phase and record link are
-  captured ungated (Rattlesnake-TRAC design plan, section Clock gating).
-  They are among the 64 ungated registers, which draw 0.294 mW at idle on
-  r11. No measure for them is in the RTL.
+Three measures were left open after release 1.0: the write-event flags on
+the write clock, a clock gate for the whole core tree, and the always
+clocked port registers. All three are part of the release 1.1 work above
+(section Measures of release 1.1).
 
 Placed estimate
 ---------------
