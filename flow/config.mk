@@ -65,6 +65,7 @@ export TRUNK_CLOCK_PORTS = clk hclk
 export TRUNK_GATE_OFFSET = 15
 export TRUNK_GATE_PITCH = 12
 export TRUNK_GATE_BUFFER = sg13g2_buf_16
+export TRUNK_ROW_GATES = u_linebuf.u_data_gate* u_linebuf.u_event_gate*
 
 # scan: chains stitched by clock gate on the globally placed cells, ahead of
 # repair_design, with a buffer at each scan port

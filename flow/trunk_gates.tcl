@@ -99,6 +99,24 @@ foreach port_name $::env(TRUNK_CLOCK_PORTS) {
   }
   utl::info FLW 1023 "[llength $gates] trunk gates of $port_name placed beside the port"
 
+  # Second-level gates of port registers, which have few flops and no leaf
+  # tree, are placed in the row as well, so that their branches reach the
+  # flops as late as the deep ones do. r26 clocked in_valid 0.86 ns and the
+  # pixel data 0.59 ns ahead of the mean register arrival.
+  set row_y [expr {$y + 2 * $row_height}]
+  set row_x [expr {$port_x + ([llength $gates] + 1) * $pitch / 2}]
+  foreach gate $gates {
+    foreach inst [gate_loads $gate] {
+      foreach pattern $::env(TRUNK_ROW_GATES) {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+          $inst setLocation $row_x $row_y
+          $inst setPlacementStatus PLACED
+          incr row_x $pitch
+        }
+      }
+    }
+  }
+
   # Below an always-open trunk gate the net stays live in idle cycles, so
   # its second-level gates join the row too, and an always-open second-level
   # gate brings its flops (synchronizers, reset). The regs synchronizers

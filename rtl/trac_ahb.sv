@@ -218,12 +218,10 @@ module trac_ahb (
     .gclk    (request_gclk)
   );
 
-  // write data masked outside the data phase of an accepted transfer, so
-  // that other slaves' traffic does not toggle the register's inputs
   always_ff @(posedge request_gclk) begin
     host_write <= phase_write;
     host_addr  <= phase_addr;
-    host_wdata <= ahb_hwdata & {32{phase_access}};
+    host_wdata <= ahb_hwdata;
   end
 
   // read data

@@ -107,8 +107,8 @@ module trac_linebuf
   // Port registers. A gate opened by a registered enable would lose the
   // first beat after a gap, so these gates take pix_valid straight from the
   // port (input delay 3.0 ns), and so does the write path's trunk gate above
-  // them. The data are masked by pix_valid as well, so that an idle port
-  // does not toggle the register's inputs.
+  // them. The data are not masked: on r26 the masking gates drew more at
+  // half rate than the closed register's inputs did without them on r20.
   trac_clock_gate u_data_gate (
     .clk     (write_clock),
     .en      (pix_valid),
@@ -117,9 +117,9 @@ module trac_linebuf
   );
 
   always_ff @(posedge data_clock) begin
-    in_data <= pix_data & {24{pix_valid}};
-    in_sof  <= pix_sof & pix_valid;
-    in_sol  <= pix_sol & pix_valid;
+    in_data <= pix_data;
+    in_sof  <= pix_sof;
+    in_sol  <= pix_sol;
   end
 
   // in_valid and the write events, pulses that must clear in the cycle
