@@ -337,9 +337,9 @@ moved to second-level gates beside their registers.
        ``u_linebuf.u_count_gate``
 
 Every trunk enable meets setup at the slow corner on the clock-tree
-database of r22 (placement parasitics, ``scan_en`` at 0). The enables start
-at registers clocked at 0.9 to 3.4 ns and end at gates clocked at about
-0.3 ns.
+database of r27 (placement parasitics, ``scan_en`` at 0). The enables start
+at registers clocked at 0.6 to 2.9 ns, or at ``pix_valid`` for the write
+path, and end at gates clocked at about 0.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -347,41 +347,74 @@ at registers clocked at 0.9 to 3.4 ns and end at gates clocked at about
    * - Trunk gate
      - Worst enable path starts at
      - Slack (ns)
-   * - ``g_lane[*].u_lane.u_unit_gate``
-     - lane control registers
-     - +0.66 to +0.89
    * - ``u_linebuf.u_write_gate``
-     - packer state
-     - +0.80
-   * - ``u_predict.u_unit_gate``
-     - predictor state
-     - +0.80
-   * - ``u_linebuf.u_read_gate``
-     - read pipeline
-     - +0.87
+     - ``pix_valid`` (input delay 3.0 ns)
+     - +0.30
+   * - ``u_sched.u_root_gate``
+     - scheduler entry registers
+     - +0.53
    * - ``u_final.u_unit_gate``
      - divider and FIFO state
-     - +0.95
-   * - ``u_sched.u_root_gate``
-     - ``u_linebuf.frame_start``
-     - +1.20
+     - +0.87
    * - ``u_regs.u_unit_gate``
      - register file state
-     - +1.87
+     - +0.95
+   * - ``u_linebuf.u_read_gate``
+     - read pipeline
+     - +1.01
+   * - ``u_predict.u_unit_gate``
+     - predictor state
+     - +1.08
+   * - ``g_lane[*].u_lane.u_unit_gate``
+     - lane control registers
+     - +1.47 to +2.21
    * - ``u_linebuf.u_bank_gate``
      - write event, read request
-     - +2.74
+     - +2.03
    * - ``u_ahb.u_unit_gate``
      - slave state (``hclk``)
-     - +17.44
+     - +17.06
 
 Without the builder's latency balancing the arrivals are not equal, since a
 second-level gate with few flops has no leaf tree and a trunk gate with a
-short distribution reaches its second level early. On the clock-tree
-database of r23, at the slow corner with placement parasitics, ``core_clk``
-reaches its flops at the figures of the run record (r20 to r23), and the
-banks about 0.9 ns ahead of the mean. The routed figures of ``make
-layout-report`` follow once a layout of the gated trunk is routed.
+short distribution reaches its second level early. Three placement rules
+bring the port registers into the window. A ``sg13g2_buf_16`` beside each
+gated trunk gate drives its unit's net, which lowers the mean arrival of
+the deep branches. The pixel port registers' second-level gates sit in the
+trunk row, so that their gated nets reach the flops as late as the deep
+branches do. The second-level gates below an always-open trunk gate sit in
+the row too, with the flops of the always-open ones (synchronizers, reset
+register), and their nets carry no tree buffers. On the clock-tree database
+of r27, at the slow corner with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival (ns)
+     - From the mean
+   * - ``core_clk`` flops
+     - 0.611 to 2.906, mean 2.341
+     -
+   * - ``in_valid``, ``in_data``, ``in_sof``
+     - 2.109, 2.254 to 2.271, 2.258
+     - -0.231, -0.087, -0.083
+   * - ``rec_data``, ``rec_valid_held``
+     - 2.127 to 2.160, 2.151
+     - -0.214, -0.190
+   * - banks
+     - 1.765 to 1.795
+     - about -0.56
+   * - ``hclk`` flops
+     - 0.954 to 1.626, mean 1.394
+     -
+   * - AHB address phase and response
+     - 0.954 to 0.958
+     - -0.440
+
+The earliest ``core_clk`` flop is the reset register (0.611 ns), which is
+off the port paths. The routed figures of ``make layout-report`` are in the
+run record of the routed run.
 
 Pixel input
 -----------

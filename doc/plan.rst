@@ -475,8 +475,11 @@ level sits in the unit, beside its registers.
      - Opens for
      - Second-level gates below it
    * - ``u_linebuf.u_write_gate``
-     - a registered beat, a held first half, reset
-     - counters (exact enable with ``early_need``), hold, stage, frame start
+     - ``pix_valid`` from the port, a registered beat, a held first half, a
+       write event, reset
+     - pixel data and flags (``pix_valid``), ``in_valid`` and the write
+       events, counters (exact enable with ``early_need``), hold, stage,
+       frame start
    * - ``u_linebuf.u_bank_gate``
      - a write event or an offered read
      - the eight bank clock gates
@@ -498,9 +501,10 @@ level sits in the unit, beside its registers.
      - the divider work, a queued record, or a held record
      - control (exact divider-work enable), dividers, record FIFO, link
        handshake, output register
-   * - ``u_free_gate`` (top, ``u_linebuf``, ``u_regs``, ``u_ahb``)
+   * - ``u_free_gate`` (top, ``u_regs``, ``u_ahb``)
      - always
-     - port registers, write events, synchronizers and reset
+     - reset register, synchronizers, register file pending pulses, AHB
+       address phase and response
 
 A trunk gate is clocked about 0.3 ns after its port at the slow corner, far
 earlier than any register, so its enable is built from registers with little
@@ -514,12 +518,13 @@ moved this way. Their paths and slacks are in the interface document,
 section Clock plan.
 
 The port capture registers must see the first beat after a gap, which a
-registered enable would lose. Their second-level gates take the port itself
-as enable: ``pix_valid`` for the pixel register and its flags (input delay
-3.0 ns), and ``rec_ready`` through the FIFO's pop for the record output
-register (3.4 ns). The pixel and AHB write data are also masked by their
-valid signals ahead of the register, so that an idle bus does not toggle the
-register inputs. Only the synchronizers, the AHB address phase and response
+registered enable would lose. The pixel registers' gates and the write
+path's trunk gate above them take ``pix_valid`` from the port itself (input
+delay 3.0 ns), and the record output register loads on the FIFO's pop,
+which contains ``rec_ready``, under the link gate that is open while a
+record is queued or held. The AHB address and direction load only on a
+transfer, through a gate whose enable comes from the bus (input delay 8.0
+ns of 20). Only the synchronizers, the AHB address phase and response
 registers and the reset register are clocked in every cycle.
 
 RTL changes after freeze
@@ -557,6 +562,11 @@ pipeline stage.
      - Scheduler trunk gate opens for a current entry only after a
        write-path step (a word-step output of the line buffer) or with a
        lane free.
+   * - e7f8718
+     - Pixel port registers under the write trunk gate, ``in_valid`` with
+       the write events; pixel and AHB write data masked.
+   * - 97f5cd7
+     - Pixel and AHB write data no longer masked.
 
 Floorplan
 ---------
