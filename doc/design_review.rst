@@ -383,10 +383,15 @@ case, the fix, and the run that covers it.
        1.72 ns and the reset register at 0.57 ns at slow, against a mean of
        2.81 ns, and the port skew window is 0.5 ns.
      - high
-     - Open: runs r21 and r21i compare the tree without and with the
-       builder's latency balancing.
-     - clock-tree database, port skew
-     - open
+     - The builder's latency balancing (r21i) put 345 delay buffers into
+       the ungated trunk (0.568 mW) and is not used. Instead a buffer beside
+       each gated trunk gate lowers the deep branches' arrival, and the port
+       registers' second-level gates sit in the trunk row, so that their
+       gated nets reach the flops late; ``in_valid`` stays off the data
+       gate (r22).
+     - clock-tree database, port skew; the sign-off's port skew
+     - r27 tree: every port register within 0.23 ns of the mean (core_clk)
+       and 0.44 ns (hclk); routed figures in run record r27
    * - T6
      - The banks behind two gate levels lead the registers by less: 1.77
        ns against a mean of 2.81 ns on r20, under the 1.05 ns hold of
@@ -403,7 +408,29 @@ case, the fix, and the run that covers it.
        or holding a lane, and for a row step from the line buffer, the only
        event that makes a waiting entry current.
      - ``make power-estimate``
-     - r21
+     - r21 tree: open in 23.9% of cycles at half rate; r25 and later: a
+       current entry opens it only after a write-path step or with a lane
+       free
+   * - T8
+     - The builder gives every clock net a root and two leaf buffers, also
+       an always-open net whose sinks sit beside its gate, and those run in
+       every cycle (0.095 mW of tree on the register file's always-open
+       branch of r25).
+     - medium
+     - Always-open second-level gates and their flops sit in the trunk row,
+       and their nets are driven directly after the tree
+       (``flow/free_branches.tcl``).
+     - ``make power-estimate``, idle
+     - r26 tree: idle 9.0%
+   * - T9
+     - Masking the pixel and AHB write data with their valid signals moves
+       the bench's random toggles from the closed registers' inputs to the
+       masking gates, which draw more (r26: the line buffer's logic 0.114
+       mW at half rate).
+     - low
+     - No masking; the closed gate holds the register.
+     - ``make power-estimate``, half rate
+     - r27 tree: half rate 63.6%
 
 Power
 -----
