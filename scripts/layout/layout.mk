@@ -96,3 +96,11 @@ layout-report-test:
 	    || { echo "LAYOUT_TEST=$$test: expected $$check alone to fail"; exit 1; }; \
 	done
 	@echo "layout-report-test: each planted fault fails its own check"
+
+# hold delay cells of the final layout and the scan data pins they drive
+LAYOUT_HOLD_CELL = sg13g2_dlygate4sd3_1
+
+.PHONY: hold-cells
+hold-cells:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_HOLD_CELL=$(LAYOUT_HOLD_CELL) \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/hold_cells.tcl | grep "^LAYOUT hold cells"
