@@ -390,8 +390,10 @@ case, the fix, and the run that covers it.
        gated nets reach the flops late; ``in_valid`` stays off the data
        gate (r22).
      - clock-tree database, port skew; the sign-off's port skew
-     - r27 tree: every port register within 0.23 ns of the mean (core_clk)
-       and 0.44 ns (hclk); routed figures in run record r27
+     - open: on r27/eco the sign-off's port skew is 1.529 ns at slow,
+       from the reset register (0.586 ns against a mean of 2.116 ns), which
+       captures ``rst_n`` and sits alone beside its always-open gates; the
+       pixel and record registers pass
    * - T6
      - The banks behind two gate levels lead the registers by less: 1.77
        ns against a mean of 2.81 ns on r20, under the 1.05 ns hold of

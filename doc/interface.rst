@@ -412,9 +412,16 @@ of r27, at the slow corner with placement parasitics:
      - 0.954 to 0.958
      - -0.440
 
-The earliest ``core_clk`` flop is the reset register (0.611 ns), which is
-off the port paths. The routed figures of ``make layout-report`` are in the
-run record of the routed run.
+The earliest ``core_clk`` flop is the reset register (0.611 ns). It
+captures ``rst_n`` and masks ``rec_valid``, so the sign-off counts it as a
+port register. On the routed layout of r27 after its ECO stage (``make
+layout-report``), ``core_clk`` reaches its flops at 0.617 to 2.735 ns at the
+slow corner (mean 2.186 ns) and the banks at 1.704 to 1.895 ns, and ``hclk``
+reaches its 98 flops at 0.945 to 1.564 ns. The sign-off's port skew at slow
+is 1.529 ns for ``core_clk``, at the reset register, the worst of the three
+registers over the window, and 0.412 ns for ``hclk``, against 0.5 and 0.6
+ns. A reset register on a branch as deep as the others is still to be
+designed.
 
 Pixel input
 -----------

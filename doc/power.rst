@@ -54,6 +54,78 @@ reported on their own.
    * - flops behind a clock gate
      - at least 90%
 
+Routed netlist of the gated trunk
+--------------------------------
+
+The gated trunk of release 1.1 was measured with ``make power-final`` on the
+routed database of run r27 after its ECO stage (variant ``r27/eco``, RTL and
+flow of 97f5cd7), inside ``make signoff``. That layout meets both ratios,
+but its sign-off failed on setup and on the port skew of the reset register
+(run record r27), so it is not a release. Power in mW at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Half rate
+     - Idle
+   * - ``u_linebuf``
+     - 3.216
+     - 1.834
+     - 0.078
+   * - ``u_sched``
+     - 0.307
+     - 0.211
+     - 0.006
+   * - ``u_predict``
+     - 0.190
+     - 0.096
+     - 0.004
+   * - lanes 0 to 2
+     - 0.103
+     - 0.058
+     - 0.012
+   * - ``u_regs``, ``u_ahb``, ``u_final``, top
+     - 0.256
+     - 0.227
+     - 0.196
+   * - clock root
+     - 0.068
+     - 0.068
+     - 0.068
+   * - ports
+     - 0.045
+     - 0.084
+     - 0.055
+   * - standard cells
+     - 4.184
+     - 2.579
+     - 0.418
+   * - banks
+     - 0.955
+     - 0.475
+     - 0.001
+
+Idle is 10.0% and half rate 61.6% of full load, against at most 15% and
+65%, and every flop is behind a clock gate (9,339 of 9,339). Against release
+1.0 the clock root fell from 1.275 to 0.068 mW, the three buffers of the two
+trunks, and idle power from 1.752 to 0.418 mW. Full load fell from 4.962 to
+4.184 mW, less than the root, since the write path's distribution now runs
+behind its trunk gate in every beat and the line buffer draws 3.216 mW
+against 2.868 mW. What stays at idle is the always-open part: the register
+file's synchronizers and pending gate (0.077 mW), the AHB address phase and
+response (0.053 mW), the reset register (0.017 mW), the trunk and its gates'
+clock pins, and the port buffers, which follow the bench's random data.
+
+At half rate the write trunk gate is open in every cycle, because
+``pix_valid`` alternates and its enable takes the port, the beat after it
+and a held half. Its own distribution (0.106 mW) and the branch of
+``in_valid`` and the write events (0.113 mW at full load, 0.131 mW at half
+rate) do not halve. The scheduler's trunk branch (0.083 and 0.088 mW) does
+not halve either, since its trunk gate follows the entries at work, which
+take the same share of a frame at both rates.
+
 Release 1.0 by clock branch
 ---------------------------
 
@@ -128,7 +200,7 @@ Clock-tree estimates of release 1.1
 
 The measures were judged on each run's clock-tree database with ``make
 power-estimate`` (placement parasitics), before routing. The runs and their
-changes are in the run records r20 to r26. Power in mW:
+changes are in the run records r20 to r27. Power in mW:
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +254,20 @@ changes are in the run records r20 to r26. Power in mW:
      - 66.1%
      - 13.4%
      - 0.063
+   * - r26
+     - 3.308
+     - 2.168
+     - 0.299
+     - 65.5%
+     - 9.0%
+     - 0.060
+   * - r27
+     - 3.283
+     - 2.087
+     - 0.405
+     - 63.6%
+     - 12.3%
+     - 0.060
 
 The gated trunk took the clock root from 1.275 mW to 0.063 mW, the three
 buffers that drive the 13 ``core_clk`` and 2 ``hclk`` trunk gates. Estimates

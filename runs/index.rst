@@ -205,6 +205,86 @@ r07 and r08 reached.
      - 0 (sign-off)
      - 2213.76 x 1478.40
      - 58,075
+   * - r20
+     - c8d073a, 5bec022
+     - clock tree (estimate)
+     - +0.139 (tree)
+     - 0
+     - -1.193 (tree, scan link)
+     - not run
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r21
+     - 48c7fa1
+     - global routing
+     - -0.080 (global route)
+     - -0.080
+     - -0.401 (global route)
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r21i
+     - 48c7fa1, builder balancing
+     - clock tree (estimate)
+     - -0.126 (tree)
+     - -0.126
+     - +0.144 (tree)
+     - not run
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r22
+     - bcd2d2c
+     - global routing
+     - +0.079 (global route)
+     - 0
+     - +0.139 / +0.038 (global route)
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r23
+     - 6d5b6a8
+     - clock tree (estimate)
+     - +0.143 (tree)
+     - 0
+     - -0.500 (tree)
+     - not run
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r25
+     - d272d83, 004f86d
+     - clock tree (estimate)
+     - +0.137 (tree)
+     - 0
+     - +0.123 / +0.017 (tree)
+     - not run
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r26
+     - e7f8718
+     - global routing; stopped in detailed routing
+     - -0.206 (global route)
+     - -0.409
+     - +0.189 / +0.016 (global route)
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 57,946
+   * - r27
+     - 97f5cd7
+     - GDS, ECO, sign-off FAIL (slack, port skew), power targets met
+     - -0.318 (sign-off)
+     - see record
+     - +0.014 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2213.76 x 1478.40
+     - 56,910
 
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
@@ -219,4 +299,8 @@ compare), r04_scheduler_landing.rst, r05_power_gating.rst, r06_ahb_phase_load.rs
 r09_early_bank_clocks.rst, r10_bank_input_buffers.rst, r11_metal5_grid_route.rst,
 r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
 r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
-r17b, r17c and r19).
+r17b, r17c and r19), r20_gated_trunk.rst (r20 to r23), r25_trunk_row.rst
+(r25 to r27 at the tree), r27_routed.rst.
+
+The cell counts of r20 to r26 are the synthesis report's of r20 (without
+ABC's buffers); r27's is the sign-off's logic-cell count.

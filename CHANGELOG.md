@@ -1,5 +1,28 @@
 # Changelog
 
+## Unreleased (toward 1.1)
+
+Main carries a gated clock trunk for the power targets; it is not signed
+off. Run r27 (commit 97f5cd7, variant `r27/eco`) is routed to GDS on the
+frozen outline.
+
+- Power on r27/eco (`make power-final`, typical): 4.184, 2.579 and 0.418 mW
+  at full load, half rate and idle; idle 10.0% and half rate 61.6% of full
+  load (targets at most 15% and 65%); clock root 0.068 mW (1.275 mW in 1.0).
+- Sign-off of r27/eco with `--record`: SIGNOFF FAIL on setup (-0.318 ns at
+  slow) and on the port skew of the reset register (1.529 ns at slow); DRC,
+  LVS, IR drop, equivalence, mutants and every other check pass.
+- RTL: every register behind two clock gates, unit gates as trunk gates
+  beside the clock ports; write path, banks and pixel port registers gated
+  on beats; record register on the link gate (changes listed in the plan,
+  section RTL changes after freeze).
+- Flow: trunk gates placed beside their port with a driving buffer; pixel
+  port and always-open gates in the trunk row; no tree buffers on short
+  always-open nets; port delay chains removed; scan chains stitched by clock
+  gate; `make hold-cells`.
+- Power report: clock root by cell group, trunk-gate table, registers that
+  do not halve.
+
 ## 1.0 (released at commit 0787a27)
 
 The first delivery of the `trac` block as a hard block for a chip on IHP

@@ -27,6 +27,18 @@ ratios are missed after three measures and stay open in `signoff/pending`
 and below; `make signoff` therefore ends with status 2, since its
 `power-final` step fails on them while every other check passes.
 
+Main now carries the work toward release 1.1, which is not signed off. Every
+register sits behind two clock gates, the first row of them beside the
+clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
+gating). On the routed layout of run r27 (commit 97f5cd7, variant
+`r27/eco`), `make power-final` meets both power targets: idle 10.0% and half
+rate 61.6% of a 4.184 mW full load, with the clock root at 0.068 mW. Its
+sign-off, `signoff run signoff/trac.toml -D variant=r27/eco --record`, gives
+**SIGNOFF FAIL** on setup (-0.318 ns at slow) and on the port skew of the
+reset register (1.529 ns at slow against 0.5); every other check, DRC and
+LVS among them, passes. Both misses stand in `signoff/pending`, and
+`runs/signoff.csv` holds r27/eco's figures.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
@@ -87,24 +99,29 @@ drove a 500 um leaf net at 278 ps (r17b); an ECO round with no net to
 route skips the router (r18); the power report reads each VCD without its
 window markers, on which OpenSTA's `read_vcd` stopped (r17).
 
-Open, as listed in `signoff/pending`: both power ratios, which three
-measures (early bank clocks r11, work-following gates 586a43c, a tree
-without latency balancing r14 to r18) left at 35.3% idle and
-71.7% half rate on r18's routed netlist. The clock root is most of the
-idle power, and the line buffer keeps most of its full-load power at half
-rate (`doc/power.rst`). Further open points:
+Release 1.0 missed both power ratios (35.3% idle and 71.7% half rate on
+r18's routed netlist). The release 1.1 work on main meets them on r27's
+routed netlist and changes, each for a cause seen in a run (records r20 to
+r27): trunk gates beside the clock ports with enables built from registers;
+every register behind two gates, with no port delay chains and no builder
+delay buffers; the write clock and the pixel register on beats; a buffer
+beside each gated trunk gate; the pixel port gates and the always-open
+gates in the trunk row, and no tree buffers on short always-open nets; scan
+chains stitched by clock gate (180 crossings between gates, against 6,617),
+which with the tree left 545 hold cells, 28 of whose chains end on scan data
+pins (release 1.0: 1,578 and 1,002, `make hold-cells`). Open, as listed in
+`signoff/pending`:
 
-- The port delay chains are delay chains in the ungated part of the tree,
-  which the clock plan rules out (143 cells in r18). Hanging the port
-  registers on a clock gate of the same depth as the gated registers would
-  remove them, and is not done.
-- Hold cells: r18/eco's netlist holds 1,578 `sg13g2_dlygate4sd3_1` that
-  hold repair inserted (its messages count 743 after the tree, 83 after
-  global routing and 1 in the ECO). 1,002 of the 1,606 pins that the last
-  cell of each chain drives are scan data pins (`SCD`): the chains are
-  stitched by place and cross clock-gated groups whose arrivals differ by
-  up to 2.4 ns at slow. Stitching the chains by clock gate would remove
-  most of them, and is not done.
+- Setup at slow, -0.318 ns on r27/eco in the scheduler's settle compare,
+  left by the ECO stage, whose own extraction read +0.104 ns; a second ECO
+  round on the repaired database stopped with RSZ-0074.
+- Port skew on `core_clk`, 1.529 ns at slow on r27/eco: the reset register,
+  which captures `rst_n` and masks `rec_valid`, is clocked 1.53 ns ahead of
+  the mean. Equal gate depth does not give equal arrival without the
+  builder's latency balancing, which on r21i put 345 delay buffers into the
+  ungated trunk (`doc/design_review.rst`, T5).
+- Half rate has 3.4 points of margin on r27/eco; the write trunk gate is
+  open in every cycle at half rate, since its enable takes `pix_valid`.
 - Survivor 16 of the mutant draw (a read request withdrawn when a later row
   writes its word) is not reached by the bench, since requests never wait
   more than one cycle.
@@ -141,7 +158,7 @@ rate (`doc/power.rst`). Further open points:
     make cts route finish       # past placement, outside CI
     make eco eco-gds   # ECO on the routed database at the sign-off's parasitics
     make signoff       # finish, ECO, the sign-off with --record and the checks below
-    make scan-shift four-state layout-report power-final
+    make scan-shift four-state layout-report power-final hold-cells
     make power-estimate
     make views views-check      # hand-off views of the signed-off variant
     make model         # Murphi models (needs rumur), outside CI
