@@ -107,9 +107,9 @@ every register behind two gates, with no port delay chains and no builder
 delay buffers; the write clock and the pixel register on beats; a buffer
 beside each gated trunk gate; the pixel port gates and the always-open
 gates in the trunk row, and no tree buffers on short always-open nets; scan
-chains stitched by clock gate (180 crossings between gates, against 6,617),
-which with the tree left 545 hold cells, 28 of whose chains end on scan data
-pins (release 1.0: 1,578 and 1,002, `make hold-cells`). Open, as listed in
+chains stitched by clock gate (185 links between different gates on r27,
+against 6,617 on r18's placement), which with the tree left 545 hold cells,
+28 of whose chains end on scan data pins (release 1.0: 1,578 and 1,002, `make hold-cells`). Open, as listed in
 `signoff/pending`:
 
 - Setup at slow, -0.318 ns on r27/eco in the scheduler's settle compare,
