@@ -357,7 +357,8 @@ case, the fix, and the run that covers it.
        unit's old exact enable wherever the trunk enable was widened
        (finalizer, scheduler); elsewhere the control gate is always open
        and the trunk enable is unchanged.
-     - every bench run against the model
+     - every bench run against the model; no run targets an extra clock
+       of the turn pointer, so this rests on the exact enable
      - passes
    * - T3
      - The write-event flags cleared on the write clock keep the write
