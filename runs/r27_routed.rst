@@ -138,3 +138,10 @@ Power at the trunk gates on r27/eco (mW, typical)::
 
 What was not done: the views were not written for r27, and the sign-off
 was not run with ``--release``.
+
+A side run, r28, repeated r27's placement and tree with the reset register
+left where the global placer put it instead of in the trunk row (a flow
+change in a separate checkout, not kept). The placer had put it beside the
+trunk row anyway, and the tree clocked it at 0.695 ns at slow against a
+mean of 2.339 ns (placement parasitics), so the reset register needs a
+change of structure, not of placement.
