@@ -22,10 +22,10 @@ database gives **SIGNOFF PASS** with 30 passed. The make was started on
 from the routed database; the two commits differ only in the ECO script
 and `signoff/pending` (run record `runs/r18_release.rst`). Run r19, the
 same make in one go from a clean clone of 0787a27, gave an equal layout
-and SIGNOFF PASS with the same figures. Both power
-ratios are missed after three measures and stay open in `signoff/pending`
-and below; `make signoff` therefore ends with status 2, since its
-`power-final` step fails on them while every other check passes.
+and SIGNOFF PASS with the same figures. Release 1.0 misses both power
+ratios after three measures, so `make signoff` at 0787a27 ends with status
+2, since its `power-final` step fails on them while every other check
+passes.
 
 Main now carries the work toward release 1.1, which is not signed off. Every
 register sits behind two clock gates, the first row of them beside the
