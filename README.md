@@ -146,8 +146,9 @@ against 6,617 on r18's placement), which with the tree left 545 hold cells,
   VIEWS_SIGNOFF=build/signoff-release` at 0787a27; the LEF and the four
   Liberty models are in `views/`, and `views/manifest.txt` lists every view
   with its size and SHA-256. `make views-check` passed.
-- Open items: the idle and half-rate power ratios (`signoff/pending`, the
-  project's own rows), and the points listed under Status.
+- Open items at the release: the idle and half-rate power ratios (then in
+  `signoff/pending` as the project's own rows), and the points listed in
+  the release notes.
 - Release notes: `CHANGELOG.md`.
 
 ## Use
