@@ -399,7 +399,24 @@ if {$antenna_step} {
   write_timing_summary 7_eco_before
   report_state 960 before
 
-  if {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
+  if {[env_var_equals ECO_MODE size]} {
+    # a second round on the repaired and routed database, on the sign-off's
+    # extraction of it: cells on setup paths are sized up and pins swapped,
+    # with no new net, so every net keeps its extracted parasitics. The first
+    # round times the nets that it creates or reroutes on the global
+    # router's estimate, and r27/eco came out of it at -0.318 ns at sign-off
+    # against +0.104 ns at its own extraction; three resized cells and one
+    # pin swap on that database read +0.147 ns here.
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+      utl::info FLW 976 "no setup slack below zero at slow, no edits"
+    } else {
+      apply_edits $block {
+        repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) \
+          -sequence sizeup,swap -verbose
+        report_state 977 "after sizing"
+      }
+    }
+  } elseif {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
     # nets that the repair creates or changes get the global router's

@@ -153,19 +153,24 @@ $(PNR_RESULTS)/6_final.odb: | $(PNR_RESULTS)/5_route.odb
 	$(pnr_finish)
 
 # incremental repair on the routed database, written as 7_eco.odb, then
-# rounds of antenna repair, each in a session of its own
-.PHONY: eco-gds
+# rounds of antenna repair, each in a session of its own. ECO_MODE=repair
+# (the first round) repairs slew, capacitance, setup and hold and buffers
+# bank pins; ECO_MODE=size, run on the first round's result
+# (PNR_VARIANT=VARIANT/eco), only sizes cells and swaps pins on setup paths.
+.PHONY: eco-gds eco-size
 PNR_ECO_ROUNDS = 3
+ECO_MODE ?= repair
 
-# the repair reads the sign-off's own parasitics of the routed database
-PNR_ECO_PARASITICS = $(PNR_ROOT)/build/signoff-parasitics-$(PNR_VARIANT)
+# the repair reads the sign-off's own parasitics of the routed database, in a
+# folder of each variant's own, since a run empties its folder
+PNR_ECO_PARASITICS = $(PNR_ROOT)/build/signoff-parasitics-$(subst /,-,$(PNR_VARIANT))
 
 eco:
 	test -f $(PNR_RESULTS)/6_final.odb || { echo "eco: $(PNR_RESULTS)/6_final.odb not found"; exit 1; }
 	rm -f $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_eco.sdc
 	cd $(PNR_ROOT) && $(or $(SIGNOFF),signoff) run signoff/trac.toml --only parasitics \
 	  -D variant=$(PNR_VARIANT) --out $(PNR_ECO_PARASITICS) -j $(PNR_CORES)
-	ECO_PARASITICS=$(PNR_ECO_PARASITICS)/parasitics \
+	ECO_MODE=$(ECO_MODE) ECO_PARASITICS=$(PNR_ECO_PARASITICS)/parasitics \
 	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	for round in $$(seq $(PNR_ECO_ROUNDS)); do \
 	  ECO_STEP=antenna ECO_ROUND=$$round ECO_ROUNDS=$(PNR_ECO_ROUNDS) $(PNR_ORFS) run \
@@ -178,7 +183,7 @@ eco:
 # this one, $(PNR_VARIANT)/eco, so that the flow's final report and stream run
 # on it unchanged and the 6_final files of this variant stay as they were. The
 # synthesis netlist goes along for the sign-off (-D variant=$(PNR_VARIANT)/eco).
-PNR_ECO_VARIANT = $(PNR_VARIANT)/eco
+PNR_ECO_VARIANT = $(PNR_VARIANT)/$(if $(filter size,$(ECO_MODE)),size,eco)
 PNR_ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/trac/$(PNR_ECO_VARIANT)
 PNR_ECO_ORFS = $(MAKE) --no-print-directory -C $(PNR_FLOW_HOME) \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) \
@@ -194,3 +199,7 @@ eco-gds:
 	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_ECO_RESULTS)/1_2_yosys.v
 	$(PNR_ECO_ORFS) do-6_report do-gds
 	test -s $(PNR_ECO_RESULTS)/6_final.gds
+
+# the sizing round on the first round's result, written as VARIANT/eco/size
+eco-size:
+	$(MAKE) --no-print-directory eco eco-gds PNR_VARIANT=$(PNR_VARIANT)/eco ECO_MODE=size
