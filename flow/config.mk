@@ -135,22 +135,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TRAC_SDC_FILE = $(TRAC_ROOT)/constraints/trac_flow.sdc
 export POST_CTS_TCL = $(TRAC_ROOT)/flow/post_cts.tcl
 
-# port registers of core_clk brought to within PORT_SKEW_TARGET / 2 of the
-# mean clock arrival at the slow corner, half the sign-off's window of 0.5 ns
-# with macros (flow/port_registers.tcl). hclk's registers are left as built:
-# they were within 0.412 ns of the mean on r27/eco, against 0.6 ns.
-export PORT_SKEW_CLOCKS = core_clk
-export PORT_DELAY_BUFFER = sg13g2_buf_2
-# a chain's last buffer is the size of the branch driver whose loads it takes
-# over, when that driver is the larger of these
-export PORT_DELAY_LAST_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export PORT_SKEW_TARGET = 0.25
-export PORT_DELAY_ROUNDS = 10
-# delays of one stage at the slow corner (ns), the delay cell's taken on the
-# high side so that a chain falls short rather than overshoots
-export PORT_DELAY_STEP = 0.1
-export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
-export PORT_DELAY_CELL_STEP = 0.7
+# scan chain ends moved after the tree to registers within this much of
+# their clock's mean arrival at slow (flow/scan_ends.tcl), half the
+# sign-off's port skew window of 0.5 ns for core_clk
+export SCAN_END_WINDOW = 0.25
 
 # global route: Metal2 and Metal3 kept sparse, which shortens detailed
 # routing; set here and not in FASTROUTE_TCL, which the placer reads too.

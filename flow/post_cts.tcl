@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TRAC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] corner_rc.tcl]
-source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] scan_ends.tcl]
 
 estimate_parasitics -placement
 write_timing_summary 4_cts_before_repair

@@ -32,25 +32,16 @@ module trac
   // chains are stitched by the flow
   assign scan_out = 8'b0;
 
-  // core reset, on an always-open branch of the same gate depth as every
-  // other register
+  // core reset. The register can change only while it is set or while
+  // rst_n is low, so it is clocked by the write path's event gate, which
+  // opens in both (reset_request, taken into the write path's trunk gate
+  // too). It then sits at a leaf of that gate's tree, which spans the line
+  // buffer, at the same gate depth as every register: alone on an
+  // always-open gate in the trunk row it was clocked 1.53 ns ahead of the
+  // mean clock arrival at slow (r27/eco), against the sign-off's window of
+  // 0.5 ns for port registers, since it captures rst_n.
   logic rst;
-  logic free_clock;
   logic reset_clock;
-
-  trac_clock_gate u_free_gate (
-    .clk     (clk),
-    .en      (1'b1),
-    .test_en (scan_en),
-    .gclk    (free_clock)
-  );
-
-  trac_clock_gate u_reset_gate (
-    .clk     (free_clock),
-    .en      (1'b1),
-    .test_en (scan_en),
-    .gclk    (reset_clock)
-  );
 
   always_ff @(posedge reset_clock) begin
     rst <= ~rst_n;
@@ -247,6 +238,8 @@ module trac
   trac_linebuf u_linebuf (
     .clk            (clk),
     .rst            (rst),
+    .reset_request  (~rst_n),
+    .reset_clock    (reset_clock),
     .scan_en        (scan_en),
     .pix_valid      (pix_valid),
     .pix_sof        (pix_sof),

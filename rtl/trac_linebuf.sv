@@ -3,6 +3,10 @@ module trac_linebuf
 (
   input  logic             clk,
   input  logic             rst,
+  // rst_n inverted, straight from the port: the core reset register, which
+  // is clocked by event_clock (reset_clock), must load while it is low
+  input  logic             reset_request,
+  output logic             reset_clock,
   input  logic             scan_en,
   input  logic             pix_valid,
   input  logic             pix_sof,
@@ -125,7 +129,9 @@ module trac_linebuf
   // in_valid and the write events, pulses that must clear in the cycle
   // after they are set. in_valid is kept off the data's gate, where it
   // would make the data register load zeros after every beat (r22).
-  assign event_enable = rst | pix_valid | in_valid | hold_early
+  // The core reset register hangs on this gate too (reset_clock), and
+  // reset_request opens it whenever rst_n is low.
+  assign event_enable = rst | reset_request | pix_valid | in_valid | hold_early
                       | write_valid | frame_pulse | error_pulse | row_pulse | word_pulse;
 
   trac_clock_gate u_event_gate (
@@ -134,6 +140,8 @@ module trac_linebuf
     .test_en (scan_en),
     .gclk    (event_clock)
   );
+
+  assign reset_clock = event_clock;
 
   always_ff @(posedge event_clock) begin
     if (rst) begin
@@ -172,8 +180,8 @@ module trac_linebuf
   // write path trunk gate, which also clocks the port registers. Its enable
   // leaves out early_need, which comes from deep in the scheduler and is
   // too late for a gate at the clock root, and takes the held half that it
-  // qualifies instead.
-  assign write_enable = rst | pix_valid | in_valid | hold_pending
+  // qualifies instead. reset_request opens it for the core reset register.
+  assign write_enable = rst | reset_request | pix_valid | in_valid | hold_pending
                       | write_valid | frame_pulse | error_pulse | row_pulse | word_pulse;
   assign count_enable = rst | in_valid | hold_early;
 
