@@ -567,6 +567,14 @@ pipeline stage.
        the write events; pixel and AHB write data masked.
    * - 97f5cd7
      - Pixel and AHB write data no longer masked.
+   * - a218103
+     - Core reset register on the write path's event gate, which, with the
+       write trunk gate, opens while ``rst_n`` is low (``reset_request``).
+       The power report moved every register behind two gates, and the
+       reset register went onto an always-open gate of its own; alone in
+       the trunk row it was clocked 1.53 ns ahead of the mean at slow
+       (r27/eco), outside the port skew window, since it captures ``rst_n``.
+       It loads in exactly the cycles in which it can change.
 
 Floorplan
 ---------

@@ -225,16 +225,21 @@ proc runs_with {runs test} {
 }
 
 # links between flops of different groups. Runs are cut from whole groups,
-# so a chain that comes back to a group it has left was stitched wrongly.
+# so a chain that comes back to a group it has left was stitched wrongly;
+# the one exception is the core reset register, which is taken out of its
+# group to the end of its chain (below).
 proc gate_crossings {chain index} {
   upvar #0 scan_gate gate
   set crossings 0
   set left {}
   set previous [lindex $chain 0]
+  set last [lindex $chain end]
   foreach inst [lrange $chain 1 end] {
     if {$gate($inst) ne $gate($previous)} {
       dict set left $gate($previous) 1
-      if {[dict exists $left $gate($inst)]} {
+      set reset_at_end [expr {$inst eq $last
+        && [string match $::env(SCAN_LAST_REGISTER) [$inst getName]]}]
+      if {!$reset_at_end && [dict exists $left $gate($inst)]} {
         utl::error FLW 939 "chain $index returns to the flops behind $gate($inst)"
       }
       incr crossings
