@@ -434,6 +434,33 @@ case, the fix, and the run that covers it.
      - No masking; the closed gate holds the register.
      - ``make power-estimate``, half rate
      - r27 tree: half rate 63.6%
+   * - T10
+     - A scan chain's end registers take ``scan_in`` or drive ``scan_out``,
+       whose budgets hold in the functional mode too, so the sign-off
+       counts them as port registers. The stitch picks them before the tree
+       exists, and on r27/eco two chains started in small groups near the
+       trunk row: ``u_regs.u_req_sync.q`` and ``u_regs.moved[2]``, 1.0 and
+       0.52 ns ahead of the mean at slow.
+     - high
+     - After the tree, each chain end more than 0.25 ns from its clock's
+       mean moves to the nearest register along the chain within it, by
+       scan data pins only (``flow/scan_ends.tcl``).
+     - ``scan_ends.txt`` of each run, ``check_scan`` on the tree database,
+       ``make scan-shift``, the sign-off's port skew
+     - r30: 10 ends moved on the tree
+   * - T11
+     - The ECO stage times the nets that it creates or reroutes on the
+       global router's estimate and reports its result on its own
+       extraction, which reads optimistic: r27/eco came out at +0.104 ns
+       there and -0.318 ns at the sign-off, on a ``sg13g2_nor3_1`` and a
+       ``sg13g2_nand4_1`` driving 75 and 50 fF.
+     - high
+     - A second ECO round on the sign-off's extraction of the repaired
+       layout sizes cells and swaps pins only, so that every net keeps its
+       extracted parasitics (``make eco-size``, inside ``make signoff``).
+     - the sign-off's setup slack after the round
+     - r27/eco/size: +0.151 ns at slow at the sign-off (three cells
+       resized, one pin swap)
 
 Power
 -----

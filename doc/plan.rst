@@ -476,10 +476,10 @@ level sits in the unit, beside its registers.
      - Second-level gates below it
    * - ``u_linebuf.u_write_gate``
      - ``pix_valid`` from the port, a registered beat, a held first half, a
-       write event, reset
-     - pixel data and flags (``pix_valid``), ``in_valid`` and the write
-       events, counters (exact enable with ``early_need``), hold, stage,
-       frame start
+       write event, reset, ``rst_n`` low (``reset_request``)
+     - pixel data and flags (``pix_valid``), ``in_valid``, the write events
+       and the core reset register (``reset_request`` too), counters (exact
+       enable with ``early_need``), hold, stage, frame start
    * - ``u_linebuf.u_bank_gate``
      - a write event or an offered read
      - the eight bank clock gates
@@ -501,10 +501,10 @@ level sits in the unit, beside its registers.
      - the divider work, a queued record, or a held record
      - control (exact divider-work enable), dividers, record FIFO, link
        handshake, output register
-   * - ``u_free_gate`` (top, ``u_regs``, ``u_ahb``)
+   * - ``u_free_gate`` (``u_regs``, ``u_ahb``)
      - always
-     - reset register, synchronizers, register file pending pulses, AHB
-       address phase and response
+     - synchronizers, register file pending pulses, AHB address phase and
+       response
 
 A trunk gate is clocked about 0.3 ns after its port at the slow corner, far
 earlier than any register, so its enable is built from registers with little
@@ -524,8 +524,19 @@ delay 3.0 ns), and the record output register loads on the FIFO's pop,
 which contains ``rec_ready``, under the link gate that is open while a
 record is queued or held. The AHB address and direction load only on a
 transfer, through a gate whose enable comes from the bus (input delay 8.0
-ns of 20). Only the synchronizers, the AHB address phase and response
-registers and the reset register are clocked in every cycle.
+ns of 20). Only the synchronizers and the AHB address phase and response
+registers are clocked in every cycle. The core reset register can change
+only while it is set or while ``rst_n`` is low, and its gate, the write
+path's event gate, opens in both; the enable takes ``rst_n`` from the port
+(input delay 3.76 ns), as the pixel gates take ``pix_valid``. On an
+always-open gate of its own in the trunk row it was clocked 1.53 ns ahead
+of the mean (r27/eco), outside the port skew window.
+
+The ends of the scan chains are port registers in the functional mode too,
+since ``scan_in`` and ``scan_out`` carry budgets there. They are chosen on
+the tree (``flow/scan_ends.tcl``): an end more than 0.25 ns from its
+clock's mean at slow moves to the nearest register along its chain within
+that window.
 
 RTL changes after freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
