@@ -391,10 +391,12 @@ case, the fix, and the run that covers it.
        gated nets reach the flops late; ``in_valid`` stays off the data
        gate (r22).
      - clock-tree database, port skew; the sign-off's port skew
-     - open: on r27/eco the sign-off's port skew is 1.529 ns at slow,
-       from the reset register (0.586 ns against a mean of 2.116 ns), which
-       captures ``rst_n`` and sits alone beside its always-open gates; the
-       pixel and record registers pass
+     - r27/eco: 1.529 ns at slow, from the reset register (0.586 ns
+       against a mean of 2.116 ns) alone beside its always-open gates.
+       Since r30 the reset register loads from the write path's event gate
+       (opened while ``rst_n`` is low) and chain ends are chosen on the
+       tree (T10): r30/eco/size passes at 0.449 ns at slow, at a record
+       output register
    * - T6
      - The banks behind two gate levels lead the registers by less: 1.77
        ns against a mean of 2.81 ns on r20, under the 1.05 ns hold of
@@ -447,7 +449,8 @@ case, the fix, and the run that covers it.
        scan data pins only (``flow/scan_ends.tcl``).
      - ``scan_ends.txt`` of each run, ``check_scan`` on the tree database,
        ``make scan-shift``, the sign-off's port skew
-     - r30: 10 ends moved on the tree
+     - r30: 10 ends moved on the tree; no port register over the window
+       at the sign-off of r30/eco/size
    * - T11
      - The ECO stage times the nets that it creates or reroutes on the
        global router's estimate and reports its result on its own

@@ -332,7 +332,8 @@ moved to second-level gates beside their registers.
        settled, current, passed or holding a lane
      - ``root_enable`` at ``u_sched.u_control_gate``
    * - ``u_linebuf.u_write_gate``
-     - reset, ``in_valid``, a held first half not yet landed
+     - reset, ``rst_n`` low (``reset_request``, since r30), ``pix_valid``,
+       ``in_valid``, a held first half not yet landed, the write events
      - ``in_valid`` or ``hold_early`` (with ``early_need``) at
        ``u_linebuf.u_count_gate``
 
@@ -412,16 +413,65 @@ of r27, at the slow corner with placement parasitics:
      - 0.954 to 0.958
      - -0.440
 
-The earliest ``core_clk`` flop is the reset register (0.611 ns). It
-captures ``rst_n`` and masks ``rec_valid``, so the sign-off counts it as a
-port register. On the routed layout of r27 after its ECO stage (``make
-layout-report``), ``core_clk`` reaches its flops at 0.617 to 2.735 ns at the
-slow corner (mean 2.186 ns) and the banks at 1.704 to 1.895 ns, and ``hclk``
-reaches its 98 flops at 0.945 to 1.564 ns. The sign-off's port skew at slow
-is 1.529 ns for ``core_clk``, at the reset register, the worst of the three
-registers over the window, and 0.412 ns for ``hclk``, against 0.5 and 0.6
-ns. A reset register on a branch as deep as the others is still to be
-designed.
+On r27 the earliest ``core_clk`` flop was the reset register (0.611 ns on
+the tree), alone on an always-open gate in the trunk row. It captures
+``rst_n`` and masks ``rec_valid``, so the sign-off counts it as a port
+register, and on r27/eco its port skew at slow was 1.529 ns, with two scan
+chain heads (``u_regs.u_req_sync.q``, ``u_regs.moved[2]``) also outside the
+window. Since r30 the reset register loads from the write path's event
+gate, which opens while ``rst_n`` is low (``reset_request``), and the chain
+ends are chosen on the tree (``flow/scan_ends.tcl``, 0.25 ns of the mean at
+slow). No port register has a delay chain.
+
+On r30/eco/size (``make layout-report``, slow corner, extracted
+parasitics), ``core_clk`` reaches its flops at 0.985 to 2.768 ns (mean
+2.210 ns, skew 1.784 ns) and the banks at 1.687 to 1.830 ns, and ``hclk``
+reaches its 98 flops at 0.929 to 1.628 ns (mean 1.403 ns, skew 0.699 ns).
+The sign-off's port skew at slow is 0.449 ns for ``core_clk``, at
+``u_final.rec_data[18]`` (1.688 ns against a mean of 2.137 ns), and 0.458
+ns for ``hclk``, against 0.5 and 0.6 ns; no port register is over at any
+corner.
+
+Trunk enables on the routed layout of r30/eco/size, worst setup slack at
+slow in the sign-off's timing (``signoff run --only clocks,slack``, output
+``build/signoff-r30-quick``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Worst enable path starts at
+     - Slack (ns)
+   * - ``u_sched.u_root_gate``
+     - ``u_sched.pick_valid``
+     - +0.184
+   * - ``u_linebuf.u_event_gate`` (second level)
+     - scheduler entry registers (``early_need``)
+     - +0.280
+   * - ``u_linebuf.u_write_gate``
+     - ``rst_n`` (input delay 3.76 ns)
+     - +0.337
+   * - ``g_lane[0].u_lane.u_unit_gate``
+     - ``rst``
+     - +0.697
+   * - ``u_final.u_unit_gate``
+     - ``rst``
+     - +1.242
+   * - ``u_regs.u_unit_gate``
+     - ``rst``
+     - +1.313
+   * - ``u_linebuf.u_read_gate``
+     - ``rst``
+     - +1.464
+   * - ``u_predict.u_unit_gate``
+     - ``u_linebuf.frame_start``
+     - +1.706
+   * - ``u_linebuf.u_bank_gate``
+     - ``u_sched.rd_valid``
+     - +2.790
+   * - ``u_ahb.u_unit_gate``
+     - ``u_ahb.state`` (``hclk``)
+     - +17.335
 
 Pixel input
 -----------

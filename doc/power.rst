@@ -54,69 +54,83 @@ reported on their own.
    * - flops behind a clock gate
      - at least 90%
 
-Routed netlist of the gated trunk
---------------------------------
+Release 1.1, routed netlist
+---------------------------
 
-The gated trunk of release 1.1 was measured with ``make power-final`` on the
-routed database of run r27 after its ECO stage (variant ``r27/eco``, RTL and
-flow of 97f5cd7), inside ``make signoff``. That layout meets both ratios,
-but its sign-off failed on setup and on the port skew of the reset register
-(run record r27), so it is not a release. Power in mW at the typical corner:
+Release 1.1 was measured with ``make power-final`` on the routed database
+of run r30 after both ECO rounds (variant ``r30/eco/size``, flow of
+0a89160), whose sign-off gives SIGNOFF PASS (run record r30). Power in mW
+at the typical corner, beside r27/eco (97f5cd7), whose layout met both
+ratios but missed the sign-off on setup and on the reset register's port
+skew:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Full load
-     - Half rate
-     - Idle
+     - Full load r30
+     - Half rate r30
+     - Idle r30
+     - Full / half / idle r27
    * - ``u_linebuf``
-     - 3.216
-     - 1.834
+     - 3.263
+     - 1.857
      - 0.078
+     - 3.216 / 1.834 / 0.078
    * - ``u_sched``
-     - 0.307
-     - 0.211
+     - 0.303
+     - 0.212
      - 0.006
+     - 0.307 / 0.211 / 0.006
    * - ``u_predict``
      - 0.190
-     - 0.096
+     - 0.097
      - 0.004
+     - 0.190 / 0.096 / 0.004
    * - lanes 0 to 2
-     - 0.103
-     - 0.058
+     - 0.105
+     - 0.059
      - 0.012
+     - 0.103 / 0.058 / 0.012
    * - ``u_regs``, ``u_ahb``, ``u_final``, top
-     - 0.256
-     - 0.227
-     - 0.196
+     - 0.246
+     - 0.217
+     - 0.182
+     - 0.256 / 0.227 / 0.196
    * - clock root
      - 0.068
      - 0.068
      - 0.068
+     - 0.068 / 0.068 / 0.068
    * - ports
-     - 0.045
-     - 0.084
-     - 0.055
+     - 0.048
+     - 0.076
+     - 0.062
+     - 0.045 / 0.084 / 0.055
    * - standard cells
-     - 4.184
-     - 2.579
-     - 0.418
+     - 4.222
+     - 2.585
+     - 0.410
+     - 4.184 / 2.579 / 0.418
    * - banks
      - 0.955
      - 0.475
      - 0.001
+     - 0.955 / 0.475 / 0.001
 
-Idle is 10.0% and half rate 61.6% of full load, against at most 15% and
-65%, and every flop is behind a clock gate (9,339 of 9,339). Against release
-1.0 the clock root fell from 1.275 to 0.068 mW, the three buffers of the two
-trunks, and idle power from 1.752 to 0.418 mW. Full load fell from 4.962 to
-4.184 mW, less than the root, since the write path's distribution now runs
-behind its trunk gate in every beat and the line buffer draws 3.216 mW
-against 2.868 mW. What stays at idle is the always-open part: the register
-file's synchronizers and pending gate (0.077 mW), the AHB address phase and
-response (0.053 mW), the reset register (0.017 mW), the trunk and its gates'
+On r30/eco/size idle is 9.7% and half rate 61.2% of full load, against at
+most 15% and 65%, and every flop is behind a clock gate (9,339 of 9,339).
+Against release 1.0 the clock root fell from 1.275 to 0.068 mW, the three
+buffers of each trunk and a clock-load cell, and idle power from 1.752 to
+0.410 mW. Full load fell from 4.962 to 4.222 mW, less than the root, since
+the write path's distribution now runs behind its trunk gate in every beat
+and the line buffer draws 3.263 mW against 2.868 mW. The reset register
+left its always-open gate for the write path's event gate in r30, which
+took the top's 0.015 mW always-open gate off the idle path. What stays at
+idle is the always-open part: the register file's synchronizers and
+pending gate, the AHB address phase and response, the trunk and its gates'
 clock pins, and the port buffers, which follow the bench's random data.
+The r27 column was measured the same way on r27/eco.
 
 At half rate the write trunk gate is open in every cycle, because
 ``pix_valid`` alternates and its enable takes the port, the beat after it

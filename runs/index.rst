@@ -285,7 +285,26 @@ r07 and r08 reached.
      - 0 (sign-off)
      - 2213.76 x 1478.40
      - 56,910
-
+   * - r29
+     - fe952b9
+     - detailed routing, stopped (port delay chains, ruled out)
+     - +0.054 (global route)
+     - 0
+     - +0.078 / +0.050 (global route)
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 56,910
+   * - r30
+     - 0a89160
+     - GDS, two ECO rounds, SIGNOFF PASS, power targets met (release 1.1)
+     - +0.132 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2213.76 x 1478.40
+     - 70,328
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
 gave setup -0.530 ns and hold +0.004 ns (see its record). The figures of
@@ -300,7 +319,10 @@ r09_early_bank_clocks.rst, r10_bank_input_buffers.rst, r11_metal5_grid_route.rst
 r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
 r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
 r17b, r17c and r19), r20_gated_trunk.rst (r20 to r23), r25_trunk_row.rst
-(r25 to r27 at the tree), r27_routed.rst.
+(r25 to r27 at the tree), r27_routed.rst, r30_release.rst (r27/eco/size,
+r29 and r30).
 
 The cell counts of r20 to r26 are the synthesis report's of r20 (without
-ABC's buffers); r27's is the sign-off's logic-cell count.
+ABC's buffers); r27's is the sign-off's logic-cell count, and r30's the
+sign-off's synthesis count (``synth_cells``; 71,352 for r27 in the same
+figure). r29 is r27's placement.

@@ -1,27 +1,60 @@
 # Changelog
 
-## Unreleased (toward 1.1)
+## 1.1 (released at commit RELCOMMIT)
 
-Main carries a gated clock trunk for the power targets; it is not signed
-off. Run r27 (commit 97f5cd7, variant `r27/eco`) is routed to GDS on the
-frozen outline.
+Power recovery: release 1.0's layout met timing but drew 35.3% of its
+full-load power at idle and 71.7% at half rate. Release 1.1 is run r30
+(flow and RTL of 0a89160, variant `r30/eco/size`) on the same frozen
+outline and clock.
 
-- Power on r27/eco (`make power-final`, typical): 4.184, 2.579 and 0.418 mW
-  at full load, half rate and idle; idle 10.0% and half rate 61.6% of full
-  load (targets at most 15% and 65%); clock root 0.068 mW (1.275 mW in 1.0).
-- Sign-off of r27/eco with `--record`: SIGNOFF FAIL on setup (-0.318 ns at
-  slow) and on the port skew of the reset register (1.529 ns at slow); DRC,
-  LVS, IR drop, equivalence, mutants and every other check pass.
-- RTL: every register behind two clock gates, unit gates as trunk gates
-  beside the clock ports; write path, banks and pixel port registers gated
-  on beats; record register on the link gate (changes listed in the plan,
-  section RTL changes after freeze).
+### Verdict
+
+- `signoff run signoff/trac.toml -D variant=r30/eco/size --record`: SIGNOFF
+  PASS, 29 checks passed; figures in `runs/signoff.csv`.
+- `signoff run signoff/trac.toml -D variant=r30/eco/size --release`:
+  SIGNOFF PASS (RELPASSED).
+- `make power-final` (typical, standard cells): 4.222, 2.585 and 0.410 mW
+  at full load, half rate and idle; idle 9.7% and half rate 61.2% of full
+  load (at most 15% and 65%); 100% of flops gated; clock root 0.068 mW
+  (1.275 mW in 1.0).
+
+### Figures of the released run
+
+| Figure | Value | From |
+|---|---|---|
+| Setup, worst | +0.132 ns (func, slow) | sign-off |
+| Hold, worst | +0.012 ns (fast) | sign-off |
+| Port skew, slow | core_clk 0.449 ns, hclk 0.458 ns | sign-off |
+| Clock-pin slew | 92.51 ps at typical | sign-off |
+| Clock insertion, slow | core_clk flops 0.985 to 2.768 ns (mean 2.210, skew 1.784); banks 1.687 to 1.830 ns; hclk 0.929 to 1.628 ns (mean 1.403, skew 0.699) | `make layout-report` |
+| Utilization | 57.21% | `make layout-report` |
+| Hold cells | 557, 33 of whose chains end on scan data pins (1.0: 1,578 and 1,002) | `make hold-cells` |
+| IR drop | VDD 0.478 mV, VSS 0.569 mV | sign-off |
+
+### Changes
+
+- RTL (listed in the plan, section RTL changes after freeze): every
+  register behind two clock gates, unit gates as trunk gates beside the
+  clock ports; write path, banks and pixel port registers gated on beats;
+  record register on the link gate; the core reset register on the write
+  path's event gate, opened while `rst_n` is low. No port, register
+  function or pipeline stage changed.
 - Flow: trunk gates placed beside their port with a driving buffer; pixel
   port and always-open gates in the trunk row; no tree buffers on short
-  always-open nets; port delay chains removed; scan chains stitched by clock
-  gate; `make hold-cells`.
+  always-open nets; port delay chains removed; scan chains stitched by
+  clock gate, their ends chosen on the tree (`flow/scan_ends.tcl`); a
+  second ECO round sizing cells on the sign-off's extraction of the
+  repaired layout (`make eco-size`, part of `make signoff`, which now
+  signs off `VARIANT/eco/size`); `make hold-cells`.
 - Power report: clock root by cell group, trunk-gate table, registers that
   do not halve.
+
+### Known points
+
+- Port skew is met with little margin (0.449 of 0.5 ns for core_clk).
+- The write trunk gate's enable takes `pix_valid` and `rst_n` from the
+  ports.
+- Views: VIEWSRESULT
 
 ## 1.0 (released at commit 0787a27)
 
