@@ -10,9 +10,11 @@ test the block. The behaviour at the ports and the register map are specified
 in the Rattlesnake-TRAC interface document, and the implementation in the
 Rattlesnake-TRAC design plan.
 
-Figures marked r18 come from the released layout, run r18 (variant
-``r18/eco``, release 1.0 at commit 0787a27), and from ``make views`` and
-``make views-check`` on it. Figures marked r11 come from an earlier run and
+Figures marked r30 come from the layout of release 1.1, run r30 (variant
+``r30/eco/size``), and from ``make views`` and ``make views-check`` on it.
+Figures marked r18 come from release 1.0, run r18 (variant ``r18/eco`` at
+commit 0787a27), and are kept where release 1.1 did not change them (the
+outline, pins and grid are the same). Figures marked r11 come from an earlier run and
 say so.
 
 Views
@@ -200,7 +202,7 @@ the AHB slave and, through a synchronizer, the core side of the handshake.
 The interface document (section Clocks and resets) gives the responses
 during and after each reset.
 
-Clock insertion (r18, ``make layout-report`` on r18/eco), from the clock
+Clock insertion (r30, ``make layout-report`` on r30/eco/size), from the clock
 port to the registers' clock pins:
 
 .. list-table::
@@ -213,46 +215,47 @@ port to the registers' clock pins:
      - Mean (ns)
      - Max (ns)
    * - ``core_clk``
-     - 9,239 flops
+     - 9,241 flops
      - slow
-     - 1.077
-     - 2.932
-     - 3.480
+     - 0.985
+     - 2.210
+     - 2.768
    * - ``core_clk``
      - 8 banks
      - slow
-     - 1.249
-     - 1.360
-     - 1.455
+     - 1.687
+     - 1.778
+     - 1.830
    * - ``core_clk``
-     - 9,239 flops
+     - 9,241 flops
      - fast
-     - 0.474
-     - 1.266
-     - 1.500
+     - 0.427
+     - 0.973
+     - 1.205
    * - ``core_clk``
      - 8 banks
      - fast
-     - 0.534
-     - 0.645
-     - 0.730
+     - 0.761
+     - 0.831
+     - 0.864
    * - ``hclk``
      - 98 flops
      - slow
-     - 0.319
-     - 1.209
-     - 1.368
+     - 0.929
+     - 1.403
+     - 1.628
    * - ``hclk``
      - 98 flops
      - fast
-     - 0.137
-     - 0.520
-     - 0.587
+     - 0.402
+     - 0.606
+     - 0.698
 
-The earliest flops are ungated registers off the port paths (reset and
-synchronizer stages, drop counters). The eight banks are clocked early, about
-1.6 ns ahead of the mean flop at slow, by the clock plan of the interface
-document. The timing models carry the insertion
+Every register sits behind two clock gates. The earliest flops are those on
+always-open gates in the trunk row (synchronizer stages) and small
+register-file groups, none of them on a port path. The eight banks are
+clocked early, about 0.43 ns ahead of the mean flop at slow, by the clock
+plan of the interface document. The timing models carry the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
 ``hclk``, and the top's clock tree must allow for them when it balances its
 own registers against the block's port registers.
@@ -383,19 +386,20 @@ netlist shifts.
 
    * - Chain
      - Clock
-     - Flops (r18)
-   * - 0 to 5
+     - Flops (r30)
+   * - 0
+     - ``core_clk``
+     - 1,321
+   * - 1 to 6
      - ``core_clk``
      - 1,320 each
-   * - 6
-     - ``core_clk``
-     - 1,319
    * - 7
      - ``hclk``
      - 98
 
-On r18/eco, ``make scan-shift`` shifted every chain as deep as it holds
-flops.
+On r30/eco/size, ``make scan-shift`` shifted every chain as deep as it
+holds flops. The chain ends are chosen after the clock tree, within 0.25 ns
+of the mean arrival (``scan_ends.txt`` of the run).
 
 The block has two modes and no test-mode pin:
 

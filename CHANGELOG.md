@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.1 (released at commit RELCOMMIT)
+## 1.1 (released with the commit that adds its views)
 
 Power recovery: release 1.0's layout met timing but drew 35.3% of its
 full-load power at idle and 71.7% at half rate. Release 1.1 is run r30
@@ -12,7 +12,7 @@ outline and clock.
 - `signoff run signoff/trac.toml -D variant=r30/eco/size --record`: SIGNOFF
   PASS, 29 checks passed; figures in `runs/signoff.csv`.
 - `signoff run signoff/trac.toml -D variant=r30/eco/size --release`:
-  SIGNOFF PASS (RELPASSED).
+  SIGNOFF PASS (30 passed; frozen, rebuilt, levels and faults not applicable).
 - `make power-final` (typical, standard cells): 4.222, 2.585 and 0.410 mW
   at full load, half rate and idle; idle 9.7% and half rate 61.2% of full
   load (at most 15% and 65%); 100% of flops gated; clock root 0.068 mW
@@ -54,7 +54,7 @@ outline and clock.
 - Port skew is met with little margin (0.449 of 0.5 ns for core_clk).
 - The write trunk gate's enable takes `pix_valid` and `rst_n` from the
   ports.
-- Views: VIEWSRESULT
+- Views: `make views views-check` on r30/eco/size passed; the LEF, the four Liberty models and `views/manifest.txt` are in `views/`.
 
 ## 1.0 (released at commit 0787a27)
 

@@ -32,7 +32,7 @@ commit (section Release 1.0).
 
 | Target | Specification | Measured (release 1.1) | Run | Release 1.0 (r18/eco) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`, RELPASSED | r30/eco/size | SIGNOFF PASS, 29 passed; 30 with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`, 30 passed; frozen, rebuilt, levels and faults not applicable | r30/eco/size | SIGNOFF PASS, 29 passed; 30 with `--release` |
 | Clock | 7.52 ns at slow corner, hold at fast | setup +0.132 ns, hold +0.012 ns, worst of every mode and corner | r30/eco/size sign-off | +0.090 / +0.043 ns |
 | Cells | about 31,000 planned | 70,328 synthesized (sign-off's count); 79,382 standard cells placed after the tree and repair, without fill | r30 | 58,075 without ABC buffers; 82,410 placed instances |
 | LANES | 3 to 6 | 3 | r01, r02 | 3 |
@@ -57,7 +57,7 @@ commit (section Release 1.0).
 | Four-state reset | no unknown control output | passed | r30/eco/size, `make four-state` | passed |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | r30/eco/size sign-off | 26 of 30, 20 of 20 |
 | Coverage | sign-off's bars | passed (lines 99.6%, branches 98.0%) | r30/eco/size sign-off | passed |
-| Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | VIEWSRESULT | r30/eco/size, `make views` | passed |
+| Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | written and checked: `make views-check` passes, worst model-to-flat difference 0.0 ps | r30/eco/size, `make views` | passed |
 
 ## Status
 
@@ -136,7 +136,7 @@ Open and weak points:
 
 ## Release 1.1
 
-- Commit: RELCOMMIT. Run: r30, variant `r30/eco/size` (flow and RTL of
+- Commit: the one that adds the release 1.1 views to `views/` (named below once made). Run: r30, variant `r30/eco/size` (flow and RTL of
   0a89160), `make signoff PNR_VARIANT=r30 PNR_CORES=12 SIGNOFF_CORES=12
   PNR_ARGS="ROUTE_SETUP_LIMIT=0.25"` in the working checkout from
   synthesis; the make was stopped after both ECO rounds, once a sign-off
@@ -146,14 +146,14 @@ Open and weak points:
   The commits after 0a89160 change only `signoff/pending`, documents and
   records.
 - Verdict: SIGNOFF PASS (recorded run, 29 passed) and SIGNOFF PASS with
-  `--release` (RELPASSED).
+  `--release` (30 passed; frozen, rebuilt, levels and faults not applicable).
 - Power: idle 9.7%, half rate 61.2% of 4.222 mW, 100% of flops gated,
   clock root 0.068 mW (`make power-final`).
-- Database: DBHASH
+- Database: `6_final.odb` SHA-256 a66dd7e7..., GDS 4296470e...
 - Views: written by `make views VIEWS_VARIANT=r30/eco/size
   VIEWS_SIGNOFF=build/signoff-release-r30`; the LEF and the four Liberty
   models are in `views/`, and `views/manifest.txt` lists every view with
-  its size and SHA-256. VIEWSRESULT
+  its size and SHA-256. `make views-check` passed (abstract, pin order, model timing within 0.0 ps of the flat layout, netlist against the sign-off's).
 - Open items: none in `signoff/pending`; the weak points above.
 - Release notes: `CHANGELOG.md`.
 

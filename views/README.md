@@ -1,8 +1,10 @@
-# Hand-off views of release 1.0
+# Hand-off views of release 1.1
 
-Generated files: `make views VIEWS_VARIANT=r18/eco
-VIEWS_SIGNOFF=build/signoff-release` wrote them from the database of run r18
-after its ECO stage (`6_final.odb`, SHA-256 71c5a1c7...), at commit 0787a27.
+Generated files: `make views VIEWS_VARIANT=r30/eco/size
+VIEWS_SIGNOFF=build/signoff-release-r30` wrote them from the database of
+run r30 after its two ECO rounds (`6_final.odb`, SHA-256 a66dd7e7...), at
+commit 8db599b, whose flow and RTL are those of 0a89160. The views of
+release 1.0 (run r18) are in the tree at commit 0787a27.
 They are committed byte for byte as written. `manifest.txt` holds the
 size and SHA-256 of every view, the large ones too, so that a rebuild can be
 compared with them. The GDS and the SPEF files carry the time they were
