@@ -114,7 +114,14 @@ The release run, ``signoff run signoff/trac.toml -D variant=r30/eco/size
 --release --out build/signoff-release-r30``, first ran beside the recorded
 one and failed only its ``record`` check, against r27/eco's recorded
 setup (-0.318 ns); it was run again once ``runs/signoff.csv`` held r30's
-figures (see the README, Release 1.1).
+figures: at 8db599b, ``signoff run signoff/trac.toml -D
+variant=r30/eco/size --release --out build/signoff-release-r30 -j 12``
+gave **SIGNOFF PASS**, 30 passed (frozen, rebuilt, levels and faults not
+applicable). ``make views views-check VIEWS_VARIANT=r30/eco/size
+VIEWS_SIGNOFF=$PWD/build/signoff-release-r30`` then passed (worst
+model-to-flat difference 0.0 ps), and the views went into ``views/`` at
+91d0610, the release 1.1 commit. CI (``.ci/run`` on a clean clone of
+8db599b with an empty HOME) passed in 12.6 minutes.
 
 Project checks
 --------------

@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.1 (released with the commit that adds its views)
+## 1.1 (released at commit 91d0610)
 
 Power recovery: release 1.0's layout met timing but drew 35.3% of its
 full-load power at idle and 71.7% at half rate. Release 1.1 is run r30

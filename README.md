@@ -14,7 +14,7 @@ through OpenROAD-flow-scripts with Tcl hooks and Python.
 The block is **signed off** and meets its power targets. Release 1.1 is
 run r30 (flow and RTL of 0a89160, variant `r30/eco/size` after two ECO
 rounds), routed to GDS on the frozen outline of 2213.76 x 1478.40 um; the
-release commit is named in section Release 1.1. Its sign-off, `signoff run
+release commit is 91d0610 (section Release 1.1). Its sign-off, `signoff run
 signoff/trac.toml -D variant=r30/eco/size --record`, gives **SIGNOFF PASS**
 with 29 checks passed (figures in `runs/signoff.csv`), and the same with
 `--release` on the same database. `make power-final` on its routed netlist
@@ -136,15 +136,17 @@ Open and weak points:
 
 ## Release 1.1
 
-- Commit: the one that adds the release 1.1 views to `views/` (named below once made). Run: r30, variant `r30/eco/size` (flow and RTL of
+- Commit: **91d0610**, which adds the release 1.1 views to `views/`. Run: r30, variant `r30/eco/size` (flow and RTL of
   0a89160), `make signoff PNR_VARIANT=r30 PNR_CORES=12 SIGNOFF_CORES=12
   PNR_ARGS="ROUTE_SETUP_LIMIT=0.25"` in the working checkout from
   synthesis; the make was stopped after both ECO rounds, once a sign-off
   of `clocks` and `slack` showed the two rows of `signoff/pending` stale,
   and the recorded sign-off and the project's checks were then run by
   hand on `r30/eco/size` at 3f0c295 (run record `runs/r30_release.rst`).
-  The commits after 0a89160 change only `signoff/pending`, documents and
-  records.
+  The commits after 0a89160 change only `signoff/pending`, documents,
+  records and views. The `--release` run was made at 8db599b, after the
+  recorded run had written `runs/signoff.csv`. Release 1.1 has not yet
+  been rebuilt from a clean clone in one go, as run r19 did for 1.0.
 - Verdict: SIGNOFF PASS (recorded run, 29 passed) and SIGNOFF PASS with
   `--release` (30 passed; frozen, rebuilt, levels and faults not applicable).
 - Power: idle 9.7%, half rate 61.2% of 4.222 mW, 100% of flops gated,
