@@ -287,7 +287,7 @@ r07 and r08 reached.
      - 56,910
    * - r29
      - fe952b9
-     - detailed routing, stopped (port delay chains, ruled out)
+     - detailed routing, stopped (port delay chains, not kept)
      - +0.054 (global route)
      - 0
      - +0.078 / +0.050 (global route)

@@ -14,7 +14,9 @@ r27/eco/size: the sizing round on r27
 The ECO stage's first round times the nets that it creates or reroutes on
 the global router's estimate. On r27/eco the sign-off's extraction gave
 -0.318 ns, through a ``sg13g2_nor3_1`` on 75 fF and a ``sg13g2_nand4_1`` on
-50 fF. A probe on r27/eco with the sign-off's SPEF at both corners matched
+50 fF. An openroad session on r27/eco with the sign-off's SPEF at both
+corners (an ad hoc script, not kept; ``make eco-size`` now does the same)
+matched
 the sign-off to the picosecond (-0.318 ns) and, with ``repair_timing
 -sequence sizeup,swap``, read +0.147 ns after three resized cells and one pin
 swap. That became the second ECO round (``make eco-size``, ``ECO_MODE=size``
@@ -42,8 +44,9 @@ restored for ``core_clk`` (commit fe952b9). It added 23 cells at 5 points
 (the reset register, the four synchronizer flops, three register-file
 branches) and left every port register within 0.229 ns of the mean at
 slow. Global routing met setup (+0.054 ns) with no overflow. The run was
-stopped in detailed routing, since the release 1.1 work rules out port
-delay chains; the script was taken out again (a218103).
+stopped in detailed routing, since release 1.1 has every register at one
+gate depth with no port delay chains (the plan, section Clock gating); the
+script was taken out again (a218103).
 
 r30: the reset register on the event gate, chain ends on the tree
 -----------------------------------------------------------------
