@@ -13,6 +13,7 @@ include scripts/xcheck/xcheck.mk
 include scripts/scan/scan.mk
 include scripts/layout/layout.mk
 include scripts/views/views.mk
+include scripts/monitor/monitor.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -27,7 +28,7 @@ mutants:
 model:
 	$(MAKE) -C model/murphi
 
-ci: test mutants place check-placed early
+ci: test monitor monitor-faults mutants place check-placed early
 
 # the two ECO rounds on the routed database (repair, then sizing on the
 # sign-off's extraction of the repaired layout), the sign-off of the result
