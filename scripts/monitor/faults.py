@@ -1,4 +1,5 @@
-"""Faults planted in a copy of the RTL, each of which some monitor must report."""
+"""Faults planted in a copy of the RTL, each of which a monitor (by "monitor") or the
+bench itself (by "bench") must report in the runs listed."""
 
 import os
 
@@ -9,6 +10,7 @@ FAULTS = {
         "old": "      overwritten = wr_event & entry_passed[entry]",
         "new": "      overwritten = 1'b0 & wr_event & entry_passed[entry]",
         "runs": ["+test=backpressure"],
+        "by": "monitor",
     },
 }
 

@@ -3,8 +3,8 @@
 
 Every run of design.json is repeated, and so is every run named with --extra. A run
 passes when it ends in BENCH PASS and no monitor has failed. With --fault, a fault from
-faults.py is planted in a copy of the RTL first, and the check passes only if some
-monitor fails on it.
+faults.py is planted in a copy of the RTL first, and the check passes only if the
+monitor or the bench that the fault names fails on it.
 """
 
 import argparse
@@ -117,7 +117,8 @@ def main():
             print(f"  {line}")
         failed += not passed
     if args.fault:
-        caught = any(any("MONITOR fail" in line for line in failures) for _, _, failures, _ in results)
+        marker = "MONITOR fail" if faults.FAULTS[args.fault].get("by", "monitor") == "monitor" else "BENCH FAIL"
+        caught = any(any(marker in line for line in failures) for _, _, failures, _ in results)
         print(f"MONITOR {'PASS' if caught else 'FAIL'}: planted fault {args.fault} "
               f"{'caught' if caught else 'not caught'}")
         return 0 if caught else 1
