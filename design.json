@@ -39,7 +39,8 @@
       "+test=frames",
       "+test=geometry",
       "+test=backpressure",
-      "+test=sharing"
+      "+test=sharing",
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

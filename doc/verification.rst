@@ -359,6 +359,18 @@ the RTL at 7.52 ns.
        611, whose stars are taken in index order
      -
      - 162,000
+   * - ``+test=races``
+     - windows whose entry is still held by the previous frame's window of
+       their star when a later row writes over them: in four pairs of
+       frames, ``rec_ready`` is held low through a frame of 16 rows in
+       which fifteen windows on rows 7 and 8 hold the lanes and the window
+       of one star at column 1,000 waits, and the next frame, with only that
+       star enabled and rows of 450 beats, has its window on rows 0 to 7
+       under a bright top row; ``rec_ready`` rises in a gap after beat 2 of
+       row 9, when row 8 has written over that top row, and the window must
+       drop
+     -
+     - 52,000
 
 The eleven runs take about 32 s together in the sign-off's bench check with
 two jobs (run mutbench2-bench), and two to three times as long on the
@@ -402,6 +414,20 @@ values worked out by hand. Flops and latches in the cell models get a 100 ps
 output delay, because with zero-delay clock buffers a flop reached late by the
 edge could take the new value of one reached early. The same run with
 ``XCHECK_RESET=no`` never asserts a reset and fails.
+
+Listed misses
+-------------
+
+``+test=races`` fails on the RTL of release 1.1. The late window's entry is
+filled in the gap after beat 2 of row 9, two rows after its bottom row. The
+scheduler takes a window filled after its bottom row as passed, and drops it
+only at the next write at or beyond its first word, so in the gap the window
+gets a lane and is read with row 8's pixels in its top row::
+
+   BENCH FAIL: record 30ae08033a226110 of star 3 (case frame 1), whose window
+   was overwritten before it could be read
+
+The monitor check (``make monitor``) reports the same reads as stale.
 
 Building and running
 --------------------

@@ -89,6 +89,7 @@ W_ONEROW = 4
 W_BOUND = 8
 W_QUEUE = 16
 W_SPREAD = 32
+W_DROP = 64
 BOUND_SPACING = 128
 
 M32 = 0xFFFFFFFF
@@ -188,7 +189,7 @@ class Case:
     def frame(self, spots_for=None, segments=((16, 512),), valid=VALID_FULL, param=0,
               gaps=(), sol_first=True, seed=None, background=180, noise=0x3F,
               status_cycles=STATUS_CYCLES, optional=False, latency=False, onerow=False,
-              at=None, groups=None, spread=()):
+              at=None, groups=None, spread=(), must_drop=()):
         self.sync_host()
         windows = self.model.frame_start()
         index = len(self.frames)
@@ -224,6 +225,8 @@ class Case:
             flags = 0
             if optional is True or (optional and window.star in optional):
                 flags |= W_OPTIONAL
+            if window.star in must_drop:
+                flags |= W_OPTIONAL | W_DROP
             if latency:
                 flags |= W_LATENCY
             if onerow:
@@ -1795,6 +1798,85 @@ def case_host(directory):
     return case.write(directory, 7000)
 
 
+LATE_FRAMES = 4
+LATE_ROWS = 12
+LATE_BEATS = 450
+LATE_GAP_ROW = 9
+LATE_GAP = 400
+LATE_RELEASE = 30
+
+
+def late_fill_frames(case, number):
+    """A window filled after a later row has written over its top row.
+
+    In the first frame rec_ready is low and fifteen windows on rows 7 and 8 hold the
+    output register, the record FIFO, the dividers and the lanes, while the window of
+    star `late` at column 1000 on rows 8 to 15 waits for a lane. In the second frame only
+    that star is enabled, and its new window on rows 0 to 7 needs its entry, which the
+    old window still holds. Rows of 450 beats never reach the old window, so it is read
+    only when rec_ready rises, in a gap after beat 2 of row 9. By then row 8 has written
+    over the new window's top row, which must drop it.
+    """
+    late = (3 + 5 * number) % 16
+    column = 40 + 160 * number + number % 4
+    height = 16
+    fillers = [star for star in range(16) if star != late]
+    origins = {late: (1000, 8)}
+    for n, star in enumerate(fillers):
+        origins[star] = (40 + 64 * n + n % 4, n % 2)
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+               for ox, oy in (origins[star] for star in range(16))]
+    program_stars(case, vectors)
+    case.sync_host()
+    case.p_ready(READY_LOW)
+    old = case.frame(None, segments=((height, 512),), background=0, noise=0xFFF,
+                     optional=set(fillers))
+    got = {window.star: (window.ox, window.oy) for window in old["windows"]}
+    assert got == origins, got
+    case.check_status(old)
+
+    # the new window's top row is bright, and row 8 over it is dark
+    origin = (column, 0)
+    case.write_vector(late, case.vector_to(origin[0] + 3.5 + 0.1, origin[1] + 3.5 - 0.1))
+    case.h_wr(tm.ADDR_STAR_ENABLE, 1 << late)
+    pokes = []
+    for col in range(column, column + 8):
+        pokes.append(tm.Spot.poke(col, 0, 4000))
+        pokes.append(tm.Spot.poke(col, 8, 100))
+
+    def spots(case, windows):
+        return list(pokes)
+
+    case.sync_host()
+    case.p_ready(READY_DELAYED, LATE_GAP_ROW * LATE_BEATS + 2 + LATE_RELEASE)
+    ready_step = len(case.pix)
+    new = case.frame(spots, segments=((LATE_ROWS, LATE_BEATS),), background=0, noise=0xFFF,
+                     gaps=[(LATE_GAP_ROW, 2, LATE_GAP)], must_drop={late})
+    assert case.pix[ready_step] >> 224 == P_FRAME
+    windows = {window.star: window for window in new["windows"]}
+    assert list(windows) == [late] and (windows[late].ox, windows[late].oy) == origin
+    assert windows[late].overwritten_by(8, 0, 2 * LATE_BEATS - 1)
+    assert 1000 > 2 * LATE_BEATS - 1
+    case.wait_records(new["index"])
+    case.p_ready(READY_HIGH)
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0xFFFF)
+    return old, new
+
+
+def case_races(directory):
+    case = Case("races", 913, 2311)
+    case.h_lanes(0)
+    case.configure(height=16, center=(512.0, 8.0), rate=(0, 0, 0), threshold=40)
+    first = None
+    for number in range(LATE_FRAMES):
+        old, new = late_fill_frames(case, number)
+        if first is None:
+            first = old["index"]
+    case.h_dropchk(first, new["index"])
+    case.finish()
+    return case.write(directory, 4000)
+
+
 CASES = {
     "workload": case_workload,
     "halfrate": case_halfrate,
@@ -1807,6 +1889,7 @@ CASES = {
     "geometry": case_geometry,
     "backpressure": case_backpressure,
     "sharing": case_sharing,
+    "races": case_races,
 }
 
 

@@ -60,6 +60,7 @@ module trac_tb;
   localparam int W_BOUND = 8;
   localparam int W_QUEUE = 16;
   localparam int W_SPREAD = 32;
+  localparam int W_DROP = 64;
   localparam int LANE_INTERVAL_LIMIT = 24;
   localparam int LATENCY_LIMIT = 44;
 
@@ -301,6 +302,9 @@ module trac_tb;
       end
     end
     if (found < 0) fail($sformatf("unexpected or repeated record %016h", data));
+    if (win_flags[found] & W_DROP)
+      fail($sformatf("record %016h of star %0d (case frame %0d), whose window was overwritten before it could be read",
+                     data, star, win_frame[found]));
     if (data !== win_rec[found])
       fail($sformatf("record %016h, expected %016h (star %0d, case frame %0d, origin %0d,%0d)",
                      data, win_rec[found], star, win_frame[found], win_ox[found], win_oy[found]));
