@@ -724,8 +724,10 @@ line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
    the rate, ``THRESHOLD``, ``GATE_LIMIT`` and ``STAR_ENABLE`` are copied, and
    the frame uses only the copies.
 4. If ENABLE is set, the predictor works through the enabled stars in index
-   order. It finishes before row 7 of the frame is written, as no window can
-   end earlier.
+   order. With rows of 512 beats it finishes before row 7 of the frame is
+   written, as no window can end earlier. A window that it predicts only
+   after the row below the window's bottom row has begun is dropped (see
+   Drops and errors).
 
 A frame start while the predictor is still at work restarts it, and the stars
 it had not reached miss that frame's rotation. The predictor needs about 750
@@ -842,6 +844,9 @@ Drops and errors
      - window dropped, ``DROP_COUNT`` + 1
    * - a window's bottom row has not arrived when the next frame starts
      - window dropped, ``DROP_COUNT`` + 1
+   * - a window is predicted only after the row below its bottom row has
+       begun, see below
+     - window dropped, ``DROP_COUNT`` + 1
    * - star not measurable (z below 0.5, window outside the frame)
      - no window, bit in ``STAR_STATUS``
    * - vector write with a stale frame tag or without its first word
@@ -862,6 +867,19 @@ and 4w + 1) can be written alone for a window whose last pixel lies in it
 A waiting window that needs only those two columns of word ``w`` is
 therefore kept until the second half is written, and gives its record if it
 is read before then.
+
+The predictor hands each window to the scheduler, which can only watch for
+writes over a window from then on. A window whose prediction comes after the
+row below its bottom row has begun (the next frame's row 0 counts for the
+last row of a frame) is therefore dropped and counted when it is predicted,
+whether or not that row has reached its columns. This happens when the
+star's window of the previous frame is still waiting for its reads, held
+back by ``rec_ready`` or by busy lanes, or when rows much shorter than 512
+beats go by faster than the predictor (see Frame start). The requirement
+that every window is read before its bank is overwritten (Rattlesnake-TRAC
+block implementation specification, section Function, window scheduler)
+cannot be met for such a window, since rows may already have written over it
+unseen.
 
 A dropped window gives no record. A window once started is never cut short
 by the next frame's prediction, as every window carries its own origin,

@@ -586,6 +586,15 @@ pipeline stage.
        the trunk row it was clocked 1.53 ns ahead of the mean at slow
        (r27/eco), outside the port skew window, since it captures ``rst_n``.
        It loads in exactly the cycles in which it can change.
+   * - (this change)
+     - A window predicted after the row below its bottom row has begun is
+       dropped and counted instead of filled into its entry. Run
+       ``+test=races`` failed on release 1.1: a window whose entry was
+       still held by its star's window of the previous frame was filled two
+       rows late and read with row 8's pixels in its top row, since the
+       scheduler notices a write over a window only as it happens. Found
+       for release 1.2, not for power; it adds a gate on the fill and one
+       term to the drop count.
 
 Floorplan
 ---------

@@ -367,8 +367,9 @@ the RTL at 7.52 ns.
        of one star at column 1,000 waits, and the next frame, with only that
        star enabled and rows of 450 beats, has its window on rows 0 to 7
        under a bright top row; ``rec_ready`` rises in a gap after beat 2 of
-       row 9, when row 8 has written over that top row, and the window must
-       drop
+       row 9, when row 8 has written over that top row (two pairs), or of
+       row 8, before it has (two pairs); the window is predicted late and
+       must drop in all four
      -
      - 52,000
 
@@ -415,19 +416,23 @@ output delay, because with zero-delay clock buffers a flop reached late by the
 edge could take the new value of one reached early. The same run with
 ``XCHECK_RESET=no`` never asserts a reset and fails.
 
-Listed misses
--------------
+Faults found
+------------
 
-``+test=races`` fails on the RTL of release 1.1. The late window's entry is
+``+test=races`` failed on the RTL of release 1.1. The late window's entry was
 filled in the gap after beat 2 of row 9, two rows after its bottom row. The
-scheduler takes a window filled after its bottom row as passed, and drops it
+scheduler took a window filled after its bottom row as passed, and dropped it
 only at the next write at or beyond its first word, so in the gap the window
-gets a lane and is read with row 8's pixels in its top row::
+got a lane and was read with row 8's pixels in its top row::
 
    BENCH FAIL: record 30ae08033a226110 of star 3 (case frame 1), whose window
    was overwritten before it could be read
 
-The monitor check (``make monitor``) reports the same reads as stale.
+The monitor check (``make monitor``) reported the same reads as stale. Since
+release 1.2 a window predicted after the row below its bottom row has begun
+is dropped when it is predicted (Rattlesnake-TRAC interface, Drops and
+errors), and the run passes. The fault ``late`` of ``make monitor-faults``
+puts the old fill back and must be caught in that run.
 
 Building and running
 --------------------

@@ -153,8 +153,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # -ROUTE_SETUP_LIMIT and hold slack above -ROUTE_HOLD_LIMIT (ns). A few
 # tens of picoseconds of hold are left to the ECO stage on the routed
 # database (r08 came out of global route at -0.041 ns on two endpoints).
+# The two ECO rounds after routing took r27 from -0.206 ns at global route
+# to +0.151 ns at the sign-off, so a run within 0.25 ns goes on.
 export PRE_DETAIL_ROUTE_TCL = $(TRAC_ROOT)/flow/route_gate.tcl
-export ROUTE_SETUP_LIMIT = 0.1
+export ROUTE_SETUP_LIMIT = 0.25
 export ROUTE_HOLD_LIMIT = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1801,7 +1801,6 @@ def case_host(directory):
 LATE_FRAMES = 4
 LATE_ROWS = 12
 LATE_BEATS = 450
-LATE_GAP_ROW = 9
 LATE_GAP = 400
 LATE_RELEASE = 30
 
@@ -1814,9 +1813,12 @@ def late_fill_frames(case, number):
     star `late` at column 1000 on rows 8 to 15 waits for a lane. In the second frame only
     that star is enabled, and its new window on rows 0 to 7 needs its entry, which the
     old window still holds. Rows of 450 beats never reach the old window, so it is read
-    only when rec_ready rises, in a gap after beat 2 of row 9. By then row 8 has written
-    over the new window's top row, which must drop it.
+    only when rec_ready rises, in a gap after beat 2 of row 9 or row 8. After row 9 the
+    new window's top row has been written over by row 8. After row 8 it is still in
+    place, but the prediction comes after the row below the window's bottom row has
+    begun, and such a window is dropped too.
     """
+    gap_row = 9 if number < LATE_FRAMES // 2 else 8
     late = (3 + 5 * number) % 16
     column = 40 + 160 * number + number % 4
     height = 16
@@ -1848,14 +1850,15 @@ def late_fill_frames(case, number):
         return list(pokes)
 
     case.sync_host()
-    case.p_ready(READY_DELAYED, LATE_GAP_ROW * LATE_BEATS + 2 + LATE_RELEASE)
+    case.p_ready(READY_DELAYED, gap_row * LATE_BEATS + 2 + LATE_RELEASE)
     ready_step = len(case.pix)
     new = case.frame(spots, segments=((LATE_ROWS, LATE_BEATS),), background=0, noise=0xFFF,
-                     gaps=[(LATE_GAP_ROW, 2, LATE_GAP)], must_drop={late})
+                     gaps=[(gap_row, 2, LATE_GAP)], must_drop={late})
     assert case.pix[ready_step] >> 224 == P_FRAME
     windows = {window.star: window for window in new["windows"]}
     assert list(windows) == [late] and (windows[late].ox, windows[late].oy) == origin
-    assert windows[late].overwritten_by(8, 0, 2 * LATE_BEATS - 1)
+    written = 2 * LATE_BEATS - 1 if gap_row == 9 else 3
+    assert windows[late].overwritten_by(8, 0, written) == (gap_row == 9)
     assert 1000 > 2 * LATE_BEATS - 1
     case.wait_records(new["index"])
     case.p_ready(READY_HIGH)

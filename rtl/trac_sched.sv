@@ -89,6 +89,8 @@ module trac_sched
   // fill and ordering
   logic [ENTRIES-1:0]              fill_select;
   logic                            fill_now;
+  logic                            fill_take;
+  logic                            fill_late;
   logic [9:0]                      fill_column;
   logic [11:0]                     fill_distance;
   logic                            fill_current;
@@ -198,9 +200,15 @@ module trac_sched
   assign fill_current  = (fill_distance == 12'd0);
   assign fill_passed   = (fill_distance != 12'd0) & ~fill_distance[11];
 
+  // A window predicted after the row below its bottom row has begun may
+  // already have been written over, which no later write event would show,
+  // so it is dropped instead of filled.
+  assign fill_late = fill_now & fill_passed;
+  assign fill_take = fill_now & ~fill_passed;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      fill_select[entry] = fill_now & (ent_win.star == 4'(entry));
+      fill_select[entry] = fill_take & (ent_win.star == 4'(entry));
     end
   end
 
@@ -369,7 +377,7 @@ module trac_sched
 
   always_comb begin
     abort_next = '0;
-    drop_count = '0;
+    drop_count = 5'(fill_late);
     for (int entry = 0; entry < ENTRIES; entry++) begin
       abort_next = abort_next | ({LANES{drop[entry]}} & entry_lane[entry]);
       drop_count = drop_count + 5'(drop[entry]);
@@ -417,7 +425,7 @@ module trac_sched
 
   trac_clock_gate u_settle_gate (
     .clk     (root_clock),
-    .en      (fill_now),
+    .en      (fill_take),
     .test_en (scan_en),
     .gclk    (settle_clock)
   );
@@ -560,7 +568,7 @@ module trac_sched
         remaining <= 2'd2 + 2'(|ent_win.ox[1:0]);
         landed    <= 1'b0;
         current   <= fill_current;
-        passed    <= fill_passed;
+        passed    <= 1'b0;
       end else begin
         landed <= commit[entry] ? landed_after : landed_now;
         if (commit[entry]) begin
@@ -601,7 +609,7 @@ module trac_sched
       lane_abort   <= '0;
       drop_inc     <= '0;
     end else begin
-      settle_valid <= fill_now;
+      settle_valid <= fill_take;
       pick_fresh   <= select_load;
       if (select_load) begin
         pick_valid <= 1'b1;

@@ -7,9 +7,18 @@ FAULTS = {
     # a later row's write no longer drops a window that still needs the word
     "overwrite": {
         "file": "trac_sched.sv",
-        "old": "      overwritten = wr_event & entry_passed[entry]",
-        "new": "      overwritten = 1'b0 & wr_event & entry_passed[entry]",
+        "edits": [("      overwritten = wr_event & entry_passed[entry]",
+                   "      overwritten = 1'b0 & wr_event & entry_passed[entry]")],
         "runs": ["+test=backpressure"],
+        "by": "monitor",
+    },
+    # a window predicted after a later row has begun is filled as passed
+    "late": {
+        "file": "trac_sched.sv",
+        "edits": [("assign fill_late = fill_now & fill_passed;", "assign fill_late = 1'b0;"),
+                  ("assign fill_take = fill_now & ~fill_passed;", "assign fill_take = fill_now;"),
+                  ("passed    <= 1'b0;", "passed    <= fill_passed;")],
+        "runs": ["+test=races"],
         "by": "monitor",
     },
 }
@@ -19,6 +28,8 @@ def plant(name, rtl_dir):
     fault = FAULTS[name]
     path = os.path.join(rtl_dir, fault["file"])
     text = open(path).read()
-    if text.count(fault["old"]) != 1:
-        raise SystemExit(f"MONITOR FAIL: fault {name} does not match {fault['file']} once")
-    open(path, "w").write(text.replace(fault["old"], fault["new"]))
+    for old, new in fault["edits"]:
+        if text.count(old) != 1:
+            raise SystemExit(f"MONITOR FAIL: fault {name} does not match {fault['file']} once")
+        text = text.replace(old, new)
+    open(path, "w").write(text)

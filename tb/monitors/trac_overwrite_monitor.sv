@@ -95,7 +95,7 @@ module trac_overwrite_monitor (
 
   final begin
     $display("MONITOR reads %0d, window reads %0d, stale reads %0d", reads, member_reads, stale_reads);
-    $display("MONITOR fills after the bottom row %0d, after a later row wrote the first word %0d, latest %0d rows after",
+    $display("MONITOR windows predicted after the bottom row %0d, after a later row wrote the first word %0d, latest %0d rows after",
              late_fills, late_fills_written, latest_fill_rows);
   end
 
