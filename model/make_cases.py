@@ -1141,7 +1141,7 @@ RACE_FRAMES = ([("half", 1, delta) for delta in range(-13, -5)]
                + [("early", None, delta) for delta in range(-11, -6)])
 
 
-def race_frame(case, number, kind, share, delta):
+def race_frame(case, number, kind, share, delta, stars_from=None):
     """Row-10 windows that get their lanes while row 11 writes word w over their top row.
 
     The lanes are held as in the frames above, and rec_ready rises `delta` cycles after
@@ -1164,7 +1164,10 @@ def race_frame(case, number, kind, share, delta):
     gap_row = 11
     w = 60 + 2 * (number % 16)
     align = number % 4
-    first, second, third, late_a, late_b = [(number + offset) % 16 for offset in (0, 5, 10, 3, 8)]
+    if stars_from is None:
+        stars_from = number
+    first, second, third, late_a, late_b = [(stars_from + offset) % 16
+                                            for offset in (0, 5, 10, 3, 8)]
     origins = {late_a: (600 + align, 3), late_b: (700 + align, 4)}
     if kind in ("half", "lone", "early"):
         hit = second if share is not None or kind == "early" else None
@@ -1799,6 +1802,8 @@ def case_host(directory):
 
 
 LATE_FRAMES = 4
+EARLY_NUMBER = 51
+EARLY_DELAY = -9
 LATE_ROWS = 12
 LATE_BEATS = 450
 LATE_GAP = 400
@@ -1876,8 +1881,15 @@ def case_races(directory):
         if first is None:
             first = old["index"]
     case.h_dropchk(first, new["index"])
+
+    # the "early" race frame whose first read is requested as its word is written,
+    # once for every star, so that every entry's request meets that write
+    for star in range(16):
+        info = race_frame(case, EARLY_NUMBER, "early", None, EARLY_DELAY,
+                          stars_from=(star - 5) % 16)
+    case.h_dropchk(first, info["index"])
     case.finish()
-    return case.write(directory, 4000)
+    return case.write(directory, 6000)
 
 
 CASES = {
