@@ -506,12 +506,13 @@ Not covered
   a copy of the testbench saw requests wait only through the single write
   cycle in which they were made, in the backpressure, sharing, idle and
   one-row runs and in 562 probe frames with ``rec_ready`` held, pulsed,
-  random or released late, so a chosen read never waited behind a held
-  request when a lone first half was written either. The "early", "word"
-  and "resume" race frames reach that one-cycle case (once in each sweep),
-  but the mutant check with them (run mutbench2-mutants, 26 of 30 caught)
-  still passes the mutant that never withdraws a waiting read. The upper-only window
-  of the "lone" frames is no longer passed by that check.
+  random or released late. The one-cycle case, a request made in the cycle in
+  which the next row writes its word, is reached by the "early" race frame
+  with ``rec_ready`` released 9 cycles before that beat. The races run repeats
+  that frame once for every star, since each entry has its own kill term, and
+  the mutant that never withdraws such a request (mutant 16 of the sign-off's
+  draw, on entry 14) then gives a record with row 11's pixels in frame 22 of
+  that run.
 - A window whose first word a later row has already overwritten by the time
   the window settles. The overwrite is noticed only at the next write, so a
   read before then could give a stale record. No case reaches this.
