@@ -416,6 +416,34 @@ output delay, because with zero-delay clock buffers a flop reached late by the
 edge could take the new value of one reached early. The same run with
 ``XCHECK_RESET=no`` never asserts a reset and fails.
 
+Monitor check
+-------------
+
+``make monitor`` builds the testbench with the monitors of ``tb/monitors``
+bound into the core and repeats every run, plus the runs that are too long
+for the sign-off's bench. A monitor sees the core's internal signals, which
+the testbench itself must not reach, and prints ``MONITOR fail`` on a
+violation. ``make monitor-faults`` plants each fault of
+``scripts/monitor/faults.py`` in a copy of the RTL and passes only when the
+named monitor or the bench fails on it.
+
+The overwrite monitor keeps, for each half of each word of each bank, the row
+that wrote it last. At every slab read it checks each window of the read
+against the halves that the window needs, and fails if a row after the
+window's bottom row has written one of them. It also counts the windows
+predicted after their bottom row. A window can only be overwritten unseen if
+it reaches the scheduler after a later row has begun, because from its fill
+on every write event is compared with its next word. Windows reach the
+scheduler only from the predictor's pass after a frame start, in star order.
+A firmware vector write in mid-frame changes the stored vector for the next
+pass and fills nothing (the workload run rewrites vectors in every frame, and
+the host run sweeps a write over the predictor's pass). The predictor is late
+only when it waits for an entry still held by its star's window of the
+previous frame, or when rows much shorter than 512 beats pass faster than it
+works. The races run makes the first of these. In the RTL of release 1.1 it
+gave stale reads (below). Since release 1.2 such windows are dropped when they
+are predicted, and over all twelve runs the monitor counts no stale read.
+
 Faults found
 ------------
 
@@ -513,6 +541,3 @@ Not covered
   the mutant that never withdraws such a request (mutant 16 of the sign-off's
   draw, on entry 14) then gives a record with row 11's pixels in frame 22 of
   that run.
-- A window whose first word a later row has already overwritten by the time
-  the window settles. The overwrite is noticed only at the next write, so a
-  read before then could give a stale record. No case reaches this.
