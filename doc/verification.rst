@@ -369,13 +369,17 @@ the RTL at 7.52 ns.
        under a bright top row; ``rec_ready`` rises in a gap after beat 2 of
        row 9, when row 8 has written over that top row (two pairs), or of
        row 8, before it has (two pairs); the window is predicted late and
-       must drop in all four
+       must drop in all four; the "early" race frame of the backpressure run
+       at a delay of 9 cycles once for every star; a frame of 40 one-beat
+       rows, which pass faster than the predictor, so that all 16 windows
+       are predicted late and must drop
      -
-     - 52,000
+     - 185,000
 
-The eleven runs take about 32 s together in the sign-off's bench check with
-two jobs (run mutbench2-bench), and two to three times as long on the
-netlist. One run of the twelve allowed is left free.
+The eleven runs of release 1.1 take about 32 s together in the sign-off's
+bench check with two jobs (run mutbench2-bench), and two to three times as
+long on the netlist. The races run adds about 2.5 s, and takes the last of
+the twelve runs allowed.
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints

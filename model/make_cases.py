@@ -218,10 +218,15 @@ class Case:
             if window.last_row >= rows_sent:
                 drops += 1
                 continue
-            pixels = [[value(window.oy + j, window.ox + i) for i in range(8)] for j in range(8)]
-            sums = tm.centroid_sums(pixels, window.threshold)
-            record = tm.make_record(window.star, window.frame, window.ox, window.oy,
-                                    window.px, window.py, sums, window.gate_limit)
+            if window.star in must_drop:
+                # no record may come, so its pixels, which may be older than the frame, are not needed
+                record = 0
+            else:
+                pixels = [[value(window.oy + j, window.ox + i) for i in range(8)]
+                          for j in range(8)]
+                sums = tm.centroid_sums(pixels, window.threshold)
+                record = tm.make_record(window.star, window.frame, window.ox, window.oy,
+                                        window.px, window.py, sums, window.gate_limit)
             flags = 0
             if optional is True or (optional and window.star in optional):
                 flags |= W_OPTIONAL
@@ -1803,6 +1808,7 @@ def case_host(directory):
 
 LATE_FRAMES = 4
 EARLY_NUMBER = 51
+SHORT_ROWS = 40
 EARLY_DELAY = -9
 LATE_ROWS = 12
 LATE_BEATS = 450
@@ -1887,6 +1893,17 @@ def case_races(directory):
     for star in range(16):
         info = race_frame(case, EARLY_NUMBER, "early", None, EARLY_DELAY,
                           stars_from=(star - 5) % 16)
+
+    # rows of one beat pass faster than the predictor, so every window is predicted
+    # after the row below its bottom row and must drop
+    origins = [(40 + 60 * star, star % 9) for star in range(16)]
+    program_stars(case, [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1) for ox, oy in origins])
+    info = case.frame(None, segments=((SHORT_ROWS, 1),), must_drop=set(range(16)),
+                      status_cycles=SETTLE_CYCLES)
+    got = [(window.ox, window.oy) for window in info["windows"]]
+    assert got == origins, got
+    assert all(window.last_row < SHORT_ROWS - 1 for window in info["windows"])
+    case.check_status(info)
     case.h_dropchk(first, info["index"])
     case.finish()
     return case.write(directory, 6000)

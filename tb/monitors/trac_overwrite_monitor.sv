@@ -17,11 +17,8 @@ module trac_overwrite_monitor (
   input logic [9:0]  entry_ox [16],
   input logic [11:0] entry_bottom [16],
   input logic        fill_now,
-  input logic [3:0]  fill_star,
-  input logic [9:0]  fill_ox,
   input logic [11:0] fill_bottom,
-  input logic [11:0] wr_seq,
-  input logic [8:0]  wr_words
+  input logic [11:0] wr_seq
 );
 
   logic [11:0] last_seq [8][256][2];
@@ -31,7 +28,7 @@ module trac_overwrite_monitor (
   longint member_reads = 0;
   longint stale_reads = 0;
   longint late_fills = 0;
-  longint late_fills_written = 0;
+  longint late_fills_far = 0;
   int     latest_fill_rows = 0;
 
   // halves of word w that a window at column ox needs
@@ -87,7 +84,7 @@ module trac_overwrite_monitor (
         if (rows != 12'd0 && !rows[11]) begin
           late_fills++;
           if (int'(rows) > latest_fill_rows) latest_fill_rows = int'(rows);
-          if (rows > 12'd1 || wr_words > 9'(fill_ox[9:2])) late_fills_written++;
+          if (rows > 12'd1) late_fills_far++;
         end
       end
     end
@@ -95,8 +92,8 @@ module trac_overwrite_monitor (
 
   final begin
     $display("MONITOR reads %0d, window reads %0d, stale reads %0d", reads, member_reads, stale_reads);
-    $display("MONITOR windows predicted after the bottom row %0d, after a later row wrote the first word %0d, latest %0d rows after",
-             late_fills, late_fills_written, latest_fill_rows);
+    $display("MONITOR windows predicted after the bottom row %0d, two or more rows after %0d, latest %0d rows after",
+             late_fills, late_fills_far, latest_fill_rows);
   end
 
 endmodule
@@ -115,9 +112,6 @@ bind trac trac_overwrite_monitor u_overwrite_monitor (
   .entry_ox        (u_sched.entry_ox),
   .entry_bottom    (u_sched.entry_bottom),
   .fill_now        (u_sched.fill_now),
-  .fill_star       (u_sched.ent_win.star),
-  .fill_ox         (u_sched.ent_win.ox),
   .fill_bottom     (u_sched.ent_bottom),
-  .wr_seq          (u_sched.wr_seq),
-  .wr_words        (u_sched.wr_words)
+  .wr_seq          (u_sched.wr_seq)
 );
