@@ -686,9 +686,14 @@ new frame, and the firmware's value would be one rotation behind.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A firmware write to a counter in the cycle in which the counter steps
-  leaves it at 0.
-- A ``ERRORS`` write of 1 in the cycle in which a row error is found leaves
+- A firmware write to ``DROP_COUNT`` in the cycle in which it steps leaves
+  it at 0, however many windows drop in that cycle.
+- ``REJECT_COUNT`` steps only in the cycle in which a rejected ``VEC_Z``
+  write is executed. The core executes one transfer at a time, so no write
+  to ``REJECT_COUNT`` can land in that cycle.
+- ``FRAME`` is read-only, and a write to it gets ERROR and changes nothing,
+  also in the cycle of a frame start.
+- An ``ERRORS`` write of 1 in the cycle in which a row error is found leaves
   the bit at 1.
 - An accepted vector write in the cycle in which the predictor writes back the
   same star leaves the firmware's vector. The predictor also keeps the
@@ -697,6 +702,11 @@ Where requests meet
 - Writes to configuration registers take effect at the next frame start,
   because every frame works on a copy taken then (see Frame start).
 - Records finishing in the same cycle on different lanes leave in any order.
+
+The rules for ``REJECT_COUNT`` and ``FRAME`` follow from the requirement that
+the outcome is given wherever requests can meet on one register
+(Rattlesnake-TRAC: block implementation specification, section
+Deliverable).
 
 AHB transfers
 ~~~~~~~~~~~~~
@@ -850,6 +860,11 @@ Drops and errors
      - ``ERRORS.LINE`` set
    * - unsupported AHB transfer, or any transfer during core reset
      - ERROR response, nothing changes
+
+``DROP_COUNT`` and ``REJECT_COUNT`` stop at 65,535 and hold that value until a
+write clears them. Windows dropped in the same cycle count one each, so a
+frame start that would carry ``DROP_COUNT`` past 65,535 also leaves it at
+65,535.
 
 A window is dropped when a later row writes over one of its pixels before the
 block has read that pixel for it. No other write drops it. The line buffer

@@ -1,9 +1,9 @@
 """Bit-exact reference model of Rattlesnake-TRAC.
 
 Follows the Rattlesnake-TRAC interface document (sections Register map,
-Frame start, Prediction, Centroid, Centroid records, and Drops and errors). The test image used
-by the testbench is also defined here, because the bench renders the same
-pixels procedurally.
+Where requests meet, Frame start, Prediction, Centroid, Centroid records, and
+Drops and errors). The test image used by the testbench is also defined here,
+because the bench renders the same pixels procedurally.
 """
 
 ID_VALUE = 0x54524143
@@ -358,6 +358,20 @@ class Trac:
 
     def count_drops(self, count):
         self.drop_count = min(0xFFFF, self.drop_count + count)
+
+    def write_meeting(self, addr, data, drops=0, row_error=False):
+        """A write landing in the cycle in which drops are counted or a row error is found.
+
+        The write wins over the step of DROP_COUNT, and the row error wins over a clearing
+        write to ERRORS. REJECT_COUNT steps only when a vector write executes, so no write
+        can meet its step.
+        """
+        assert addr != ADDR_REJECT_COUNT
+        self.count_drops(drops)
+        ok = self.write(addr, data)
+        if row_error:
+            self.line_error()
+        return ok
 
     def line_error(self):
         self.errors = 1

@@ -293,3 +293,32 @@ def test_lone_first_half_drops_only_windows_on_its_columns():
     assert not kept.overwritten_by(11, 250, 1023)
     # any later row counts, as after a short row
     assert kept.overwritten_by(13, 248, 249)
+
+
+# counters
+
+def test_counters_saturate_and_clear():
+    block = tm.Trac()
+    block.count_drops(65520)
+    block.count_drops(15)
+    assert block.drop_count == 65535
+    block.count_drops(1)
+    block.count_drops(16)
+    assert block.drop_count == 65535
+    assert block.write(tm.ADDR_DROP_COUNT, 0xFFFF)
+    assert block.read(tm.ADDR_DROP_COUNT) == (True, 0)
+    for _ in range(65536):
+        assert block.write(tm.vec_z_addr(3), 0x12340000)
+    assert block.read(tm.ADDR_REJECT_COUNT) == (True, 65535)
+
+
+def test_write_meeting_a_step():
+    block = tm.Trac()
+    block.count_drops(7)
+    assert block.write_meeting(tm.ADDR_DROP_COUNT, 0, drops=4)
+    assert block.drop_count == 0
+    block.line_error()
+    assert block.write_meeting(tm.ADDR_ERRORS, 1, row_error=True)
+    assert block.errors == 1
+    assert not block.write_meeting(tm.ADDR_FRAME, 0xFFFF)
+    assert block.frame == 0
