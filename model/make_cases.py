@@ -40,6 +40,7 @@ P_BASE = 12
 P_FRAMEAT = 13
 P_STAMP = 14
 P_END = 15
+P_REPEAT = 16
 
 VALID_FULL = 0
 VALID_HALF = 1
@@ -69,6 +70,7 @@ H_FOREIGN = 14
 H_XRST = 15
 H_WRAT = 16
 H_PREFIX = 18
+H_REPEAT = 19
 H_END = 31
 
 RESP_OKAY = 0
@@ -385,6 +387,31 @@ class Case:
 
     def h_fabric_reset(self, cycles=FABRIC_RESET_CYCLES):
         self.host_op(H_HRST, cycles)
+
+    # repeats, for runs of many identical steps
+
+    def repeat_pixel(self, count, body):
+        """Pixel steps that body() writes once and the bench runs `count` times."""
+        self.sync_host()
+        head = len(self.pix)
+        self.p(P_REPEAT, count, 0)
+        result = body()
+        assert not any(step >> 224 in (P_WAITH, P_REPEAT) for step in self.pix[head + 1:])
+        self.pix[head] = word(P_REPEAT, count, len(self.pix) - head - 1)
+        return result
+
+    def repeat_host(self, count, body):
+        """Host steps that body() writes once and the bench runs `count` times."""
+        if self.pending_host_wait:
+            self.h(H_WAITP, self.pending_host_wait)
+            self.pending_host_wait = 0
+        head = len(self.host)
+        self.h(H_REPEAT, count, 0)
+        result = body()
+        assert not any(step >> 224 in (H_WAITP, H_REPEAT) for step in self.host[head + 1:])
+        self.host[head] = word(H_REPEAT, count, len(self.host) - head - 1)
+        self.host_dirty = True
+        return result
 
     # program helpers
 
@@ -1795,6 +1822,73 @@ def case_host(directory):
     return case.write(directory, 7000)
 
 
+SATURATION_SETTLE_CYCLES = 800
+
+
+def case_saturation(directory):
+    case = Case("saturation", 1414, 4127)
+    model = case.model
+    rng = case.rng
+    tiny = ((1, 1),)
+    settle = SATURATION_SETTLE_CYCLES
+    case.h_lanes()
+    case.configure(height=16, center=(512.0, 8.0), rate=(0, 0, 0))
+    program_stars(case, scatter_stars(case, 16, (60, 960), (4, 11), rng))
+    waiting = [0]
+
+    # every window waits for a row that never comes and drops at the next frame start
+    def next_frame(enable=None):
+        if enable is not None:
+            case.h_wr(tm.ADDR_STAR_ENABLE, enable)
+        model.count_drops(waiting[0])
+        info = case.frame(None, segments=tiny, status_cycles=settle)
+        assert info["drops"] == len(info["windows"])
+        waiting[0] = len(info["windows"])
+        return info
+
+    # DROP_COUNT up to 65,504 in 4,095 frames of 16 drops each, sent as one repeat
+    frames = 4095
+    case.repeat_pixel(frames, next_frame)
+    assert waiting[0] == 16
+    for _ in range(frames - 1):
+        model.count_drops(waiting[0])
+        assert len(model.frame_start()) == 16
+    mark = case.pixel_mark()
+
+    # REJECT_COUNT up to 65,534 meanwhile: a second vector word without its first
+    rejects = 65534
+    vector_z = tm.vec_z_addr(3)
+    case.repeat_host(rejects, lambda: case.h_wr(vector_z, 0x12340000))
+    for _ in range(rejects - 1):
+        assert model.write(vector_z, 0x12340000)
+    case.h_rd(tm.ADDR_REJECT_COUNT, expect=65534)
+    for count in (1, 1, 3):
+        for _ in range(count):
+            case.h_wr(vector_z, 0x12340000)
+        case.h_rd(tm.ADDR_REJECT_COUNT, expect=0xFFFF)
+    case.h_wr(tm.ADDR_REJECT_COUNT, 0x5555)
+    case.h_rd(tm.ADDR_REJECT_COUNT, expect=0)
+    case.h_wr(vector_z, 0x12340000)
+    case.h_rd(tm.ADDR_REJECT_COUNT, expect=1)
+
+    # DROP_COUNT to exactly 65,535, one past it, and 16 past it
+    case.h_waitp(mark)
+    case.h_rd(tm.ADDR_DROP_COUNT, expect=65504)
+    for enable, count in ((0x7FFF, 65520), (0x0001, 0xFFFF), (0xFFFF, 0xFFFF), (None, 0xFFFF)):
+        info = next_frame(enable)
+        case.h_waitp(info["marks"]["status"])
+        assert model.drop_count == count
+        case.h_rd(tm.ADDR_DROP_COUNT)
+    case.h_wr(tm.ADDR_DROP_COUNT, 0xFFFF)
+    case.h_rd(tm.ADDR_DROP_COUNT, expect=0)
+    info = next_frame()
+    case.h_waitp(info["marks"]["status"])
+    case.h_rd(tm.ADDR_DROP_COUNT, expect=16)
+    case.check_registers()
+    case.finish()
+    return case.write(directory, 40000)
+
+
 CASES = {
     "workload": case_workload,
     "halfrate": case_halfrate,
@@ -1807,6 +1901,7 @@ CASES = {
     "geometry": case_geometry,
     "backpressure": case_backpressure,
     "sharing": case_sharing,
+    "saturation": case_saturation,
 }
 
 

@@ -27,6 +27,7 @@ module trac_tb;
   localparam int P_FRAMEAT = 13;
   localparam int P_STAMP = 14;
   localparam int P_END = 15;
+  localparam int P_REPEAT = 16;
 
   // host thread operations
   localparam int H_WR = 1;
@@ -46,6 +47,7 @@ module trac_tb;
   localparam int H_XRST = 15;
   localparam int H_WRAT = 16;
   localparam int H_PREFIX = 18;
+  localparam int H_REPEAT = 19;
   localparam int H_END = 31;
 
   localparam int RESP_OKAY = 0;
@@ -612,12 +614,21 @@ module trac_tb;
   initial begin : pixel_thread
     int pc;
     logic [255:0] op;
+    int loop_first;
+    int loop_last;
+    int loop_left;
+    loop_last = -1;
     wait (checks_on);
     repeat (16) idle_cycle();
     for (pc = 0; pc < pix_count; pc++) begin
       op = mem[PIX_BASE + pc];
       pix_pc = pc;
       case (field(op, 0))
+        P_REPEAT: begin
+          loop_first = pc + 1;
+          loop_last = pc + field(op, 2);
+          loop_left = field(op, 1);
+        end
         P_FRAME: start_frame(field(op, 1), field(op, 2));
         P_FRAMEAT: begin
           while ($realtime < base_time + real'($signed(field(op, 3))) * period_ns - 0.001) idle_cycle();
@@ -684,6 +695,13 @@ module trac_tb;
         end
         default: fail($sformatf("bad pixel step %0d", field(op, 0)));
       endcase
+
+      // the steps of a repeat run again from its first
+      if (pc == loop_last) begin
+        loop_left--;
+        if (loop_left > 0) pc = loop_first - 1;
+        else loop_last = -1;
+      end
     end
     if (pc >= pix_count) fail("pixel steps ran out");
   end
@@ -989,6 +1007,10 @@ module trac_tb;
     logic [255:0] op;
     logic [31:0] value;
     xfer_t x;
+    int loop_first;
+    int loop_last;
+    int loop_left;
+    loop_last = -1;
     wait (checks_on);
     repeat (10) @(negedge hclk);
     for (pc = 0; pc < host_count; pc++) begin
@@ -996,6 +1018,11 @@ module trac_tb;
       host_pc = pc;
       @(negedge hclk);
       case (field(op, 0))
+        H_REPEAT: begin
+          loop_first = pc + 1;
+          loop_last = pc + field(op, 2);
+          loop_left = field(op, 1);
+        end
         H_WR: queue.push_back(make_xfer(field(op, 1), field(op, 2), 0, field(op, 3), 1'b1));
         H_RD: queue.push_back(make_xfer(field(op, 1), field(op, 2), field(op, 3), field(op, 4), 1'b0));
         H_WRAT: begin
@@ -1104,6 +1131,12 @@ module trac_tb;
         end
         default: fail($sformatf("bad host step %0d", field(op, 0)));
       endcase
+
+      if (pc == loop_last) begin
+        loop_left--;
+        if (loop_left > 0) pc = loop_first - 1;
+        else loop_last = -1;
+      end
     end
     if (!host_done) fail("host steps ran out");
   end

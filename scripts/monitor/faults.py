@@ -12,6 +12,22 @@ FAULTS = {
         "runs": ["+test=backpressure"],
         "by": "monitor",
     },
+    # DROP_COUNT wraps past 65,535
+    "drop-wraps": {
+        "file": "trac_regs.sv",
+        "old": "    end else if (drop_sum[16]) begin",
+        "new": "    end else if (1'b0 & drop_sum[16]) begin",
+        "runs": ["+test=saturation"],
+        "by": "bench",
+    },
+    # REJECT_COUNT wraps past 65,535
+    "reject-wraps": {
+        "file": "trac_regs.sv",
+        "old": "    end else if (reject_count != 16'hffff) begin",
+        "new": "    end else if (1'b1 | (reject_count != 16'hffff)) begin",
+        "runs": ["+test=saturation"],
+        "by": "bench",
+    },
 }
 
 

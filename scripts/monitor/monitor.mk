@@ -2,7 +2,7 @@ MONITOR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 MONITOR_SCRIPTS = $(MONITOR_ROOT)/scripts/monitor
 MONITOR_JOBS ?= 8
 # runs too long for the sign-off's bench, repeated here only
-MONITOR_EXTRA ?=
+MONITOR_EXTRA ?= +test=saturation
 MONITOR_FAULTS = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, '$(MONITOR_SCRIPTS)'); import faults; print(' '.join(sorted(faults.FAULTS)))")
 
 .PHONY: monitor monitor-faults
