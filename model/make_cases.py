@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import itertools
 import math
 import os
 import random
@@ -381,6 +382,14 @@ class Case:
     def h_dropchk(self, first, last, extra=0):
         known = sum(self.must_drop.get(index, 0) for index in range(first, last + 1))
         self.host_op(H_DROPCHK, first, last, known + extra)
+
+    def h_any(self, addr, values):
+        """A read that may give any of one or two values."""
+        values = sorted(set(values))
+        if len(values) == 1:
+            self.h_rd(addr, expect=values[0])
+        else:
+            self.h_rdsel(addr, 0, values[0], M32, values[1], M32)
 
     def h_lanes(self, expect=0):
         self.host_op(H_LANES, expect)
@@ -1818,8 +1827,66 @@ def case_host(directory):
     case.check_status(info)
     case.h_rd(tm.vec_xy_addr(star))
     case.check_registers()
+
+    # DROP_COUNT and ERRORS writes swept across a frame start, which drops the four windows
+    # of the frame before and finds its one-beat row short
+    settle = MEET_SETTLE_CYCLES
+    case.configure(height=16, center=(512.0, 8.0), rate=(0, 0, 0), enable=0x000F)
+    program_stars(case, scatter_stars(case, 4, (60, 960), (5, 11), rng))
+    info = case.frame(None, segments=tiny, status_cycles=settle)
+    waiting = len(info["windows"])
+    assert waiting == 4
+    for offset, (addr, data) in itertools.product(MEET_OFFSETS, ((tm.ADDR_DROP_COUNT, 0),
+                                                                  (tm.ADDR_ERRORS, 1))):
+        case.sync_host()
+        case.p(P_BASE)
+        case.pixel_marks += 1
+        case.p(P_MARK, case.pixel_marks)
+        case.h_waitp(case.pixel_marks)
+        sof_at = max(0, -offset) + 8
+        case.host_op(H_WRAT, addr | 2 << 16 | RESP_OKAY << 20, data, 0, sof_at + offset)
+        case.host_dirty = False
+        before = clone(model)
+        info = case.frame(None, segments=tiny, status_cycles=settle, at=sof_at)
+        assert len(info["windows"]) == waiting
+        case.h_waitp(info["marks"]["status"])
+        case.h_any(addr, meeting_outcomes(before, addr, data, waiting))
+        # the model goes on as if the write had landed last, which the next read allows too
+        model.count_drops(waiting)
+        model.write(addr, data)
+    case.h_wr(tm.ADDR_DROP_COUNT, 0)
+    case.h_wr(tm.ADDR_ERRORS, 1)
+    case.h_rd(tm.ADDR_DROP_COUNT)
+    case.h_rd(tm.ADDR_ERRORS)
     case.finish()
     return case.write(directory, 7000)
+
+
+MEET_SETTLE_CYCLES = 300
+MEET_OFFSETS = list(range(-16, 1)) * 3
+
+
+def meeting_outcomes(model, addr, data, drops):
+    """Values of a DROP_COUNT or ERRORS write landing before, in or after the cycle of its event.
+
+    The frame start counts `drops` windows and finds a row error, in cycles of its own.
+    """
+    first = clone(model)
+    first.write(addr, data)
+    first.count_drops(drops)
+    first.line_error()
+    meet = clone(model)
+    if addr == tm.ADDR_ERRORS:
+        meet.count_drops(drops)
+        meet.write_meeting(addr, data, row_error=True)
+    else:
+        meet.write_meeting(addr, data, drops=drops)
+        meet.line_error()
+    last = clone(model)
+    last.count_drops(drops)
+    last.line_error()
+    last.write(addr, data)
+    return [probe.read(addr)[1] for probe in (first, meet, last)]
 
 
 SATURATION_SETTLE_CYCLES = 800

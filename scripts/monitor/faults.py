@@ -28,6 +28,22 @@ FAULTS = {
         "runs": ["+test=saturation"],
         "by": "bench",
     },
+    # the drops of a cycle win over a DROP_COUNT write in the same cycle
+    "drop-step-wins": {
+        "file": "trac_regs.sv",
+        "old": "    if (rst | write_drop) begin",
+        "new": "    if (rst | (write_drop & (drop_pending == 5'd0))) begin",
+        "runs": ["+test=host"],
+        "by": "monitor",
+    },
+    # an ERRORS write of 1 wins over the row error found in the same cycle
+    "error-clear-wins": {
+        "file": "trac_regs.sv",
+        "old": "      error_line <= line_pending | (error_line & ~(write_errors & request_wdata[0]));",
+        "new": "      error_line <= (line_pending | error_line) & ~(write_errors & request_wdata[0]);",
+        "runs": ["+test=host"],
+        "by": "monitor",
+    },
 }
 
 
