@@ -89,6 +89,10 @@ Checks
    * - Drops
      - ``DROP_COUNT`` equals the windows of the checked frames that gave no
        record, plus the windows whose bottom row never came
+   * - Counters
+     - ``DROP_COUNT`` and ``REJECT_COUNT`` read exactly up to 65,535 and
+       0xFFFF past it; a write around a step or a row error reads back a
+       value that the interface allows for some landing cycle
    * - AHB responses
      - each transfer's response and read data against the model; an ERROR
        takes exactly two cycles; outside a data phase ``ahb_hreadyout`` is 1
@@ -310,9 +314,11 @@ the RTL at 7.52 ns.
        first ones in index order), the vector write swept across a frame
        start one cycle a step from 40 cycles before to 300 after, with both
        frame tags around the frame start and the current tag through the
-       predictor's read and write-back of the star
+       predictor's read and write-back of the star, then ``DROP_COUNT`` and
+       ``ERRORS`` writes swept across 102 frame starts that each drop four
+       windows and find a short row (below)
      - R2
-     - 307,000
+     - 344,000
    * - ``+test=frames``
      - back-to-back frames of 1,001, 1,024 and 1,020 rows with windows on
        the last rows and in the bottom-right corner, a star at row
@@ -359,15 +365,112 @@ the RTL at 7.52 ns.
        611, whose stars are taken in index order
      -
      - 162,000
+   * - ``+test=saturation``
+     - ``make monitor`` only: 4,100 one-beat frames of up to 16 windows
+       that all drop, and 65,540 rejected vector writes, so that
+       ``DROP_COUNT`` and ``REJECT_COUNT`` reach 65,535 exactly, step past it
+       once and by 16 (``DROP_COUNT``) or 3 (``REJECT_COUNT``) more, read
+       0xFFFF, and are then cleared by a write and count again
+     -
+     - 3,282,000
 
 The eleven runs take about 32 s together in the sign-off's bench check with
 two jobs (run mutbench2-bench), and two to three times as long on the
 netlist. One run of the twelve allowed is left free.
 
+The saturation run is too long for the sign-off's bench, so it runs in
+``make monitor`` alone (49.3 s in ``build/monitor/design``). Its pixel and
+host programs each repeat one block of steps, one frame or one rejected
+write, as many times as the case file gives. The host run's sweep
+adds 36,864 cycles to that run. In two sign-off bench checks of this version
+(four jobs, output ``build/signoff-bench``) the eleven runs took 30.2 s and
+28.9 s of simulation together, and 29.8 s in one of commit 95a7a60, so the
+change is within the spread between checks on a shared machine.
+
+The writes of the host run's sweep go out at 16 cycles to 0 cycles before
+the first beat of a one-beat frame, in steps of one cycle, each offset once
+for ``DROP_COUNT`` (writing 0) and once for ``ERRORS`` (writing 1), three
+times over. The frame before has four windows, whose bottom rows never come,
+so the frame start drops four windows, and its one-beat row is found short
+when the frame begins. A ``DROP_COUNT`` write then reads back 4 or 0 and an
+``ERRORS`` write 1 or 0, the values that the interface allows for a write
+landing before, in or after the cycle of the step or the row error. A step
+that won over the write would leave 8 or 12, which the bench rejects. Which
+cycle the write lands in depends on the clock crossing and is seen only by
+the register monitor (below).
+
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints
 ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around its last idle
 stretch of 6,000 cycles, so that power can be taken over those windows.
+
+Internal monitors
+-----------------
+
+``make monitor`` builds the testbench with the monitors of ``tb/monitors``
+bound into the core, repeats every run above, the saturation run included,
+and fails on a monitor failure or a bench failure. ``make monitor-faults``
+plants each fault of ``scripts/monitor/faults.py`` in a copy of the RTL and
+requires that the monitor or the bench named with it fails on it. The counts
+below are those of ``make monitor`` at this version (``build/monitor/design``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Monitor
+     - Check
+     - Reached
+   * - ``trac_overwrite_monitor``
+     - every slab read against the rows that last wrote each half of its
+       word in each bank
+     - 3,460 reads in the backpressure run, no stale read in any run
+   * - ``trac_regs_monitor``
+     - a ``DROP_COUNT`` write in the cycle in which the counter steps leaves
+       0
+     - 3 times in the host run
+   * - ``trac_regs_monitor``
+     - an ``ERRORS`` write of 1 in the cycle in which a row error is found
+       leaves the bit at 1
+     - 3 times in the host run
+   * - ``trac_regs_monitor``
+     - no ``REJECT_COUNT`` write in the cycle of a rejected vector write,
+       which the interface rules out
+     - 0 times, as required
+
+The register monitor also counts writes that land one or two cycles off the
+step (13 of each kind in the host run), which shows that the sweep spans the
+step on both sides. The faults are listed in the next table, and every one
+was caught in ``make monitor-faults`` at this version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Fault
+     - Change
+     - Run
+     - Caught by
+   * - ``overwrite``
+     - a later row's write no longer drops a window that still needs the word
+     - backpressure
+     - monitor
+   * - ``drop-wraps``
+     - ``DROP_COUNT`` wraps past 65,535
+     - saturation
+     - bench
+   * - ``reject-wraps``
+     - ``REJECT_COUNT`` wraps past 65,535
+     - saturation
+     - bench
+   * - ``drop-step-wins``
+     - the drops of a cycle win over a ``DROP_COUNT`` write in that cycle
+     - host
+     - monitor
+   * - ``error-clear-wins``
+     - an ``ERRORS`` write of 1 wins over the row error found in that cycle
+     - host
+     - monitor
 
 Scan shift
 ----------
@@ -441,9 +544,14 @@ Not covered
   it holds a lane is provoked only in the frames whose read of word w meets
   its write, and the ports do not show whether the window had its lane
   there.
-- Counter saturation at 65,535 and a firmware write landing in the exact
-  cycle in which a counter steps or a row error is found. These meet only by
-  chance in the runs.
+- The counter rules in the sign-off. The saturation run is not one of its
+  runs, so its mutant and netlist checks never take a counter to 65,535,
+  and the landing cycle of a write is seen only by the register monitor on
+  the RTL. The bench alone cannot tell which value of an ``ERRORS``
+  read-back in the sweep is right.
+- A ``DROP_COUNT`` write in the cycle of a step that would carry the counter
+  past 65,535, and ``FRAME`` wrapping from 65,535 to 0, which takes 65,536
+  frames.
 - A short row that ends in the first half of a word under a window, and a
   short row in the middle of a frame as the bottom row of a window. The
   specification leaves both open.
