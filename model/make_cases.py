@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import itertools
 import math
 import os
 import random
@@ -40,6 +41,7 @@ P_BASE = 12
 P_FRAMEAT = 13
 P_STAMP = 14
 P_END = 15
+P_REPEAT = 16
 
 VALID_FULL = 0
 VALID_HALF = 1
@@ -69,6 +71,7 @@ H_FOREIGN = 14
 H_XRST = 15
 H_WRAT = 16
 H_PREFIX = 18
+H_REPEAT = 19
 H_END = 31
 
 RESP_OKAY = 0
@@ -388,11 +391,44 @@ class Case:
         known = sum(self.must_drop.get(index, 0) for index in range(first, last + 1))
         self.host_op(H_DROPCHK, first, last, known + extra)
 
+    def h_any(self, addr, values):
+        """A read that may give any of one or two values."""
+        values = sorted(set(values))
+        if len(values) == 1:
+            self.h_rd(addr, expect=values[0])
+        else:
+            self.h_rdsel(addr, 0, values[0], M32, values[1], M32)
+
     def h_lanes(self, expect=0):
         self.host_op(H_LANES, expect)
 
     def h_fabric_reset(self, cycles=FABRIC_RESET_CYCLES):
         self.host_op(H_HRST, cycles)
+
+    # repeats, for runs of many identical steps
+
+    def repeat_pixel(self, count, body):
+        """Pixel steps that body() writes once and the bench runs `count` times."""
+        self.sync_host()
+        head = len(self.pix)
+        self.p(P_REPEAT, count, 0)
+        result = body()
+        assert not any(step >> 224 in (P_WAITH, P_REPEAT) for step in self.pix[head + 1:])
+        self.pix[head] = word(P_REPEAT, count, len(self.pix) - head - 1)
+        return result
+
+    def repeat_host(self, count, body):
+        """Host steps that body() writes once and the bench runs `count` times."""
+        if self.pending_host_wait:
+            self.h(H_WAITP, self.pending_host_wait)
+            self.pending_host_wait = 0
+        head = len(self.host)
+        self.h(H_REPEAT, count, 0)
+        result = body()
+        assert not any(step >> 224 in (H_WAITP, H_REPEAT) for step in self.host[head + 1:])
+        self.host[head] = word(H_REPEAT, count, len(self.host) - head - 1)
+        self.host_dirty = True
+        return result
 
     # program helpers
 
@@ -1802,6 +1838,37 @@ def case_host(directory):
     case.check_status(info)
     case.h_rd(tm.vec_xy_addr(star))
     case.check_registers()
+
+    # DROP_COUNT and ERRORS writes swept across a frame start, which drops the four windows
+    # of the frame before and finds its one-beat row short
+    settle = MEET_SETTLE_CYCLES
+    case.configure(height=16, center=(512.0, 8.0), rate=(0, 0, 0), enable=0x000F)
+    program_stars(case, scatter_stars(case, 4, (60, 960), (5, 11), rng))
+    info = case.frame(None, segments=tiny, status_cycles=settle)
+    waiting = len(info["windows"])
+    assert waiting == 4
+    for offset, (addr, data) in itertools.product(MEET_OFFSETS, ((tm.ADDR_DROP_COUNT, 0),
+                                                                  (tm.ADDR_ERRORS, 1))):
+        case.sync_host()
+        case.p(P_BASE)
+        case.pixel_marks += 1
+        case.p(P_MARK, case.pixel_marks)
+        case.h_waitp(case.pixel_marks)
+        sof_at = max(0, -offset) + 8
+        case.host_op(H_WRAT, addr | 2 << 16 | RESP_OKAY << 20, data, 0, sof_at + offset)
+        case.host_dirty = False
+        before = clone(model)
+        info = case.frame(None, segments=tiny, status_cycles=settle, at=sof_at)
+        assert len(info["windows"]) == waiting
+        case.h_waitp(info["marks"]["status"])
+        case.h_any(addr, meeting_outcomes(before, addr, data, waiting))
+        # the model goes on as if the write had landed last, which the next read allows too
+        model.count_drops(waiting)
+        model.write(addr, data)
+    case.h_wr(tm.ADDR_DROP_COUNT, 0)
+    case.h_wr(tm.ADDR_ERRORS, 1)
+    case.h_rd(tm.ADDR_DROP_COUNT)
+    case.h_rd(tm.ADDR_ERRORS)
     case.finish()
     return case.write(directory, 7000)
 
@@ -1909,6 +1976,100 @@ def case_races(directory):
     return case.write(directory, 6000)
 
 
+MEET_SETTLE_CYCLES = 300
+MEET_OFFSETS = list(range(-16, 1)) * 3
+
+
+def meeting_outcomes(model, addr, data, drops):
+    """Values of a DROP_COUNT or ERRORS write landing before, in or after the cycle of its event.
+
+    The frame start counts `drops` windows and finds a row error, in cycles of its own.
+    """
+    first = clone(model)
+    first.write(addr, data)
+    first.count_drops(drops)
+    first.line_error()
+    meet = clone(model)
+    if addr == tm.ADDR_ERRORS:
+        meet.count_drops(drops)
+        meet.write_meeting(addr, data, row_error=True)
+    else:
+        meet.write_meeting(addr, data, drops=drops)
+        meet.line_error()
+    last = clone(model)
+    last.count_drops(drops)
+    last.line_error()
+    last.write(addr, data)
+    return [probe.read(addr)[1] for probe in (first, meet, last)]
+
+
+SATURATION_SETTLE_CYCLES = 800
+
+
+def case_saturation(directory):
+    case = Case("saturation", 1414, 4127)
+    model = case.model
+    rng = case.rng
+    tiny = ((1, 1),)
+    settle = SATURATION_SETTLE_CYCLES
+    case.h_lanes()
+    case.configure(height=16, center=(512.0, 8.0), rate=(0, 0, 0))
+    program_stars(case, scatter_stars(case, 16, (60, 960), (4, 11), rng))
+    waiting = [0]
+
+    # every window waits for a row that never comes and drops at the next frame start
+    def next_frame(enable=None):
+        if enable is not None:
+            case.h_wr(tm.ADDR_STAR_ENABLE, enable)
+        model.count_drops(waiting[0])
+        info = case.frame(None, segments=tiny, status_cycles=settle)
+        assert info["drops"] == len(info["windows"])
+        waiting[0] = len(info["windows"])
+        return info
+
+    # DROP_COUNT up to 65,504 in 4,095 frames of 16 drops each, sent as one repeat
+    frames = 4095
+    case.repeat_pixel(frames, next_frame)
+    assert waiting[0] == 16
+    for _ in range(frames - 1):
+        model.count_drops(waiting[0])
+        assert len(model.frame_start()) == 16
+    mark = case.pixel_mark()
+
+    # REJECT_COUNT up to 65,534 meanwhile: a second vector word without its first
+    rejects = 65534
+    vector_z = tm.vec_z_addr(3)
+    case.repeat_host(rejects, lambda: case.h_wr(vector_z, 0x12340000))
+    for _ in range(rejects - 1):
+        assert model.write(vector_z, 0x12340000)
+    case.h_rd(tm.ADDR_REJECT_COUNT, expect=65534)
+    for count in (1, 1, 3):
+        for _ in range(count):
+            case.h_wr(vector_z, 0x12340000)
+        case.h_rd(tm.ADDR_REJECT_COUNT, expect=0xFFFF)
+    case.h_wr(tm.ADDR_REJECT_COUNT, 0x5555)
+    case.h_rd(tm.ADDR_REJECT_COUNT, expect=0)
+    case.h_wr(vector_z, 0x12340000)
+    case.h_rd(tm.ADDR_REJECT_COUNT, expect=1)
+
+    # DROP_COUNT to exactly 65,535, one past it, and 16 past it
+    case.h_waitp(mark)
+    case.h_rd(tm.ADDR_DROP_COUNT, expect=65504)
+    for enable, count in ((0x7FFF, 65520), (0x0001, 0xFFFF), (0xFFFF, 0xFFFF), (None, 0xFFFF)):
+        info = next_frame(enable)
+        case.h_waitp(info["marks"]["status"])
+        assert model.drop_count == count
+        case.h_rd(tm.ADDR_DROP_COUNT)
+    case.h_wr(tm.ADDR_DROP_COUNT, 0xFFFF)
+    case.h_rd(tm.ADDR_DROP_COUNT, expect=0)
+    info = next_frame()
+    case.h_waitp(info["marks"]["status"])
+    case.h_rd(tm.ADDR_DROP_COUNT, expect=16)
+    case.check_registers()
+    case.finish()
+    return case.write(directory, 40000)
+
+
 CASES = {
     "workload": case_workload,
     "halfrate": case_halfrate,
@@ -1922,6 +2083,7 @@ CASES = {
     "backpressure": case_backpressure,
     "sharing": case_sharing,
     "races": case_races,
+    "saturation": case_saturation,
 }
 
 

@@ -21,6 +21,38 @@ FAULTS = {
         "runs": ["+test=races"],
         "by": "monitor",
     },
+    # DROP_COUNT wraps past 65,535
+    "drop-wraps": {
+        "file": "trac_regs.sv",
+        "edits": [("    end else if (drop_sum[16]) begin",
+                   "    end else if (1'b0 & drop_sum[16]) begin")],
+        "runs": ["+test=saturation"],
+        "by": "bench",
+    },
+    # REJECT_COUNT wraps past 65,535
+    "reject-wraps": {
+        "file": "trac_regs.sv",
+        "edits": [("    end else if (reject_count != 16'hffff) begin",
+                   "    end else if (1'b1 | (reject_count != 16'hffff)) begin")],
+        "runs": ["+test=saturation"],
+        "by": "bench",
+    },
+    # the drops of a cycle win over a DROP_COUNT write in the same cycle
+    "drop-step-wins": {
+        "file": "trac_regs.sv",
+        "edits": [("    if (rst | write_drop) begin",
+                   "    if (rst | (write_drop & (drop_pending == 5'd0))) begin")],
+        "runs": ["+test=host"],
+        "by": "monitor",
+    },
+    # an ERRORS write of 1 wins over the row error found in the same cycle
+    "error-clear-wins": {
+        "file": "trac_regs.sv",
+        "edits": [("      error_line <= line_pending | (error_line & ~(write_errors & request_wdata[0]));",
+                   "      error_line <= (line_pending | error_line) & ~(write_errors & request_wdata[0]);")],
+        "runs": ["+test=host"],
+        "by": "monitor",
+    },
 }
 
 
