@@ -1888,8 +1888,73 @@ def case_races(directory):
         info = race_frame(case, EARLY_NUMBER, "early", None, EARLY_DELAY,
                           stars_from=(star - 5) % 16)
     case.h_dropchk(first, info["index"])
+    info = arrival_frames(case)
+    case.h_dropchk(first, info["index"])
     case.finish()
     return case.write(directory, 6000)
+
+
+# kind, rec_ready delay from the frame's first beat
+ARRIVAL_FRAMES = ([("held", delay) for delay in range(5669, 5674)]
+                  + [("close", delay) for delay in range(5637, 5642)])
+ARRIVAL_SEQ = 600
+ARRIVAL_FULL = 11
+
+
+def arrival_frame(case, kind, delay):
+    """Identical windows of stars 5, 6 and 7 that get their lanes after their rows have passed.
+
+    Ten windows on rows 7 and 8 hold the output register, the record FIFO, the dividers
+    and two lanes while rec_ready is low. Row 11 and the rows after it are one beat long,
+    and each writes word 0 in every cycle, so no read is taken while they last. The window
+    of star 12 on bottom row 11 takes the third lane and its two reads wait there. The
+    group and two more windows on row 11 wait for lanes. rec_ready rises `delay` cycles
+    after the frame's first beat, and at 5671 star 5 takes a lane as the last row of one
+    beat ends, its first read is chosen in that cycle and waits a cycle behind the reads
+    of star 12, and star 6 takes a lane in time to share it. In the "held" frames the run
+    is 40 rows long. In the "close" frames it is 8 rows and the group starts in word 3, so
+    the full row after the run writes the group's words a few cycles after their reads,
+    and any window of row 11 may drop.
+    """
+    run = 40 if kind == "held" else 8
+    group_col, lead_col = (201, 100) if kind == "held" else (13, 4)
+    lead = 12
+    origins = {star: (group_col, 4) for star in (5, 6, 7)}
+    origins[lead] = (lead_col, 4)
+    origins[13] = (600, 4)
+    origins[14] = (700, 4)
+    fillers = [star for star in range(16) if star not in origins]
+    for n, star in enumerate(fillers):
+        origins[star] = (40 + 80 * n + n % 4, n % 2)
+    vectors = [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+               for ox, oy in (origins[star] for star in range(16))]
+    program_stars(case, vectors)
+    case.sync_host()
+    bottom = case.row_serial + ARRIVAL_FULL
+    assert bottom >> 9 & 1 and bottom < 4096
+    case.p_ready(READY_DELAYED, delay)
+    ready_step = len(case.pix)
+    optional = set(range(16)) if kind == "close" else set(fillers)
+    info = case.frame(None, segments=((ARRIVAL_FULL, 512), (run, 1), (2, 512)), background=0,
+                      noise=0xFFF, optional=optional)
+    assert case.pix[ready_step] >> 224 == P_FRAME
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == origins, got
+    case.check_status(info)
+    case.wait_records(info["index"])
+    case.p_ready(READY_HIGH)
+    return info
+
+
+def arrival_frames(case):
+    # one-beat rows with no window bring the row count to ARRIVAL_SEQ
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0)
+    assert case.row_serial < ARRIVAL_SEQ
+    case.frame(None, segments=((ARRIVAL_SEQ - case.row_serial, 1),))
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0xFFFF)
+    for kind, delay in ARRIVAL_FRAMES:
+        info = arrival_frame(case, kind, delay)
+    return info
 
 
 CASES = {
