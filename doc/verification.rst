@@ -369,9 +369,11 @@ the RTL at 7.52 ns.
        under a bright top row; ``rec_ready`` rises in a gap after beat 2 of
        row 9, when row 8 has written over that top row (two pairs), or of
        row 8, before it has (two pairs); the window is predicted late and
-       must drop in all four
+       must drop in all four; the early race frame once for every star; ten
+       arrival frames on rows 611 to 960 since reset, in which stars 5 to 7
+       get their lanes as a run of one-beat rows ends
      -
-     - 52,000
+     - 259,000
 
 The eleven runs take about 32 s together in the sign-off's bench check with
 two jobs (run mutbench2-bench), and two to three times as long on the
@@ -496,11 +498,26 @@ Not covered
 - Capture in test mode and the test value of any register: the scan shift
   simulation only flushes the chains.
 - Every LANES value other than the one that ``CONFIG`` reports.
-- The bottom row kept for a window that takes its lane in the cycle its first
-  read is chosen. With bit 9 of that row held at 0 (a surviving mutant), no
-  record and no group spread changed in about 1,500 trial frames on rows 512
-  to 1,023; only crowded random layouts moved a record by a cycle or swapped
-  an order.
+- The bottom row kept for a window that takes its lane in the cycle in which
+  its first read is chosen. Only that row decides which windows share such a
+  read, and a sharer can join only if it takes its lane in a later cycle while
+  the read still waits behind another request. In a group with free lanes
+  every member holds its lane before its first word is readable, so the
+  group's first read is always chosen for a window that already holds one.
+  The ten arrival frames at the end of the races run (``arrival_frame``) make
+  the case on rows 611 to 960 of the run. Stars 5 to 7 wait behind held
+  records while star 12 holds the last lane with two reads stopped by a run
+  of one-beat rows, each of which writes word 0 in every cycle. In the five
+  "held" frames the run is 40 rows long and ``rec_ready`` rises 5,669 to
+  5,673 cycles after the first beat. In the five "close" frames the run is 8
+  rows, the group starts in word 3, and ``rec_ready`` rises 5,637 to 5,641
+  cycles after the first beat, so the full row after the run writes the
+  group's words a few cycles after their reads. With bit 9 of star 5's kept
+  row held at 0 (a surviving mutant), a temporary probe in a copy of the RTL
+  saw star 6 miss star 5's first read once in each sweep, at 5,671 and at
+  5,639. Star 6's record then came 5 cycles later in the "held" frame and was
+  lost to a drop in the "close" frame. Read order and drops are free when the
+  lanes are not, so the bench accepts both, and the mutant survives.
 - A read request that waits for its slot over more than one cycle when a
   later row writes the word it reads. A temporary monitor on the scheduler in
   a copy of the testbench saw requests wait only through the single write
