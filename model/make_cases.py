@@ -1890,6 +1890,8 @@ def case_races(directory):
     case.h_dropchk(first, info["index"])
     info = arrival_frames(case)
     case.h_dropchk(first, info["index"])
+    info = short_row_frames(case)
+    case.h_dropchk(first, info["index"])
     case.finish()
     return case.write(directory, 6000)
 
@@ -1954,6 +1956,39 @@ def arrival_frames(case):
     case.h_wr(tm.ADDR_STAR_ENABLE, 0xFFFF)
     for kind, delay in ARRIVAL_FRAMES:
         info = arrival_frame(case, kind, delay)
+    return info
+
+
+def short_row_frames(case):
+    """Windows whose bottom row is one beat long, or which end in word 255, before one-beat rows.
+
+    In the first frame stars 5, 6 and 7 are identical windows at column 201 with free
+    lanes and rec_ready at 1, on a bottom row of one beat whose pixels are those of row 3.
+    The row has passed one cycle after it begins, so the windows become readable while
+    they still take their lanes one a cycle. In the second frame the lone window of star
+    3 ends in word 255, which is written by the last beat of its bottom row, and 150 rows
+    of one beat follow.
+    """
+    group = (5, 6, 7)
+    case.h_wr(tm.ADDR_STAR_ENABLE, sum(1 << star for star in group))
+    for star in group:
+        case.write_vector(star, case.vector_to(201 + 3.5 + 0.1, 4 + 3.5 - 0.1))
+    case.sync_host()
+    info = case.frame(None, segments=((3, 1), (8, 512), (40, 1), (2, 512)), background=0,
+                      noise=0xFFF, groups={star: 1 for star in group}, spread={1})
+    assert sorted((window.star, window.ox, window.oy) for window in info["windows"]) == \
+        [(star, 201, 4) for star in group]
+    case.check_status(info)
+    case.wait_records(info["index"])
+
+    case.h_wr(tm.ADDR_STAR_ENABLE, 1 << 3)
+    case.write_vector(3, case.vector_to(1016 + 3.5 + 0.1, 0 + 3.5 - 0.1))
+    case.sync_host()
+    info = case.frame(None, segments=((8, 512), (150, 1)), background=0, noise=0xFFF)
+    assert [(window.star, window.ox, window.oy) for window in info["windows"]] == [(3, 1016, 0)]
+    case.check_status(info)
+    case.wait_records(info["index"])
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0xFFFF)
     return info
 
 
