@@ -389,6 +389,11 @@ the RTL at 7.52 ns.
        0xFFFF, and are then cleared by a write and count again
      -
      - 3,282,000
+       must drop in all four; the early race frame once for every star; ten
+       arrival frames on rows 611 to 960 since reset, in which stars 5 to 7
+       get their lanes as a run of one-beat rows ends
+     -
+     - 259,000
 
 The eleven runs of release 1.1 take about 32 s together in the sign-off's
 bench check with two jobs (run mutbench2-bench), and two to three times as
@@ -564,6 +569,24 @@ is dropped when it is predicted (Rattlesnake-TRAC interface, Drops and
 errors), and the run passes. The fault ``late`` of ``make monitor-faults``
 puts the old fill back and must be caught in that run.
 
+``+test=races`` fails on this RTL in its last two frames (``short_row_frames``),
+whose rows of one beat are allowed by the specification. Identical windows of
+stars 5 to 7 at column 201 with free lanes and a bottom row of one beat are
+not read together, because that row has passed one cycle after it begins, so
+the first window's read is chosen before the third window holds a lane::
+
+   BENCH FAIL: records of group 1 (case frame 35, 3 windows read together)
+   spread over 6 cycles
+
+The frame after it fails too when it is run in a case of its own. Every row
+of one beat writes the held first half of the row before it in the next
+cycle, so a run of them takes every cycle from the reads. A lone window at
+column 1,016 ends in word 255, which lands only with the last beat of its
+bottom row, and its last read waits through the 150 rows of one beat that
+follow::
+
+   BENCH FAIL: latency 183 of star 3 (case frame 0) over 44 with no contention
+
 Building and running
 --------------------
 
@@ -631,11 +654,26 @@ Not covered
 - Capture in test mode and the test value of any register: the scan shift
   simulation only flushes the chains.
 - Every LANES value other than the one that ``CONFIG`` reports.
-- The bottom row kept for a window that takes its lane in the cycle its first
-  read is chosen. With bit 9 of that row held at 0 (a surviving mutant), no
-  record and no group spread changed in about 1,500 trial frames on rows 512
-  to 1,023; only crowded random layouts moved a record by a cycle or swapped
-  an order.
+- The bottom row kept for a window that takes its lane in the cycle in which
+  its first read is chosen. Only that row decides which windows share such a
+  read, and a sharer can join only if it takes its lane in a later cycle while
+  the read still waits behind another request. In a group with free lanes
+  every member holds its lane before its first word is readable, so the
+  group's first read is always chosen for a window that already holds one.
+  The ten arrival frames at the end of the races run (``arrival_frame``) make
+  the case on rows 611 to 960 of the run. Stars 5 to 7 wait behind held
+  records while star 12 holds the last lane with two reads stopped by a run
+  of one-beat rows, each of which writes word 0 in every cycle. In the five
+  "held" frames the run is 40 rows long and ``rec_ready`` rises 5,669 to
+  5,673 cycles after the first beat. In the five "close" frames the run is 8
+  rows, the group starts in word 3, and ``rec_ready`` rises 5,637 to 5,641
+  cycles after the first beat, so the full row after the run writes the
+  group's words a few cycles after their reads. With bit 9 of star 5's kept
+  row held at 0 (a surviving mutant), a temporary probe in a copy of the RTL
+  saw star 6 miss star 5's first read once in each sweep, at 5,671 and at
+  5,639. Star 6's record then came 5 cycles later in the "held" frame and was
+  lost to a drop in the "close" frame. Read order and drops are free when the
+  lanes are not, so the bench accepts both, and the mutant survives.
 - A read request that waits for its slot over more than one cycle when a
   later row writes the word it reads. A temporary monitor on the scheduler in
   a copy of the testbench saw requests wait only through the single write
