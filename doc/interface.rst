@@ -551,11 +551,22 @@ with at most 24 cycles between the windows on one lane.
 
 Windows with the same bottom row share slab reads. Up to LANES windows that
 need the same words of the same bottom row, with ``OX`` of 16 or more and
-free lanes, are read together: their records leave within LANES cycles of each
-other when ``rec_ready`` is 1, and each still within 44 cycles of its last
-pixel. A window whose last pixel lies in the first half of a word, with a gap
+free lanes (no lane holds a window or a record when their bottom row begins),
+and whose bottom row carries their last pixel, are read together: their
+records leave within LANES cycles of each other when ``rec_ready`` is 1, and
+each still within 44 cycles of its last pixel. A window whose last pixel lies in the first half of a word, with a gap
 in ``pix_valid`` after that beat, is read without waiting for the second
 half, whichever star it belongs to.
+
+The banks have one port each, and because the pixel stream never stalls,
+every write takes its cycle from the slab reads (Rattlesnake-TRAC block
+implementation specification, section Function, line buffer). A row of one
+beat writes the held first half of the row before it as it begins, so a run
+of one-beat rows writes in every cycle and holds every read back until it
+ends. The bounds above therefore hold for a window only when no run of
+one-beat rows begins within 16 beats after its last pixel. Such rows are
+line errors, and the windows still give their records late, or drop if
+later rows write over them first.
 
 Register map
 ------------

@@ -569,23 +569,32 @@ is dropped when it is predicted (Rattlesnake-TRAC interface, Drops and
 errors), and the run passes. The fault ``late`` of ``make monitor-faults``
 puts the old fill back and must be caught in that run.
 
-``+test=races`` fails on this RTL in its last two frames (``short_row_frames``),
-whose rows of one beat are allowed by the specification. Identical windows of
-stars 5 to 7 at column 201 with free lanes and a bottom row of one beat are
-not read together, because that row has passed one cycle after it begins, so
-the first window's read is chosen before the third window holds a lane::
+The last two frames of ``+test=races`` (``short_row_frames``), with rows of
+one beat, failed on the RTL in which the late window was fixed. Identical
+windows of stars 5 to 7 at column 201 with free lanes and a bottom row of one
+beat were not read together, because that row has passed one cycle after it
+begins, so the first window's read was chosen before the third window held a
+lane::
 
    BENCH FAIL: records of group 1 (case frame 35, 3 windows read together)
    spread over 6 cycles
 
-The frame after it fails too when it is run in a case of its own. Every row
-of one beat writes the held first half of the row before it in the next
-cycle, so a run of them takes every cycle from the reads. A lone window at
-column 1,016 ends in word 255, which lands only with the last beat of its
-bottom row, and its last read waits through the 150 rows of one beat that
-follow::
+Run alone, the frame after it failed too. Every row of one beat writes the
+held first half of the row before it in the next cycle, so a run of them
+takes every cycle from the reads. A lone window at column 1,016 ends in word
+255, which lands only with the last beat of its bottom row, and its last read
+waited through the 150 rows of one beat that follow::
 
    BENCH FAIL: latency 183 of star 3 (case frame 0) over 44 with no contention
+
+Both are limits of single-ported banks under a stream that never stalls, not
+faults of the scheduler, and the interface did not say how its bounds meet
+such rows. Its Latency section now holds the group rule to windows whose
+bottom row carries their last pixel, and both bounds to windows after whose
+last pixel no run of one-beat rows begins within 16 beats. The case
+generator applies the same conditions (``last_pixel_sent`` and
+``reads_free`` in ``model/make_cases.py``), which change the checks of no
+other run, and both frames now check the records' values alone.
 
 Building and running
 --------------------

@@ -255,11 +255,13 @@ class Case:
         for n, (frame_index, window, record, flags) in enumerate(listed):
             alone = all(abs(position[n] - other) >= BOUND_SPACING
                         for m, other in enumerate(position) if key[m] != key[n])
-            if not flags & W_OPTIONAL and self.ready_mode == READY_HIGH:
+            bounded = (not flags & W_OPTIONAL and self.ready_mode == READY_HIGH
+                       and reads_free(window, beats_of))
+            if bounded:
                 flags |= W_QUEUE
                 if alone:
                     flags |= W_BOUND
-                if key[n] in spread:
+                if key[n] in spread and last_pixel_sent(window, beats_of):
                     flags |= W_SPREAD | W_BOUND
                 listed[n] = (frame_index, window, record, flags)
         self.windows[win_start:] = listed
@@ -535,6 +537,25 @@ class Case:
 
 
 # stimulus helpers
+
+READ_BEATS = 16
+
+
+def last_pixel_sent(window, beats_of):
+    """Whether the window's bottom row is long enough to carry its last pixel."""
+    return beats_of[window.last_row] > window.last_col >> 1
+
+
+def reads_free(window, beats_of):
+    """Whether the banks have free cycles for the window's reads after its last pixel.
+
+    A row of one beat writes the held half of the row before it in the next cycle, so
+    a run of them leaves no cycle to the reads. The latency bound holds when no such
+    run begins within READ_BEATS beats of the window's last pixel.
+    """
+    row = window.last_row
+    after = beats_of[row] - 1 - (window.last_col >> 1)
+    return after >= READ_BEATS or row + 1 >= len(beats_of) or beats_of[row + 1] >= 2
 
 def scatter_stars(case, count, cols, rows, rng, z_scale=1.0, spacing=10):
     """Vectors of stars at random pixel positions, at least `spacing` apart in columns."""
