@@ -465,6 +465,78 @@ case, the fix, and the run that covers it.
      - r27/eco/size: +0.151 ns at slow at the sign-off (three cells
        resized, one pin swap)
 
+Release 1.2 findings
+--------------------
+
+Release 1.1 was reviewed again at the corners that its verification plan
+left open: a window whose first word is overwritten before it settles, the
+surviving mutants of the sign-off's draw, and the counter corners. Each
+corner was first given a rule in the interface document and then a run that
+reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - V1
+     - A window whose entry is still held by its star's window of the
+       previous frame (records held back, rows short of that window) is
+       filled two rows after its bottom row, in a ``pix_valid`` gap. The
+       scheduler compares only later write events with a window, so it is
+       read with row 8's pixels in its top row and gives a record.
+     - high
+     - A window predicted after the row below its bottom row has begun is
+       dropped and counted at once (RTL 47929f6, interface Drops and
+       errors).
+     - ``test=races`` (late frames, one-beat rows faster than the
+       predictor), the overwrite monitor and its fault ``late``
+     - fails on release 1.1, passes since 47929f6
+   * - V2
+     - The request race of the backpressure run (a read requested as the
+       next row writes its word) met only the entries of stars 6 to 10, so
+       a lost kill term on entry 14 (mutant 16) gave no failing run.
+     - medium
+     - None in the design; the race frame runs once for every star.
+     - ``test=races``
+     - passes, mutant 16 caught
+   * - V3
+     - Rows of one beat are legal line errors. A one-beat bottom row has
+       passed before a group's lanes are all taken, and a run of one-beat
+       rows writes in every cycle, which holds every read back (latency 183
+       cycles), since the banks are single-ported and writes never wait.
+     - low
+     - The interface's Latency section holds the group and latency bounds
+       to windows whose bottom row carries their last pixel and after
+       which no run of one-beat rows begins within 16 beats.
+     - ``test=races`` (``short_row_frames``), records checked
+     - passes
+   * - V4
+     - Counter saturation at 65,535 and a firmware write in the cycle of a
+       counter step or a row error were met only by chance.
+     - medium
+     - None in the design. ``REJECT_COUNT`` cannot meet its own write,
+       since both happen in the execute cycle of a transfer (interface
+       rule).
+     - ``test=saturation`` in ``make monitor``, the write sweeps of
+       ``test=host``, the register monitor and four planted faults
+     - passes
+   * - V5
+     - Release 1.1 was rebuilt with the routing gate raised from the flow's
+       0.1 ns to 0.25 ns on the command line, so its rebuild command was
+       not the flow's own.
+     - low
+     - The flow's gate is 0.25 ns, with its reason in ``flow/config.mk``
+       (two ECO rounds took r27 from -0.206 ns at global route to +0.151 ns
+       at the sign-off).
+     - the rebuild of release 1.1 and run r31
+     - see runs/index.rst
+
 Power
 -----
 
