@@ -14,6 +14,7 @@ include scripts/scan/scan.mk
 include scripts/layout/layout.mk
 include scripts/views/views.mk
 include scripts/monitor/monitor.mk
+include formal/formal.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
