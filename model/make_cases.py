@@ -652,8 +652,104 @@ def case_onerow(directory):
         if first is None:
             first = info["index"]
     case.h_dropchk(0, info["index"])
+
+    # lane 0 across aligned windows, a bottom row cut short, and entry 2 before landing
+    extra = slot_frame(case)["index"]
+    cut_frame(case)
+    landing_frame(case)
+    last = early_frame(case)["index"]
+    case.h_dropchk(extra, last)
     case.finish(figures=[(P_FIGLANE, first, 24, info["index"])])
     return case.write(directory, 500)
+
+
+def place(case, origins):
+    """Vectors for window origins by star, with every other star switched off."""
+    for star, (ox, oy) in origins.items():
+        case.write_vector(star, case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1))
+    case.h_wr(tm.ADDR_STAR_ENABLE, sum(1 << star for star in origins))
+
+
+def slot_frame(case):
+    """Windows one bottom row apart, each read by lane 0, in alignments 0, 1, 0, 2, 0, 3.
+
+    An aligned window's right border column is bright in rows 1 to 6. The next window
+    reads its own column of slot 7 (window column 7 - align), which must hold its own
+    pixels and not the bright border of the window before it.
+    """
+    aligns = (0, 1, 0, 2, 0, 3)
+    origins = {star: (200 + 48 * star + align, star) for star, align in enumerate(aligns)}
+    place(case, origins)
+    pokes = [tm.Spot.poke(ox + 7, oy + row, 4000)
+             for ox, oy in origins.values() if ox % 4 == 0 for row in range(1, 7)]
+
+    def spots(case, windows):
+        return list(pokes)
+
+    info = case.frame(spots, segments=((13, 512), (3, 1)), background=0, noise=0xFFF)
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == origins, got
+    case.check_status(info)
+    case.wait_records(info["index"])
+    return info
+
+
+def cut_frame(case):
+    """A window on lane 0 whose bottom row ends after its first word, ended by pix_sof.
+
+    An aligned window on row 7 comes first. The window on row 8 starts two columns into
+    word 100 and row 8 stops after that word, so its lane holds the first slab while the
+    other two slabs wait for about 1,700 cycles. The next pix_sof ends the row, and the rest of
+    the window takes the pixels of row 0.
+    """
+    origins = {0: (296, 0), 1: (402, 1)}
+    place(case, origins)
+    info = case.frame(None, segments=((8, 512), (1, 202)), background=0, noise=0xFFF,
+                      status_cycles=6000)
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == origins, got
+    case.check_status(info)
+    return info
+
+
+def landing_frame(case):
+    """Star 2's window waits 200 cycles in a pix_valid gap just before its first word.
+
+    Every lane is free, so entry 2 is current with a lane and an unlanded word through
+    the gap. Star 3 shares the row further right.
+    """
+    origins = {2: (240, 1), 3: (600, 1)}
+    place(case, origins)
+    info = case.frame(None, segments=((9, 512),), background=0, noise=0xFFF,
+                      gaps=[(8, 120, 200)])
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == origins, got
+    case.check_status(info)
+    return info
+
+
+def early_frame(case):
+    """Star 2 past the frame's end, then on a row that the next pix_sof ends.
+
+    Star 2's window first lies past the frame's last row, at word 2, so its entry sees
+    that word land in every row while its own row never comes, and the next pix_sof
+    drops it. In the next frame it lies on the last row, which stops after beat 100,
+    before the window's first word, and is ended by the pix_sof of a third frame. That
+    frame has star 2 on row 7 at the same columns, so entry 2 is filled again with a
+    row of the new frame once the old window's record has left.
+    """
+    place(case, {2: (8, 8), 5: (500, 0)})
+    dropped = case.frame(None, segments=((9, 512),), background=0, noise=0xFFF)
+    assert dropped["drops"] == 1
+    case.check_status(dropped)
+    place(case, {2: (400, 1)})
+    info = case.frame(None, segments=((8, 512), (1, 100)), background=0, noise=0xFFF)
+    case.check_status(info)
+    place(case, {2: (400, 0)})
+    info = case.frame(None, segments=((8, 512), (8, 1)), background=0, noise=0xFFF)
+    case.check_status(info)
+    case.wait_records(info["index"])
+    return info
 
 
 def latency_layout(case, shift):
