@@ -29,7 +29,7 @@ mutants:
 model:
 	$(MAKE) -C model/murphi
 
-ci: test monitor monitor-faults mutants place check-placed early
+ci: test proofs monitor monitor-faults mutants place check-placed early
 
 # the two ECO rounds on the routed database (repair, then sizing on the
 # sign-off's extraction of the repaired layout), the sign-off of the result

@@ -278,9 +278,10 @@ the RTL at 7.52 ns.
      - 16 windows with no shared word on one bottom row, first unaligned with
        star 0 leftmost, then in every alignment with star 15 leftmost on a
        full-scale noise image, prints ``FIGURE lane_interval_cycles`` over
-       both frames
+       both frames; then the six frames aimed at the surviving mutants
+       (below)
      - R8
-     - 18,000
+     - 49,000
    * - ``+test=latency``
      - one window at a time in four frames, at full and half rate and each
        twice with the alignments moved by two columns, so that every star
@@ -362,7 +363,9 @@ the RTL at 7.52 ns.
 
 The eleven runs take about 32 s together in the sign-off's bench check with
 two jobs (run mutbench2-bench), and two to three times as long on the
-netlist. One run of the twelve allowed is left free.
+netlist. One run of the twelve allowed is left free. With the frames for the
+surviving mutants the check took 23.7 s with four jobs, and the wall times
+of the runs added up to 23.5 s (run signoff-bench).
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints
@@ -403,6 +406,127 @@ output delay, because with zero-delay clock buffers a flop reached late by the
 edge could take the new value of one reached early. The same run with
 ``XCHECK_RESET=no`` never asserts a reset and fails.
 
+Surviving mutants
+-----------------
+
+Two mutants of the sign-off's mutant check (default draw) survive every run.
+By the arguments below neither can change an output. Each argument rests on a
+proof on its own module, and each mutant was tried with three tests from the
+ports.
+
+Mutant 13 inverts bit 1 of ``{1'b0, slab, column} + 5'd3`` in
+``window_column`` for slot 7 of lane 0 (``g_lane[0].u_lane``), where it feeds
+``slot_open_next``. That bit is always 1 for slot 7, so the mutant subtracts 2.
+The only change is that slot 7 also opens on slab 1 of a window with ``OX``
+mod 4 = 0. Such a window weighs slots ``align`` + 1 to ``align`` + 6 and never
+slot 7. A window with ``OX`` mod 4 of 1 to 3 reads slot 7, and it opens and
+loads the slot on its own slab 1, which it takes before its last slab and
+therefore before its first column is weighed. A window that never takes its
+last slab weighs no column. A lane abort or a core reset empties the
+pipeline, and the next window starts again at slab 0.
+
+Mutant 31 holds ``entry_current[2]`` at 1 in ``readable``. ``readable`` is
+used only together with ``reading``, which needs a lane, or with
+``assign_one``, which is drawn from ``waiting`` and so needs ``current`` or
+``passed``. The lane register is cleared at every fill, drop, release and
+reset, and is loaded only for a waiting entry. ``current``, ``passed`` and the
+lane share one clock gate (``u_state_gate``), and ``passed`` is set at the
+edge at which ``current`` falls. An entry with a lane is therefore always
+current or passed. With ``passed`` set both forms of ``readable`` are 1, and
+with ``current`` set both equal ``entry_landed``.
+
+The proofs are in ``formal/`` and run with ``make proofs``. Each runs abc pdr
+with ``multiclock on`` over the project's model of ``sg13g2_slgcp_1`` (a
+latch and an AND, the model that the power simulation uses), from a start of
+zeros with every input free. The lane proof holds ``scan_en`` at 0, as the
+mutant check does. The scheduler proof leaves it free. Each proof is also run
+on a variant on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Proof
+     - Property
+     - Variant that must fail
+     - Result
+   * - ``lane_slot7``
+     - in ``trac_lane``, with a flag that is set when only one of the
+       original and the mutated slot 7 gate opens and cleared when both do,
+       no cycle has ``column_run`` with ``column_slot`` = 7 while the flag is
+       set
+     - the same inversion on slot 3 (slab parity 0)
+     - proved in 3 s; the variant fails in 1 s (a window with ``OX`` mod 4
+       = 2 weighs slot 3, which only the original loaded)
+   * - ``sched_readable``
+     - in ``trac_sched``, every entry with a lane is current or passed, and
+       where an entry is reading or waiting ``readable`` equals ``passed`` or
+       ``entry_landed``
+     - ``entry_landed[2]`` held at 1 in ``readable``
+     - proved in 9 s; the variant fails in 10 s
+
+The whole target took 23 s (times of the last ``make proofs`` run in
+``build/formal``). The step from each property to the outputs is
+the argument above and is not proved. A miter of each module against its
+mutant, with the outputs compared in every cycle, was stopped undecided after
+21 minutes of abc pdr with the same clock model. It proved ``lane_busy`` and
+``res_valid`` of the lane but not ``res``, and none of the scheduler's
+outputs.
+
+The tests are frames appended to the one-row run, except the lane abort,
+whose sweep would add about 10 s of run time and was run outside the bench.
+Each was run against the RTL and against copies of the RTL with each mutant,
+and every one passes on all three. A temporary monitor, bound into the lanes
+and the scheduler in a copy of the testbench, showed that the frames reach the
+states listed. It also showed that the backpressure, frames, latency and
+one-row runs already reach the extra slot 7 load on lane 0, followed by reads
+of slot 7, and entry 2 landed while neither current nor passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Test
+     - State reached
+   * - 13
+     - six windows one bottom row apart on a full-scale noise image, all read
+       by lane 0, in the alignments 0, 1, 0, 2, 0, 3; the right border column
+       of each aligned window is 4,000 in rows 1 to 6
+     - the extra slot 7 load on lane 0, then slot 7 weighed by each
+       unaligned window
+   * - 13
+     - an aligned window on row 7, then a window at ``OX`` = 402 whose bottom
+       row stops after word 100 and is ended by the next ``pix_sof`` about
+       1,700 cycles later
+     - lane 0 holds the second window after its first slab (slab index 1)
+       for over 1,000 cycles; the other slabs come from row 0
+   * - 13
+     - 132 frames built like the contest frames: a row-10 window at column
+       4w + 1 behind held records, with ``rec_ready`` rising 14 cycles before
+       to 7 cycles after row 11's beat 2w, with 10 to 13 filler windows and
+       with one or two windows in a frame before
+     - 10 drops of that window while it held a lane, all at its first slab
+       and all on lane 2; no abort between slabs
+   * - 31
+     - star 2's window waits 200 cycles in a ``pix_valid`` gap before its
+       first word, with every lane free
+     - entry 2 current with a lane and its next word not landed
+   * - 31
+     - star 2's window at word 2 past the frame's last row
+     - entry 2 landed, neither current nor passed, when the next ``pix_sof``
+       drops it
+   * - 31
+     - star 2's window on the frame's last row, which stops before its first
+       word and is ended by the next ``pix_sof``, then star 2 on row 7 of the
+       next frame
+     - entry 2 current with a lane and its next word not landed when the
+       ``pix_sof`` arrives, then passed, then filled again with a row of the
+       new frame
+
+The six frames added about 0.4 s to the one-row run (0.23 s before and 0.64 s
+after, best of five on the bench of run signoff-bench).
+
 Building and running
 --------------------
 
@@ -429,7 +553,9 @@ resets have acted.
 ``+trace`` prints every AHB transfer, record (with its latency), mark and frame
 start. The cases are
 rebuilt with ``python3 model/make_cases.py`` and the model is tested with
-``python3 -m pytest -p no:cacheprovider tests/test_model.py``.
+``python3 -m pytest -p no:cacheprovider tests/test_model.py``. ``make proofs``
+runs the proofs of the surviving mutants in ``build/formal`` and fails if one
+fails or is undecided, or if a variant that must fail passes.
 
 Not covered
 -----------
@@ -484,3 +610,6 @@ Not covered
 - A window whose first word a later row has already overwritten by the time
   the window settles. The overwrite is noticed only at the next write, so a
   read before then could give a stale record. No case reaches this.
+- A lane abort between two slabs of one window. The sweep of 132 frames
+  described under surviving mutants dropped the window only at its first
+  slab.
