@@ -14,6 +14,7 @@ include scripts/scan/scan.mk
 include scripts/layout/layout.mk
 include scripts/views/views.mk
 include scripts/monitor/monitor.mk
+include formal/formal.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -28,7 +29,7 @@ mutants:
 model:
 	$(MAKE) -C model/murphi
 
-ci: test monitor monitor-faults mutants place check-placed early
+ci: test proofs monitor monitor-faults mutants place check-placed early
 
 # the two ECO rounds on the routed database (repair, then sizing on the
 # sign-off's extraction of the repaired layout), the sign-off of the result

@@ -282,9 +282,10 @@ the RTL at 7.52 ns.
      - 16 windows with no shared word on one bottom row, first unaligned with
        star 0 leftmost, then in every alignment with star 15 leftmost on a
        full-scale noise image, prints ``FIGURE lane_interval_cycles`` over
-       both frames
+       both frames; then the six frames aimed at the surviving mutants
+       (below)
      - R8
-     - 18,000
+     - 49,000
    * - ``+test=latency``
      - one window at a time in four frames, at full and half rate and each
        twice with the alignments moved by two columns, so that every star
@@ -420,6 +421,8 @@ landing before, in or after the cycle of the step or the row error. A step
 that won over the write would leave 8 or 12, which the bench rejects. Which
 cycle the write lands in depends on the clock crossing and is seen only by
 the register monitor (below).
+The six frames for the surviving mutants 13 and 31 add about 0.4 s to the
+one-row run (below).
 
 The workload and half-rate runs print ``FIGURE load_start_ns`` and
 ``FIGURE load_end_ns`` around their steady frames, and the idle run prints
@@ -551,6 +554,170 @@ output delay, because with zero-delay clock buffers a flop reached late by the
 edge could take the new value of one reached early. The same run with
 ``XCHECK_RESET=no`` never asserts a reset and fails.
 
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off's mutant check (default draw) survive every
+run: 11, 13 and 31. By the arguments below 13 and 31 cannot change an output,
+and each argument rests on a proof on its own module. Mutant 11 changes the
+ports only where the interface leaves read order and drops free. Each was
+tried with three tests from the ports. Mutant 16, which survived release 1.1,
+is caught since release 1.2 (below).
+
+Mutant 13 inverts bit 1 of ``{1'b0, slab, column} + 5'd3`` in
+``window_column`` for slot 7 of lane 0 (``g_lane[0].u_lane``), where it feeds
+``slot_open_next``. That bit is always 1 for slot 7, so the mutant subtracts 2.
+The only change is that slot 7 also opens on slab 1 of a window with ``OX``
+mod 4 = 0. Such a window weighs slots ``align`` + 1 to ``align`` + 6 and never
+slot 7. A window with ``OX`` mod 4 of 1 to 3 reads slot 7, and it opens and
+loads the slot on its own slab 1, which it takes before its last slab and
+therefore before its first column is weighed. A window that never takes its
+last slab weighs no column. A lane abort or a core reset empties the
+pipeline, and the next window starts again at slab 0.
+
+Mutant 31 holds ``entry_current[2]`` at 1 in ``readable``. ``readable`` is
+used only together with ``reading``, which needs a lane, or with
+``assign_one``, which is drawn from ``waiting`` and so needs ``current`` or
+``passed``. The lane register is cleared at every fill, drop, release and
+reset, and is loaded only for a waiting entry. ``current``, ``passed`` and the
+lane share one clock gate (``u_state_gate``), and ``passed`` is set at the
+edge at which ``current`` falls. An entry with a lane is therefore always
+current or passed. With ``passed`` set both forms of ``readable`` are 1, and
+with ``current`` set both equal ``entry_landed``.
+
+Mutant 11 holds bit 9 of the bottom row at 0 where entry 5 is chosen for
+its first read in the cycle in which it takes its lane (``arriving_bottom``).
+That row decides only which other windows share the read, so the mutant can
+only cost a sharer its place, and a sharer can join such a read only if it
+takes its lane in a later cycle while the read still waits behind another
+request. In a group with free lanes every member holds its lane before its
+first word is readable, so the group's first read is always chosen for a
+window that already holds one, and the group rule of the interface is never
+at stake. Outside that rule the interface leaves read order, timing and drops
+free, and the bench must accept a later record or a drop of a window that is
+not required. No proof was run for it.
+
+The proofs are in ``formal/`` and run with ``make proofs``. Each runs abc pdr
+with ``multiclock on`` over the project's model of ``sg13g2_slgcp_1`` (a
+latch and an AND, the model that the power simulation uses), from a start of
+zeros with every input free. The lane proof holds ``scan_en`` at 0, as the
+mutant check does. The scheduler proof leaves it free. Each proof is also run
+on a variant on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Proof
+     - Property
+     - Variant that must fail
+     - Result
+   * - ``lane_slot7``
+     - in ``trac_lane``, with a flag that is set when only one of the
+       original and the mutated slot 7 gate opens and cleared when both do,
+       no cycle has ``column_run`` with ``column_slot`` = 7 while the flag is
+       set
+     - the same inversion on slot 3 (slab parity 0)
+     - proved in 3 s; the variant fails in 1 s (a window with ``OX`` mod 4
+       = 2 weighs slot 3, which only the original loaded)
+   * - ``sched_readable``
+     - in ``trac_sched``, every entry with a lane is current or passed, and
+       where an entry is reading or waiting ``readable`` equals ``passed`` or
+       ``entry_landed``
+     - ``entry_landed[2]`` held at 1 in ``readable``
+     - proved in 9 s; the variant fails in 10 s
+
+The whole target took 23 s (times of the last ``make proofs`` run in
+``build/formal``). The step from each property to the outputs is
+the argument above and is not proved. A miter of each module against its
+mutant, with the outputs compared in every cycle, was stopped undecided after
+21 minutes of abc pdr with the same clock model. It proved ``lane_busy`` and
+``res_valid`` of the lane but not ``res``, and none of the scheduler's
+outputs.
+
+The tests are frames appended to the one-row run, except the lane abort,
+whose sweep would add about 10 s of run time and was run outside the bench.
+Each was run against the RTL and against copies of the RTL with each mutant,
+and every one passes on all three. A temporary monitor, bound into the lanes
+and the scheduler in a copy of the testbench, showed that the frames reach the
+states listed. It also showed that the backpressure, frames, latency and
+one-row runs already reach the extra slot 7 load on lane 0, followed by reads
+of slot 7, and entry 2 landed while neither current nor passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Test
+     - State reached
+   * - 13
+     - six windows one bottom row apart on a full-scale noise image, all read
+       by lane 0, in the alignments 0, 1, 0, 2, 0, 3; the right border column
+       of each aligned window is 4,000 in rows 1 to 6
+     - the extra slot 7 load on lane 0, then slot 7 weighed by each
+       unaligned window
+   * - 13
+     - an aligned window on row 7, then a window at ``OX`` = 402 whose bottom
+       row stops after word 100 and is ended by the next ``pix_sof`` about
+       1,700 cycles later
+     - lane 0 holds the second window after its first slab (slab index 1)
+       for over 1,000 cycles; the other slabs come from row 0
+   * - 13
+     - 132 frames built like the contest frames: a row-10 window at column
+       4w + 1 behind held records, with ``rec_ready`` rising 14 cycles before
+       to 7 cycles after row 11's beat 2w, with 10 to 13 filler windows and
+       with one or two windows in a frame before
+     - 10 drops of that window while it held a lane, all at its first slab
+       and all on lane 2; no abort between slabs
+   * - 11
+     - five "held" frames at the end of the races run (``arrival_frame``), on
+       rows 611 to 960 of the run: stars 5 to 7 wait behind held records
+       while star 12 holds the last lane with two reads stopped by a run of
+       40 one-beat rows, and ``rec_ready`` rises 5,669 to 5,673 cycles after
+       the first beat
+     - star 6 misses star 5's first read once in the sweep (at 5,671), and
+       its record comes 5 cycles later
+   * - 11
+     - five "close" frames of the same kind with a run of 8 one-beat rows and
+       the group in word 3, ``rec_ready`` rising 5,637 to 5,641 cycles after
+       the first beat, so that the full row after the run writes the group's
+       words a few cycles after their reads
+     - star 6 misses star 5's first read once (at 5,639), and is dropped,
+       which the interface allows while lanes are busy
+   * - 11
+     - a group of LANES identical windows of stars 5 to 7 with free lanes and
+       ``rec_ready`` at 1, star 5 first, with its spread checked
+     - no arriving read with a sharer: every member holds its lane first
+   * - 31
+     - star 2's window waits 200 cycles in a ``pix_valid`` gap before its
+       first word, with every lane free
+     - entry 2 current with a lane and its next word not landed
+   * - 31
+     - star 2's window at word 2 past the frame's last row
+     - entry 2 landed, neither current nor passed, when the next ``pix_sof``
+       drops it
+   * - 31
+     - star 2's window on the frame's last row, which stops before its first
+       word and is ended by the next ``pix_sof``, then star 2 on row 7 of the
+       next frame
+     - entry 2 current with a lane and its next word not landed when the
+       ``pix_sof`` arrives, then passed, then filled again with a row of the
+       new frame
+
+The six frames added about 0.4 s to the one-row run (0.23 s before and 0.64 s
+after, best of five on the bench of run signoff-bench).
+
+Mutant 16 drops the kill term of entry 14 for a write to the very word that
+its waiting read request holds (``request_kill``). A request waits only
+through the write cycle in which it was made (a temporary monitor saw no
+longer wait in the backpressure, sharing, idle and one-row runs and in 562
+probe frames). The one-cycle case is reached by the "early" race frame with
+``rec_ready`` released 9 cycles before the beat, which in release 1.1 ran for
+stars 6 to 10 only. The races run repeats that frame once for every star,
+since each entry has its own kill term, and the mutant then gives a record
+with row 11's pixels in frame 22 of that run.
+
 Faults found
 ------------
 
@@ -622,7 +789,9 @@ resets have acted.
 ``+trace`` prints every AHB transfer, record (with its latency), mark and frame
 start. The cases are
 rebuilt with ``python3 model/make_cases.py`` and the model is tested with
-``python3 -m pytest -p no:cacheprovider tests/test_model.py``.
+``python3 -m pytest -p no:cacheprovider tests/test_model.py``. ``make proofs``
+runs the proofs of the surviving mutants in ``build/formal`` and fails if one
+fails or is undecided, or if a variant that must fail passes.
 
 Not covered
 -----------
@@ -663,35 +832,6 @@ Not covered
 - Capture in test mode and the test value of any register: the scan shift
   simulation only flushes the chains.
 - Every LANES value other than the one that ``CONFIG`` reports.
-- The bottom row kept for a window that takes its lane in the cycle in which
-  its first read is chosen. Only that row decides which windows share such a
-  read, and a sharer can join only if it takes its lane in a later cycle while
-  the read still waits behind another request. In a group with free lanes
-  every member holds its lane before its first word is readable, so the
-  group's first read is always chosen for a window that already holds one.
-  The ten arrival frames at the end of the races run (``arrival_frame``) make
-  the case on rows 611 to 960 of the run. Stars 5 to 7 wait behind held
-  records while star 12 holds the last lane with two reads stopped by a run
-  of one-beat rows, each of which writes word 0 in every cycle. In the five
-  "held" frames the run is 40 rows long and ``rec_ready`` rises 5,669 to
-  5,673 cycles after the first beat. In the five "close" frames the run is 8
-  rows, the group starts in word 3, and ``rec_ready`` rises 5,637 to 5,641
-  cycles after the first beat, so the full row after the run writes the
-  group's words a few cycles after their reads. With bit 9 of star 5's kept
-  row held at 0 (a surviving mutant), a temporary probe in a copy of the RTL
-  saw star 6 miss star 5's first read once in each sweep, at 5,671 and at
-  5,639. Star 6's record then came 5 cycles later in the "held" frame and was
-  lost to a drop in the "close" frame. Read order and drops are free when the
-  lanes are not, so the bench accepts both, and the mutant survives.
-- A read request that waits for its slot over more than one cycle when a
-  later row writes the word it reads. A temporary monitor on the scheduler in
-  a copy of the testbench saw requests wait only through the single write
-  cycle in which they were made, in the backpressure, sharing, idle and
-  one-row runs and in 562 probe frames with ``rec_ready`` held, pulsed,
-  random or released late. The one-cycle case, a request made in the cycle in
-  which the next row writes its word, is reached by the "early" race frame
-  with ``rec_ready`` released 9 cycles before that beat. The races run repeats
-  that frame once for every star, since each entry has its own kill term, and
-  the mutant that never withdraws such a request (mutant 16 of the sign-off's
-  draw, on entry 14) then gives a record with row 11's pixels in frame 22 of
-  that run.
+- A lane abort between two slabs of one window. The sweep of 132 frames
+  described under surviving mutants dropped the window only at its first
+  slab.
