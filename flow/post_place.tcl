@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] trunk_gates.tcl]
+source [file join [file dirname [info script]] trunk_enables.tcl]
 
 # cells added by port buffering, timing-driven repair and the trunk buffers
 # join the supplies
