@@ -554,12 +554,12 @@ need the same words of the same bottom row, with ``OX`` of 16 or more and
 free lanes (no lane holds a window or a record when their bottom row begins),
 and whose bottom row carries their last pixel, are read together: their
 records leave within LANES cycles of each other when ``rec_ready`` is 1, and
-each still within 44 cycles of its last pixel. A window whose last pixel lies in the first half of a word, with a gap
-in ``pix_valid`` after that beat, is read without waiting for the second
-half, whichever star it belongs to.
+each still within 44 cycles of its last pixel. A window whose last pixel lies
+in the first half of a word, with a gap in ``pix_valid`` after that beat, is
+read without waiting for the second half, whichever star it belongs to.
 
 The banks have one port each, and because the pixel stream never stalls,
-every write takes its cycle from the slab reads (Rattlesnake-TRAC block
+every write takes its cycle from the slab reads (Rattlesnake-TRAC: block
 implementation specification, section Function, line buffer). A row of one
 beat writes the held first half of the row before it as it begins, so a run
 of one-beat rows writes in every cycle and holds every read back until it
@@ -902,7 +902,7 @@ whether or not that row has reached its columns. This happens when the
 star's window of the previous frame is still waiting for its reads, held
 back by ``rec_ready`` or by busy lanes, or when rows much shorter than 512
 beats go by faster than the predictor (see Frame start). The requirement
-that every window is read before its bank is overwritten (Rattlesnake-TRAC
+that every window is read before its bank is overwritten (Rattlesnake-TRAC:
 block implementation specification, section Function, window scheduler)
 cannot be met for such a window, since rows may already have written over it
 unseen.
