@@ -6,10 +6,8 @@
 # the path from rst_n at -0.27 ns after global route.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set max_depth 4
-
-# the cells on paths from input ports into the given input pin, within
-# max_depth combinational cells
+# the cells on paths from input ports into the given input pin, through at
+# most four combinational cells
 proc port_paths {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -21,7 +19,7 @@ proc port_paths {iterm depth} {
     }
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $depth >= $::max_depth} {
+  if {$driver eq "NULL" || $depth >= 4} {
     return {}
   }
   set inst [$driver getInst]
