@@ -562,7 +562,11 @@ run: 11, 13 and 31. By the arguments below 13 and 31 cannot change an output,
 and each argument rests on a proof on its own module. Mutant 11 changes the
 ports only where the interface leaves read order and drops free. Each was
 tried with three tests from the ports. Mutant 16, which survived release 1.1,
-is caught since release 1.2 (below).
+is caught since release 1.2 (below). With the bench of commit 396c796 the
+mutant check caught 27 of 30 drawn mutants and 20 of 20 in control logic,
+and coverage reached 99.6% of lines and 98.5% of branches (run
+signoff-func12, ``signoff run signoff/trac.toml --only
+lock,design,bench,coverage,mutants``).
 
 Mutant 13 inverts bit 1 of ``{1'b0, slab, column} + 5'd3`` in
 ``window_column`` for slot 7 of lane 0 (``g_lane[0].u_lane``), where it feeds
