@@ -536,6 +536,18 @@ reaches it.
        at the sign-off).
      - the rebuild of release 1.1 and run r31
      - see runs/index.rst
+   * - V6
+     - The trunk gates move to the trunk row after global placement, and
+       their enable cells stay where the placer left them. The write trunk
+       gate's enable takes ``pix_valid`` and ``rst_n`` from the ports, and
+       on r31 its last two cells sat 340 um above the gate and the ports:
+       ``rst_n`` reached the gate at -0.27 ns after global route, which
+       stopped the run at the routing gate.
+     - high
+     - Enable cells on paths from input ports into a trunk gate are placed
+       beside the gate (``flow/trunk_enables.tcl``, after the trunk gates).
+     - the global-route slack of r32
+     - see runs/index.rst
 
 Power
 -----
