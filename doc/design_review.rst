@@ -548,6 +548,17 @@ reaches it.
        beside the gate (``flow/trunk_enables.tcl``, after the trunk gates).
      - the global-route slack of r32
      - see runs/index.rst
+   * - V7
+     - Mutants 11, 13 and 31 of the sign-off's draw survive every run. 13
+       opens an unused slot of lane 0 and 31 widens ``readable`` of entry 2
+       where it is never used; 11 loses a sharer of a read only where lanes
+       are busy, where read order and drops are free.
+     - low
+     - None in the design or the draw. Invariant proofs for 13 and 31
+       (``make proofs``), three tests each from the ports.
+     - ``make proofs``, ``test=onerow`` (mutant frames), ``test=races``
+       (arrival frames)
+     - proofs pass; the three mutants survive, 27 of 30 caught
 
 Power
 -----

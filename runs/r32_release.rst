@@ -1,0 +1,66 @@
+r31 and r32: the late window dropped, release 1.2
+=================================================
+
+Release 1.1 gave a stale record for a window that was predicted after a later
+row had already written over it (design review V1). The RTL fix (47929f6)
+drops such a window when it is predicted. It adds a gate on the scheduler's
+fill and one term to its drop count, spread over the fill decode and the drop
+adder that synthesis merges into the entries' logic. The release has to be
+rebuilt from one commit in one make either way, which takes the flow from
+synthesis, so the fix was carried into the layout by a new run from
+synthesis rather than by a hand-made netlist change on r30's database.
+
+.. image:: r32_routed.png
+
+r31: stopped at the routing gate
+--------------------------------
+
+``make signoff PNR_VARIANT=r31 PNR_CORES=12 SIGNOFF_CORES=12`` in a clean
+clone of 47929f6. Synthesis gave 70,367 cells (r30: 70,336 in the same
+report). After global route the slow corner missed by 0.273 ns, past the
+routing gate of 0.25 ns, and the make stopped::
+
+    5_1_grt setup slow wns   -0.273 ns  tns     -0.348 ns
+    [ERROR FLW-0953] setup wns at slow is -0.273 ns after global route, below -0.25 ns
+
+The path ran from ``rst_n`` (input delay 3.76 ns) through the inverter of
+``reset_request``, a ``sg13g2_nor4_2`` and a ``sg13g2_nand2_2`` to the GATE
+pin of the write path's trunk gate, whose enable takes ``pix_valid`` and
+``rst_n`` from the ports. The gate sits in the trunk row beside the clock
+port, 26 um above the core's edge, and the ports are beside it, but the
+nand2 and the nor4 were at 363 and 352 um: the trunk gates move to their
+row after global placement, and their enable cells stay where the placer
+put them for the gate's first place. The nand2 drove 80 fF to the gate and
+took 0.51 ns. r30 had the same cells 310 um away and met the path (+0.337
+ns at its sign-off), with a larger inverter and no antenna diode on the
+net.
+
+From ce84d9d ``flow/trunk_enables.tcl`` places the cells on paths from input
+ports into a trunk gate's enable, through at most four combinational cells,
+three rows above the gate after the gates have moved. On the write trunk
+gate these are the two input buffers, the inverter, the nor4 and the nand2.
+The first attempt of r32, at b634b26, stopped in global placement, because
+the flow sources the hook inside a procedure and the script read a global
+variable; ce84d9d keeps the depth inside the procedure.
+
+r32
+---
+
+``make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12`` in a clean
+clone of ce84d9d with an empty build folder, in one go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r31
+     - r32
+   * - after the tree, setup at slow
+     - -0.139 ns (write trunk gate)
+     - +0.115 ns (write trunk gate)
+   * - after global route, setup at slow
+     - -0.273 ns
+     - -0.047 ns
+   * - after global route, hold at fast
+     - -0.024 ns
+     - +0.012 ns
