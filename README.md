@@ -181,6 +181,9 @@ Open and weak points:
 
     make test          # model unit tests; signoff lock, design, bench and coverage
     make mutants       # signoff mutant check
+    make monitor       # every bench run with internal monitors bound in, plus the saturation run
+    make monitor-faults   # planted faults that a monitor or the bench must catch
+    make proofs        # invariant proofs behind the surviving mutants 13 and 31
     make synth floorplan place check-placed early
     make cts route finish       # past placement, outside CI
     make eco eco-gds   # ECO on the routed database at the sign-off's parasitics
