@@ -35,12 +35,13 @@ ci: test proofs monitor monitor-faults mutants place check-placed early
 # sign-off's extraction of the repaired layout), the sign-off of the result
 # with a record, and then the project's own checks on the same layout. Every
 # check runs, and the target fails if any fails.
-SIGNOFF_VARIANT = $(PNR_VARIANT)/eco/size
+SIGNOFF_VARIANT = $(PNR_VARIANT)/eco/size/eco
 SIGNOFF_FLAGS ?= --record
 
 signoff: finish
 	$(MAKE) --no-print-directory eco eco-gds
 	$(MAKE) --no-print-directory eco-size
+	$(MAKE) --no-print-directory eco-last
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift four-state layout-report power-final \

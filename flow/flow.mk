@@ -157,7 +157,7 @@ $(PNR_RESULTS)/6_final.odb: | $(PNR_RESULTS)/5_route.odb
 # (the first round) repairs slew, capacitance, setup and hold and buffers
 # bank pins; ECO_MODE=size, run on the first round's result
 # (PNR_VARIANT=VARIANT/eco), only sizes cells and swaps pins on setup paths.
-.PHONY: eco-gds eco-size
+.PHONY: eco-gds eco-size eco-last
 PNR_ECO_ROUNDS = 3
 ECO_MODE ?= repair
 
@@ -203,3 +203,11 @@ eco-gds:
 # the sizing round on the first round's result, written as VARIANT/eco/size
 eco-size:
 	$(MAKE) --no-print-directory eco eco-gds PNR_VARIANT=$(PNR_VARIANT)/eco ECO_MODE=size
+
+# a last repair round on the sign-off's extraction of the sized result,
+# written as VARIANT/eco/size/eco. The first round repairs hold on the global
+# router's estimate of the nets that it changes, and on r32 two bank data
+# pins came out 10 ps short at the sign-off, which the sizing round, adding
+# no buffer, left. With nothing to repair the round makes no edit.
+eco-last:
+	$(MAKE) --no-print-directory eco eco-gds PNR_VARIANT=$(PNR_VARIANT)/eco/size ECO_MODE=repair

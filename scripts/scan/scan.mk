@@ -2,9 +2,9 @@ SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCAN_SCRIPTS = $(SCAN_ROOT)/scripts/scan
 SCAN_VARIANT ?= base
 SCAN_RESULTS = $(SCAN_ROOT)/build/flow/results/ihp-sg13g2/trac/$(SCAN_VARIANT)
-# an ECO variant (VARIANT/eco, VARIANT/eco/size) keeps the chains that the
-# flow stitched for VARIANT
-SCAN_REPORTS = $(SCAN_ROOT)/build/flow/reports/ihp-sg13g2/trac/$(patsubst %/eco,%,$(patsubst %/eco/size,%,$(SCAN_VARIANT)))
+# an ECO variant (VARIANT/eco, VARIANT/eco/size, VARIANT/eco/size/eco) keeps
+# the chains that the flow stitched for VARIANT
+SCAN_REPORTS = $(SCAN_ROOT)/build/flow/reports/ihp-sg13g2/trac/$(firstword $(subst /, ,$(SCAN_VARIANT)))
 SCAN_DATABASE ?= $(SCAN_RESULTS)/6_final.odb
 SCAN_RUN ?= $(SCAN_ROOT)/build/scan/$(SCAN_VARIANT)
 SCAN_PYTHON ?= python3
