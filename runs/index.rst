@@ -305,6 +305,38 @@ r07 and r08 reached.
      - 0 (sign-off)
      - 2213.76 x 1478.40
      - 70,328
+   * - r30 (rebuild)
+     - 91d0610
+     - release 1.1 in one go from a clean clone: SIGNOFF PASS, every figure,
+       DEF, netlist and GDS layout equal to r30's
+     - +0.132 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2213.76 x 1478.40
+     - 70,328
+   * - r31
+     - 47929f6
+     - global route; stopped at the routing gate
+     - -0.273
+     - -0.348
+     - -0.024
+     - 0
+     - not run
+     - 2213.76 x 1478.40
+     - 70,367
+   * - r32
+     - ce84d9d
+     - GDS, three ECO rounds (the third by hand, then added to the flow at
+       701e60c); sign-off of r32/eco/size/eco TBD_R32
+     - TBD_SETUP (sign-off)
+     - 0
+     - TBD_HOLD (sign-off)
+     - 0
+     - TBD_DRC (sign-off)
+     - 2213.76 x 1478.40
+     - 70,367
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
 gave setup -0.530 ns and hold +0.004 ns (see its record). The figures of
@@ -320,7 +352,7 @@ r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
 r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
 r17b, r17c and r19), r20_gated_trunk.rst (r20 to r23), r25_trunk_row.rst
 (r25 to r27 at the tree), r27_routed.rst, r30_release.rst (r27/eco/size,
-r29 and r30).
+r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32).
 
 The cell counts of r20 to r26 are the synthesis report's of r20 (without
 ABC's buffers); r27's is the sign-off's logic-cell count, and r30's the

@@ -64,3 +64,35 @@ clone of ce84d9d with an empty build folder, in one go.
    * - after global route, hold at fast
      - -0.024 ns
      - +0.012 ns
+   * - detailed route, violations by iteration
+     - not run
+     - 83,825, 38,458, 36,531, 3,544, 194, 39, 9, 9, 0; antenna rounds
+       1,332 to 0
+   * - synthesized cells
+     - 70,367
+     - 70,367
+
+The first ECO round (repair, on the sign-off's extraction of ``r32``)
+started from 40 setup endpoints below zero, made 4 clock buffer size steps,
+inserted 19 hold buffers and 8 buffers at bank input pins, and ended on its
+own extraction with setup +0.439 ns and hold -0.022 ns at fast (6
+endpoints). The sizing round on the sign-off's extraction of ``r32/eco``
+read setup -0.131 ns (20 endpoints) and hold -0.010 ns (2 endpoints), sized
+20 cells and left those two hold endpoints, since it sizes cells for setup
+and adds no buffer.
+
+The recorded sign-off of ``r32/eco/size`` in the same make failed on hold
+at the fast corner, by 10 ps at one bank data pin, in both modes::
+
+    FAIL  slack        28 of 30 items passed, 244 s
+        fail hold/func/fast_1p32V_m40C: -0.009981 ns (at least 0),
+        u_linebuf.write_data[17]$_DFF_P_/Q to u_linebuf.g_bank[3].u_sram.u_macro/A_DIN[17];
+        2 of 19538 endpoints miss, by 0.01054 ns in all
+
+The path runs from ``write_data[17]`` through the hold buffer ``hold33684``
+(``sg13g2_dlygate4sd3_1``, 0.250 ns) and the wire buffer ``wire33597``
+(``sg13g2_buf_4``, driving three bank pins) to ``A_DIN[17]`` of bank 3,
+against the macro's hold time of 0.380 ns at fast. The first round had
+repaired it to +0.051 ns on the global router's estimate of the nets it
+changed, and the extracted wires came out faster. Neither later round adds
+a buffer on the sign-off's extraction.

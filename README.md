@@ -123,9 +123,18 @@ Open and weak points:
   sign-off after three resized cells and one pin swap, unrecorded run).
 - The stitch's report `scan_chains.txt` lists the chain ends as stitched;
   the ends after the tree are in `scan_ends.txt` and the order file.
-- Survivor 16 of the mutant draw (a read request withdrawn when a later row
-  writes its word) is not reached by the bench, since requests never wait
-  more than one cycle.
+- Mutants 11, 13 and 31 of the draw survive (27 of 30 caught). 13 and 31
+  cannot change an output, by invariant proofs on their modules (`make
+  proofs`) and a written step from the invariant to the outputs; 11 only
+  delays a record or drops a window where lanes are busy, which the
+  interface allows (`doc/verification.rst`, Surviving mutants).
+- Counter saturation at 65,535 is reached only in `make monitor`
+  (`test=saturation`, about 50 s), not in the sign-off's bench, and the
+  landing cycle of a firmware write on a counter step is seen only by the
+  register monitor on the RTL.
+- Rows of one beat (line errors) can hold slab reads back: the interface's
+  latency and group bounds exclude a run of them after a window's last
+  pixel.
 - The design is 1.9 times its planned size.
 - Run r19, the same `make signoff` from a clean clone of 0787a27 in one
   go, repeats r18 from one commit. Its layout after the ECO equals r18's
