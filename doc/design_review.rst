@@ -559,6 +559,18 @@ reaches it.
      - ``make proofs``, ``test=onerow`` (mutant frames), ``test=races``
        (arrival frames)
      - proofs pass; the three mutants survive, 27 of 30 caught
+   * - V8
+     - The first ECO round repairs hold on the global router's estimate of
+       the nets that it changes, and the sizing round on the sign-off's
+       extraction adds no buffer. On r32/eco/size two bank data pins
+       (``A_DIN[17]`` of bank 3) came out 10 ps short of hold at fast, and
+       the one-go ``make signoff`` of r32 failed.
+     - high
+     - A last repair round on the sign-off's extraction of the sized
+       layout (``make eco-last``, in ``make signoff`` since 701e60c), which
+       makes no edit when nothing fails.
+     - the sign-off of r32/eco/size/eco
+     - TBD_V8
 
 Power
 -----

@@ -92,7 +92,31 @@ at the fast corner, by 10 ps at one bank data pin, in both modes::
 The path runs from ``write_data[17]`` through the hold buffer ``hold33684``
 (``sg13g2_dlygate4sd3_1``, 0.250 ns) and the wire buffer ``wire33597``
 (``sg13g2_buf_4``, driving three bank pins) to ``A_DIN[17]`` of bank 3,
-against the macro's hold time of 0.380 ns at fast. The first round had
+against the macro's hold time of 0.380 ns at fast. Every other check of
+that sign-off passed up to LVS; it was stopped in DRC once the last round
+below had been run. The first round had
 repaired it to +0.051 ns on the global router's estimate of the nets it
 changed, and the extracted wires came out faster. Neither later round adds
 a buffer on the sign-off's extraction.
+
+The last round: ``r32/eco/size/eco``
+------------------------------------
+
+A repair round on the sign-off's extraction of ``r32/eco/size`` (``make eco
+eco-gds PNR_VARIANT=r32/eco/size PNR_CORES=8`` in the same clone, the round
+that ``make eco-last`` runs since 701e60c) read setup +0.110 ns at slow and
+the two hold endpoints at -0.010 ns. Its repair inserted 2 buffers on long
+nets, resized one cell and inserted 2 hold buffers, 25 cells in all with
+the legalized neighbours, and routed 117 nets with no violation left::
+
+    [INFO FLW-0960] before: 0 setup and 2 hold endpoints below zero, 0 slew or capacitance violations
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO FLW-0962] 25 cells new, resized or moved, wires of 0 nets on them and of 53 nets over them removed
+    [INFO FLW-0969] after: 0 setup and 0 hold endpoints below zero, 0 slew or capacitance violations
+
+On its own extraction the round ended at setup +0.376 ns and hold +0.026 ns
+at fast. Since 701e60c ``make signoff`` runs this round after the sizing
+round and signs off ``VARIANT/eco/size/eco``; a round with nothing to repair
+makes no edit (FLW-0961). The sign-off and the project's checks of
+``r32/eco/size/eco`` were run from main at 701e60c, with the build of the
+r32 clone linked in, as ``make signoff`` runs them after the last round.

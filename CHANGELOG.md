@@ -1,5 +1,59 @@
 # Changelog
 
+## 1.2 candidate (not released)
+
+Function fix: release 1.1 gives a record from overwritten pixels for a
+window that is predicted after a later row has already written over it.
+The candidate is run r32 (RTL of 47929f6, flow of ce84d9d, variant
+`r32/eco/size/eco`) on the same frozen outline and clock. It is not a
+release yet: its `make signoff` in one go from a clean clone of ce84d9d
+failed on hold, the last ECO round that repairs it was added to the flow
+afterwards (701e60c) and run by hand on that database, and the one-go
+rebuild, the `--release` run and the views are still to be made.
+
+### Verdict
+
+- `make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12`, clean clone
+  of ce84d9d, one go: the sign-off of `r32/eco/size` failed `slack` (hold
+  -0.010 ns at fast, `A_DIN[17]` of bank 3); its other checks passed up to
+  LVS, and it was stopped in DRC once the last round had been run.
+- `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --record` at
+  701e60c after `make eco eco-gds PNR_VARIANT=r32/eco/size`: TBD_VERDICT.
+- `make power-final` on `r32/eco/size/eco`: TBD_POWER.
+
+### Changes
+
+- RTL (47929f6, listed in the plan, section RTL changes after freeze): a
+  window predicted after the row below its bottom row has begun is dropped
+  and counted when it is predicted, instead of being filled into its entry
+  and read with a later row's pixels. Found by run `test=races`, which
+  failed on release 1.1.
+- Specification (`doc/interface.rst`): the rule above; the group and
+  latency bounds hold for windows whose bottom row carries their last pixel
+  and after which no run of one-beat rows begins within 16 beats; the
+  counters' write and saturation rules stated for each counter; "free
+  lanes" defined.
+- Flow: enable cells on paths from input ports into a trunk gate are placed
+  beside the gate (`flow/trunk_enables.tcl`), since r31 stopped at the
+  routing gate with the write trunk gate's enable 340 um away; the routing
+  gate is 0.25 ns in the flow itself.
+- Verification: run `test=races` (late predictions, the request race for
+  every star, one-beat rows, arrival frames), frames for the surviving
+  mutants in `test=onerow`, DROP_COUNT and ERRORS write sweeps in
+  `test=host`; `make monitor` with internal monitors and the saturation run,
+  `make monitor-faults` (six planted faults), `make proofs` (invariants
+  behind mutants 13 and 31). Mutants 27 of 30 (16 now caught; 11, 13 and
+  31 survive, with proofs for 13 and 31).
+- Release 1.1 was rebuilt from its commit in one go (`runs/r30_rebuild.rst`):
+  every flow figure, the DEF, the netlists and the GDS layout are equal.
+
+### Known points
+
+- Release 1.2 needs `make signoff` in one go from 701e60c or later, the
+  `--release` run and the views; `views/` holds release 1.1's.
+- Mutants 11, 13 and 31 survive (27 of 30 caught).
+- Counter saturation is reached only in `make monitor`.
+
 ## 1.1 (released at commit 91d0610)
 
 Power recovery: release 1.0's layout met timing but drew 35.3% of its

@@ -11,18 +11,29 @@ through OpenROAD-flow-scripts with Tcl hooks and Python.
 
 ![routed layout](runs/r30_routed.png)
 
-The block is **signed off** and meets its power targets. Release 1.1 is
-run r30 (flow and RTL of 0a89160, variant `r30/eco/size` after two ECO
-rounds), routed to GDS on the frozen outline of 2213.76 x 1478.40 um; the
-release commit is 91d0610 (section Release 1.1). Its sign-off, `signoff run
-signoff/trac.toml -D variant=r30/eco/size --record`, gives **SIGNOFF PASS**
-with 29 checks passed (figures in `runs/signoff.csv`), and the same with
-`--release` on the same database. `make power-final` on its routed netlist
-gives idle 9.7% and half rate 61.2% of a 4.222 mW full load, with every
-flop gated and the clock root at 0.068 mW. Every register sits behind two
-clock gates, the first row of them beside the clock port, so the ungated
-tree is a short trunk (`doc/plan.rst`, Clock gating), and no register has a
-delay chain.
+Release 1.1 (commit 91d0610, run r30, variant `r30/eco/size`) is the last
+release: it is **signed off**, meets its power targets, and rebuilds from its
+commit in one go with every figure, the DEF, the netlists and the GDS layout
+equal (`runs/r30_rebuild.rst`). Its RTL, however, gives a record from
+overwritten pixels for a window that the predictor hands over after a later
+row has begun, which happens when the star's window of the previous frame is
+held back by `rec_ready` or busy lanes (run `test=races`; design review V1).
+The RTL since 47929f6 drops such a window when it is predicted, as the
+specification now says (`doc/interface.rst`, Drops and errors).
+
+Release 1.2, the fix, is not released yet. Run r32 (RTL of 47929f6, flow of
+ce84d9d) was made by `make signoff` from a clean clone of ce84d9d in one go;
+its sign-off of `r32/eco/size` failed on hold by 10 ps at one bank data pin,
+which no ECO round after the first repaired. A third round on the
+sign-off's extraction of the sized layout (`make eco-last`, part of `make
+signoff` since 701e60c) was then run on that database by hand, and
+`r32/eco/size/eco` gives TBD_R32_VERDICT (section Release 1.2 candidate).
+A one-go rebuild from 701e60c or later, the `--release` run and the views
+are still to be made for release 1.2.
+
+Every register sits behind two clock gates, the first row of them beside the
+clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
+gating), and no register has a delay chain.
 
 Release 1.0 (commit 0787a27, run r18) is signed off too, but misses both
 power ratios (idle 35.3%, half rate 71.7%); it stays buildable from its
@@ -143,6 +154,23 @@ Open and weak points:
   equal to r18's but the RTL simulation's run time. Its project checks were
   stopped unfinished, as they would read the same layout.
 
+## Release 1.2 candidate
+
+- RTL of 47929f6 (the late window dropped when it is predicted), flow of
+  ce84d9d (enable cells of port-fed trunk gates placed beside the gate).
+  Run r32: `make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12` in a
+  clean clone of ce84d9d, in one go, ended with SIGNOFF FAIL on hold
+  (-0.010 ns at fast, `write_data[17]` into `A_DIN[17]` of bank 3). `make
+  eco eco-gds PNR_VARIANT=r32/eco/size PNR_CORES=8`, the round that `make
+  eco-last PNR_VARIANT=r32` runs, was then made in the same clone, and the
+  sign-off and the project's checks of `r32/eco/size/eco` from main at
+  701e60c, which is what `make signoff` does since that commit (run record
+  `runs/r32_release.rst`).
+- Verdict: TBD_R32_VERDICT2
+- Power: TBD_R32_POWER
+- Not yet done: `make signoff` from a clean clone of 701e60c or later in one
+  go, the `--release` run and the views. `views/` holds release 1.1's views.
+
 ## Release 1.1
 
 - Commit: **91d0610**, which adds the release 1.1 views to `views/`. Run: r30, variant `r30/eco/size` (flow and RTL of
@@ -197,7 +225,8 @@ Open and weak points:
     make cts route finish       # past placement, outside CI
     make eco eco-gds   # ECO on the routed database at the sign-off's parasitics
     make eco-size      # sizing round on VARIANT/eco at its sign-off parasitics
-    make signoff       # finish, both ECO rounds, the sign-off with --record and the checks below
+    make signoff       # finish, the three ECO rounds, the sign-off with --record and the checks below
+    make eco-last      # repair round on VARIANT/eco/size at its sign-off parasitics
     make scan-shift four-state layout-report power-final hold-cells
     make power-estimate
     make views views-check      # hand-off views of the signed-off variant
@@ -207,8 +236,18 @@ Open and weak points:
 `make test` is the test command; `.ci/run` installs what it needs and runs
 `make ci`.
 
+The release 1.2 candidate is rebuilt, outside CI, from 701e60c or later
+with:
+
+    make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12
+
+which has not yet been run in one go (section Release 1.2 candidate).
+
 Release 1.1 is rebuilt, outside CI and in about four hours on 12 threads,
-from its commit with:
+from its commit with the commands below, which ran in one go on a clean
+clone (`runs/r30_rebuild.rst`). The routing gate's override only lifts the
+stop after global route, which r30 passed at -0.043 ns, inside that
+commit's 0.1 ns; the flow's own gate is 0.25 ns since ce84d9d.
 
     make signoff PNR_VARIANT=r30 PNR_CORES=12 SIGNOFF_CORES=12 PNR_ARGS="ROUTE_SETUP_LIMIT=0.25"
     signoff run signoff/trac.toml -D variant=r30/eco/size --release --out build/signoff-release
