@@ -570,7 +570,7 @@ reaches it.
        layout (``make eco-last``, in ``make signoff`` since 701e60c), which
        makes no edit when nothing fails.
      - the sign-off of r32/eco/size/eco
-     - TBD_V8
+     - SIGNOFF PASS on r32/eco/size/eco (hold +0.037 ns)
 
 Power
 -----

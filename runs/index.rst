@@ -329,14 +329,14 @@ r07 and r08 reached.
    * - r32
      - ce84d9d
      - GDS, three ECO rounds (the third by hand, then added to the flow at
-       701e60c); sign-off of r32/eco/size/eco TBD_R32
-     - TBD_SETUP (sign-off)
+       701e60c); sign-off of r32/eco/size/eco SIGNOFF PASS
+     - +0.047 (sign-off)
      - 0
-     - TBD_HOLD (sign-off)
+     - +0.037 (sign-off)
      - 0
-     - TBD_DRC (sign-off)
+     - 0 (sign-off)
      - 2213.76 x 1478.40
-     - 70,367
+     - 70,359
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
 gave setup -0.530 ns and hold +0.004 ns (see its record). The figures of
@@ -357,4 +357,5 @@ r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32).
 The cell counts of r20 to r26 are the synthesis report's of r20 (without
 ABC's buffers); r27's is the sign-off's logic-cell count, and r30's the
 sign-off's synthesis count (``synth_cells``; 71,352 for r27 in the same
-figure). r29 is r27's placement.
+figure). r29 is r27's placement. r31's count is the synthesis report's
+(70,336 for r30 in the same report), r32's the sign-off's.

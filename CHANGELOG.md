@@ -18,7 +18,9 @@ rebuild, the `--release` run and the views are still to be made.
   -0.010 ns at fast, `A_DIN[17]` of bank 3); its other checks passed up to
   LVS, and it was stopped in DRC once the last round had been run.
 - `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --record` at
-  701e60c after `make eco eco-gds PNR_VARIANT=r32/eco/size`: TBD_VERDICT.
+  701e60c after `make eco eco-gds PNR_VARIANT=r32/eco/size`: SIGNOFF PASS,
+  29 passed; setup +0.047 ns, hold +0.037 ns, port skew 0.429 / 0.438 ns,
+  clock-pin slew 118.65 ps; figures in `runs/signoff.csv`.
 - `make power-final` on `r32/eco/size/eco`: TBD_POWER.
 
 ### Changes

@@ -27,7 +27,9 @@ its sign-off of `r32/eco/size` failed on hold by 10 ps at one bank data pin,
 which no ECO round after the first repaired. A third round on the
 sign-off's extraction of the sized layout (`make eco-last`, part of `make
 signoff` since 701e60c) was then run on that database by hand, and
-`r32/eco/size/eco` gives TBD_R32_VERDICT (section Release 1.2 candidate).
+`r32/eco/size/eco` gives **SIGNOFF PASS** with 29 checks passed (setup +0.047
+ns, hold +0.037 ns; figures in `runs/signoff.csv`; section Release 1.2
+candidate).
 A one-go rebuild from 701e60c or later, the `--release` run and the views
 are still to be made for release 1.2.
 
@@ -166,7 +168,12 @@ Open and weak points:
   sign-off and the project's checks of `r32/eco/size/eco` from main at
   701e60c, which is what `make signoff` does since that commit (run record
   `runs/r32_release.rst`).
-- Verdict: TBD_R32_VERDICT2
+- Verdict: `signoff run signoff/trac.toml -D variant=r32/eco/size/eco
+  --record` gives SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults
+  and record not applicable): setup +0.047 ns at slow, hold +0.037 ns at
+  fast, port skew 0.429 ns (core_clk) and 0.438 ns (hclk) at slow, clock-pin
+  slew 118.65 ps, IR drop 0.703 mV, 70,359 synthesized cells, mutants 27 of
+  30 and 20 of 20, coverage 99.6% of lines and 98.5% of branches.
 - Power: TBD_R32_POWER
 - Not yet done: `make signoff` from a clean clone of 701e60c or later in one
   go, the `--release` run and the views. `views/` holds release 1.1's views.
