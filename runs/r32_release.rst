@@ -120,3 +120,64 @@ round and signs off ``VARIANT/eco/size/eco``; a round with nothing to repair
 makes no edit (FLW-0961). The sign-off and the project's checks of
 ``r32/eco/size/eco`` were run from main at 701e60c, with the build of the
 r32 clone linked in, as ``make signoff`` runs them after the last round.
+
+Sign-off and checks of r32/eco/size/eco
+---------------------------------------
+
+``signoff run signoff/trac.toml -D variant=r32/eco/size/eco -j 12 --record
+--out build/signoff-r32`` at 701e60c gave SIGNOFF PASS with 29 passed
+(frozen, rebuilt, levels, faults and record not applicable), and wrote
+``runs/signoff.csv``. The project's checks then ran on the same database
+(``make -k scan-shift four-state layout-report power-final hold-cells``
+with the variant set), all passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r30/eco/size (release 1.1)
+     - r32/eco/size/eco
+   * - setup, slow
+     - +0.132 ns
+     - +0.047 ns
+   * - hold, fast
+     - +0.012 ns
+     - +0.037 ns
+   * - port skew, slow (core_clk, hclk)
+     - 0.449, 0.458 ns
+     - 0.429, 0.438 ns
+   * - clock-pin slew, typical
+     - 92.51 ps
+     - 118.65 ps
+   * - IR drop, worst rail
+     - 0.569 mV
+     - 0.703 mV
+   * - synthesized cells (sign-off)
+     - 70,328
+     - 70,359
+   * - placed cells
+     - 79,382
+     - 79,762
+   * - utilization
+     - 57.21%
+     - 57.34%
+   * - core_clk flops at slow (min, mean, max)
+     - 0.985, 2.210, 2.768 ns
+     - 0.999, 2.235, 2.826 ns
+   * - power at full load, half rate, idle
+     - 4.222, 2.585, 0.410 mW
+     - 4.182, 2.553, 0.408 mW
+   * - idle and half rate of full load
+     - 9.7%, 61.2%
+     - 9.8%, 61.0%
+   * - hold cells (scan data chain ends)
+     - 557 (33)
+     - 554 (32)
+   * - mutants, coverage
+     - 26 of 30; 99.6%, 98.0%
+     - 27 of 30; 99.6%, 98.5%
+
+The clock-pin slew rose to 118.65 ps at ``u_sched.g_entry[15].ox[1]`` and is
+within its 150 ps limit. Not made: the one-go ``make signoff`` from 701e60c
+or later, which would run the last round itself, the ``--release`` run and
+the views.

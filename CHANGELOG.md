@@ -21,7 +21,12 @@ rebuild, the `--release` run and the views are still to be made.
   701e60c after `make eco eco-gds PNR_VARIANT=r32/eco/size`: SIGNOFF PASS,
   29 passed; setup +0.047 ns, hold +0.037 ns, port skew 0.429 / 0.438 ns,
   clock-pin slew 118.65 ps; figures in `runs/signoff.csv`.
-- `make power-final` on `r32/eco/size/eco`: TBD_POWER.
+- `make power-final` on `r32/eco/size/eco` (typical, standard cells):
+  4.182, 2.553 and 0.408 mW at full load, half rate and idle; idle 9.8% and
+  half rate 61.0%; 100% of flops gated; clock root 0.067 mW.
+- `make scan-shift four-state layout-report hold-cells` on the same
+  database: 8 of 8 chains, XCHECK PASS, LAYOUT PASS (57.34%), 554 hold
+  cells.
 
 ### Changes
 

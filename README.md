@@ -72,6 +72,11 @@ commit (section Release 1.0).
 | Coverage | sign-off's bars | passed (lines 99.6%, branches 98.0%) | r30/eco/size sign-off | passed |
 | Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | written and checked: `make views-check` passes, worst model-to-flat difference 0.0 ps | r30/eco/size, `make views` | passed |
 
+The table gives release 1.1, the last release. The release 1.2 candidate
+(`r32/eco/size/eco`) is compared with it in `runs/r32_release.rst`: SIGNOFF
+PASS, setup +0.047 ns, hold +0.037 ns, idle 9.8% and half rate 61.0% of
+4.182 mW.
+
 ## Status
 
 Closed: the specification (`doc/interface.rst` with the clock plan,
@@ -174,7 +179,12 @@ Open and weak points:
   fast, port skew 0.429 ns (core_clk) and 0.438 ns (hclk) at slow, clock-pin
   slew 118.65 ps, IR drop 0.703 mV, 70,359 synthesized cells, mutants 27 of
   30 and 20 of 20, coverage 99.6% of lines and 98.5% of branches.
-- Power: TBD_R32_POWER
+- Power: idle 9.8%, half rate 61.0% of 4.182 mW, 100% of flops gated,
+  clock root 0.067 mW (`make power-final`).
+- Project checks on `r32/eco/size/eco`: scan shift 8 of 8 chains, four-state
+  PASS, LAYOUT PASS (57.34% utilization; core_clk flops 0.999 to 2.826 ns,
+  mean 2.235; banks 1.684 to 1.879 ns; hclk 0.949 to 1.619 ns at slow),
+  554 hold cells, 32 of whose chains end on scan data pins.
 - Not yet done: `make signoff` from a clean clone of 701e60c or later in one
   go, the `--release` run and the views. `views/` holds release 1.1's views.
 
@@ -189,13 +199,18 @@ Open and weak points:
   hand on `r30/eco/size` at 3f0c295 (run record `runs/r30_release.rst`).
   The commits after 0a89160 change only `signoff/pending`, documents,
   records and views. The `--release` run was made at 8db599b, after the
-  recorded run had written `runs/signoff.csv`. Release 1.1 has not yet
-  been rebuilt from a clean clone in one go, as run r19 did for 1.0.
+  recorded run had written `runs/signoff.csv` (release 1.1's figures are
+  that file at 91d0610; it now holds the release 1.2 candidate's). The
+  release was rebuilt from a clean clone of 91d0610 in one go with the
+  commands under Use, with every figure, the DEF, the netlists and the GDS
+  layout equal (`runs/r30_rebuild.rst`).
 - Verdict: SIGNOFF PASS (recorded run, 29 passed) and SIGNOFF PASS with
   `--release` (30 passed; frozen, rebuilt, levels and faults not applicable).
 - Power: idle 9.7%, half rate 61.2% of 4.222 mW, 100% of flops gated,
   clock root 0.068 mW (`make power-final`).
-- Database: `6_final.odb` SHA-256 a66dd7e7..., GDS 4296470e...
+- Database: `6_final.odb` SHA-256 a66dd7e7... in its working checkout (a
+  database holds its checkout's source paths, so this hash is not a
+  rebuild figure), GDS 4296470e...
 - Views: written by `make views VIEWS_VARIANT=r30/eco/size
   VIEWS_SIGNOFF=build/signoff-release-r30`; the LEF and the four Liberty
   models are in `views/`, and `views/manifest.txt` lists every view with
