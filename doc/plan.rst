@@ -542,11 +542,13 @@ RTL changes after freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen with the outline. The changes below were made after
-freeze for release 1.1, each for the power report of release 1.0 (the
-Rattlesnake-TRAC power document, section Release 1.0 by clock branch), which
-showed the ungated clock root and the always-clocked registers above the
-idle and half-rate budgets. None changes a port, a register's function or a
-pipeline stage.
+freeze. Those up to a218103 are for release 1.1, each for the power report of
+release 1.0 (the Rattlesnake-TRAC power document, section Release 1.0 by
+clock branch), which showed the ungated clock root and the always-clocked
+registers above the idle and half-rate budgets; none of them changes a port,
+a register's function or a pipeline stage. 47929f6 is for release 1.2 and
+changes the function where a window is predicted late, for the failing run
+that it names.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +588,7 @@ pipeline stage.
        the trunk row it was clocked 1.53 ns ahead of the mean at slow
        (r27/eco), outside the port skew window, since it captures ``rst_n``.
        It loads in exactly the cycles in which it can change.
-   * - (this change)
+   * - 47929f6
      - A window predicted after the row below its bottom row has begun is
        dropped and counted instead of filled into its entry. Run
        ``+test=races`` failed on release 1.1: a window whose entry was
