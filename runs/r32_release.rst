@@ -178,6 +178,8 @@ with the variant set), all passing.
      - 27 of 30; 99.6%, 98.5%
 
 The clock-pin slew rose to 118.65 ps at ``u_sched.g_entry[15].ox[1]`` and is
-within its 150 ps limit. Not made: the one-go ``make signoff`` from 701e60c
-or later, which would run the last round itself, the ``--release`` run and
-the views.
+within its 150 ps limit. ``signoff run signoff/trac.toml -D
+variant=r32/eco/size/eco --release`` at 0f12a1a gave SIGNOFF PASS with 30
+passed (frozen, rebuilt, levels and faults not applicable). Not made: the
+one-go ``make signoff`` from 701e60c or later, which would run the last round
+itself.

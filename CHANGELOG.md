@@ -20,7 +20,8 @@ rebuild, the `--release` run and the views are still to be made.
 - `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --record` at
   701e60c after `make eco eco-gds PNR_VARIANT=r32/eco/size`: SIGNOFF PASS,
   29 passed; setup +0.047 ns, hold +0.037 ns, port skew 0.429 / 0.438 ns,
-  clock-pin slew 118.65 ps; figures in `runs/signoff.csv`.
+  clock-pin slew 118.65 ps; figures in `runs/signoff.csv`. With
+  `--release` on the same database: SIGNOFF PASS, 30 passed.
 - `make power-final` on `r32/eco/size/eco` (typical, standard cells):
   4.182, 2.553 and 0.408 mW at full load, half rate and idle; idle 9.8% and
   half rate 61.0%; 100% of flops gated; clock root 0.067 mW.
@@ -56,8 +57,8 @@ rebuild, the `--release` run and the views are still to be made.
 
 ### Known points
 
-- Release 1.2 needs `make signoff` in one go from 701e60c or later, the
-  `--release` run and the views; `views/` holds release 1.1's.
+- Release 1.2 needs `make signoff` in one go from 701e60c or later and its
+  views; `views/` holds release 1.1's.
 - Mutants 11, 13 and 31 survive (27 of 30 caught).
 - Counter saturation is reached only in `make monitor`.
 

@@ -30,8 +30,9 @@ signoff` since 701e60c) was then run on that database by hand, and
 `r32/eco/size/eco` gives **SIGNOFF PASS** with 29 checks passed (setup +0.047
 ns, hold +0.037 ns; figures in `runs/signoff.csv`; section Release 1.2
 candidate).
-A one-go rebuild from 701e60c or later, the `--release` run and the views
-are still to be made for release 1.2.
+`--release` on the same database gives SIGNOFF PASS with 30 passed. A one-go
+rebuild from 701e60c or later and the views are still to be made for
+release 1.2.
 
 Every register sits behind two clock gates, the first row of them beside the
 clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
@@ -185,8 +186,11 @@ Open and weak points:
   PASS, LAYOUT PASS (57.34% utilization; core_clk flops 0.999 to 2.826 ns,
   mean 2.235; banks 1.684 to 1.879 ns; hclk 0.949 to 1.619 ns at slow),
   554 hold cells, 32 of whose chains end on scan data pins.
+- `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --release
+  --out build/signoff-release-r32` at 0f12a1a: SIGNOFF PASS, 30 passed
+  (frozen, rebuilt, levels and faults not applicable).
 - Not yet done: `make signoff` from a clean clone of 701e60c or later in one
-  go, the `--release` run and the views. `views/` holds release 1.1's views.
+  go, and the views in `views/`, which holds release 1.1's.
 
 ## Release 1.1
 
