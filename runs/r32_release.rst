@@ -180,6 +180,8 @@ with the variant set), all passing.
 The clock-pin slew rose to 118.65 ps at ``u_sched.g_entry[15].ox[1]`` and is
 within its 150 ps limit. ``signoff run signoff/trac.toml -D
 variant=r32/eco/size/eco --release`` at 0f12a1a gave SIGNOFF PASS with 30
-passed (frozen, rebuilt, levels and faults not applicable). Not made: the
-one-go ``make signoff`` from 701e60c or later, which would run the last round
-itself.
+passed (frozen, rebuilt, levels and faults not applicable), and ``make
+views views-check VIEWS_VARIANT=r32/eco/size/eco`` on that run passed (VIEWS
+PASS, worst model-to-flat difference 0.0 ps; the views stay in the build
+folder). Not made: the one-go ``make signoff`` from 701e60c or later, which
+would run the last round itself.

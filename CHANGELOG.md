@@ -57,8 +57,9 @@ rebuild, the `--release` run and the views are still to be made.
 
 ### Known points
 
-- Release 1.2 needs `make signoff` in one go from 701e60c or later and its
-  views; `views/` holds release 1.1's.
+- Release 1.2 needs `make signoff` in one go from 701e60c or later. The
+  candidate's views pass `make views-check` (worst difference 0.0 ps) but
+  are not in `views/`, which holds release 1.1's.
 - Mutants 11, 13 and 31 survive (27 of 30 caught).
 - Counter saturation is reached only in `make monitor`.
 

@@ -30,9 +30,10 @@ signoff` since 701e60c) was then run on that database by hand, and
 `r32/eco/size/eco` gives **SIGNOFF PASS** with 29 checks passed (setup +0.047
 ns, hold +0.037 ns; figures in `runs/signoff.csv`; section Release 1.2
 candidate).
-`--release` on the same database gives SIGNOFF PASS with 30 passed. A one-go
-rebuild from 701e60c or later and the views are still to be made for
-release 1.2.
+`--release` on the same database gives SIGNOFF PASS with 30 passed, and its
+views pass `make views-check`. A one-go rebuild from 701e60c or later is
+still to be made for release 1.2, and `views/` keeps release 1.1's views
+until then.
 
 Every register sits behind two clock gates, the first row of them beside the
 clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
@@ -189,8 +190,11 @@ Open and weak points:
 - `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --release
   --out build/signoff-release-r32` at 0f12a1a: SIGNOFF PASS, 30 passed
   (frozen, rebuilt, levels and faults not applicable).
+- Views: `make views views-check VIEWS_VARIANT=r32/eco/size/eco
+  VIEWS_SIGNOFF=$PWD/build/signoff-release-r32` passed (VIEWS PASS, worst
+  model-to-flat difference 0.0 ps); they stay in the build folder.
 - Not yet done: `make signoff` from a clean clone of 701e60c or later in one
-  go, and the views in `views/`, which holds release 1.1's.
+  go. `views/` holds release 1.1's views.
 
 ## Release 1.1
 
