@@ -70,8 +70,8 @@ module trac
   logic [15:0]      cfg_rate_y;
   logic [15:0]      cfg_rate_z;
   logic [15:0]      cfg_star_enable;
-  logic [1:0][11:0] thr_copy;
-  logic [1:0][15:0] glim_copy;
+  logic [11:0]      thr_copy;
+  logic [15:0]      glim_copy;
 
   logic        vec_read;
   logic [3:0]  vec_star;
@@ -215,6 +215,8 @@ module trac
     .cfg_rate_y      (cfg_rate_y),
     .cfg_rate_z      (cfg_rate_z),
     .cfg_star_enable (cfg_star_enable),
+    .cfg_threshold   (thr_copy),
+    .cfg_gate_limit  (glim_copy),
     .vec_read        (vec_read),
     .vec_star        (vec_star),
     .vec_x           (vec_x),
@@ -314,7 +316,6 @@ module trac
       .slab_select (slab_lanes[l]),
       .slab_word   (slab_word),
       .slab_data   (slab_data),
-      .thr_copy    (thr_copy),
       .res_valid   (res_valid[l]),
       .res_ready   (res_ready[l]),
       .res         (res[l])
@@ -328,7 +329,6 @@ module trac
     .res_valid (res_valid),
     .res_ready (res_ready),
     .res       (res),
-    .glim_copy (glim_copy),
     .rec_valid (rec_valid),
     .rec_ready (rec_ready),
     .rec_data  (rec_data)

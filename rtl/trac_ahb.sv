@@ -135,21 +135,19 @@ module trac_ahb (
     end
   end
 
-  // core side state
-  trac_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_ack_sync (
+  // core side state. hresetn does not change the core, so these synchronizers
+  // have no reset: they sample the core's signals in every cycle, during the
+  // fabric reset too, and a transfer is never judged on a reset value.
+  trac_sync u_ack_sync (
     .clk (port_gclk),
-    .rst (hrst),
+    .rst (1'b0),
     .d   (core_ack),
     .q   (ack_seen)
   );
 
-  trac_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_running_sync (
+  trac_sync u_running_sync (
     .clk (port_gclk),
-    .rst (hrst),
+    .rst (1'b0),
     .d   (core_running),
     .q   (core_seen_running)
   );

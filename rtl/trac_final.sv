@@ -9,8 +9,6 @@ module trac_final
   output logic [LANES-1:0]    res_ready,
   input  result_t [LANES-1:0] res,
 
-  input  logic [1:0][15:0]    glim_copy,
-
   output logic                rec_valid,
   input  logic                rec_ready,
   output logic [63:0]         rec_data
@@ -226,7 +224,7 @@ module trac_final
   logic gate;
   logic [63:0] record;
 
-  assign limit = glim_copy[stage_win.frame[0]];
+  assign limit = stage_win.glim;
   assign centroid_x = {stage_win.ox, 8'd0} + 18'(stage_quotient_x);
   assign centroid_y = {stage_win.oy, 8'd0} + 18'(stage_quotient_y);
 

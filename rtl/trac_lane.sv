@@ -15,8 +15,6 @@ module trac_lane
   input  logic [7:0]       slab_word,
   input  logic [383:0]     slab_data,
 
-  input  logic [1:0][11:0] thr_copy,
-
   output logic             res_valid,
   input  logic             res_ready,
   output result_t          res
@@ -357,7 +355,7 @@ module trac_lane
   logic [12:0] level;
   logic level_clock;
 
-  assign threshold = thr_copy[win.frame[0]];
+  assign threshold = win.thr;
 
   trac_clock_gate u_level_gate (
     .clk     (unit_clock),

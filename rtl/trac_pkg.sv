@@ -9,6 +9,8 @@ package trac_pkg;
     logic [9:0]  oy;
     logic [17:0] px;
     logic [17:0] py;
+    logic [11:0] thr;
+    logic [15:0] glim;
   } window_t;
 
   typedef struct packed {

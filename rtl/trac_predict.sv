@@ -16,6 +16,8 @@ module trac_predict (
   input  logic [15:0]       cfg_rate_y,
   input  logic [15:0]       cfg_rate_z,
   input  logic [15:0]       cfg_star_enable,
+  input  logic [11:0]       cfg_threshold,
+  input  logic [15:0]       cfg_gate_limit,
 
   output logic              vec_read,
   output logic [3:0]        vec_star,
@@ -785,6 +787,8 @@ module trac_predict (
       ent_win.oy    <= 10'(row - 18'sd3);
       ent_win.px    <= position_x[17:0];
       ent_win.py    <= position_y[17:0];
+      ent_win.thr   <= cfg_threshold;
+      ent_win.glim  <= cfg_gate_limit;
       ent_bottom    <= seq0 + row[11:0] + 12'd4;
     end
   end

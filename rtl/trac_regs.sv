@@ -27,8 +27,8 @@ module trac_regs (
   output logic [15:0]            cfg_rate_y,
   output logic [15:0]            cfg_rate_z,
   output logic [15:0]            cfg_star_enable,
-  output logic [1:0][11:0]       thr_copy,
-  output logic [1:0][15:0]       glim_copy,
+  output logic [11:0]            thr_copy,
+  output logic [15:0]            glim_copy,
 
   input  logic                   vec_read,
   input  logic [3:0]             vec_star,
@@ -182,7 +182,7 @@ module trac_regs (
   logic        status_enable;
   logic        status_gclk;
   logic        copy_gclk;
-  logic [1:0]  limit_copy_gclk;
+  logic        limit_copy_gclk;
   logic        moved_enable;
   logic        moved_gclk;
   logic [15:0] vector_gclk;
@@ -768,30 +768,22 @@ module trac_regs (
     end
   end
 
-  // threshold and gate limit copies, indexed by the new frame number's bit 0
-  for (genvar i = 0; i < 2; i++) begin : g_limit_copy
-    logic [11:0] threshold_copy;
-    logic [15:0] gate_limit_copy;
+  // threshold and gate limit copies of the frame; the predictor binds them to each window
+  trac_clock_gate u_limit_copy_gate (
+    .clk     (unit_gclk),
+    .en      (rst | frame_start),
+    .test_en (scan_en),
+    .gclk    (limit_copy_gclk)
+  );
 
-    trac_clock_gate u_limit_copy_gate (
-      .clk     (unit_gclk),
-      .en      (rst | (frame_start & (frame_next[0] == 1'(i)))),
-      .test_en (scan_en),
-      .gclk    (limit_copy_gclk[i])
-    );
-
-    always_ff @(posedge limit_copy_gclk[i]) begin
-      if (rst) begin
-        threshold_copy  <= '0;
-        gate_limit_copy <= '0;
-      end else begin
-        threshold_copy  <= threshold;
-        gate_limit_copy <= gate_limit;
-      end
+  always_ff @(posedge limit_copy_gclk) begin
+    if (rst) begin
+      thr_copy  <= '0;
+      glim_copy <= '0;
+    end else begin
+      thr_copy  <= threshold;
+      glim_copy <= gate_limit;
     end
-
-    assign thr_copy[i]  = threshold_copy;
-    assign glim_copy[i] = gate_limit_copy;
   end
 
   // star vectors

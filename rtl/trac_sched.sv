@@ -73,6 +73,8 @@ module trac_sched
   logic [9:0]  entry_oy     [ENTRIES];
   logic [17:0] entry_px     [ENTRIES];
   logic [17:0] entry_py     [ENTRIES];
+  logic [11:0] entry_thr    [ENTRIES];
+  logic [15:0] entry_glim   [ENTRIES];
   logic [11:0] entry_bottom [ENTRIES];
   logic [7:0]  entry_last   [ENTRIES];
 
@@ -372,6 +374,8 @@ module trac_sched
       assign_next.oy    = assign_next.oy | ({10{assign_one[entry]}} & entry_oy[entry]);
       assign_next.px    = assign_next.px | ({18{assign_one[entry]}} & entry_px[entry]);
       assign_next.py    = assign_next.py | ({18{assign_one[entry]}} & entry_py[entry]);
+      assign_next.thr   = assign_next.thr | ({12{assign_one[entry]}} & entry_thr[entry]);
+      assign_next.glim  = assign_next.glim | ({16{assign_one[entry]}} & entry_glim[entry]);
     end
   end
 
@@ -489,6 +493,8 @@ module trac_sched
     logic [9:0]       oy;
     logic [17:0]      px;
     logic [17:0]      py;
+    logic [11:0]      thr;
+    logic [15:0]      glim;
     logic [11:0]      bottom;
     logic [7:0]       last_word;
 
@@ -526,6 +532,8 @@ module trac_sched
       oy        <= ent_win.oy;
       px        <= ent_win.px;
       py        <= ent_win.py;
+      thr       <= ent_win.thr;
+      glim      <= ent_win.glim;
       bottom    <= ent_bottom;
       last_word <= fill_column[9:2];
     end
@@ -594,6 +602,8 @@ module trac_sched
     assign entry_oy[entry]        = oy;
     assign entry_px[entry]        = px;
     assign entry_py[entry]        = py;
+    assign entry_thr[entry]       = thr;
+    assign entry_glim[entry]      = glim;
     assign entry_bottom[entry]    = bottom;
     assign entry_last[entry]      = last_word;
   end
