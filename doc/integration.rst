@@ -192,7 +192,7 @@ Power-up runs as follows:
 2. Hold ``rst_n`` asserted for at least 11 cycles of ``clk`` and ``hresetn``
    for at least 3 cycles of ``hclk``. They may be released in either order.
 3. Wait at least four ``hclk`` cycles after ``rst_n`` is released before the
-   first AHB transfer. Earlier transfers get an ERROR response.
+   first AHB transfer. Earlier transfers can get an ERROR response.
 4. Program the camera geometry, rate, thresholds and star vectors, then set
    ``CTRL.ENABLE``. The first frame starts at the next ``pix_sof``.
 

@@ -241,14 +241,19 @@ because every register has a synchronous reset.
    * - ``hresetn``
      - 3 cycles of ``hclk``
      - the AHB slave and, through a synchronizer, the core side of the
-       handshake; registers in the core keep their values
+       handshake; registers in the core, the rate and vector stages
+       included, keep their values
 
-While ``rst_n`` is asserted, and for up to four ``hclk`` cycles after it is
-released, every AHB transfer to the block gets an ERROR response, the pixel
-port ignores every beat, and ``rec_valid`` is 0. A transfer that was waiting
-when ``rst_n`` was asserted is answered with ERROR unless its OKAY had already
-been returned. The minimum of 11 core cycles covers the two-stage
-synchronizer and one ``hclk`` period on the other side with margin.
+While ``rst_n`` is asserted, every AHB transfer to the block gets an ERROR
+response, the pixel port ignores every beat, and ``rec_valid`` is 0. A
+transfer within four ``hclk`` cycles after the release can still get ERROR,
+and later ones are served. The four ``hclk`` cycles apply to AHB transfers
+alone: the pixel port takes beats from the first ``clk`` cycle after
+``rst_n`` is released. A transfer that the core had executed before
+``rst_n`` was asserted gets OKAY, up to four ``hclk`` cycles after the
+assertion; any other transfer waiting then gets ERROR. The minimum of 11
+core cycles covers the two-stage synchronizer and one ``hclk`` period on the
+other side with margin.
 
 While ``hresetn`` is asserted ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. A
 request that the core had not yet executed is abandoned and never executed
@@ -501,7 +506,7 @@ Centroid records
 One record leaves for every window that is measured. ``rec_data`` and
 ``rec_valid`` change only after a rising edge of ``clk`` at which
 ``rec_valid`` was 0 or ``rec_ready`` was 1, so a record is held until it is
-taken. ``rec_ready`` may be held low for any time. Records then wait in the
+taken or ``rst_n`` is asserted. ``rec_ready`` may be held low for any time. Records then wait in the
 block, the lanes stop, and windows that can no longer be read in time are
 dropped and counted.
 
@@ -552,7 +557,8 @@ with at most 24 cycles between the windows on one lane.
 Windows with the same bottom row share slab reads. Up to LANES windows that
 need the same words of the same bottom row, with ``OX`` of 16 or more and
 free lanes (no lane holds a window or a record when their bottom row begins),
-and whose bottom row carries their last pixel, are read together: their
+whose bottom row carries their last pixel, and with no gap in ``pix_valid``
+between their last pixels, are read together: their
 records leave within LANES cycles of each other when ``rec_ready`` is 1, and
 each still within 44 cycles of its last pixel. A window whose last pixel lies
 in the first half of a word, with a gap in ``pix_valid`` after that beat, is
@@ -640,7 +646,8 @@ nothing. Unused bits read as 0 and are ignored on write.
    * - 0x034
      - ``STAR_STATUS``
      - RO
-     - ``[15:0]`` star enabled but not measured in the current frame
+     - ``[15:0]`` enabled stars that the predictor found not measurable in
+       the current frame (none while ENABLE is 0)
    * - 0x038
      - ``DROP_COUNT``
      - RW
@@ -727,8 +734,9 @@ The slave samples the address phase when ``ahb_hsel``, ``ahb_hready`` and
 NONSEQ or SEQ transfer is passed to the core domain and inserts wait states
 until the core has answered (typically six to eight ``hclk`` cycles). An
 ERROR takes the usual two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` =
-0, then with ``ahb_hreadyout`` = 1. Transfers are executed in order, each
-exactly once.
+0, then with ``ahb_hreadyout`` = 1. An unsupported transfer gets the two
+ERROR cycles at once, without wait states. Transfers are executed in order,
+each exactly once.
 
 Frame start
 -----------
@@ -750,8 +758,9 @@ line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
    after the row below the window's bottom row has begun is dropped (see
    Drops and errors).
 
-A frame start while the predictor is still at work restarts it, and the stars
-it had not reached miss that frame's rotation. The predictor needs about 750
+A frame start while the predictor is still at work restarts it. The stars
+it had not reached miss that frame's rotation, and neither they nor the star
+in progress get a window in that frame or a count in ``DROP_COUNT``. The predictor needs about 750
 cycles for 16 stars, plus any wait for an entry whose window of the previous
 frame is still being read, so frames of at least four rows are safe.
 
@@ -909,4 +918,5 @@ unseen.
 
 A dropped window gives no record. A window once started is never cut short
 by the next frame's prediction, as every window carries its own origin,
-prediction, star index and frame number.
+prediction, star index, frame number, threshold and gate limit, whatever
+number of frame starts pass before it is read.

@@ -332,6 +332,8 @@ All core-domain units share ``clk``, the synchronous active-high reset
      logic [9:0]  oy;
      logic [17:0] px;        // prediction, 10.8
      logic [17:0] py;
+     logic [11:0] thr;       // frame's THRESHOLD copy
+     logic [15:0] glim;      // frame's GATE_LIMIT copy
    } window_t;
    typedef struct packed {
      window_t     win;
@@ -366,9 +368,11 @@ issued before the abort has passed.
 Lanes to finalizer: ``res_valid``, ``res_ready``, ``res`` (result_t), one set
 per lane.
 
-Register file to the other units: the per-frame copies (``cfg_*``), with
-``thr_copy[1:0][11:0]`` and ``glim_copy[1:0][15:0]`` kept for the last two
-frames and chosen by the window's frame number bit 0. ``frame_num[15:0]``.
+Register file to the other units: the per-frame copies (``cfg_*``,
+``thr_copy[11:0]``, ``glim_copy[15:0]``) and ``frame_num[15:0]``. The
+predictor writes the threshold and gate limit copies into each window as it
+predicts it, because a window can be held over any number of frame starts,
+and the lanes and the finalizer use only the window's own values.
 Counter inputs: ``drop_inc[4:0]`` (windows dropped this cycle), ``line_error``,
 predictor status.
 
