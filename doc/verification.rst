@@ -210,6 +210,29 @@ whose record is required, so a read that still reached the lane after the drop
 would change a required record. The frames rotate the stars and the alignment
 of the windows in the word.
 
+Each window must keep the ``THRESHOLD`` and ``GATE_LIMIT`` of its own frame
+however many frame starts pass before it is read (Rattlesnake-TRAC interface,
+Frame start). Two sets of rounds hold 16 windows side by side on bottom row 7,
+from column 880 on, past later frame starts. The windows are measured with
+``THRESHOLD`` 50 and ``GATE_LIMIT`` 300 over spots near their predictions, so
+a record computed with a later frame's values differs in ``signal``,
+``x`` and ``y`` or in ``gate``. The later frames have ``STAR_ENABLE`` at 0 and
+predict nothing. Every record is required.
+
+- The backpressure run ends with three rounds in which ``rec_ready`` is low
+  from the first beat of the frame. Rows 8 to 11 and every row of the later
+  frames are 100 beats long and never reach the windows' columns. Two frames
+  of ten rows follow with ``GATE_LIMIT`` at 0, then two with ``THRESHOLD`` at
+  250, and in the third round six, with one or both registers written before
+  five of them. ``rec_ready`` rises after the last of these frames.
+- The races run ends with three rounds in which ``rec_ready`` stays at 1 and
+  row 7, the frame's last row, is followed at once by a run of 20, 200 or 60
+  frames of one beat, each beat a ``pix_sof``. These beats write the banks in
+  every cycle, so most windows are read only after the run. The run's frames
+  have ``GATE_LIMIT`` at 0, ``THRESHOLD`` at 250, and both changed (10 and
+  0). ``FRAME`` is read after each run, and the records are not held to the
+  latency bounds.
+
 Windows are matched to records by star and frame number modulo 8 among the
 windows whose frame has started. The frame number of a window is the value of
 ``FRAME`` during its frame, so the first frame after reset is 1.
@@ -241,6 +264,18 @@ transfer "sampled" is one whose address phase the slave takes.
      - 0 after the second ``clk`` edge that samples ``rst_n`` low
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - 1 and 0 after the first ``hclk`` edge that samples ``hresetn`` low
+
+The resets run ends with a ``FOCAL`` read or write presented in the first
+``hclk`` cycle after ``hresetn`` has been low for three cycles. With
+``hresetn`` alone it must get OKAY and take effect (twice for each
+direction). In 80 more transfers ``rst_n`` falls before ``hresetn`` and is
+released from 18 ns before to 60 ns after the ``hclk`` edge that samples the
+address phase, in steps of 2 ns, each step once for a read and once for a
+write. Since ``rst_n`` moves only with ``clk``, the bench waits for a ``clk``
+phase that puts the release within 0.5 ns of the step. Once the ERROR window
+after the release has passed, ``FOCAL`` is read back. It must hold the
+written value only after an OKAY that the table allows, and otherwise its
+value before the transfer, which after a core reset is 0.
 
 A frame made of a single beat needs time for the predictor before the status
 and vectors are read. The predictor needs about 750 cycles for 16 stars, so
@@ -302,9 +337,11 @@ the RTL at 7.52 ns.
        minimum lengths, each reset alone at its minimum length asserted in
        every ``hclk`` cycle from the address phase of a read and of a write
        through the end of its data phase, both parities, an access in the
-       first cycle after each reset, then a frame against the model
+       first cycle after each reset, an access in the first cycle after
+       ``hresetn`` with ``rst_n`` released from 18 ns before to 60 ns after
+       its address phase (above), then a frame against the model
      - R3
-     - 68,000
+     - 81,000
    * - ``+test=host``
      - register map, masks and reset values, every ERROR case, staged rate
        and vector writes, frame tags, ``HEIGHT`` limits, ``ENABLE`` off,
@@ -349,9 +386,11 @@ the RTL at 7.52 ns.
        four frames with windows at the same columns on bottom rows 10 and
        11 held back together; four frames with a lone first half of a word
        written under row-10 windows; 54 frames in which the first read of a
-       word by row-10 windows meets the write of that word by row 11
+       word by row-10 windows meets the write of that word by row 11; three
+       rounds of 16 windows held by ``rec_ready`` over two or six frame starts
+       that change ``THRESHOLD`` and ``GATE_LIMIT`` (above)
      - R4
-     - 627,000
+     - 651,000
    * - ``+test=sharing``
      - overlapping windows on one bottom row sharing slab reads, identical
        windows of two stars, a 60-cycle ``pix_valid`` gap after the first
@@ -379,9 +418,14 @@ the RTL at 7.52 ns.
        must drop in all four; the "early" race frame of the backpressure run
        at a delay of 9 cycles once for every star; a frame of 40 one-beat
        rows, which pass faster than the predictor, so that all 16 windows
-       are predicted late and must drop
+       are predicted late and must drop; ten arrival frames on rows 611 to
+       960 since reset, in which stars 5 to 7 get their lanes as a run of
+       one-beat rows ends; the two frames with rows of one beat described
+       under Faults found; three runs of one-beat frames after 16 windows
+       on a frame's last row, with ``THRESHOLD`` and ``GATE_LIMIT`` changed
+       for the run (above)
      -
-     - 185,000
+     - 285,000
    * - ``+test=saturation``
      - ``make monitor`` only: 4,100 one-beat frames of up to 16 windows
        that all drop, and 65,540 rejected vector writes, so that
@@ -390,16 +434,13 @@ the RTL at 7.52 ns.
        0xFFFF, and are then cleared by a write and count again
      -
      - 3,282,000
-       must drop in all four; the early race frame once for every star; ten
-       arrival frames on rows 611 to 960 since reset, in which stars 5 to 7
-       get their lanes as a run of one-beat rows ends
-     -
-     - 259,000
 
 The eleven runs of release 1.1 take about 32 s together in the sign-off's
 bench check with two jobs (run mutbench2-bench), and two to three times as
 long on the netlist. The races run adds about 2.5 s, and takes the last of
-the twelve runs allowed.
+the twelve runs allowed. The held-window rounds and the reset release sweep
+add 51,000 cycles to the backpressure, races and resets runs, about 2.5% of
+the simulated cycles of all twelve.
 
 The saturation run is too long for the sign-off's bench, so it runs in
 ``make monitor`` alone (49.3 s in ``build/monitor/design``). Its pixel and
@@ -836,6 +877,9 @@ Not covered
 - Capture in test mode and the test value of any register: the scan shift
   simulation only flushes the chains.
 - Every LANES value other than the one that ``CONFIG`` reports.
+- A transfer sampled in the last 1 ns before ``rst_n`` rises. The bench
+  counts the core as released from the ``clk`` edge after which it drives
+  the release, so such a transfer may get either response.
 - A lane abort between two slabs of one window. The sweep of 132 frames
   described under surviving mutants dropped the window only at its first
   slab.

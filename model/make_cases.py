@@ -70,6 +70,7 @@ H_LANES = 13
 H_FOREIGN = 14
 H_XRST = 15
 H_WRAT = 16
+H_RELEASE = 17
 H_PREFIX = 18
 H_REPEAT = 19
 H_END = 31
@@ -192,7 +193,7 @@ class Case:
     def frame(self, spots_for=None, segments=((16, 512),), valid=VALID_FULL, param=0,
               gaps=(), sol_first=True, seed=None, background=180, noise=0x3F,
               status_cycles=STATUS_CYCLES, optional=False, latency=False, onerow=False,
-              at=None, groups=None, spread=(), must_drop=()):
+              at=None, groups=None, spread=(), must_drop=(), held=False):
         self.sync_host()
         windows = self.model.frame_start()
         index = len(self.frames)
@@ -256,7 +257,7 @@ class Case:
             alone = all(abs(position[n] - other) >= BOUND_SPACING
                         for m, other in enumerate(position) if key[m] != key[n])
             bounded = (not flags & W_OPTIONAL and self.ready_mode == READY_HIGH
-                       and reads_free(window, beats_of))
+                       and not held and reads_free(window, beats_of))
             if bounded:
                 flags |= W_QUEUE
                 if alone:
@@ -333,6 +334,26 @@ class Case:
         mark = self.pixel_mark()
         self.wait_host_for(mark)
         return mark
+
+    def beat_frames(self, count):
+        """Frames of one beat each, back to back, so that every beat is a pix_sof.
+
+        They share one entry of the frame table and may predict no window.
+        """
+        self.sync_host()
+        index = len(self.frames)
+        for _ in range(count):
+            assert not self.model.frame_start()
+            self.start_row(1)
+        self.frames.append(word(self.rng.randrange(1, 1 << 30), 180, 0x3F, len(self.spots), 0,
+                                len(self.windows), 0, self.model.frame))
+        self.must_drop[index] = 0
+
+        def body():
+            self.p(P_FRAME, index, 1)
+            self.p(P_ROWS, 1, 1, VALID_FULL, 0)
+        self.repeat_pixel(count, body)
+        return index
 
     # host thread
 
@@ -1123,8 +1144,66 @@ def case_backpressure(directory):
     for number, (kind, share, delta) in enumerate(RACE_FRAMES):
         info = race_frame(case, number, kind, share, delta)
     case.h_dropchk(first, info["index"])
+    held_setup(case)
+    for changes in HELD_CHANGES:
+        info = held_frames(case, changes)
+    case.h_dropchk(first, info["index"])
     case.finish()
     return case.write(directory, 6000)
+
+
+# writes before each frame that follows the held one
+HELD_CHANGES = (
+    ({tm.ADDR_GATE_LIMIT: 0}, {}),
+    ({tm.ADDR_THRESHOLD: 250}, {}),
+    ({tm.ADDR_THRESHOLD: 250, tm.ADDR_GATE_LIMIT: 0}, {tm.ADDR_THRESHOLD: 10},
+     {tm.ADDR_GATE_LIMIT: 2000}, {tm.ADDR_THRESHOLD: 900, tm.ADDR_GATE_LIMIT: 40}, {},
+     {tm.ADDR_THRESHOLD: 250, tm.ADDR_GATE_LIMIT: 0}),
+)
+HELD_ROWS = 10
+HELD_BEATS = 100
+HELD_ORIGINS = {star: (880 + 8 * star, 0) for star in range(16)}
+HELD_THRESHOLD = 50
+HELD_GATE_LIMIT = 300
+
+
+def held_setup(case):
+    """Sixteen windows side by side on bottom row 7, from column 880 on."""
+    case.configure(height=16, center=(512.0, 8.0), rate=(0, 0, 0), threshold=HELD_THRESHOLD,
+                   gate_limit=HELD_GATE_LIMIT)
+    program_stars(case, [case.vector_to(ox + 3.5 + 0.1, oy + 3.5 - 0.1)
+                         for ox, oy in HELD_ORIGINS.values()])
+
+
+def held_restore(case):
+    case.h_wr(tm.ADDR_THRESHOLD, HELD_THRESHOLD)
+    case.h_wr(tm.ADDR_GATE_LIMIT, HELD_GATE_LIMIT)
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0xFFFF)
+
+
+def held_frames(case, changes):
+    """Records of 16 windows held back over later frames that change THRESHOLD and GATE_LIMIT.
+
+    rec_ready is low from the first beat of the frame until every later frame has been
+    sent. Rows 8 to 11 and the later frames have rows of 100 beats, which never reach
+    the windows, so no window may drop, and each record must carry the threshold and the
+    gate limit of its own frame. The later frames predict nothing.
+    """
+    held_restore(case)
+    case.sync_host()
+    case.p_ready(READY_LOW)
+    held = case.frame(case.spots_at_predictions(), segments=((8, 512), (4, HELD_BEATS)))
+    got = {window.star: (window.ox, window.oy) for window in held["windows"]}
+    assert got == HELD_ORIGINS, got
+    case.check_status(held)
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0)
+    for values in changes:
+        for addr, value in values.items():
+            case.h_wr(addr, value)
+        info = case.frame(None, segments=((HELD_ROWS, HELD_BEATS),), status_cycles=START_CYCLES)
+    case.p_ready(READY_HIGH)
+    case.wait_records(held["index"])
+    return info
 
 
 CONTEST_FRAMES = 16
@@ -1709,6 +1788,14 @@ def case_resets(directory):
             # the other parity of completed transfers
             case.h_rd(tm.ADDR_ID)
 
+    # a transfer in the first cycle after hresetn, alone and with rst_n released around
+    # its address phase
+    for number, write in enumerate((1, 0, 1, 0)):
+        release_after_fabric_reset(case, write, RST_FABRIC, 0, 0x2100 + number)
+    for write in (1, 0):
+        for number, offset in enumerate(RELEASE_OFFSETS):
+            release_after_fabric_reset(case, write, RST_BOTH, offset, 0x3100 + number)
+
     case.check_registers()
     base_setup(case, height)
     program_stars(case, vectors)
@@ -1718,6 +1805,30 @@ def case_resets(directory):
     case.h_dropchk(info["index"], info["index"])
     case.finish()
     return case.write(directory, 1500)
+
+
+# rst_n released this long after the address phase, in ps
+RELEASE_OFFSETS = range(-18000, 60001, 2000)
+
+
+def release_after_fabric_reset(case, write, which, offset, data):
+    """hresetn for three cycles and a FOCAL transfer in the first cycle after it.
+
+    With RST_BOTH, rst_n is low from before hresetn falls until `offset` ps after the
+    address phase is sampled. A transfer sampled with rst_n low must get ERROR and leave
+    FOCAL at its reset value, and FOCAL must hold the write after an OKAY.
+    """
+    case.h_wr(tm.ADDR_FOCAL, data ^ 0x0A50)
+    if which == RST_FABRIC:
+        before = case.model.read(tm.ADDR_FOCAL)[1]
+        if write:
+            case.model.write(tm.ADDR_FOCAL, data)
+    else:
+        case.after_core_reset()
+        before = case.model.read(tm.ADDR_FOCAL)[1]
+    case.host_op(H_RELEASE, tm.ADDR_FOCAL | write << 12, data, offset, which, before)
+    # with rst_n released first an OKAY is allowed, so the next write sets FOCAL again
+    case.h_wr(tm.ADDR_FOCAL, data)
 
 
 def clone(model):
@@ -2093,8 +2204,42 @@ def case_races(directory):
     case.h_dropchk(first, info["index"])
     info = short_row_frames(case)
     case.h_dropchk(first, info["index"])
+    held_setup(case)
+    for changes, count in BEAT_RUNS:
+        index = beat_run_frames(case, changes, count)
+    case.h_dropchk(first, index)
     case.finish()
     return case.write(directory, 6000)
+
+
+# writes for the frames of the run, and the frames in the run
+BEAT_RUNS = (({tm.ADDR_GATE_LIMIT: 0}, 20),
+             ({tm.ADDR_THRESHOLD: 250}, 200),
+             ({tm.ADDR_THRESHOLD: 10, tm.ADDR_GATE_LIMIT: 0}, 60))
+
+
+def beat_run_frames(case, changes, count):
+    """Windows on the last row of a frame whose reads wait behind a run of one-beat frames.
+
+    rec_ready stays at 1. The sixteen windows end late in row 7, and the run of `count`
+    frames follows its last beat with no gap, so most of them are read only after the
+    run, many frame starts later. THRESHOLD, GATE_LIMIT or both are written for the
+    frames of the run, and each record must carry the values of its own frame.
+    """
+    held_restore(case)
+    # the host must be done before row 7 ends, since any gap before the run frees the reads
+    info = case.frame(case.spots_at_predictions(), segments=((8, 512),), status_cycles=2600,
+                      held=True)
+    got = {window.star: (window.ox, window.oy) for window in info["windows"]}
+    assert got == HELD_ORIGINS, got
+    case.h_wr(tm.ADDR_STAR_ENABLE, 0)
+    for addr, value in changes.items():
+        case.h_wr(addr, value)
+    case.check_status(info)
+    index = case.beat_frames(count)
+    case.wait_records(info["index"])
+    case.h_rd(tm.ADDR_FRAME)
+    return index
 
 
 MEET_SETTLE_CYCLES = 300

@@ -46,6 +46,7 @@ module trac_tb;
   localparam int H_FOREIGN = 14;
   localparam int H_XRST = 15;
   localparam int H_WRAT = 16;
+  localparam int H_RELEASE = 17;
   localparam int H_PREFIX = 18;
   localparam int H_REPEAT = 19;
   localparam int H_END = 31;
@@ -55,6 +56,7 @@ module trac_tb;
   localparam int RESP_ANY = 2;
   localparam int XF_TRACK = 1;
   localparam int XF_SEQ = 2;
+  localparam int RST_FABRIC = 0;
 
   localparam int W_OPTIONAL = 1;
   localparam int W_LATENCY = 2;
@@ -250,6 +252,10 @@ module trac_tb;
   initial forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
   always @(posedge clk) cyc <= cyc + 1;
+
+  realtime clk_rise = 0;
+
+  always @(posedge clk) clk_rise = $realtime;
 
   initial begin
     #1;
@@ -749,6 +755,7 @@ module trac_tb;
   bit hb_ok = 1'b0;
   logic [31:0] last_rdata;
   int last_resp;
+  int last_expect;
 
   // reset sweep control
   bit xr_armed = 1'b0;
@@ -787,6 +794,7 @@ module trac_tb;
     if (result <= 1) begin
       last_rdata = rdata;
       last_resp = result;
+      last_expect = expect_resp;
       if (expect_resp == RESP_OKAY && result == 1)
         fail($sformatf("ERROR for %s of 0x%03h, OKAY expected", x.write ? "write" : "read", x.addr));
       if (expect_resp == RESP_ERROR && result == 0)
@@ -1118,6 +1126,69 @@ module trac_tb;
           x.hold = 1'b1;
           queue.push_back(x);
           host_sync();
+        end
+        H_RELEASE: begin
+          bit write;
+          real target;
+          real offset;
+          realtime sample;
+          int lead;
+          int length;
+          int tries;
+          int result;
+          bit landed;
+          logic [31:0] expected;
+          string reset_note;
+          host_sync();
+          while (core_in_reset) @(negedge hclk);
+          write = field(op, 1) >> 12 & 1;
+          target = real'($signed(field(op, 3))) / 1000.0;
+          offset = 0.0;
+          if (field(op, 4) != RST_FABRIC) begin
+            // hresetn falls after the next rising edge of hclk, one cycle later with a lead,
+            // and the transfer follows its release, so its address phase is sampled 90 ns
+            // (110 ns) from here. rst_n can only move with clk, so wait for a clock phase at
+            // which its release comes within 0.5 ns of the target.
+            lead = target < -6.0 ? 1 : 0;
+            tries = 0;
+            forever begin
+              sample = $realtime + 90.0 + 20.0 * lead;
+              length = int'((sample + target - DRIVE_DELAY - clk_rise) / period_ns) - 1;
+              offset = clk_rise + (length + 1) * period_ns + DRIVE_DELAY - sample;
+              if (length >= CORE_RESET_CYCLES && offset - target < 0.5 && target - offset < 0.5) break;
+              tries++;
+              if (tries > 100)
+                fail($sformatf("no clk phase releases rst_n %0.3f ns after the address phase", target));
+              @(negedge hclk);
+            end
+            core_rst_req = length;
+            if (lead) @(negedge hclk);
+          end
+          hrst_req = FABRIC_RESET_CYCLES;
+          xr_wait_fabric = 1'b1;
+          x = make_xfer(32'h0002_0000 | (field(op, 1) & 32'hFFF), field(op, 2), 32'hFFFFFFFF, 0, write);
+          x.expect_data = field(op, 5);
+          x.hold = 1'b1;
+          queue.push_back(x);
+          host_sync();
+          result = last_resp;
+          landed = write && result == 0 && last_expect != RESP_ERROR;
+
+          // after the ERROR window of a core reset, a write sampled during the reset or
+          // answered with ERROR must have left the register at its old value
+          while (core_in_reset) @(negedge hclk);
+          repeat (8) @(negedge hclk);
+          host_read(field(op, 1) & 12'hFFF, value);
+          expected = landed ? field(op, 2) : field(op, 5);
+          if (field(op, 4) == RST_FABRIC) reset_note = "hresetn alone";
+          else reset_note = $sformatf("rst_n released %0.3f ns after the address phase", offset);
+          if (trace)
+            $display("%0t %s: %s %s", $time, reset_note, write ? "write" : "read",
+                     result == 0 ? "OKAY" : "ERROR");
+          if (value !== expected)
+            fail($sformatf("0x%03h read %08h after a %s with %s, %s, expected %08h",
+                           field(op, 1) & 12'hFFF, value, write ? "write" : "read",
+                           result == 0 ? "OKAY" : "ERROR", reset_note, expected));
         end
         H_PREFIX: begin
           int reached;

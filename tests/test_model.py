@@ -269,6 +269,34 @@ def test_copies_taken_at_frame_start():
     assert block.copy[tm.ADDR_THRESHOLD] == 77
 
 
+def test_window_keeps_its_frame_copies():
+    block = tm.Trac()
+    block.write(tm.ADDR_CTRL, 1)
+    block.write(tm.ADDR_STAR_ENABLE, 1)
+    block.write(tm.ADDR_FOCAL, 1200 * 16)
+    block.write(tm.ADDR_CENTER_X, 512 * 256)
+    block.write(tm.ADDR_CENTER_Y, 8 * 256)
+    block.write(tm.ADDR_THRESHOLD, 50)
+    block.write(tm.ADDR_GATE_LIMIT, 300)
+    block.write(tm.vec_xy_addr(0), 0)
+    block.write(tm.vec_z_addr(0), 32767)
+    window, = block.frame_start()
+    # two more frames with other values, so that the next copies of both parities differ
+    block.write(tm.ADDR_THRESHOLD, 250)
+    block.write(tm.ADDR_GATE_LIMIT, 0)
+    block.write(tm.ADDR_STAR_ENABLE, 0)
+    assert block.frame_start() == [] and block.frame_start() == []
+    assert (window.threshold, window.gate_limit) == (50, 300)
+    assert window.frame == 1
+    # a spot 0.5 pixel off the prediction, with pixels between the two thresholds
+    image = tm.Image(5, 180, 0x3F, [tm.Spot(4 * 512 + 2, 4 * 8, 1000)])
+    fields = tm.decode_record(window.record(image))
+    later = tm.Window(0, 1, window.ox, window.oy, window.px, window.py, 250, 0)
+    moved = tm.decode_record(later.record(image))
+    assert fields["gate"] == 0 and moved["gate"] == 1
+    assert fields["signal"] > moved["signal"] > 0
+
+
 def test_image_is_deterministic():
     image = tm.Image(7, 100, 0x3F, [tm.Spot(40, 40, 1000), tm.Spot.poke(3, 4, 4000)])
     assert image.pixel(10, 10) == 100 + (tm.noise_hash(7, 10, 10) & 0x3F) + 1000
