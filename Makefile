@@ -15,6 +15,7 @@ include scripts/layout/layout.mk
 include scripts/views/views.mk
 include scripts/monitor/monitor.mk
 include formal/formal.mk
+include scripts/figures/figures.mk
 
 cases:
 	$(PYTHON) model/make_cases.py

@@ -492,7 +492,9 @@ Rows are counted from 0 at ``pix_sof``. Beats before the first ``pix_sof``
 after reset are ignored. A beat past the 512th of a row is ignored and sets
 ``ERRORS.LINE``. A row that is shorter than 512 beats also sets
 ``ERRORS.LINE``, and its missing pixels keep the values of the row written
-eight rows earlier.
+eight rows earlier. ``ERRORS.LINE`` is 1 from the fourth cycle after the
+beat that shows the error (the 513th beat of a long row, or the beat that
+begins the next row or frame after a short one).
 
 The frame height ``H`` comes from register ``HEIGHT``. A frame may have fewer
 or more rows than ``H``. Windows are only placed within rows 0 to ``H`` - 1,
@@ -551,8 +553,16 @@ pixel (column ``ox`` + 7 of row ``oy`` + 7) is on the pixel port to the first
 cycle in which its record is on ``rec_data`` with ``rec_valid`` = 1. With a
 free lane, no other window on the slab bus and ``rec_ready`` at 1, the latency
 is at most 44 cycles. The block has LANES centroid lanes (register
-``CONFIG``). Sixteen windows queued on one bottom row keep every lane busy,
-with at most 24 cycles between the windows on one lane.
+``CONFIG``), and windows queued on one bottom row keep every lane busy. In
+steady state each lane takes a window every 22 cycles at LANES = 3. At
+LANES = 4 the slab bus gives the block one unaligned window every 6 cycles,
+so each lane takes one every 24 cycles. A lane is free only once the
+finalizer has taken its result, and lanes that finish in the same cycles
+are refilled one slab read after another, so the last of them waits behind
+the others. Such a lane gets the last slab of its next window up to 32
+cycles after its result was taken at LANES = 3 and up to 36 at LANES = 4,
+and the records of the n-th and the (n + LANES)-th queued window of a row
+can then be 42 cycles apart at LANES = 3 and 45 at LANES = 4.
 
 Windows with the same bottom row share slab reads. Up to LANES windows that
 need the same words of the same bottom row, with ``OX`` of 16 or more and
@@ -742,7 +752,9 @@ Frame start
 -----------
 
 A frame starts once every beat of the previous frame has been written to the
-line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
+line buffer, which is 2 cycles after the cycle in which the ``pix_sof``
+beat is on the pixel port. ``FRAME`` reads the new number from the third
+cycle. At that moment:
 
 1. Windows of earlier frames whose bottom row has not been written are dropped
    and counted in ``DROP_COUNT``. Windows whose bottom row has been written go
@@ -760,9 +772,12 @@ line buffer, a few cycles after the ``pix_sof`` beat. At that moment:
 
 A frame start while the predictor is still at work restarts it. The stars
 it had not reached miss that frame's rotation, and neither they nor the star
-in progress get a window in that frame or a count in ``DROP_COUNT``. The predictor needs about 750
-cycles for 16 stars, plus any wait for an entry whose window of the previous
-frame is still being read, so frames of at least four rows are safe.
+in progress get a window in that frame or a count in ``DROP_COUNT``. With
+16 stars enabled and measurable, the predictor has offered every window and
+written back every vector 760 cycles after the frame start, and
+``STAR_STATUS`` and the vectors are then final. Any wait for an entry whose
+window of the previous frame is still being read comes on top, so frames
+of at least four rows are safe.
 
 ``STAR_STATUS`` is cleared at frame start and shows the enabled stars that
 the predictor found not measurable in this frame.

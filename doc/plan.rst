@@ -157,8 +157,8 @@ stored and each search is 16 x 15 two-input terms. The 1,264 content flops
 
 Shared types are in ``trac_pkg``. The top is ``trac``. LANES is the package constant
 ``trac_pkg::LANES``, 3 or 4: the slab bus gives at most one unaligned window
-every 6 cycles, so the 24-cycle lane interval holds only while 6 x LANES <=
-24. It is 3, because the first synthesis (r01) gave 63,721 cells at four
+every 6 cycles, so a rate of one window a lane every 24 cycles holds only
+while 6 x LANES <= 24. It is 3, because the first synthesis (r01) gave 63,721 cells at four
 lanes, and three lanes, estimated there at about 56,800 and measured at
 55,788 in r02, come nearer the planned 31,000.
 
@@ -261,8 +261,12 @@ followed by a gap. At three lanes the read bus needs 18 of the 24 cycles of a
 lane interval, which covers that loss.
 
 Windows are read one at a time in this order, so a lane receives its two or
-three slabs within six cycles and has the rest of its 24-cycle interval to
-finish the window.
+three slabs within six cycles, and in steady state each lane takes a window
+every 22 cycles at three lanes and every 24 at four. A lane is free only
+once the finalizer has taken its result. Lanes that finish together are
+refilled one slab read after another, so the last of them waits up to 32
+cycles (36 at four lanes) from handing over its result to the last slab of
+its next window (run spec-figures).
 
 Centroid lanes and finalizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,8 +113,9 @@ Checks
      - the records of a group whose windows need the same words leave within
        LANES cycles of each other, with ``rec_ready`` held at 1
    * - Lane interval
-     - in the one-row run, at most 24 cycles between the records of the n-th
-       and the (n + LANES)-th window of a frame
+     - in the one-row run (16 distinct windows with no shared word on one
+       bottom row, full rate), at most 24 cycles between the records of the
+       n-th and the (n + LANES)-th window of a frame
    * - Watchdog
      - a limit in simulated time for each case, and a limit on every wait
 
@@ -278,7 +279,7 @@ written value only after an OKAY that the table allows, and otherwise its
 value before the transfer, which after a core reset is 0.
 
 A frame made of a single beat needs time for the predictor before the status
-and vectors are read. The predictor needs about 750 cycles for 16 stars, so
+and vectors are read. The predictor needs 760 cycles for 16 stars, so
 the bench waits 1,200 cycles after the frame's first beat (600 with six stars
 enabled).
 
@@ -841,6 +842,16 @@ fails or is undecided, or if a variant that must fail passes.
 Not covered
 -----------
 
+- The queue bound of the latency check (44 + 24 x ceil(q / LANES)) is
+  stricter than the interface, which allows 42 cycles (45 at LANES = 4)
+  between records LANES apart, and it counts the windows ahead by last pixel
+  where the scheduler orders them by last word and star index. The bench's
+  cases meet it. Of the 2,626 layouts of ``make figures`` at each LANES
+  value it fails 91 at LANES = 3 and 62 at LANES = 4, by up to 54 cycles, and
+  counted in the scheduler's order with 42 and 45 it holds in every one
+  (run spec-figures). The figures of the interface's sections Latency and
+  Frame start and the row error delay come from that run, and its worst
+  record gap and lane wait are the worst found by a search, not a proof.
 - Which windows drop when records are held back. The specification leaves
   this to the FIFO depth and lane count, so the runs check only that records
   and ``DROP_COUNT`` add up to the windows, and that windows which can still

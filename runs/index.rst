@@ -352,7 +352,9 @@ r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
 r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
 r17b, r17c and r19), r20_gated_trunk.rst (r20 to r23), r25_trunk_row.rst
 (r25 to r27 at the tree), r27_routed.rst, r30_release.rst (r27/eco/size,
-r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32).
+r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32), spec_figures.rst (the
+interface's lane, frame start, predictor and row error figures, measured in
+RTL simulation by ``make figures``).
 
 The cell counts of r20 to r26 are the synthesis report's of r20 (without
 ABC's buffers); r27's is the sign-off's logic-cell count, and r30's the

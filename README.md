@@ -52,7 +52,7 @@ commit (section Release 1.0).
 | Cells | about 31,000 planned | 70,328 synthesized (sign-off's count); 79,382 standard cells placed after the tree and repair, without fill | r30 | 58,075 without ABC buffers; 82,410 placed instances |
 | LANES | 3 to 6 | 3 | r01, r02 | 3 |
 | Window latency | at most 44 cycles | 36 cycles | r30/eco/size sign-off (bench) | 36 |
-| Lane interval | at most 24 cycles | 22 cycles | r30/eco/size sign-off (bench) | 22 |
+| Lane interval | at most 24 cycles | 22 cycles between records three apart, in `test=onerow` (16 distinct windows on one bottom row, no shared word, full rate); lanes that finish together wait longer (up to 42 cycles between records three apart, run spec-figures) | r30/eco/size sign-off (bench) | 22 |
 | Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; 57.21% utilization | r30/eco/size, `make layout-report` | same outline; 58.04% |
 | Clock insertion, slow | clock plan | core_clk flops 0.985 to 2.768 ns (mean 2.210, skew 1.784); banks 1.687 to 1.830 ns; hclk 0.929 to 1.628 ns (mean 1.403, skew 0.699) | r30/eco/size, `make layout-report` | core_clk 1.077 to 3.480 (mean 2.932, skew 2.404); hclk 0.319 to 1.368 |
 | Clock tree | no delay chains in the ungated part | no tree-builder delay buffers and no port delay chains; every register behind two gates | r30 | 143 port delay-chain cells |
@@ -251,6 +251,7 @@ Open and weak points:
     make monitor       # every bench run with internal monitors bound in, plus the saturation run
     make monitor-faults   # planted faults that a monitor or the bench must catch
     make proofs        # invariant proofs behind the surviving mutants 13 and 31
+    make figures       # lane, frame start, predictor and row error figures at LANES 3 and 4 (10 min, outside CI)
     make synth floorplan place check-placed early
     make cts route finish       # past placement, outside CI
     make eco eco-gds   # ECO on the routed database at the sign-off's parasitics
