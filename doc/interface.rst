@@ -244,8 +244,8 @@ because every register has a synchronous reset.
        handshake; registers in the core, the rate and vector stages
        included, keep their values
 
-While ``rst_n`` is asserted, every AHB transfer to the block gets an ERROR
-response, the pixel port ignores every beat, and ``rec_valid`` is 0. A
+While ``rst_n`` is asserted, every new AHB transfer to the block gets an
+ERROR response, the pixel port ignores every beat, and ``rec_valid`` is 0. A
 transfer within four ``hclk`` cycles after the release can still get ERROR,
 and later ones are served. The four ``hclk`` cycles apply to AHB transfers
 alone: the pixel port takes beats from the first ``clk`` cycle after
