@@ -45,7 +45,7 @@ signoff: finish
 	$(MAKE) --no-print-directory eco-last
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift four-state layout-report power-final \
+	$(MAKE) --no-print-directory -k scan-shift four-state layout-report scan-en power-final \
 	  SCAN_VARIANT=$(SIGNOFF_VARIANT) XCHECK_VARIANT=$(SIGNOFF_VARIANT) \
 	  LAYOUT_VARIANT=$(SIGNOFF_VARIANT) POWER_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	exit $$status

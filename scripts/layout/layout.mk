@@ -104,3 +104,40 @@ LAYOUT_HOLD_CELL = sg13g2_dlygate4sd3_1
 hold-cells:
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_HOLD_CELL=$(LAYOUT_HOLD_CELL) \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/hold_cells.tcl | grep "^LAYOUT hold cells"
+
+# scan_en in shift mode with its case analysis taken off, at the slow and
+# fast corners, against the shift cycles that the integration notes state
+LAYOUT_SCAN_EN_SETTLE = 1
+LAYOUT_SCAN_EN_HOLD = 1
+LAYOUT_SCAN_EN_DELAY ?= 0
+LAYOUT_SCAN_EN_OUT = $(LAYOUT_OUT)/scan_en$(if $(filter-out 0,$(LAYOUT_SCAN_EN_DELAY)),_delay_$(LAYOUT_SCAN_EN_DELAY))
+
+.PHONY: scan-en scan-en-test
+
+scan-en: $(LAYOUT_SCAN_EN_OUT)/slow/scan_en.tsv $(LAYOUT_SCAN_EN_OUT)/fast/scan_en.tsv
+	$(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/scan_en.py --slow $(LAYOUT_SCAN_EN_OUT)/slow/scan_en.tsv \
+	  --fast $(LAYOUT_SCAN_EN_OUT)/fast/scan_en.tsv --settle $(LAYOUT_SCAN_EN_SETTLE) \
+	  --hold $(LAYOUT_SCAN_EN_HOLD) | tee $(LAYOUT_SCAN_EN_OUT)/report.txt; \
+	  grep -q "^SCAN_EN PASS" $(LAYOUT_SCAN_EN_OUT)/report.txt
+
+$(LAYOUT_SCAN_EN_OUT)/shift.sdc: $(LAYOUT_ROOT)/constraints/trac_shift.sdc
+	mkdir -p $(@D)
+	grep -v "scan_en" $< > $@.tmp
+	test $$(grep -c "scan_en" $<) -gt $$(grep -c "scan_en" $@.tmp)
+	mv $@.tmp $@
+
+$(LAYOUT_SCAN_EN_OUT)/%/scan_en.tsv: $(LAYOUT_OUT)/parasitics.spef $(LAYOUT_SCAN_EN_OUT)/shift.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd $(LAYOUT_ROOT) && LAYOUT_ODB=$(LAYOUT_OUT)/input/6_final.odb LAYOUT_SPEF=$< LAYOUT_OUT=$(@D) \
+	  LAYOUT_LIBS="$(LAYOUT_LIBS_$*)" LAYOUT_SDC=$(LAYOUT_SCAN_EN_OUT)/shift.sdc \
+	  LAYOUT_SCAN_EN_DELAY=$(LAYOUT_SCAN_EN_DELAY) \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/scan_en.tcl > $(@D)/session.log 2>&1
+	grep -q "^LAYOUT scan_en done" $(@D)/session.log
+
+# a scan_en tree 45 ns slower must need a second settling cycle
+scan-en-test:
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-en \
+	  LAYOUT_VARIANT=$(LAYOUT_VARIANT) LAYOUT_SCAN_EN_DELAY=45; then \
+	  echo "scan-en-test: a 45 ns slower tree passed"; exit 1; fi
+	@echo "scan-en-test: a 45 ns slower tree fails"
