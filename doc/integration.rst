@@ -326,8 +326,7 @@ before reading it.
      - 0, 10.0 (shift: 0, 20.0)
    * - ``scan_en``
      - both
-     - 0, 3.76 on ``core_clk`` and 0, 10.0 on ``hclk`` (shift: 0, 20.0 on
-       both)
+     - not timed at speed (section Scan and test)
      -
 
 An input delay is the time after the clock edge by which the neighbour must
@@ -421,7 +420,22 @@ The block has two modes and no test-mode pin:
 
 During shift, ``rst_n`` and ``hresetn`` are held released (1), as in the
 project's scan shift simulation (``make scan-shift``). Capture runs in
-``func`` with ``scan_en`` at 0. The sign-off's equivalence check compared the
+``func`` with ``scan_en`` at 0.
+
+``scan_en`` is not timed at speed, and the Liberty models give its pin a
+capacitance and no timing arc, so the chip cannot time it from the views.
+It reaches 10,153 scan enable and test enable pins through buffers that
+the flow inserts for slew and fanout alone, up to 62 ``sg13g2_buf_1`` cells
+in a row. ``make scan-en`` times it on the routed layout in ``shift`` with
+its case analysis taken off, changing at the edge of each register's own
+clock. On r33/eco, the layout of the RTL of e9414ec, it arrives 1.91 to
+26.32 ns after the edge at slow (0.82 to 11.75 ns at fast), it must have
+changed 25.83 ns before a capture edge, and the hold slack of a change at
+the capture edge itself is +0.183 ns at fast. The test
+controller must therefore change ``scan_en`` only at a rising edge of the
+shift clocks, at least one shift cycle (40 ns) before the capture edge, and
+keep it for one shift cycle after. ``make scan-en`` fails if the layout
+needs more than that. The sign-off's equivalence check compared the
 netlist with the RTL only with ``scan_en`` at 0.
 
 Register map

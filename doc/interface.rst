@@ -192,14 +192,22 @@ Port timing
      - ``hclk``
      - 0, 8.0 ns
      - 0, 9.0 ns
-   * - ``scan_*``, ``rst_n``, ``hresetn``
+   * - ``scan_in``, ``scan_out``, ``rst_n``, ``hresetn``
      - own clock
      - 0, 50% of the period
      - 0, 50% of the period
+   * - ``scan_en``
+     - both
+     - not timed at speed
+     -
 
 Every register in the block is clocked on the rising edge, so every scan
 port is timed from the rising edge of its clock, and each chain shifts
-exactly as many stages as it holds registers. Every input is assumed driven
+exactly as many stages as it holds registers. ``scan_en`` drives the scan
+enable of every flop and the test enable of every clock gate. It must
+change only at a rising edge of the shift clocks, have its new value for
+one shift cycle (40 ns) before a capture edge, and keep it for one shift
+cycle after it. Every input is assumed driven
 by an ``sg13g2_buf_4`` and every output loaded with 10 fF. Port delays count
 from the mean arrival of the clock at the block's registers (see Clock plan).
 
