@@ -571,6 +571,45 @@ reaches it.
        makes no edit when nothing fails.
      - the sign-off of r32/eco/size/eco
      - SIGNOFF PASS on r32/eco/size/eco (hold +0.037 ns)
+   * - V9
+     - A window held over two or more frame starts (``rec_ready`` low, or
+       a run of one-beat frames) is measured with the THRESHOLD and
+       GATE_LIMIT of a later frame, since two copies were chosen by bit 0
+       of the window's frame number.
+     - high
+     - Every window carries its frame's copies from prediction to record
+       (RTL e9414ec).
+     - ``test=backpressure`` and ``test=races`` (held-window rounds)
+     - fails on release 1.1 and r32, passes since e9414ec
+   * - V10
+     - A transfer presented in the first ``hclk`` cycle after a fabric
+       reset while ``rst_n`` is asserted gets OKAY, because the slave's
+       synchronizer of ``core_running`` reset to 1.
+     - high
+     - The slave's synchronizers of core signals have no reset (RTL
+       e9414ec).
+     - ``test=resets`` (release sweep around the address phase)
+     - fails on release 1.1 and r32, passes since e9414ec
+   * - V11
+     - ``scan_en`` is held by case analysis in both modes and is a setup
+       false path in the flow, so its change between shift and capture is
+       timed nowhere, and the views give its pin no arc.
+     - medium
+     - Not timed at speed. The interface and integration notes state one
+       shift cycle of settling before a capture edge and one of holding
+       after it, and ``make scan-en`` checks them on the routed layout.
+     - ``make scan-en``, ``make scan-en-test``
+     - listed as a miss; SCAN_EN PASS on r33/eco
+   * - V12
+     - On r33/eco six clock pins of two scheduler entries' content flops
+       read up to 176.87 ps at typical (limit 150). Each entry's content
+       gate clocks 107 flops since e9414ec, and the leaf drivers are the
+       largest buffer already.
+     - high
+     - Open: a split of such leaves as an ECO step, or a tighter sink
+       cluster for the tree.
+     - the sign-off's ``clocks`` check
+     - open, r33/eco fails ``clocks``
 
 Power
 -----

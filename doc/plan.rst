@@ -554,9 +554,9 @@ freeze. Those up to a218103 are for release 1.1, each for the power report of
 release 1.0 (the Rattlesnake-TRAC power document, section Release 1.0 by
 clock branch), which showed the ungated clock root and the always-clocked
 registers above the idle and half-rate budgets; none of them changes a port,
-a register's function or a pipeline stage. 47929f6 is for release 1.2 and
-changes the function where a window is predicted late, for the failing run
-that it names.
+a register's function or a pipeline stage. 47929f6 and e9414ec are for
+release 1.2 and change the function where the failing runs that they name
+showed a fault.
 
 .. list-table::
    :header-rows: 1
@@ -605,6 +605,15 @@ that it names.
        scheduler notices a write over a window only as it happens. Found
        for release 1.2, not for power; it adds a gate on the fill and one
        term to the drop count.
+   * - e9414ec
+     - ``window_t`` carries the frame's THRESHOLD and GATE_LIMIT copies,
+       written by the predictor, and the register file keeps one copy of
+       each. Runs ``+test=backpressure`` and ``+test=races`` failed with
+       the two copies chosen by bit 0 of the frame number, for windows
+       held over two or more frame starts. The AHB slave's synchronizers of
+       ``core_running`` and ``core_ack`` lose their reset, since run
+       ``+test=resets`` got OKAY for a transfer after a fabric reset while
+       ``rst_n`` was asserted. Each scheduler entry gains 28 content flops.
 
 Floorplan
 ---------

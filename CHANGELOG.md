@@ -1,67 +1,47 @@
 # Changelog
 
-## 1.2 candidate (not released)
+## Unreleased (main)
 
-Function fix: release 1.1 gives a record from overwritten pixels for a
-window that is predicted after a later row has already written over it.
-The candidate is run r32 (RTL of 47929f6, flow of ce84d9d, variant
-`r32/eco/size/eco`) on the same frozen outline and clock. It is not a
-release yet: its `make signoff` in one go from a clean clone of ce84d9d
-failed on hold, the last ECO round that repairs it was added to the flow
-afterwards (701e60c) and run by hand on that database, and the one-go
-rebuild, the `--release` run and the views are still to be made.
-
-### Verdict
-
-- `make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12`, clean clone
-  of ce84d9d, one go: the sign-off of `r32/eco/size` failed `slack` (hold
-  -0.010 ns at fast, `A_DIN[17]` of bank 3); its other checks passed up to
-  LVS, and it was stopped in DRC once the last round had been run.
-- `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --record` at
-  701e60c after `make eco eco-gds PNR_VARIANT=r32/eco/size`: SIGNOFF PASS,
-  29 passed; setup +0.047 ns, hold +0.037 ns, port skew 0.429 / 0.438 ns,
-  clock-pin slew 118.65 ps; figures in `runs/signoff.csv`. With
-  `--release` on the same database: SIGNOFF PASS, 30 passed.
-- `make power-final` on `r32/eco/size/eco` (typical, standard cells):
-  4.182, 2.553 and 0.408 mW at full load, half rate and idle; idle 9.8% and
-  half rate 61.0%; 100% of flops gated; clock root 0.067 mW.
-- `make scan-shift four-state layout-report hold-cells` on the same
-  database: 8 of 8 chains, XCHECK PASS, LAYOUT PASS (57.34%), 554 hold
-  cells.
+Function fixes for release 1.2, not yet released. The layout of this RTL,
+run r33 (RTL and flow of e9414ec), passes every sign-off check after its
+first ECO round but the clock-pin slew (`runs/r33_release.rst`).
 
 ### Changes
 
-- RTL (47929f6, listed in the plan, section RTL changes after freeze): a
-  window predicted after the row below its bottom row has begun is dropped
-  and counted when it is predicted, instead of being filled into its entry
-  and read with a later row's pixels. Found by run `test=races`, which
-  failed on release 1.1.
-- Specification (`doc/interface.rst`): the rule above; the group and
-  latency bounds hold for windows whose bottom row carries their last pixel
-  and after which no run of one-beat rows begins within 16 beats; the
-  counters' write and saturation rules stated for each counter; "free
-  lanes" defined.
-- Flow: enable cells on paths from input ports into a trunk gate are placed
-  beside the gate (`flow/trunk_enables.tcl`), since r31 stopped at the
-  routing gate with the write trunk gate's enable 340 um away; the routing
-  gate is 0.25 ns in the flow itself.
-- Verification: run `test=races` (late predictions, the request race for
-  every star, one-beat rows, arrival frames), frames for the surviving
-  mutants in `test=onerow`, DROP_COUNT and ERRORS write sweeps in
-  `test=host`; `make monitor` with internal monitors and the saturation run,
-  `make monitor-faults` (six planted faults), `make proofs` (invariants
-  behind mutants 13 and 31). Mutants 27 of 30 (16 now caught; 11, 13 and
-  31 survive, with proofs for 13 and 31).
-- Release 1.1 was rebuilt from its commit in one go (`runs/r30_rebuild.rst`):
-  every flow figure, the DEF, the netlists and the GDS layout are equal.
+- RTL (listed in the plan, section RTL changes after freeze):
+  - a window predicted after the row below its bottom row has begun is
+    dropped and counted when it is predicted (47929f6), instead of being
+    read with a later row's pixels;
+  - every window carries its frame's THRESHOLD and GATE_LIMIT copies from
+    prediction to record (e9414ec), so a window held over two or more
+    frame starts no longer takes a later frame's values;
+  - the AHB slave's synchronizers of the core's running and acknowledge
+    signals have no reset (e9414ec), so a transfer presented just after a
+    fabric reset while `rst_n` is asserted gets ERROR.
+- Specification: the rules above; the responses and the pixel port around
+  `rst_n`; the lane rate and the wait of lanes that finish together; the
+  frame start, predictor and row error delays in cycles; the group bound's
+  conditions; the counters' write and saturation rules; `scan_en` not timed
+  at speed, with the shift cycles for which it must be settled and held.
+- Flow: enable cells of port-fed trunk gates placed beside the gate
+  (`flow/trunk_enables.tcl`); routing gate 0.25 ns; a third ECO round on
+  the sign-off's extraction of the sized layout (`make eco-last`).
+- Checks: `make scan-en` (in `make signoff`) and `make scan-en-test`,
+  `make figures`, `make monitor`, `make monitor-faults`, `make proofs`;
+  bench runs for windows held over frame starts while THRESHOLD and
+  GATE_LIMIT change, the AHB transfer after a fabric reset during a core
+  reset, late predictions and one-beat rows. Mutants 27 of 30.
 
 ### Known points
 
-- Release 1.2 needs `make signoff` in one go from 701e60c or later. The
-  candidate's views pass `make views-check` (worst difference 0.0 ps) but
-  are not in `views/`, which holds release 1.1's.
-- Mutants 11, 13 and 31 survive (27 of 30 caught).
-- Counter saturation is reached only in `make monitor`.
+- r33/eco fails the clock-pin slew on six pins of two scheduler entries'
+  content clock leaves (176.87 ps at typical, limit 150), whose drivers are
+  the largest buffer already.
+- The candidate r32/eco/size/eco (RTL of 47929f6) passed the sign-off but
+  has the held-window and AHB faults, and is superseded
+  (`runs/r32_release.rst`).
+- Mutants 11, 13 and 31 survive. Counter saturation is reached only in
+  `make monitor`.
 
 ## 1.1 (released at commit 91d0610)
 

@@ -14,26 +14,24 @@ through OpenROAD-flow-scripts with Tcl hooks and Python.
 Release 1.1 (commit 91d0610, run r30, variant `r30/eco/size`) is the last
 release: it is **signed off**, meets its power targets, and rebuilds from its
 commit in one go with every figure, the DEF, the netlists and the GDS layout
-equal (`runs/r30_rebuild.rst`). Its RTL, however, gives a record from
-overwritten pixels for a window that the predictor hands over after a later
-row has begun, which happens when the star's window of the previous frame is
-held back by `rec_ready` or busy lanes (run `test=races`; design review V1).
-The RTL since 47929f6 drops such a window when it is predicted, as the
-specification now says (`doc/interface.rst`, Drops and errors).
+equal (`runs/r30_rebuild.rst`). Its RTL has three known faults, which the RTL
+on main mends:
 
-Release 1.2, the fix, is not released yet. Run r32 (RTL of 47929f6, flow of
-ce84d9d) was made by `make signoff` from a clean clone of ce84d9d in one go;
-its sign-off of `r32/eco/size` failed on hold by 10 ps at one bank data pin,
-which no ECO round after the first repaired. A third round on the
-sign-off's extraction of the sized layout (`make eco-last`, part of `make
-signoff` since 701e60c) was then run on that database by hand, and
-`r32/eco/size/eco` gives **SIGNOFF PASS** with 29 checks passed (setup +0.047
-ns, hold +0.037 ns; figures in `runs/signoff.csv`; section Release 1.2
-candidate).
-`--release` on the same database gives SIGNOFF PASS with 30 passed, and its
-views pass `make views-check`. A one-go rebuild from 701e60c or later is
-still to be made for release 1.2, and `views/` keeps release 1.1's views
-until then.
+- a window that the predictor hands over after a later row has begun gives
+  a record from overwritten pixels (run `test=races`; mended in 47929f6,
+  which drops and counts such a window when it is predicted);
+- a window held over two or more frame starts, by `rec_ready` or by a run
+  of one-beat frames, is measured with a later frame's THRESHOLD and
+  GATE_LIMIT (runs `test=backpressure` and `test=races`; mended in e9414ec,
+  where every window carries its own frame's copies);
+- an AHB transfer presented in the first `hclk` cycle after a fabric reset
+  while `rst_n` is still asserted can get OKAY and land in the core after
+  its reset (run `test=resets`; mended in e9414ec).
+
+Release 1.2, with these fixes, is not made yet. Its layout, run r33 (RTL
+and flow of e9414ec), passes every sign-off check after the first ECO round
+but the clock-pin slew (176.87 ps at typical against 150 on six flop clock
+pins of two scheduler entries; section Release 1.2 in progress).
 
 Every register sits behind two clock gates, the first row of them beside the
 clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
@@ -74,10 +72,8 @@ commit (section Release 1.0).
 | Coverage | sign-off's bars | passed (lines 99.6%, branches 98.0%) | r30/eco/size sign-off | passed |
 | Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | written and checked: `make views-check` passes, worst model-to-flat difference 0.0 ps | r30/eco/size, `make views` | passed |
 
-The table gives release 1.1, the last release. The release 1.2 candidate
-(`r32/eco/size/eco`) is compared with it in `runs/r32_release.rst`: SIGNOFF
-PASS, setup +0.047 ns, hold +0.037 ns, idle 9.8% and half rate 61.0% of
-4.182 mW.
+The table gives release 1.1, the last release. The figures of r33, the
+layout of the RTL on main, are in `runs/r33_release.rst`.
 
 ## Status
 
@@ -128,6 +124,19 @@ read -0.318 ns. `signoff/pending` is empty.
 
 Open and weak points:
 
+- Release 1.1's three faults above, which only a new release removes.
+- `scan_en` is not timed at speed, and the views give its pin no timing
+  arc. It must be settled for one shift cycle before a capture edge and
+  held for one after it; on r33/eco `make scan-en` reads 25.83 ns of
+  settling need and +0.183 ns of hold slack for a change at the capture
+  edge (`doc/integration.rst`, Scan and test). Release 1.1's layout was not
+  measured, as its database is not on this machine.
+- The bench's queue bound for the latency of queued windows (44 + 24
+  cycles for every LANES windows ahead) is stricter than the interface,
+  which allows 42 cycles between records three apart for lanes that finish
+  together; the bench's own cases meet it, and 91 of the 2,626 layouts of
+  `make figures` would not (run spec-figures, `doc/verification.rst`, Not
+  covered).
 - Port skew is met with little margin: 0.449 ns of 0.5 for `core_clk` at
   slow, at the record output register, and 0.458 of 0.6 for `hclk`, on
   r30/eco/size. The tree is built without latency balancing, and the
@@ -163,38 +172,22 @@ Open and weak points:
   equal to r18's but the RTL simulation's run time. Its project checks were
   stopped unfinished, as they would read the same layout.
 
-## Release 1.2 candidate
+## Release 1.2 in progress
 
-- RTL of 47929f6 (the late window dropped when it is predicted), flow of
-  ce84d9d (enable cells of port-fed trunk gates placed beside the gate).
-  Run r32: `make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12` in a
-  clean clone of ce84d9d, in one go, ended with SIGNOFF FAIL on hold
-  (-0.010 ns at fast, `write_data[17]` into `A_DIN[17]` of bank 3). `make
-  eco eco-gds PNR_VARIANT=r32/eco/size PNR_CORES=8`, the round that `make
-  eco-last PNR_VARIANT=r32` runs, was then made in the same clone, and the
-  sign-off and the project's checks of `r32/eco/size/eco` from main at
-  701e60c, which is what `make signoff` does since that commit (run record
-  `runs/r32_release.rst`).
-- Verdict: `signoff run signoff/trac.toml -D variant=r32/eco/size/eco
-  --record` gives SIGNOFF PASS, 29 passed (frozen, rebuilt, levels, faults
-  and record not applicable): setup +0.047 ns at slow, hold +0.037 ns at
-  fast, port skew 0.429 ns (core_clk) and 0.438 ns (hclk) at slow, clock-pin
-  slew 118.65 ps, IR drop 0.703 mV, 70,359 synthesized cells, mutants 27 of
-  30 and 20 of 20, coverage 99.6% of lines and 98.5% of branches.
-- Power: idle 9.8%, half rate 61.0% of 4.182 mW, 100% of flops gated,
-  clock root 0.067 mW (`make power-final`).
-- Project checks on `r32/eco/size/eco`: scan shift 8 of 8 chains, four-state
-  PASS, LAYOUT PASS (57.34% utilization; core_clk flops 0.999 to 2.826 ns,
-  mean 2.235; banks 1.684 to 1.879 ns; hclk 0.949 to 1.619 ns at slow),
-  554 hold cells, 32 of whose chains end on scan data pins.
-- `signoff run signoff/trac.toml -D variant=r32/eco/size/eco --release
-  --out build/signoff-release-r32` at 0f12a1a: SIGNOFF PASS, 30 passed
-  (frozen, rebuilt, levels and faults not applicable).
-- Views: `make views views-check VIEWS_VARIANT=r32/eco/size/eco
-  VIEWS_SIGNOFF=$PWD/build/signoff-release-r32` passed (VIEWS PASS, worst
-  model-to-flat difference 0.0 ps); they stay in the build folder.
-- Not yet done: `make signoff` from a clean clone of 701e60c or later in one
-  go. `views/` holds release 1.1's views.
+- RTL and flow of e9414ec. Run r33: `make signoff PNR_VARIANT=r33
+  PNR_CORES=12 SIGNOFF_CORES=12` in a clean clone of e9414ec, stopped in the
+  last ECO round; the sign-off and the project's checks of `r33/eco` ran
+  from main at 6cdca5f (run record `runs/r33_release.rst`).
+- Sign-off of `r33/eco` (`--record`): SIGNOFF FAIL on `clocks` alone.
+  Six clock pins of the content flops of scheduler entries 5 and 11 read up
+  to 176.87 ps at typical (limit 150). Their leaf nets are driven by the
+  largest buffer already, so the mend is a split of those leaves (an ECO
+  step) or a tighter sink cluster in a new run.
+- Project checks of `r33/eco`: scan shift 8 of 8 chains, four-state PASS,
+  LAYOUT PASS (59.39% utilization), `make scan-en` PASS, power idle 9.8% and
+  half rate 61.0% of 4.309 mW with 100% of flops gated, 713 hold cells.
+- The candidate before it, r32 (RTL of 47929f6), has the held-window and
+  AHB faults and is superseded (`runs/r32_release.rst`).
 
 ## Release 1.1
 
@@ -208,7 +201,8 @@ Open and weak points:
   The commits after 0a89160 change only `signoff/pending`, documents,
   records and views. The `--release` run was made at 8db599b, after the
   recorded run had written `runs/signoff.csv` (release 1.1's figures are
-  that file at 91d0610; it now holds the release 1.2 candidate's). The
+  that file at 91d0610; it now holds those of r32/eco/size/eco, the
+  superseded candidate). The
   release was rebuilt from a clean clone of 91d0610 in one go with the
   commands under Use, with every figure, the DEF, the netlists and the GDS
   layout equal (`runs/r30_rebuild.rst`).
@@ -258,7 +252,8 @@ Open and weak points:
     make eco-size      # sizing round on VARIANT/eco at its sign-off parasitics
     make signoff       # finish, the three ECO rounds, the sign-off with --record and the checks below
     make eco-last      # repair round on VARIANT/eco/size at its sign-off parasitics
-    make scan-shift four-state layout-report power-final hold-cells
+    make scan-shift four-state layout-report scan-en power-final hold-cells
+    make scan-en-test  # a scan_en tree 45 ns slower must fail make scan-en
     make power-estimate
     make views views-check      # hand-off views of the signed-off variant
     make model         # Murphi models (needs rumur), outside CI
@@ -267,12 +262,12 @@ Open and weak points:
 `make test` is the test command; `.ci/run` installs what it needs and runs
 `make ci`.
 
-The release 1.2 candidate is rebuilt, outside CI, from 701e60c or later
-with:
+The layout of the RTL on main is built, outside CI and in about four and
+a half hours on 12 threads, with:
 
-    make signoff PNR_VARIANT=r32 PNR_CORES=12 SIGNOFF_CORES=12
+    make signoff PNR_VARIANT=r33 PNR_CORES=12 SIGNOFF_CORES=12
 
-which has not yet been run in one go (section Release 1.2 candidate).
+which gave r33 up to its last ECO round (section Release 1.2 in progress).
 
 Release 1.1 is rebuilt, outside CI and in about four hours on 12 threads,
 from its commit with the commands below, which ran in one go on a clean
