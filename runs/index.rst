@@ -337,6 +337,18 @@ r07 and r08 reached.
      - 0 (sign-off)
      - 2213.76 x 1478.40
      - 70,359
+   * - r33
+     - e9414ec
+     - GDS, three ECO rounds; sign-off of r33/eco fails the clock-pin slew
+       (176.87 ps at typical), DRC unfinished
+     - +0.037 (global route)
+     - 0
+     - -0.003 (global route, fast)
+     - 0
+     - 0 (router)
+     - 2213.76 x 1478.40
+     - 74,312 (flow report)
+
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
 gave setup -0.530 ns and hold +0.004 ns (see its record). The figures of
@@ -352,7 +364,8 @@ r12_work_gates_tree.rst, r13_unchained_repair.rst, r14_unbalanced_tree.rst,
 r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
 r17b, r17c and r19), r20_gated_trunk.rst (r20 to r23), r25_trunk_row.rst
 (r25 to r27 at the tree), r27_routed.rst, r30_release.rst (r27/eco/size,
-r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32), spec_figures.rst (the
+r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32), r33_release.rst,
+spec_figures.rst (the
 interface's lane, frame start, predictor and row error figures, measured in
 RTL simulation by ``make figures``).
 

@@ -3,8 +3,8 @@
 ## Unreleased (main)
 
 Function fixes for release 1.2, not yet released. The layout of this RTL,
-run r33 (RTL and flow of e9414ec), passes every sign-off check after its
-first ECO round but the clock-pin slew (`runs/r33_release.rst`).
+run r33 (RTL and flow of e9414ec), fails the sign-off's clock-pin slew
+after its first ECO round (`runs/r33_release.rst`).
 
 ### Changes
 

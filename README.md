@@ -29,9 +29,10 @@ on main mends:
   its reset (run `test=resets`; mended in e9414ec).
 
 Release 1.2, with these fixes, is not made yet. Its layout, run r33 (RTL
-and flow of e9414ec), passes every sign-off check after the first ECO round
-but the clock-pin slew (176.87 ps at typical against 150 on six flop clock
-pins of two scheduler entries; section Release 1.2 in progress).
+and flow of e9414ec), fails the sign-off's clock-pin slew after the first
+ECO round (176.87 ps at typical against 150 on six flop clock pins of two
+scheduler entries). Every other check of that sign-off that finished
+passed, and its DRC had not finished (section Release 1.2 in progress).
 
 Every register sits behind two clock gates, the first row of them beside the
 clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
@@ -176,10 +177,12 @@ Open and weak points:
 
 - RTL and flow of e9414ec. Run r33: `make signoff PNR_VARIANT=r33
   PNR_CORES=12 SIGNOFF_CORES=12` in a clean clone of e9414ec, stopped in the
-  last ECO round; the sign-off and the project's checks of `r33/eco` ran
+  sign-off of `r33/eco/size/eco`; the sign-off and the project's checks of
+  `r33/eco` ran
   from main at 6cdca5f (run record `runs/r33_release.rst`).
-- Sign-off of `r33/eco` (`--record`): SIGNOFF FAIL on `clocks` alone.
-  Six clock pins of the content flops of scheduler entries 5 and 11 read up
+- Sign-off of `r33/eco` (`--record`): `clocks` failed, every other check
+  that finished passed, and DRC was still running (five decks finished, 0
+  errors), so no verdict or record was written. Six clock pins of the content flops of scheduler entries 5 and 11 read up
   to 176.87 ps at typical (limit 150). Their leaf nets are driven by the
   largest buffer already, so the mend is a split of those leaves (an ECO
   step) or a tighter sink cluster in a new run.
@@ -267,7 +270,8 @@ a half hours on 12 threads, with:
 
     make signoff PNR_VARIANT=r33 PNR_CORES=12 SIGNOFF_CORES=12
 
-which gave r33 up to its last ECO round (section Release 1.2 in progress).
+which gave r33 up to the sign-off of its last ECO round (section Release
+1.2 in progress).
 
 Release 1.1 is rebuilt, outside CI and in about four hours on 12 threads,
 from its commit with the commands below, which ran in one go on a clean
