@@ -251,6 +251,137 @@ proc upsize_clock_drivers {block} {
   utl::info FLW 974 "$swapped clock buffer size steps for slew"
 }
 
+# centre of an instance, in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the loads of a clock net in two groups by position: two-means from the
+# pair of loads farthest apart, at most ten rounds. Returns the group
+# nearer the driver first.
+proc clock_leaf_groups {net driver} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set far -1
+  foreach a $loads {
+    foreach b $loads {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $far} {
+        set far $d
+        set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set side0 {}
+    set side1 {}
+    foreach load $loads {
+      lassign $load iterm x y
+      set best 0
+      set near -1
+      foreach centre $centres side {0 1} {
+        set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$near < 0 || $d < $near} {
+          set near $d
+          set best $side
+        }
+      }
+      lappend side$best $load
+    }
+    set groups [list $side0 $side1]
+    set moved {}
+    foreach group $groups {
+      if {$group eq ""} {
+        return {}
+      }
+      set sx 0
+      set sy 0
+      foreach load $group {
+        incr sx [lindex $load 1]
+        incr sy [lindex $load 2]
+      }
+      lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved eq $centres} break
+    set centres $moved
+  }
+  lassign [inst_centre $driver] dx dy
+  set near {}
+  foreach centre $centres {
+    lappend near [expr {abs($dx - [lindex $centre 0]) + abs($dy - [lindex $centre 1])}]
+  }
+  if {[lindex $near 1] < [lindex $near 0]} {
+    set groups [lreverse $groups]
+    set centres [lreverse $centres]
+  }
+  list [lindex $groups 0] [lindex $groups 1] [lindex $centres 1]
+}
+
+# clock buffers of the largest size whose loads still see more than
+# ECO_CLOCK_SLEW: the wire gives the slew, so no size step mends it. On
+# r33/eco, leaves of the scheduler entries' content clocks reached flops
+# up to 750 um apart, and two of them, sg13g2_buf_16 with eight loads, gave
+# 198 ps at slow (176.87 ps at typical against the sign-off's 150). Each
+# such leaf is split: the group of loads away from the driver gets a buffer
+# of the driver's cell at its centre, fed from the driver's own input net,
+# so that both groups keep the tree's depth. A split that would put more
+# than CLOCK_FANOUT_LIMIT loads on that input net is not made, and said.
+# The new nets exist only after the estimate, so the repair in the same
+# round times them with no wire; the last round, on the sign-off's
+# extraction, repairs what they change.
+proc split_clock_leaves {block} {
+  set largest [lindex $::clock_buffer_sizes end]
+  set leaves {}
+  foreach inst [slow_clock_drivers $block] {
+    if {[[$inst getMaster] getName] eq $largest} {
+      lappend leaves $inst
+    }
+  }
+  set split 0
+  foreach inst $leaves {
+    set net [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {[$input getITermCount] > $::env(CLOCK_FANOUT_LIMIT)} {
+      utl::warn FLW 979 "[$net getName]: the split would put more than\
+        $::env(CLOCK_FANOUT_LIMIT) loads on [$input getName], not split"
+      continue
+    }
+    set groups [clock_leaf_groups $net $inst]
+    if {$groups eq ""} {
+      utl::warn FLW 980 "[$net getName]: loads not split into two groups, not split"
+      continue
+    }
+    lassign $groups kept moved centre
+    set name [string map {\\ {} [ _ ] {} . _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    set leaf [odb::dbNet_create $block ${name}_split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $leaf
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    set master [$inst getMaster]
+    $buffer setLocation [expr {[lindex $centre 0] - [$master getWidth] / 2}] \
+      [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 981 "[$net getName]: [llength $moved] of\
+      [expr {[llength $kept] + [llength $moved]}] loads moved to ${name}_split"
+    incr split
+  }
+  global_connect
+  utl::info FLW 978 "$split clock leaves split for slew"
+}
+
 # a buffer beside each bank input pin whose slew at the slow corner is over
 # ECO_BANK_PIN_SLEW. Global placement can put a bank's clock gate in the
 # channel of another bank, and the gate's net then runs round a bank to the
@@ -439,6 +570,7 @@ if {$antenna_step} {
       repair_timing_helper
       source [file join [file dirname [info script]] unchain.tcl]
       trac_count_rebuffer_chains $::env(REBUFFER_CHAIN_LIMIT)
+      split_clock_leaves $block
       buffer_bank_inputs $block
     }
   }
