@@ -363,7 +363,7 @@ proc split_clock_leaves {block} {
     set buffer [odb::dbInst_create $block [$inst getMaster] ${name}_split]
     # the net is named apart from the buffer: the extraction names a net's
     # nodes NET:N, which the SPEF reader takes for pin N of an instance of
-    # the same name (STA-1652 on r33's first try, with both named _split)
+    # the same name (STA-1652)
     set leaf [odb::dbNet_create $block ${name}_split_net]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $input
