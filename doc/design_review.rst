@@ -606,10 +606,13 @@ reaches it.
        gate clocks 107 flops since e9414ec, and the leaf drivers are the
        largest buffer already.
      - high
-     - Open: a split of such leaves as an ECO step, or a tighter sink
-       cluster for the tree.
+     - The ECO's repair rounds split a clock leaf that is still over the
+       slew bound at the largest buffer: the loads away from the driver go
+       to a new buffer of the same cell at their centre, fed from the
+       leaf's input net (``flow/eco.tcl``, ``split_clock_leaves``).
      - the sign-off's ``clocks`` check
-     - open, r33/eco fails ``clocks``
+     - r33/eco/size/eco: both leaves split in the last round, ``clocks``
+       16 of 16 passed
 
 Power
 -----

@@ -10,10 +10,10 @@ test the block. The behaviour at the ports and the register map are specified
 in the Rattlesnake-TRAC interface document, and the implementation in the
 Rattlesnake-TRAC design plan.
 
-Figures marked r30 come from the layout of release 1.1, run r30 (variant
-``r30/eco/size``), and from ``make views`` and ``make views-check`` on it.
+Figures marked r33 come from the layout of release 1.2, run r33 (variant
+``r33/eco/size/eco``), and from ``make views`` and ``make views-check`` on it.
 Figures marked r18 come from release 1.0, run r18 (variant ``r18/eco`` at
-commit 0787a27), and are kept where release 1.1 did not change them (the
+commit 0787a27), and are kept where later releases did not change them (the
 outline, pins and grid are the same). Figures marked r11 come from an earlier run and
 say so.
 
@@ -202,8 +202,8 @@ the AHB slave and, through a synchronizer, the core side of the handshake.
 The interface document (section Clocks and resets) gives the responses
 during and after each reset.
 
-Clock insertion (r30, ``make layout-report`` on r30/eco/size), from the clock
-port to the registers' clock pins:
+Clock insertion (r33, ``make layout-report`` on r33/eco/size/eco), from the
+clock port to the registers' clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -215,46 +215,46 @@ port to the registers' clock pins:
      - Mean (ns)
      - Max (ns)
    * - ``core_clk``
-     - 9,241 flops
+     - 9,849 flops
      - slow
-     - 0.985
-     - 2.210
-     - 2.768
+     - 1.011
+     - 2.281
+     - 3.084
    * - ``core_clk``
      - 8 banks
      - slow
-     - 1.687
-     - 1.778
-     - 1.830
+     - 1.729
+     - 1.789
+     - 1.843
    * - ``core_clk``
-     - 9,241 flops
+     - 9,849 flops
      - fast
-     - 0.427
-     - 0.973
-     - 1.205
+     - 0.439
+     - 1.005
+     - 1.385
    * - ``core_clk``
      - 8 banks
      - fast
-     - 0.761
-     - 0.831
-     - 0.864
+     - 0.796
+     - 0.839
+     - 0.887
    * - ``hclk``
      - 98 flops
      - slow
-     - 0.929
-     - 1.403
-     - 1.628
+     - 1.032
+     - 1.405
+     - 1.551
    * - ``hclk``
      - 98 flops
      - fast
-     - 0.402
-     - 0.606
-     - 0.698
+     - 0.453
+     - 0.608
+     - 0.668
 
 Every register sits behind two clock gates. The earliest flops are those on
 always-open gates in the trunk row (synchronizer stages) and small
 register-file groups, none of them on a port path. The eight banks are
-clocked early, about 0.43 ns ahead of the mean flop at slow, by the clock
+clocked early, about 0.49 ns ahead of the mean flop at slow, by the clock
 plan of the interface document. The timing models carry the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
 ``hclk``, and the top's clock tree must allow for them when it balances its
@@ -385,18 +385,15 @@ netlist shifts.
 
    * - Chain
      - Clock
-     - Flops (r30)
-   * - 0
+     - Flops (r33)
+   * - 0 to 6
      - ``core_clk``
-     - 1,321
-   * - 1 to 6
-     - ``core_clk``
-     - 1,320 each
+     - 1,407 each
    * - 7
      - ``hclk``
      - 98
 
-On r30/eco/size, ``make scan-shift`` shifted every chain as deep as it
+On r33/eco/size/eco, ``make scan-shift`` shifted every chain as deep as it
 holds flops. The chain ends are chosen after the clock tree, within 0.25 ns
 of the mean arrival (``scan_ends.txt`` of the run).
 
@@ -428,10 +425,10 @@ It reaches 10,153 scan enable and test enable pins through buffers that
 the flow inserts for slew and fanout alone, up to 62 ``sg13g2_buf_1`` cells
 in a row. ``make scan-en`` times it on the routed layout in ``shift`` with
 its case analysis taken off, changing at the edge of each register's own
-clock. On r33/eco, the layout of the RTL of e9414ec, it arrives 1.91 to
-26.32 ns after the edge at slow (0.82 to 11.75 ns at fast), it must have
-changed 25.83 ns before a capture edge, and the hold slack of a change at
-the capture edge itself is +0.183 ns at fast. The test
+clock. On r33/eco/size/eco it arrives 1.91 to 26.32 ns after the edge at
+slow (0.82 to 11.75 ns at fast), it must have changed 25.83 ns before a
+capture edge, and the hold slack of a change at the capture edge itself is
++0.184 ns at fast. The test
 controller must therefore change ``scan_en`` only at a rising edge of the
 shift clocks, at least one shift cycle (40 ns) before the capture edge, and
 keep it for one shift cycle after. ``make scan-en`` fails if the layout

@@ -54,6 +54,76 @@ reported on their own.
    * - flops behind a clock gate
      - at least 90%
 
+Release 1.2, routed netlist
+---------------------------
+
+Release 1.2 was measured with ``make power-final`` on the routed database
+of run r33 after its three ECO rounds (variant ``r33/eco/size/eco``, flow
+of 98dfe79 from the routed database on; RTL of e9414ec), whose sign-off
+gives SIGNOFF PASS (run record r33). Power in mW at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load r33
+     - Half rate r33
+     - Idle r33
+     - Full / half / idle r30
+   * - ``u_linebuf``
+     - 3.391
+     - 1.921
+     - 0.078
+     - 3.263 / 1.857 / 0.078
+   * - ``u_sched``
+     - 0.312
+     - 0.216
+     - 0.006
+     - 0.303 / 0.212 / 0.006
+   * - ``u_predict``
+     - 0.196
+     - 0.100
+     - 0.004
+     - 0.190 / 0.097 / 0.004
+   * - lanes 0 to 2
+     - 0.106
+     - 0.060
+     - 0.012
+     - 0.105 / 0.059 / 0.012
+   * - ``u_regs``, ``u_ahb``, ``u_final``, top
+     - 0.261
+     - 0.231
+     - 0.195
+     - 0.246 / 0.217 / 0.182
+   * - clock root
+     - 0.069
+     - 0.069
+     - 0.069
+     - 0.068 / 0.068 / 0.068
+   * - ports
+     - 0.048
+     - 0.067
+     - 0.058
+     - 0.048 / 0.076 / 0.062
+   * - standard cells
+     - 4.383
+     - 2.663
+     - 0.422
+     - 4.222 / 2.585 / 0.410
+   * - banks
+     - 0.955
+     - 0.475
+     - 0.001
+     - 0.955 / 0.475 / 0.001
+
+On r33/eco/size/eco idle is 9.6% and half rate 60.8% of full load, against
+at most 15% and 65%, and every flop is behind a clock gate (9,947 of
+9,947). The bank clock distribution below the bank trunk gate draws 0.290
+mW at full load, against 0.219 mW on the first ECO chain's r33/eco, before
+the ECO's leaf split took two leaves of the early bank clocks and the stage
+feeding each apart (run record r33). The windows' 28 added bits (RTL
+e9414ec) add flops to the scheduler entries, the predictor and the lanes.
+
 Release 1.1, routed netlist
 ---------------------------
 

@@ -161,7 +161,9 @@ export ROUTE_HOLD_LIMIT = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO on the routed database: clock buffers whose loads see more than this
-# slew at the slow corner are upsized, for the 150 ps clock-pin slew at typical
+# slew at the slow corner are upsized, for the 150 ps clock-pin slew at
+# typical, and a leaf still over it at the largest size is split in two by
+# position (flow/eco.tcl)
 export ECO_CLOCK_SLEW = 0.19
 # and bank input pins over this slew at the slow corner get a buffer beside
 # them (the macro's limit is 0.595 ns)
