@@ -396,7 +396,8 @@ case, the fix, and the run that covers it.
        Since r30 the reset register loads from the write path's event gate
        (opened while ``rst_n`` is low) and chain ends are chosen on the
        tree (T10): r30/eco/size passes at 0.449 ns at slow, at a record
-       output register
+       output register, and r33/eco/size/eco at 0.488 ns, at
+       ``u_linebuf.in_valid``
    * - T6
      - The banks behind two gate levels lead the registers by less: 1.77
        ns against a mean of 2.81 ns on r20, under the 1.05 ns hold of
@@ -612,7 +613,7 @@ reaches it.
        leaf's input net (``flow/eco.tcl``, ``split_clock_leaves``).
      - the sign-off's ``clocks`` check
      - r33/eco/size/eco: both leaves split in the last round, ``clocks``
-       16 of 16 passed
+       16 of 16 passed, worst flop clock pin 146.68 ps at typical
 
 Power
 -----

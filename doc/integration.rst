@@ -465,7 +465,7 @@ input failed its own check.
 
    * - Check
      - What it compares
-     - r18/eco
+     - r33/eco/size/eco
    * - abstract
      - the LEF's SIZE against the database's die, and every LEF pin against
        the GDS pin shapes (labels and shapes on the pin datatypes) by name,
@@ -486,7 +486,7 @@ input failed its own check.
    * - netlist
      - cells, ports and nets of ``trac.v`` against the database, and against
        the sign-off's netlist when a sign-off run is given
-     - PASS (82,418 instances, 200 ports, 82,247 nets, against the release
+     - PASS (83,883 instances, 200 ports, 83,536 nets, against the recorded
        sign-off's netlist)
 
 The tolerance of 25 ps is half the flow's hold margin of 50 ps, so that a

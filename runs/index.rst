@@ -338,16 +338,17 @@ r07 and r08 reached.
      - 2213.76 x 1478.40
      - 70,359
    * - r33
-     - e9414ec
-     - GDS, three ECO rounds; sign-off of r33/eco fails the clock-pin slew
-       (176.87 ps at typical), DRC unfinished
-     - +0.037 (global route)
+     - e9414ec, ECO rounds at 98dfe79
+     - GDS, three ECO rounds; the first chain's r33/eco failed the
+       clock-pin slew (176.87 ps at typical); with the leaf split,
+       sign-off of r33/eco/size/eco SIGNOFF PASS (release 1.2)
+     - +0.063 (sign-off)
      - 0
-     - -0.003 (global route, fast)
+     - +0.033 (sign-off)
      - 0
-     - 0 (router)
+     - 0 (sign-off)
      - 2213.76 x 1478.40
-     - 74,312 (flow report)
+     - 74,304
 
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
@@ -373,4 +374,4 @@ The cell counts of r20 to r26 are the synthesis report's of r20 (without
 ABC's buffers); r27's is the sign-off's logic-cell count, and r30's the
 sign-off's synthesis count (``synth_cells``; 71,352 for r27 in the same
 figure). r29 is r27's placement. r31's count is the synthesis report's
-(70,336 for r30 in the same report), r32's the sign-off's.
+(70,336 for r30 in the same report), r32's and r33's the sign-off's.

@@ -1802,17 +1802,17 @@ MACRO trac
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  9.215 0 2206.945 1478.4 ;
+     RECT  9.6 0 2204.16 1478.4 ;
     LAYER Metal2 ;
-     RECT  9.215 0 2206.945 1478.4 ;
+     RECT  9.6 0 2204.16 1478.4 ;
     LAYER Metal3 ;
-     RECT  9.215 0 2206.945 1478.4 ;
+     RECT  9.6 0 2204.16 1478.4 ;
     LAYER Metal4 ;
-     RECT  9.215 0 2206.945 1478.4 ;
+     RECT  9.6 0 2204.16 1478.4 ;
     LAYER Metal5 ;
-     RECT  9.215 0 2206.945 1478.4 ;
+     RECT  9.6 0 2204.16 1478.4 ;
     LAYER TopMetal1 ;
-     RECT  9.215 0 2206.945 1478.4 ;
+     RECT  9.6 0 2204.16 1478.4 ;
   END
 END trac
 END LIBRARY

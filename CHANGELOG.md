@@ -1,10 +1,41 @@
 # Changelog
 
-## Unreleased (main)
+## 1.2 (released at commit (the commit that adds these views))
 
-Function fixes for release 1.2, not yet released. The layout of this RTL,
-run r33 (RTL and flow of e9414ec), fails the sign-off's clock-pin slew
-after its first ECO round (`runs/r33_release.rst`).
+Function fixes: release 1.1's three faults against the specification are
+mended in the RTL, and the block is laid out again. Release 1.2 is run r33
+(RTL of e9414ec; flow of e9414ec to the routed database and of 98dfe79 for
+the three ECO rounds), variant `r33/eco/size/eco`, on the same frozen
+outline and clock (`runs/r33_release.rst`).
+
+### Verdict
+
+- `signoff run signoff/trac.toml -D variant=r33/eco/size/eco --record`:
+  SIGNOFF PASS, 29 checks passed; figures in `runs/signoff.csv`.
+- `signoff run signoff/trac.toml -D variant=r33/eco/size/eco --release`:
+  the `--release` run in progress.
+- `make power-final` (typical, standard cells): 4.383, 2.663 and 0.422 mW
+  at full load, half rate and idle; idle 9.6% and half rate 60.8% of full
+  load (at most 15% and 65%); 100% of 9,947 flops gated; clock root 0.069
+  mW.
+- `make scan-shift` (8 of 8 chains), `make four-state`, `make
+  layout-report`, `make scan-en` and `make hold-cells` passed or ran on the
+  same database.
+
+### Figures of the released run
+
+| Figure | Value | From |
+|---|---|---|
+| Setup, worst | +0.063 ns (func, slow) | sign-off |
+| Hold, worst | +0.033 ns (fast) | sign-off |
+| Port skew, slow | core_clk 0.488 ns, hclk 0.273 ns | sign-off |
+| Clock-pin slew | 146.68 ps at typical | sign-off |
+| Cells | 74,304 synthesized, 83,875 placed standard cells, 9,947 registers | sign-off |
+| Clock insertion, slow | core_clk flops 1.011 to 3.084 ns (mean 2.281, skew 2.073); banks 1.729 to 1.843 ns; hclk 1.032 to 1.551 ns (mean 1.405) | `make layout-report` |
+| Utilization | 59.40% | sign-off, `make layout-report` |
+| Hold cells | 718, 24 of whose chains end on scan data pins | `make hold-cells` |
+| IR drop | VDD 0.450 mV, VSS 0.596 mV | sign-off |
+| `scan_en` | settled 25.83 ns before a capture edge (one shift cycle), hold slack +0.184 ns | `make scan-en` |
 
 ### Changes
 
@@ -25,23 +56,33 @@ after its first ECO round (`runs/r33_release.rst`).
   at speed, with the shift cycles for which it must be settled and held.
 - Flow: enable cells of port-fed trunk gates placed beside the gate
   (`flow/trunk_enables.tcl`); routing gate 0.25 ns; a third ECO round on
-  the sign-off's extraction of the sized layout (`make eco-last`).
+  the sign-off's extraction of the sized layout (`make eco-last`); repair
+  rounds split a clock leaf that is over the slew bound at the largest
+  buffer (`split_clock_leaves` in `flow/eco.tcl`).
 - Checks: `make scan-en` (in `make signoff`) and `make scan-en-test`,
   `make figures`, `make monitor`, `make monitor-faults`, `make proofs`;
   bench runs for windows held over frame starts while THRESHOLD and
   GATE_LIMIT change, the AHB transfer after a fabric reset during a core
   reset, late predictions and one-beat rows. Mutants 27 of 30.
+- Views: rebuilt from r33/eco/size/eco; the LEF, the four Liberty models
+  and `views/manifest.txt` are in `views/`. `make views-check` passed (abstract, pin order, model timing within 0.0 ps of the flat layout at both corners, netlist against the database and the sign-off's).
 
 ### Known points
 
-- r33/eco fails the clock-pin slew on six pins of two scheduler entries'
-  content clock leaves (176.87 ps at typical, limit 150), whose drivers are
-  the largest buffer already.
-- The candidate r32/eco/size/eco (RTL of 47929f6) passed the sign-off but
-  has the held-window and AHB faults, and is superseded
-  (`runs/r32_release.rst`).
+- Thin margins: core_clk port skew 0.488 of 0.5 ns at slow; clock-pin slew
+  146.68 of 150 ps at typical. The ECO's slew bound of 0.19 ns at slow is
+  looser than 150 ps at typical at the corners' ratio seen on r33 (1.12).
+- The leaf split also took apart the early bank clocks' wing leaves and the
+  chain stage feeding each; their distribution draws 0.290 mW at full load.
+- `scan_en` is not timed at speed; the views give its pin no arc.
 - Mutants 11, 13 and 31 survive. Counter saturation is reached only in
-  `make monitor`.
+  `make monitor`. The bench's queue bound is stricter than the interface.
+- Not rebuilt from its commit in one go (the routed database came from a
+  clean clone of e9414ec, the ECO rounds from the working checkout at
+  98dfe79).
+- The candidate r32/eco/size/eco (RTL of 47929f6) passed the sign-off but
+  has the held-window and AHB faults, and was superseded
+  (`runs/r32_release.rst`).
 
 ## 1.1 (released at commit 91d0610)
 

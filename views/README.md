@@ -1,10 +1,11 @@
-# Hand-off views of release 1.1
+# Hand-off views of release 1.2
 
-Generated files: `make views VIEWS_VARIANT=r30/eco/size
-VIEWS_SIGNOFF=build/signoff-release-r30` wrote them from the database of
-run r30 after its two ECO rounds (`6_final.odb`, SHA-256 a66dd7e7...), at
-commit 8db599b, whose flow and RTL are those of 0a89160. The views of
-release 1.0 (run r18) are in the tree at commit 0787a27.
+Generated files: `make views VIEWS_VARIANT=r33/eco/size/eco
+VIEWS_SIGNOFF=$PWD/build/signoff-r33` wrote them from the database of run
+r33 after its three ECO rounds (`6_final.odb`, SHA-256 51e2d247...), at
+commit 98dfe79, with the parasitics of its recorded sign-off. The views of
+release 1.1 (run r30) are in the tree at commit 91d0610, and those of
+release 1.0 (run r18) at commit 0787a27.
 They are committed byte for byte as written. `manifest.txt` holds the
 size and SHA-256 of every view, the large ones too, so that a rebuild can be
 compared with them. The GDS and the SPEF files carry the time they were
@@ -28,9 +29,11 @@ each mode is a copy of `constraints/trac_func.sdc` and
 `constraints/trac_shift.sdc`, with the checksums of those files.
 
 `make views-check` on these views passed (abstract against the die and the
-GDS pins, the specification's pin order, port timing of a wrapper around
-the models against the flat layout at both corners, worst difference 0.0 ps
-against a 25 ps
-tolerance, and the netlist against the sign-off's LVS netlist). The
+GDS pins, 202 pins; the specification's pin order, 200 south pins; port
+timing of a wrapper around the models against the flat layout at both
+corners, worst difference 0.0 ps against a 25 ps tolerance; and the netlist,
+83,883 instances and 83,536 nets, against the database and the sign-off's
+LVS netlist). The `scan_en` pin has a capacitance and no timing arc
+(Rattlesnake-TRAC integration, section Scan and test). The
 integration notes (Rattlesnake-TRAC integration, section Views) describe
 their use.
