@@ -281,8 +281,17 @@ DRC finished at 5,621 s, most of it in one deck that ran from 02:18 to
 
 ``runs/signoff.csv`` now holds this run's figures.
 
-``--release`` (``--out build/signoff-release``, -j 10, at fb8a899,
-from 03:42): in progress.
+``signoff run signoff/trac.toml -D variant=r33/eco/size/eco -j 10
+--release --out build/signoff-release`` at fb8a899, after the recorded run
+had written ``runs/signoff.csv`` (03:42 to 04:04, beside the views)::
+
+    PASS  drc          3 of 3 items passed, 1328 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS trac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC took 1,328 s against the recorded run's 5,621 s, which ran beside
+the project's checks (four gate-level power simulations, scan shift,
+layout report).
 
 Project checks of r33/eco/size/eco
 ----------------------------------

@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.2 (released at commit (the commit that adds these views))
+## 1.2 (released at commit 9b6001e)
 
 Function fixes: release 1.1's three faults against the specification are
 mended in the RTL, and the block is laid out again. Release 1.2 is run r33
@@ -13,7 +13,8 @@ outline and clock (`runs/r33_release.rst`).
 - `signoff run signoff/trac.toml -D variant=r33/eco/size/eco --record`:
   SIGNOFF PASS, 29 checks passed; figures in `runs/signoff.csv`.
 - `signoff run signoff/trac.toml -D variant=r33/eco/size/eco --release`:
-  the `--release` run in progress.
+  SIGNOFF PASS (30 passed; frozen, rebuilt, levels and faults not
+  applicable).
 - `make power-final` (typical, standard cells): 4.383, 2.663 and 0.422 mW
   at full load, half rate and idle; idle 9.6% and half rate 60.8% of full
   load (at most 15% and 65%); 100% of 9,947 flops gated; clock root 0.069

@@ -11,7 +11,7 @@ through OpenROAD-flow-scripts with Tcl hooks and Python.
 
 ![routed layout of release 1.2, r33/eco/size/eco](runs/r33_eco_size_eco_routed.png)
 
-Release 1.2 (commit (the commit that adds these views), run r33, variant `r33/eco/size/eco`) is the
+Release 1.2 (commit 9b6001e, run r33, variant `r33/eco/size/eco`) is the
 last release: it is **signed off** (SIGNOFF PASS, recorded and with
 `--release`) and meets its power targets. It mends the three faults of
 release 1.1:
@@ -45,7 +45,7 @@ power ratios (idle 35.3%, half rate 71.7%).
 
 | Target | Specification | Measured (release 1.2) | Run | Release 1.1 (r30/eco/size) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`, run in progress | r33/eco/size/eco | SIGNOFF PASS, 29 passed; 30 with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`, 30 passed; frozen, rebuilt, levels and faults not applicable | r33/eco/size/eco | SIGNOFF PASS, 29 passed; 30 with `--release` |
 | Clock | 7.52 ns at slow corner, hold at fast | setup +0.063 ns, hold +0.033 ns, worst of every mode and corner | r33/eco/size/eco sign-off | +0.132 / +0.012 ns |
 | Cells | about 31,000 planned | 74,304 synthesized (sign-off's count); 83,875 standard cells after the tree and repair, without fill | r33 | 70,328; 79,382 |
 | LANES | 3 to 6 | 3 | r01, r02 | 3 |
@@ -200,7 +200,7 @@ Open and weak points:
 
 ## Release 1.2
 
-- Commit: **(the commit that adds these views)**, which adds the release 1.2 views to `views/`.
+- Commit: **9b6001e**, which adds the release 1.2 views to `views/`.
   Run: r33, variant `r33/eco/size/eco` (RTL of e9414ec). `make signoff
   PNR_VARIANT=r33 PNR_CORES=12 SIGNOFF_CORES=12` in a clean clone of
   e9414ec built the routed database and was stopped in its sign-off; the
@@ -209,8 +209,12 @@ Open and weak points:
   eco-size`, `make eco-last`, with the same variables). From e9414ec to
   98dfe79 the flow changed only in `flow/eco.tcl`. The recorded sign-off
   and the project's checks ran at 98dfe79, the `--release` run at
-  the views commit (run record `runs/r33_release.rst`).
-- Verdict: SIGNOFF PASS (recorded run, 29 passed) and the `--release` run in progress.
+  fb8a899, after the recorded run had written `runs/signoff.csv`; the
+  commits after 98dfe79 change only documents, records, views and a
+  comment in `flow/config.mk` (run record `runs/r33_release.rst`).
+- Verdict: SIGNOFF PASS (recorded run, 29 passed) and SIGNOFF PASS with
+  `--release` (30 passed; frozen, rebuilt, levels and faults not
+  applicable).
 - Power: idle 9.6%, half rate 60.8% of 4.383 mW, 100% of flops gated,
   clock root 0.069 mW (`make power-final`).
 - Database: `6_final.odb` SHA-256 51e2d247... in its working checkout (a
@@ -297,9 +301,10 @@ Open and weak points:
 `make ci`.
 
 Release 1.2 is built from its commit, outside CI, with the commands below,
-in about seven hours on 12 threads (r33: three and a half hours to the
-routed database, one and three quarters for the three ECO rounds, one and
-a half for the sign-off, most of it DRC). They did not run in one go from
+in about six to seven hours on 12 threads (r33: three and a half hours to
+the routed database, one and three quarters for the three ECO rounds, and
+22 to 94 minutes for each sign-off run, most of it DRC, the longer with
+the project's checks running beside it). They did not run in one go from
 that commit (section Release 1.2).
 
     make signoff PNR_VARIANT=r33 PNR_CORES=12 SIGNOFF_CORES=12
