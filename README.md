@@ -175,6 +175,9 @@ Open and weak points:
   own on r33), beside `pix_valid`; the architecture's rule that enables
   never come straight from a port is broken for these two, as recorded in
   `doc/plan.rst`.
+- Not measured again on release 1.2: the interface's table of trunk
+  enable slacks (r30/eco/size), and `make views-check-broken`, the planted
+  faults of the view checks (last run on r18/eco's views).
 - The sizing ECO round found no work on r30/eco or r33/eco; it was proven
   on r27/eco only (+0.151 ns at the sign-off after three resized cells and
   one pin swap, unrecorded run).
