@@ -191,9 +191,9 @@ was stopped in its antenna rounds and run again at add9fe2.
   cells), and the split of the two leaves of the early bank clocks, which
   were at the largest buffer and over the bound (``bank_clock_west_leaf``
   and ``bank_clock_east_leaf``, 2 of 4 gates each to the new buffer). The
-  content-clock leaves of entries 5 and 11 were not over the bound here;
-  they reach it only after the antenna round's reroute, as the first
-  chain's sign-off showed. 545 nets routed with no violation, 6 antenna
+  content-clock leaves of entries 5 and 11 were not over the bound here,
+  and were in the last round; what raised them between the two rounds
+  was not traced. 545 nets routed with no violation, 6 antenna
   nets repaired in the antenna round. Own extraction: setup +0.483 ns at
   slow, hold +0.025 ns at fast.
 - Sizing round on the sign-off's extraction of ``r33/eco`` (setup +0.054
