@@ -161,10 +161,12 @@ export ROUTE_HOLD_LIMIT = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO on the routed database: clock buffers whose loads see more than this
-# slew at the slow corner are upsized, for the 150 ps clock-pin slew at
-# typical, and a leaf still over it at the largest size is split in two by
-# position (flow/eco.tcl)
-export ECO_CLOCK_SLEW = 0.19
+# slew at the typical corner, on the sign-off's typical extraction, are
+# upsized, and a leaf still over it at the largest size is split in two by
+# position (flow/eco.tcl). The sign-off's bound is 150 ps at typical; the
+# 10 ps below it are for the nets that the round itself makes, which it
+# times on the global router's estimate.
+export ECO_CLOCK_SLEW = 0.14
 # and bank input pins over this slew at the slow corner get a buffer beside
 # them (the macro's limit is 0.595 ns)
 export ECO_BANK_PIN_SLEW = 0.45

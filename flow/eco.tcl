@@ -1,9 +1,22 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
 # the router reads the wires of a block once per session, and a later call
 # does not see wires removed in between, so diodes are inserted in sessions
 # of their own (ECO_STEP=antenna, round ECO_ROUND of ECO_ROUNDS) on 7_eco.odb
-set antenna_step [env_var_equals ECO_STEP antenna]
+set antenna_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "antenna"}]
+
+# the repair session loads the typical corner beside the slow and fast ones,
+# since the sign-off judges clock-pin slew at typical (see
+# clock_drivers_over_slew). The typical Liberty files are the platform's
+# TYP_LIB_FILES with the bank's typical view.
+if {!$antenna_step} {
+  if {![info exists ::env(TYP_LIB_FILES)] || $::env(TYP_LIB_FILES) eq ""} {
+    puts "\[ERROR FLW-0982\] TYP_LIB_FILES is not set, the typical corner can't be loaded"
+    exit 1
+  }
+  set ::env(CORNERS) "$::env(CORNERS) typ"
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
 if {$antenna_step} {
   load_design 7_eco.odb 7_eco.sdc
 } else {
@@ -206,29 +219,81 @@ proc route_open_nets {block} {
   }
 }
 
-# clock buffers whose loads see more than ECO_CLOCK_SLEW at the slow corner,
-# the sign-off's 150 ps clock-pin slew at typical with the corners' ratio.
-# Repair leaves clock nets alone, so these drivers are swapped here.
+# clock buffers whose loads see more than ECO_CLOCK_SLEW at the typical
+# corner, where the sign-off judges the clock-pin slew (150 ps), on the
+# sign-off's own typical extraction. Repair leaves clock nets alone, so
+# these drivers are swapped or split here. No bound at the slow corner can
+# stand in for it: a wire's share of a slew changes less from corner to
+# corner than a cell's, so the ratio of the two corners' slews differs from
+# leaf to leaf.
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc slow_clock_drivers {block} {
+# the larger of the rising and falling slews at a pin at the typical corner,
+# in ns
+proc typical_slew {pin} {
+  set scene [list [sta::find_scene typ]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [sta::Vertex_slew_scenes_string $vertex $rf $scene max 0 6]
+      if {![string is double -strict $slew]} {
+        utl::error FLW 983 "slew at typical of [get_full_name $pin] read as '$slew'"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# the worst typical slew at the loads of a clock net, as {slew pin}
+proc clock_net_slew {net} {
+  set worst {0.0 {}}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slew [typical_slew $pin]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  return $worst
+}
+
+proc clock_drivers_over_slew {block} {
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::clock_buffer_sizes} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} continue
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $::env(ECO_CLOCK_SLEW)} {
+    if {[lindex [clock_net_slew $net] 0] > $::env(ECO_CLOCK_SLEW)} {
       lappend found $inst
     }
   }
   return $found
+}
+
+# the worst typical slew at a register clock pin, and how many such pins
+# are over ECO_CLOCK_SLEW, to the log
+proc report_clock_slew {id stage} {
+  set worst {0.0 {}}
+  set over 0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [typical_slew $pin]
+    incr count
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      incr over
+    }
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 984 "no register clock pins found"
+  }
+  utl::info FLW $id "$stage: clock-pin slew at typical [format %.4f [lindex $worst 0]] ns at\
+    [lindex $worst 1], $over of $count register clock pins over $::env(ECO_CLOCK_SLEW) ns"
 }
 
 # one size up a round, until every slew is under ECO_CLOCK_SLEW or the
@@ -239,7 +304,7 @@ proc upsize_clock_drivers {block} {
   set swapped 0
   for {set round 0} {$round < [llength $::clock_buffer_sizes]} {incr round} {
     set grown 0
-    foreach inst [slow_clock_drivers $block] {
+    foreach inst [clock_drivers_over_slew $block] {
       set size [lsearch $::clock_buffer_sizes [[$inst getMaster] getName]]
       if {$size + 1 >= [llength $::clock_buffer_sizes]} continue
       $inst swapMaster [$db findMaster [lindex $::clock_buffer_sizes [expr {$size + 1}]]]
@@ -339,7 +404,7 @@ proc clock_leaf_groups {net driver} {
 proc split_clock_leaves {block} {
   set largest [lindex $::clock_buffer_sizes end]
   set leaves {}
-  foreach inst [slow_clock_drivers $block] {
+  foreach inst [clock_drivers_over_slew $block] {
     if {[[$inst getMaster] getName] eq $largest} {
       lappend leaves $inst
     }
@@ -517,10 +582,11 @@ if {$antenna_step} {
   apply_edits $block repair_antennas
 } else {
   # the sign-off's own extraction of the routed database, one file a corner,
-  # so that repair sees its scaled capacitance (1.12 at the slow corner)
+  # so that repair sees its scaled capacitance (1.12 at the slow corner) and
+  # the clock-pin slews read at typical are the sign-off's
   source [file join [file dirname [info script]] corner_rc.tcl]
   set parasitics {}
-  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef} {
     set path [file join $::env(ECO_PARASITICS) $file]
     if {![file exists $path]} {
       utl::error FLW 973 "sign-off parasitics $path not found"
@@ -532,6 +598,7 @@ if {$antenna_step} {
   }
   write_timing_summary 7_eco_before
   report_state 960 before
+  report_clock_slew 985 before
 
   if {[env_var_equals ECO_MODE size]} {
     # a second round on the repaired and routed database, on the sign-off's
@@ -550,7 +617,7 @@ if {$antenna_step} {
         report_state 977 "after sizing"
       }
     }
-  } elseif {![timing_failing] && [electrical_count] == 0 && [slow_clock_drivers $block] eq ""} {
+  } elseif {![timing_failing] && [electrical_count] == 0 && [clock_drivers_over_slew $block] eq ""} {
     utl::info FLW 961 "no slack below zero and no electrical violation, no edits"
   } else {
     # nets that the repair creates or changes get the global router's
@@ -604,3 +671,6 @@ write_spef $::env(RESULTS_DIR)/7_eco.spef
 read_spef $::env(RESULTS_DIR)/7_eco.spef
 write_timing_summary 7_eco
 report_state 969 after
+if {!$antenna_step} {
+  report_clock_slew 986 after
+}
