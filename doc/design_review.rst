@@ -396,8 +396,8 @@ case, the fix, and the run that covers it.
        Since r30 the reset register loads from the write path's event gate
        (opened while ``rst_n`` is low) and chain ends are chosen on the
        tree (T10): r30/eco/size passes at 0.449 ns at slow, at a record
-       output register, and r33/eco/size/eco at 0.488 ns, at
-       ``u_linebuf.in_valid``
+       output register, r33/eco/size/eco at 0.488 ns and
+       base/eco/size/eco (r34) at 0.482 ns, at ``u_linebuf.in_valid``
    * - T6
      - The banks behind two gate levels lead the registers by less: 1.77
        ns against a mean of 2.81 ns on r20, under the 1.05 ns hold of
@@ -600,7 +600,8 @@ reaches it.
        shift cycle of settling before a capture edge and one of holding
        after it, and ``make scan-en`` checks them on the routed layout.
      - ``make scan-en``, ``make scan-en-test``
-     - listed as a miss; SCAN_EN PASS on r33/eco
+     - listed as a miss; SCAN_EN PASS on r33/eco and on
+       base/eco/size/eco (r34)
    * - V12
      - On r33/eco six clock pins of two scheduler entries' content flops
        read up to 176.87 ps at typical (limit 150). Each entry's content
@@ -614,6 +615,22 @@ reaches it.
      - the sign-off's ``clocks`` check
      - r33/eco/size/eco: both leaves split in the last round, ``clocks``
        16 of 16 passed, worst flop clock pin 146.68 ps at typical
+   * - V13
+     - ``make signoff`` with its defaults (variant ``base``, 8 threads) on
+       release 1.2's tree failed the clock-pin slew: 152.62 ps at typical
+       at ``u_sched.g_entry[15].last_word[0]``, 7 of 9,947 pins over 150.
+       The ECO chose the leaves to mend by their slew at the slow corner
+       against 0.19 ns, and the ratio of the two corners' slews differs
+       from leaf to leaf (1.12 to 1.51 on the leaves read).
+     - high
+     - The ECO's repair session loads the typical corner and reads the
+       sign-off's typical extraction, and upsizes or splits every clock
+       buffer whose loads are over 0.14 ns at typical (``flow/eco.tcl``,
+       f5e4057).
+     - ``make signoff`` in one go with its defaults; the sign-off's
+       ``clocks`` check
+     - r34 (base/eco/size/eco): ``clocks`` 16 of 16 passed, worst flop clock
+       pin 140.32 ps at typical
 
 Power
 -----

@@ -10,8 +10,9 @@ test the block. The behaviour at the ports and the register map are specified
 in the Rattlesnake-TRAC interface document, and the implementation in the
 Rattlesnake-TRAC design plan.
 
-Figures marked r33 come from the layout of release 1.2, run r33 (variant
-``r33/eco/size/eco``), and from ``make views`` and ``make views-check`` on it.
+Figures marked r34 come from the layout of release 1.3, run r34 (variant
+``base/eco/size/eco``, built by ``make signoff`` with its defaults), and from
+``make views`` and ``make views-check`` on it.
 Figures marked r18 come from release 1.0, run r18 (variant ``r18/eco`` at
 commit 0787a27), and are kept where later releases did not change them (the
 outline, pins and grid are the same). Figures marked r11 come from an earlier run and
@@ -202,7 +203,7 @@ the AHB slave and, through a synchronizer, the core side of the handshake.
 The interface document (section Clocks and resets) gives the responses
 during and after each reset.
 
-Clock insertion (r33, ``make layout-report`` on r33/eco/size/eco), from the
+Clock insertion (r34, ``make layout-report`` on base/eco/size/eco), from the
 clock port to the registers' clock pins:
 
 .. list-table::
@@ -218,26 +219,26 @@ clock port to the registers' clock pins:
      - 9,849 flops
      - slow
      - 1.011
-     - 2.281
-     - 3.084
+     - 2.277
+     - 2.969
    * - ``core_clk``
      - 8 banks
      - slow
-     - 1.729
-     - 1.789
-     - 1.843
+     - 1.711
+     - 1.764
+     - 1.826
    * - ``core_clk``
      - 9,849 flops
      - fast
      - 0.439
-     - 1.005
-     - 1.385
+     - 1.003
+     - 1.323
    * - ``core_clk``
      - 8 banks
      - fast
-     - 0.796
-     - 0.839
-     - 0.887
+     - 0.779
+     - 0.814
+     - 0.844
    * - ``hclk``
      - 98 flops
      - slow
@@ -254,7 +255,7 @@ clock port to the registers' clock pins:
 Every register sits behind two clock gates. The earliest flops are those on
 always-open gates in the trunk row (synchronizer stages) and small
 register-file groups, none of them on a port path. The eight banks are
-clocked early, about 0.49 ns ahead of the mean flop at slow, by the clock
+clocked early, about 0.51 ns ahead of the mean flop at slow, by the clock
 plan of the interface document. The timing models carry the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
 ``hclk``, and the top's clock tree must allow for them when it balances its
@@ -385,7 +386,7 @@ netlist shifts.
 
    * - Chain
      - Clock
-     - Flops (r33)
+     - Flops (r34)
    * - 0 to 6
      - ``core_clk``
      - 1,407 each
@@ -393,7 +394,7 @@ netlist shifts.
      - ``hclk``
      - 98
 
-On r33/eco/size/eco, ``make scan-shift`` shifted every chain as deep as it
+On base/eco/size/eco, ``make scan-shift`` shifted every chain as deep as it
 holds flops. The chain ends are chosen after the clock tree, within 0.25 ns
 of the mean arrival (``scan_ends.txt`` of the run).
 
@@ -425,10 +426,10 @@ It reaches 10,153 scan enable and test enable pins through buffers that
 the flow inserts for slew and fanout alone, up to 62 ``sg13g2_buf_1`` cells
 in a row. ``make scan-en`` times it on the routed layout in ``shift`` with
 its case analysis taken off, changing at the edge of each register's own
-clock. On r33/eco/size/eco it arrives 1.91 to 26.32 ns after the edge at
-slow (0.82 to 11.75 ns at fast), it must have changed 25.83 ns before a
+clock. On base/eco/size/eco it arrives 1.91 to 26.32 ns after the edge at
+slow (0.82 to 11.75 ns at fast), it must have changed 25.82 ns before a
 capture edge, and the hold slack of a change at the capture edge itself is
-+0.184 ns at fast. The test
++0.191 ns at fast. The test
 controller must therefore change ``scan_en`` only at a rising edge of the
 shift clocks, at least one shift cycle (40 ns) before the capture edge, and
 keep it for one shift cycle after. ``make scan-en`` fails if the layout
@@ -465,7 +466,7 @@ input failed its own check.
 
    * - Check
      - What it compares
-     - r33/eco/size/eco
+     - base/eco/size/eco
    * - abstract
      - the LEF's SIZE against the database's die, and every LEF pin against
        the GDS pin shapes (labels and shapes on the pin datatypes) by name,
@@ -486,7 +487,7 @@ input failed its own check.
    * - netlist
      - cells, ports and nets of ``trac.v`` against the database, and against
        the sign-off's netlist when a sign-off run is given
-     - PASS (83,883 instances, 200 ports, 83,536 nets, against the recorded
+     - PASS (83,889 instances, 200 ports, 83,540 nets, against the recorded
        sign-off's netlist)
 
 The tolerance of 25 ps is half the flow's hold margin of 50 ps, so that a

@@ -436,21 +436,21 @@ gate, which opens while ``rst_n`` is low (``reset_request``), and the chain
 ends are chosen on the tree (``flow/scan_ends.tcl``, 0.25 ns of the mean at
 slow). No port register has a delay chain.
 
-On r33/eco/size/eco, the layout of release 1.2 (``make layout-report``,
-slow corner, extracted parasitics), ``core_clk`` reaches its flops at 1.011
-to 3.084 ns (mean 2.281 ns, skew 2.073 ns) and the banks at 1.729 to 1.843
-ns, and ``hclk`` reaches its 98 flops at 1.032 to 1.551 ns (mean 1.405 ns,
-skew 0.519 ns). The sign-off's port skew at
-slow is 0.488 ns for ``core_clk``, at ``u_linebuf.in_valid`` (1.722 ns
-against a mean of 2.210 ns), and 0.273 ns for ``hclk``, at
+On base/eco/size/eco, the layout of release 1.3 (run r34, ``make
+layout-report``, slow corner, extracted parasitics), ``core_clk`` reaches
+its flops at 1.011 to 2.969 ns (mean 2.277 ns, skew 1.958 ns) and the banks
+at 1.711 to 1.826 ns, and ``hclk`` reaches its 98 flops at 1.032 to 1.551
+ns (mean 1.405 ns, skew 0.519 ns). The sign-off's port skew at
+slow is 0.482 ns for ``core_clk``, at ``u_linebuf.in_valid`` (1.724 ns
+against a mean of 2.206 ns), and 0.273 ns for ``hclk``, at
 ``u_ahb.host_reset`` (1.065 ns against a mean of 1.338 ns), against 0.5 and
 0.6 ns; no port register is over at any corner.
 
 Trunk enables on the routed layout of r30/eco/size, the layout of release
 1.1, worst setup slack at slow in the sign-off's timing (``signoff run
 --only clocks,slack``, output ``build/signoff-r30-quick``). They were not
-measured one by one on release 1.2's layout, whose sign-off meets setup on
-every path:
+measured one by one on the layouts of releases 1.2 and 1.3, whose
+sign-offs meet setup on every path:
 
 .. list-table::
    :header-rows: 1

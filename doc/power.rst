@@ -54,6 +54,76 @@ reported on their own.
    * - flops behind a clock gate
      - at least 90%
 
+Release 1.3, routed netlist
+---------------------------
+
+Release 1.3 was measured with ``make power-final`` on the routed database
+of run r34 after its three ECO rounds (variant ``base/eco/size/eco``,
+built by ``make signoff`` with its defaults at f5e4057; RTL of e9414ec),
+whose sign-off gives SIGNOFF PASS (run record r34). Power in mW at the
+typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load r34
+     - Half rate r34
+     - Idle r34
+     - Full / half / idle r33
+   * - ``u_linebuf``
+     - 3.389
+     - 1.920
+     - 0.078
+     - 3.391 / 1.921 / 0.078
+   * - ``u_sched``
+     - 0.312
+     - 0.216
+     - 0.006
+     - 0.312 / 0.216 / 0.006
+   * - ``u_predict``
+     - 0.196
+     - 0.100
+     - 0.004
+     - 0.196 / 0.100 / 0.004
+   * - lanes 0 to 2
+     - 0.106
+     - 0.060
+     - 0.012
+     - 0.106 / 0.060 / 0.012
+   * - ``u_regs``, ``u_ahb``, ``u_final``, top
+     - 0.261
+     - 0.231
+     - 0.195
+     - 0.261 / 0.231 / 0.195
+   * - clock root
+     - 0.069
+     - 0.069
+     - 0.069
+     - 0.069 / 0.069 / 0.069
+   * - ports
+     - 0.048
+     - 0.067
+     - 0.058
+     - 0.048 / 0.067 / 0.058
+   * - standard cells
+     - 4.380
+     - 2.662
+     - 0.422
+     - 4.383 / 2.663 / 0.422
+   * - banks
+     - 0.955
+     - 0.475
+     - 0.001
+     - 0.955 / 0.475 / 0.001
+
+On base/eco/size/eco idle is 9.6% and half rate 60.8% of full load,
+against at most 15% and 65%, and every flop is behind a clock gate (9,947
+of 9,947). The bank clock distribution below the bank trunk gate draws
+0.286 mW at full load; the ECO's leaf split takes the two leaves of the
+early bank clocks and the chain stage feeding each apart, as on r33 (run
+records r33 and r34).
+
 Release 1.2, routed netlist
 ---------------------------
 

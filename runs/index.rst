@@ -349,6 +349,17 @@ r07 and r08 reached.
      - 0 (sign-off)
      - 2213.76 x 1478.40
      - 74,304
+   * - r34
+     - f5e4057 (``make signoff`` with its defaults, variant base)
+     - GDS, three ECO rounds with clock leaves judged at typical;
+       sign-off of base/eco/size/eco SIGNOFF PASS (release 1.3)
+     - +0.062 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2213.76 x 1478.40
+     - 74,304
 
 r07's slack and hold are the flow's own figures on the routed database
 (flow SDC, all registers). The sign-off's timing check on the same database
@@ -366,7 +377,7 @@ r15_port_delay_chains.rst, r17_fixed_gates.rst, r18_release.rst (with
 r17b, r17c and r19), r20_gated_trunk.rst (r20 to r23), r25_trunk_row.rst
 (r25 to r27 at the tree), r27_routed.rst, r30_release.rst (r27/eco/size,
 r29 and r30), r30_rebuild.rst, r32_release.rst (r31 and r32), r33_release.rst,
-spec_figures.rst (the
+r34_rebuild.rst, spec_figures.rst (the
 interface's lane, frame start, predictor and row error figures, measured in
 RTL simulation by ``make figures``).
 
@@ -374,4 +385,4 @@ The cell counts of r20 to r26 are the synthesis report's of r20 (without
 ABC's buffers); r27's is the sign-off's logic-cell count, and r30's the
 sign-off's synthesis count (``synth_cells``; 71,352 for r27 in the same
 figure). r29 is r27's placement. r31's count is the synthesis report's
-(70,336 for r30 in the same report), r32's and r33's the sign-off's.
+(70,336 for r30 in the same report), r32's, r33's and r34's the sign-off's.

@@ -1,5 +1,72 @@
 # Changelog
 
+## 1.3
+
+Rebuild fix: `make signoff` with its defaults (variant `base`, 8 threads)
+failed on a clean checkout of release 1.2's tree, at the clock-pin slew
+(152.62 ps at typical, 7 of 9,947 pins over 150 ps). The ECO now chooses
+the clock leaves it mends by their slew at the typical corner, where the
+sign-off judges them. Release 1.3 is run r34: `make signoff` in one go in
+a clean clone, variant `base/eco/size/eco`, on release 1.2's RTL (e9414ec)
+and outline (`runs/r34_rebuild.rst`).
+
+### Verdict
+
+- `make signoff` (its recorded sign-off, `signoff run signoff/trac.toml -D
+  variant=base/eco/size/eco -j 8 --record`): SIGNOFF PASS, 28 checks
+  passed (lock not applicable in a clone without the lock folder);
+  figures in `runs/signoff.csv`.
+- `signoff run signoff/trac.toml -D variant=base/eco/size/eco --release`:
+  SIGNOFF PASS (29 passed, record 22 of 22; lock, frozen, rebuilt,
+  levels and faults not applicable).
+- `make power-final` (typical, standard cells): 4.380, 2.662 and 0.422 mW
+  at full load, half rate and idle; idle 9.6% and half rate 60.8% of full
+  load (at most 15% and 65%); 100% of 9,947 flops gated; clock root 0.069
+  mW.
+- `make scan-shift` (8 of 8 chains), `make four-state`, `make
+  layout-report`, `make scan-en` and `make hold-cells` passed or ran on the
+  same database.
+
+### Figures of the released run
+
+| Figure | Value | From |
+|---|---|---|
+| Setup, worst | +0.062 ns (func, slow) | sign-off |
+| Hold, worst | +0.052 ns (fast) | sign-off |
+| Port skew, slow | core_clk 0.482 ns, hclk 0.273 ns | sign-off |
+| Clock-pin slew | 140.32 ps at typical | sign-off |
+| Cells | 74,304 synthesized, 83,881 placed standard cells, 9,947 registers | sign-off |
+| Clock insertion, slow | core_clk flops 1.011 to 2.969 ns (mean 2.277, skew 1.958); banks 1.711 to 1.826 ns; hclk 1.032 to 1.551 ns (mean 1.405) | `make layout-report` |
+| Utilization | 59.40% | `make layout-report` |
+| Hold cells | 722, 23 of whose chains end on scan data pins | `make hold-cells` |
+| IR drop | VDD 0.452 mV, VSS 0.602 mV | sign-off |
+| `scan_en` | settled 25.82 ns before a capture edge (one shift cycle), hold slack +0.191 ns | `make scan-en` |
+
+### Changes
+
+- Flow: the ECO's repair session loads the typical corner beside the slow
+  and fast ones, reads the sign-off's typical extraction, and upsizes or
+  splits every clock buffer whose loads see more than `ECO_CLOCK_SLEW`,
+  now 0.14 ns at typical (it was 0.19 ns at slow). Each repair and sizing
+  session logs the worst typical register clock-pin slew before and after
+  (FLW-0985, FLW-0986). No RTL, constraint or check changed.
+- Views: rebuilt from base/eco/size/eco.
+
+### Known points
+
+- Clock-pin slew: the ECO judges a leaf that it upsizes on its old wires,
+  then routes the leaf again; on r34 one such leaf read 117.8 ps in the
+  round and 157.4 ps after it, and only the last round's split mended it.
+  A leaf that the last round upsizes is judged the same way, and only the
+  sign-off reads it afterwards.
+- Thin margins: core_clk port skew 0.482 of 0.5 ns at slow, at `u_linebuf.in_valid`; clock-pin slew 140.32 of 150 ps at typical.
+- The leaf split takes apart the early bank clocks' wing leaves and the
+  chain stage feeding each; the bank gate's distribution draws 0.286 mW
+  at full load.
+- `scan_en` is not timed at speed; the views give its pin no arc.
+- Mutants 11, 13 and 31 survive. Counter saturation is reached only in
+  `make monitor`. The bench's queue bound is stricter than the interface.
+
 ## 1.2 (released at commit 9b6001e)
 
 Function fixes: release 1.1's three faults against the specification are

@@ -9,12 +9,19 @@ over AHB-Lite. The block is SystemVerilog, built flat as the level `trac` on
 IHP SG13G2 at 133 MHz with eight `RM_IHPSG13_1P_256x48_c2_bm_bist` banks,
 through OpenROAD-flow-scripts with Tcl hooks and Python.
 
-![routed layout of release 1.2, r33/eco/size/eco](runs/r33_eco_size_eco_routed.png)
+![routed layout of release 1.3, base/eco/size/eco](runs/r34_eco_size_eco_routed.png)
 
-Release 1.2 (commit 9b6001e, run r33, variant `r33/eco/size/eco`) is the
+Release 1.3 (the commit that adds its views, run r34, variant `base/eco/size/eco`) is the
 last release: it is **signed off** (SIGNOFF PASS, recorded and with
-`--release`) and meets its power targets. It mends the three faults of
-release 1.1:
+`--release`) and meets its power targets. It is what `make signoff` builds
+with its defaults, in one go from a clean checkout. It has release 1.2's
+RTL (e9414ec) and flow, but for one change in the ECO: the clock leaves
+that the ECO rounds upsize or split are chosen by their slew at the
+typical corner, on the sign-off's typical extraction, where the sign-off
+judges the clock-pin slew (`flow/eco.tcl`, f5e4057). Release 1.2's tree
+does not rebuild a signed-off layout with `make signoff`'s defaults.
+
+Release 1.2 (commit 9b6001e, run r33) mended three faults of release 1.1:
 
 - a window that the predictor hands over after a later row has begun gave
   a record from overwritten pixels; such a window is now dropped and
@@ -36,45 +43,46 @@ Every register sits behind two clock gates, the first row of them beside the
 clock port, so the ungated tree is a short trunk (`doc/plan.rst`, Clock
 gating), and no register has a delay chain.
 
-Releases 1.1 (commit 91d0610, run r30) and 1.0 (commit 0787a27, run r18)
-are signed off too and stay buildable from their commits (sections Release
-1.1 and Release 1.0); 1.1 has the three faults above, and 1.0 misses both
-power ratios (idle 35.3%, half rate 71.7%).
+Releases 1.2 (commit 9b6001e, run r33), 1.1 (commit 91d0610, run r30) and
+1.0 (commit 0787a27, run r18) were signed off too (sections Release 1.2,
+Release 1.1 and Release 1.0); 1.2's tree does not rebuild its layout with
+`make signoff`'s defaults, 1.1 has the three faults above, and 1.0 misses
+both power ratios (idle 35.3%, half rate 71.7%).
 
 ## Targets and results
 
-| Target | Specification | Measured (release 1.2) | Run | Release 1.1 (r30/eco/size) |
+| Target | Specification | Measured (release 1.3) | Run | Release 1.2 (r33/eco/size/eco) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with `--release`, 30 passed; frozen, rebuilt, levels and faults not applicable | r33/eco/size/eco | SIGNOFF PASS, 29 passed; 30 with `--release` |
-| Clock | 7.52 ns at slow corner, hold at fast | setup +0.063 ns, hold +0.033 ns, worst of every mode and corner | r33/eco/size/eco sign-off | +0.132 / +0.012 ns |
-| Cells | about 31,000 planned | 74,304 synthesized (sign-off's count); 83,875 standard cells after the tree and repair, without fill | r33 | 70,328; 79,382 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; with `--release`, 29 passed; lock (no lock folder beside the clone), frozen, rebuilt, levels and faults not applicable | r34 (base/eco/size/eco) | SIGNOFF PASS, 29 passed; 30 with `--release` |
+| Clock | 7.52 ns at slow corner, hold at fast | setup +0.062 ns, hold +0.052 ns, worst of every mode and corner | r34 sign-off | +0.063 / +0.033 ns |
+| Cells | about 31,000 planned | 74,304 synthesized (sign-off's count); 83,881 standard cells after the tree and repair, without fill | r34 | 74,304; 83,875 |
 | LANES | 3 to 6 | 3 | r01, r02 | 3 |
-| Window latency | at most 44 cycles | 36 cycles | r33/eco/size/eco sign-off (bench) | 36 |
-| Lane interval | at most 24 cycles | 22 cycles between records three apart, in `test=onerow` (16 distinct windows on one bottom row, no shared word, full rate); lanes that finish together wait longer (up to 42 cycles between records three apart, run spec-figures) | r33/eco/size/eco sign-off (bench) | 22 |
-| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; 59.40% utilization | r33/eco/size/eco, `make layout-report` | same outline; 57.21% |
-| Clock insertion, slow | clock plan | core_clk flops 1.011 to 3.084 ns (mean 2.281, skew 2.073); banks 1.729 to 1.843 ns; hclk 1.032 to 1.551 ns (mean 1.405, skew 0.519) | r33/eco/size/eco, `make layout-report` | core_clk 0.985 to 2.768 (mean 2.210); hclk 0.929 to 1.628 |
-| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers and no port delay chains; every register behind two gates | r33 | same |
-| Port skew | within the sign-off's window | core_clk 0.488 ns (at most 0.5), hclk 0.273 ns (at most 0.6), slow | r33/eco/size/eco sign-off | 0.449 / 0.458 ns |
-| Clock-pin slew | at most 150 ps at typical | 146.68 ps, at `u_sched.g_entry[1].last_word[6]` | r33/eco/size/eco sign-off | 92.51 ps |
-| Electrical | Liberty limits | met | r33/eco/size/eco sign-off | met |
-| Idle power | at most 15% of full load | 9.6% (routed netlist, typical corner) | r33/eco/size/eco, `make power-final` | 9.7% |
-| Half-rate power | at most 65% of full load | 60.8% (routed netlist) | r33/eco/size/eco, `make power-final` | 61.2% |
-| Gated flops | at least 90% | 100.0% (9,947 of 9,947 flops) | r33/eco/size/eco, `make power-final` | 100.0% (9,339) |
-| Full-load power | (reported) | 4.383 mW standard cells (half rate 2.663, idle 0.422), clock root 0.069 mW; banks 0.955 mW | r33/eco/size/eco, `make power-final` | 4.222 mW, clock root 0.068 mW |
-| Hold cells | (reported) | 718, 24 of whose chains end on scan data pins | r33/eco/size/eco, `make hold-cells` | 557 and 33 |
-| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r33 and its ECO rounds | same |
-| LVS | clean | clean | r33/eco/size/eco sign-off | clean |
-| DRC | clean | clean (density not checked by the sign-off) | r33/eco/size/eco sign-off | clean |
-| Static IR drop | 3% a rail | VDD 0.450 mV (0.038%), VSS 0.596 mV (0.050%) | r33/eco/size/eco sign-off | 0.478 / 0.569 mV |
-| Scan | eight chains, full scan | every chain shifts as deep as it holds flops (1,407 in chains 0 to 6, 98 in chain 7) | r33/eco/size/eco, `make scan-shift` | passed |
-| `scan_en` | (the integration notes' shift cycles) | settled 25.83 ns before a capture edge, within one shift cycle; hold slack +0.184 ns for a change at it | r33/eco/size/eco, `make scan-en` | not measured |
-| Four-state reset | no unknown control output | passed | r33/eco/size/eco, `make four-state` | passed |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 control | r33/eco/size/eco sign-off | 26 of 30, 20 of 20 |
-| Coverage | sign-off's bars | passed (lines 99.6%, branches 98.5%) | r33/eco/size/eco sign-off | passed (99.6%, 98.0%) |
-| Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | written and checked: `make views-check` passes, worst model-to-flat difference 0.0 ps | r33/eco/size/eco, `make views` | passed |
+| Window latency | at most 44 cycles | 36 cycles | r34 sign-off (bench) | 36 |
+| Lane interval | at most 24 cycles | 22 cycles between records three apart, in `test=onerow` (16 distinct windows on one bottom row, no shared word, full rate); lanes that finish together wait longer (up to 42 cycles between records three apart, run spec-figures) | r34 sign-off (bench) | 22 |
+| Outline | 1.5:1 at 53% | 2213.76 x 1478.40 um; 59.40% utilization | r34, `make layout-report` | same outline; 59.40% |
+| Clock insertion, slow | clock plan | core_clk flops 1.011 to 2.969 ns (mean 2.277, skew 1.958); banks 1.711 to 1.826 ns; hclk 1.032 to 1.551 ns (mean 1.405, skew 0.519) | r34, `make layout-report` | core_clk 1.011 to 3.084 (mean 2.281); banks 1.729 to 1.843; hclk 1.032 to 1.551 |
+| Clock tree | no delay chains in the ungated part | no tree-builder delay buffers and no port delay chains; every register behind two gates | r34 | same |
+| Port skew | within the sign-off's window | core_clk 0.482 ns (at most 0.5), hclk 0.273 ns (at most 0.6), slow | r34 sign-off | 0.488 / 0.273 ns |
+| Clock-pin slew | at most 150 ps at typical | 140.32 ps, at `u_sched.g_entry[5].last_word[0]` | r34 sign-off | 146.68 ps |
+| Electrical | Liberty limits | met | r34 sign-off | met |
+| Idle power | at most 15% of full load | 9.6% (routed netlist, typical corner) | r34, `make power-final` | 9.6% |
+| Half-rate power | at most 65% of full load | 60.8% (routed netlist) | r34, `make power-final` | 60.8% |
+| Gated flops | at least 90% | 100.0% (9,947 of 9,947 flops) | r34, `make power-final` | 100.0% (9,947) |
+| Full-load power | (reported) | 4.380 mW standard cells (half rate 2.662, idle 0.422), clock root 0.069 mW; banks 0.955 mW | r34, `make power-final` | 4.383 mW, clock root 0.069 mW |
+| Hold cells | (reported) | 722, 23 of whose chains end on scan data pins | r34, `make hold-cells` | 718 and 24 |
+| Routing | no violation, no overflow | 0 overflow, 0 router violations, 0 antenna violations | r34 and its ECO rounds | same |
+| LVS | clean | clean | r34 sign-off | clean |
+| DRC | clean | clean (density not checked by the sign-off) | r34 sign-off | clean |
+| Static IR drop | 3% a rail | VDD 0.452 mV (0.038%), VSS 0.602 mV (0.050%) | r34 sign-off | 0.450 / 0.596 mV |
+| Scan | eight chains, full scan | every chain shifts as deep as it holds flops (1,407 in chains 0 to 6, 98 in chain 7) | r34, `make scan-shift` | passed |
+| `scan_en` | (the integration notes' shift cycles) | settled 25.82 ns before a capture edge, within one shift cycle; hold slack +0.191 ns for a change at it | r34, `make scan-en` | 25.83 ns, +0.184 ns |
+| Four-state reset | no unknown control output | passed | r34, `make four-state` | passed |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 control | r34 sign-off | 27 of 30, 20 of 20 |
+| Coverage | sign-off's bars | passed (lines 99.6%, branches 98.5%) | r34 sign-off | passed (99.6%, 98.5%) |
+| Views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | written and checked: `make views-check` passes, worst model-to-flat difference 0.0 ps, netlist of 83,889 instances equal to the sign-off's | r34, `make views` | passed |
 
-The table gives release 1.2 beside release 1.1. Every release 1.2 figure
-comes from run r33 (run record `runs/r33_release.rst`).
+The table gives release 1.3 beside release 1.2. Every release 1.3 figure
+comes from run r34 (run record `runs/r34_rebuild.rst`).
 
 ## Status
 
@@ -86,8 +94,10 @@ reference model and the testbench (mutants 27 of 30), the constraints by
 mode, the flow from synthesis to GDS with scan stitching, early bank
 clocks, the Metal5 grid, routing, fill and three ECO rounds at the
 sign-off's parasitics inside `make signoff`, the sign-off (SIGNOFF PASS on
-r18/eco for release 1.0, on r30/eco/size for release 1.1 and on
-r33/eco/size/eco for release 1.2, each with and without the release bars),
+r18/eco for release 1.0, on r30/eco/size for release 1.1, on
+r33/eco/size/eco for release 1.2 and on base/eco/size/eco, built by
+`make signoff` with its defaults, for release 1.3, each with and without
+the release bars),
 and the hand-off views with their checks (`views/`,
 `doc/integration.rst`). The project's own checks (scan shift, four-state
 simulation, layout report, `scan_en` timing, power at three loads, hold
@@ -135,27 +145,37 @@ data pins of r32/eco/size came out 10 ps short of hold; and the repair
 rounds split a clock leaf that is over the slew bound at the largest
 buffer (`flow/eco.tcl`, `split_clock_leaves`), since six flop clock pins
 of the first r33/eco read up to 176.87 ps at typical. `make scan-en` times
-`scan_en` on the layout. `signoff/pending` is empty.
+`scan_en` on the layout.
+
+Release 1.3 changes only the ECO's choice of clock leaves: they are read
+at the typical corner on the sign-off's typical extraction against
+`ECO_CLOCK_SLEW` = 0.14 ns, since `make signoff` with its defaults on
+release 1.2's tree left 152.62 ps at typical where the ECO's slow-corner
+bound had passed the leaf. `signoff/pending` is empty.
 
 Open and weak points:
 
 - `scan_en` is not timed at speed, and the views give its pin no timing
   arc. It must be settled for one shift cycle before a capture edge and
-  held for one after it; on r33/eco/size/eco `make scan-en` reads 25.83 ns
-  of settling need and +0.184 ns of hold slack for a change at the capture
+  held for one after it; on base/eco/size/eco `make scan-en` reads 25.82 ns
+  of settling need and +0.191 ns of hold slack for a change at the capture
   edge (`doc/integration.rst`, Scan and test). Release 1.1's layout was not
   measured, as its database is not on this machine.
-- Clock-pin slew has 1.9 ps of margin: 148.1 ps at typical at
-  `u_sched.g_entry[1].last_word[6]` (layout report; 146.68 ps in the sign-off, 3.3 ps inside). The ECO's
-  slew bound of 0.19 ns at slow equals 150 ps at typical only at a slow to
-  typical ratio of 1.27, and the ratio seen on r33 was 1.12, so a leaf of
-  up to about 170 ps at typical can be left unsplit. The bound stays, since
-  changing it changes the released layout.
-- The ECO's leaf split also took apart the two leaves of the early bank
+- Clock-pin slew has 9.7 ps of margin: 140.32 ps at typical at
+  `u_sched.g_entry[5].last_word[0]` in the sign-off (141.4 ps by the layout
+  report's own extraction). The ECO judges an upsized leaf on its old
+  wires and then routes it again: on r34 the first round read 117.8 ps
+  for a leaf it had upsized and the new wires gave 157.4 ps, which only
+  the last round's split mended. A leaf that the last round upsizes or
+  splits is read on the global router's estimate, and only the sign-off
+  reads it afterwards; the bound's 10 ps below 150 are all the margin for
+  that (`runs/r34_rebuild.rst`).
+- The ECO's leaf split also takes apart the two leaves of the early bank
   clocks in its first round and the chain stage feeding each in its last,
-  which put the bank clock distribution at 0.290 mW at full load (0.219 mW
-  on the first r33/eco) and full load at 4.383 mW. The banks still see the
-  clock at 1.729 to 1.843 ns at slow, 0.49 ns ahead of the mean flop.
+  which puts the bank clock distribution at 0.286 mW at full load (0.219
+  mW on the first r33/eco, before the split existed) and full load at
+  4.380 mW. The banks see the clock at 1.711 to 1.826 ns at slow, 0.51 ns
+  ahead of the mean flop.
 - Each repair round counts one chain of 24 rebuffer cells (FLW-1103) that
   stays in the layout.
 - The bench's queue bound for the latency of queued windows (44 + 24
@@ -164,21 +184,21 @@ Open and weak points:
   together; the bench's own cases meet it, and 91 of the 2,626 layouts of
   `make figures` would not (run spec-figures, `doc/verification.rst`, Not
   covered).
-- Port skew is met with little margin (0.488 ns of 0.5 for `core_clk` at slow, 12 ps inside, at `u_linebuf.in_valid` (1.722 ns against a mean of 2.210 ns), and 0.273 of 0.6 for `hclk`, on r33/eco/size/eco). The tree is built
+- Port skew is met with little margin (0.482 ns of 0.5 for `core_clk` at slow, 18 ps inside, at `u_linebuf.in_valid` (1.724 ns against a mean of 2.206 ns), and 0.273 of 0.6 for `hclk`, on base/eco/size/eco). The tree is built
   without latency balancing, and the arrivals follow the placement of each
   gate group.
-- Half rate has 4.2 points of margin on r33/eco/size/eco; the write trunk
+- Half rate has 4.2 points of margin on base/eco/size/eco; the write trunk
   gate is open in every cycle at half rate, since its enable takes
   `pix_valid`.
 - The write trunk gate's enable takes `rst_n` from the port (+0.337 ns at
   slow on r30/eco/size with the 3.76 ns input delay; not measured on its
-  own on r33), beside `pix_valid`; the architecture's rule that enables
+  own on r33 or r34), beside `pix_valid`; the architecture's rule that enables
   never come straight from a port is broken for these two, as recorded in
   `doc/plan.rst`.
-- Not measured again on release 1.2: the interface's table of trunk
-  enable slacks (r30/eco/size), and `make views-check-broken`, the planted
-  faults of the view checks (last run on r18/eco's views).
-- The sizing ECO round found no work on r30/eco or r33/eco; it was proven
+- Not measured again on releases 1.2 and 1.3: the interface's table of
+  trunk enable slacks (r30/eco/size), and `make views-check-broken`, the
+  planted faults of the view checks (last run on r18/eco's views).
+- The sizing ECO round found no work on r30/eco, r33/eco or base/eco (r34); it was proven
   on r27/eco only (+0.151 ns at the sign-off after three resized cells and
   one pin swap, unrecorded run).
 - The stitch's report `scan_chains.txt` lists the chain ends as stitched;
@@ -196,10 +216,42 @@ Open and weak points:
   latency and group bounds exclude a run of them after a window's last
   pixel.
 - The design is 2.4 times its planned size (74,304 synthesized cells in the sign-off's count, against about 31,000).
-- Release 1.2 was not rebuilt from its commit in one go, as releases 1.0
-  (run r19) and 1.1 (`runs/r30_rebuild.rst`) were: r33's flow up to the
-  routed database ran in a clean clone of e9414ec, and its three ECO rounds
-  from the working checkout at 98dfe79 (section Release 1.2).
+- Release 1.2 was not rebuilt from its commit in one go: r33's flow up to
+  the routed database ran in a clean clone of e9414ec, and its three ECO
+  rounds from the working checkout at 98dfe79 (section Release 1.2). Its
+  tree does not rebuild a signed-off layout with `make signoff`'s defaults
+  (152.62 ps of clock-pin slew at typical), which release 1.3 mends.
+- Release 1.3's `make signoff` ran in one clean clone, which was moved
+  from f8dae12 to f5e4057 during detailed routing; that commit changes
+  only the ECO's files, which the flow had not yet read but for
+  `flow/corner_rc.tcl` in the tree and global-route sessions, where its
+  change does not act, as no typical corner is loaded there
+  (`runs/r34_rebuild.rst`). The `--release` run and the views followed in
+  the same clone.
+
+## Release 1.3
+
+- Commit: the one that adds the release 1.3 views to `views/`. Run:
+  r34, variant `base/eco/size/eco` (RTL of e9414ec, flow of f5e4057):
+  `make signoff` with its defaults (8 threads) in a clean clone, in one go
+  (run record `runs/r34_rebuild.rst`). The `--release` run was made at
+  0c3050d, after the recorded run had written `runs/signoff.csv`; the
+  commits after f5e4057 change only documents, records and views.
+- Verdict: SIGNOFF PASS (recorded run, 28 passed; lock not applicable in a
+  clone without the lock folder) and SIGNOFF PASS with
+  `--release` (29 passed, record 22 of 22; lock, frozen, rebuilt, levels
+  and faults not applicable).
+- Power: idle 9.6%, half rate 60.8% of 4.380 mW, 100% of flops gated,
+  clock root 0.069 mW (`make power-final`).
+- Database: `6_final.odb` SHA-256 ac5336ff... in its clone (a database
+  holds its checkout's source paths, so this hash is not a rebuild
+  figure), GDS 8ab6b12c...
+- Views: written by `make views VIEWS_VARIANT=base/eco/size/eco
+  VIEWS_SIGNOFF=$PWD/build/signoff/trac`; the LEF and the four Liberty
+  models are in `views/`, and `views/manifest.txt` lists every view with
+  its size and SHA-256. `make views-check` passed (abstract, pin order, model timing within 0.0 ps of the flat layout at both corners, netlist against the database and the sign-off's).
+- Open items: none in `signoff/pending`; the weak points above.
+- Release notes: `CHANGELOG.md`.
 
 ## Release 1.2
 
@@ -303,12 +355,21 @@ Open and weak points:
 `make test` is the test command; `.ci/run` installs what it needs and runs
 `make ci`.
 
-Release 1.2 is built from its commit, outside CI, with the commands below,
-in about six to seven hours on 12 threads (r33: three and a half hours to
-the routed database, one and three quarters for the three ECO rounds, and
-22 to 94 minutes for each sign-off run, most of it DRC, the longer with
-the project's checks running beside it). They did not run in one go from
-that commit (section Release 1.2).
+Release 1.3 is built from its commit, outside CI, with the commands
+below, which ran in one go in a clean clone (`runs/r34_rebuild.rst`):
+`make signoff` took 5 hours on 8 threads (2.5 hours to the routed
+database, 1.25 for the three ECO rounds, 58 minutes for the sign-off, most
+of it DRC, and 14 for the project's checks after it); the `--release` run
+took 22 minutes and the views 8.
+
+    make signoff
+    signoff run signoff/trac.toml -D variant=base/eco/size/eco --release --out build/signoff-release
+    make views views-check VIEWS_VARIANT=base/eco/size/eco VIEWS_SIGNOFF=$PWD/build/signoff/trac
+
+Release 1.2 was built, outside CI and in about six to seven hours on 12
+threads, with the commands below; they did not run in one go from its
+commit (section Release 1.2), and with its ECO they leave the clock-pin
+slew over its bound when run with `make signoff`'s defaults.
 
     make signoff PNR_VARIANT=r33 PNR_CORES=12 SIGNOFF_CORES=12
     signoff run signoff/trac.toml -D variant=r33/eco/size/eco --release --out build/signoff-release

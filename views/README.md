@@ -1,11 +1,12 @@
-# Hand-off views of release 1.2
+# Hand-off views of release 1.3
 
-Generated files: `make views VIEWS_VARIANT=r33/eco/size/eco
-VIEWS_SIGNOFF=$PWD/build/signoff-r33` wrote them from the database of run
-r33 after its three ECO rounds (`6_final.odb`, SHA-256 51e2d247...), at
-commit 98dfe79, with the parasitics of its recorded sign-off. The views of
-release 1.1 (run r30) are in the tree at commit 91d0610, and those of
-release 1.0 (run r18) at commit 0787a27.
+Generated files: `make views VIEWS_VARIANT=base/eco/size/eco
+VIEWS_SIGNOFF=$PWD/build/signoff/trac` wrote them from the database of run
+r34 after its three ECO rounds (`6_final.odb`, SHA-256 ac5336ff...), at
+commit 0c3050d, with the parasitics of its recorded sign-off, in the clone
+that `make signoff` built. The views of release 1.2 (run r33) are in the
+tree at commit 9b6001e, those of release 1.1 (run r30) at commit 91d0610,
+and those of release 1.0 (run r18) at commit 0787a27.
 They are committed byte for byte as written. `manifest.txt` holds the
 size and SHA-256 of every view, the large ones too, so that a rebuild can be
 compared with them. The GDS and the SPEF files carry the time they were
@@ -32,7 +33,7 @@ each mode is a copy of `constraints/trac_func.sdc` and
 GDS pins, 202 pins; the specification's pin order, 200 south pins; port
 timing of a wrapper around the models against the flat layout at both
 corners, worst difference 0.0 ps against a 25 ps tolerance; and the netlist,
-83,883 instances and 83,536 nets, against the database and the sign-off's
+83,889 instances and 83,540 nets, against the database and the sign-off's
 LVS netlist). The `scan_en` pin has a capacitance and no timing arc
 (Rattlesnake-TRAC integration, section Scan and test). The
 integration notes (Rattlesnake-TRAC integration, section Views) describe
