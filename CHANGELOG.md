@@ -1,6 +1,6 @@
 # Changelog
 
-## 1.3
+## 1.3 (released at commit baa0831)
 
 Rebuild fix: `make signoff` with its defaults (variant `base`, 8 threads)
 failed on a clean checkout of release 1.2's tree, at the clock-pin slew

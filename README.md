@@ -11,7 +11,7 @@ through OpenROAD-flow-scripts with Tcl hooks and Python.
 
 ![routed layout of release 1.3, base/eco/size/eco](runs/r34_eco_size_eco_routed.png)
 
-Release 1.3 (the commit that adds its views, run r34, variant `base/eco/size/eco`) is the
+Release 1.3 (commit baa0831, run r34, variant `base/eco/size/eco`) is the
 last release: it is **signed off** (SIGNOFF PASS, recorded and with
 `--release`) and meets its power targets. It is what `make signoff` builds
 with its defaults, in one go from a clean checkout. It has release 1.2's
@@ -231,7 +231,7 @@ Open and weak points:
 
 ## Release 1.3
 
-- Commit: the one that adds the release 1.3 views to `views/`. Run:
+- Commit: **baa0831**, which adds the release 1.3 views to `views/`. Run:
   r34, variant `base/eco/size/eco` (RTL of e9414ec, flow of f5e4057):
   `make signoff` with its defaults (8 threads) in a clean clone, in one go
   (run record `runs/r34_rebuild.rst`). The `--release` run was made at
